@@ -1,0 +1,304 @@
+Tomtit-FSR microarchitecture
+============================
+
+This document gives the units of each level, the module that holds each, and
+the cycle-level contract between them. Port and record formats are in
+``interface.rst``; constants are in ``rtl/common/fsr_pkg.sv``. Every ``clk``
+flop uses a synchronous reset, or none where its value is qualified by a reset
+valid bit, because the kit's scan flops have no reset pin.
+
+Slice (``fsr_slice``)
+---------------------
+
+Data flow
+~~~~~~~~~
+
+::
+
+   lane0, lane1 -> input registers -> input queue (32 entries)
+     -> scheduler (pairs, phase) -> rank unit (fixed latency)
+     -> table pipeline stages 0..3 -> heap (one stage per level)
+   drain and clear share the table banks and the heap when the pipelines are idle
+   MBIST owns all ten macros in mbist mode, through the wrappers' muxes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Unit
+   * - ``fsr_slice``
+     - Slice top: port registers and unit instances
+   * - ``fsr_slice_queue``
+     - Input queue with two write ports and one read port, credit return
+   * - ``fsr_slice_scheduler``
+     - Dequeue, same-flow pairing, phase alignment, markers and status reads
+   * - ``fsr_rank``
+     - Rank unit: pipelined divider, one result a cycle, payload carried
+   * - ``fsr_table``
+     - Table pipeline: lookup, tag compare, forwarding, update, admission,
+       signatures, valid vector, threshold and counters
+   * - ``fsr_heap``
+     - Max-heap, levels 0 to 5 in flops, 6 to 8 in SRAM banks
+   * - ``fsr_drain``
+     - Drain walk over the heap nodes, record output, then clear sequencing
+   * - ``fsr_mbist``
+     - March C- controller over the ten macros
+   * - ``fsr_wrapper``
+     - IEEE 1500 wrapper: WIR, WBY, WBR, MBIST register, in the ``wrck`` domain
+   * - ``fsr_test_control``
+     - ``clk``-domain mode register behind ``fsr_sync``, BIST hand-over, clear
+       request on every exit from ``mbist``
+   * - ``fsr_slice_test``
+     - Test block: ``fsr_wrapper``, ``fsr_test_control`` and ``fsr_mbist``
+   * - ``fsr_sram_*``
+     - SRAM wrappers with the BIST mux (``rtl/common``), instantiated by
+       ``fsr_table`` (four table banks) and ``fsr_heap`` (six heap banks)
+
+Ports are registered at the slice boundary: ``lane*_valid``, ``lane*_data``
+and ``out_ready`` enter flops, ``lane*_credit``, ``out_valid``, ``out_data``
+and ``out_last`` leave flops.
+
+Input queue
+~~~~~~~~~~~
+
+The queue holds 32 entries of 90 bits plus the lane that wrote the entry. In
+one cycle lane 0 is written before lane 1. An entry read from the queue
+returns one credit to its lane: ``lane0_credit`` or ``lane1_credit`` is high
+for one cycle, one cycle after the read (from a flop). The top starts with 16
+credits for each lane of each slice, so the queue never overflows; an
+assertion checks it.
+
+Scheduler
+~~~~~~~~~
+
+The table pipeline takes one operation every two cycles, at even phase. An
+operation carries one packet descriptor, or two consecutive descriptors of the
+same fingerprint that are both updates with nonzero weight. The scheduler
+reads the queue head in an issue cycle and, in the next cycle, the new head if
+it pairs with the first. Weight-0 descriptors take an operation of their own.
+
+A marker entry is read and counted; when the markers of both lanes have been
+read, the scheduler stops and raises ``drain_request`` once the rank unit,
+table pipeline and heap are idle. A status entry is read, and when the
+pipelines are idle the status record it names (lane fingerprint bit 0) is
+sent on ``out_*`` with ``out_last`` high. The scheduler issues nothing while a
+clear, a drain or ``mbist`` is active, and nothing after the end of
+``rst_n`` until the first clear has completed.
+
+Rank unit
+~~~~~~~~~
+
+``fsr_rank`` computes the rank of ``interface.rst`` with one result a cycle
+and the fixed latency ``fsr_pkg::RANK_LATENCY``. It carries an opaque payload
+of a parameter width along, so the scheduler's operation reaches the table
+pipeline with its rank.
+
+::
+
+   module fsr_rank #(parameter int PAYLOAD_WIDTH = 1) (
+     input  logic clk, input logic rst_n,
+     input  logic in_valid, input logic [63:0] in_fingerprint,
+     input  logic [15:0] in_bytes, input logic [7:0] in_weight,
+     input  logic [PAYLOAD_WIDTH-1:0] in_payload,
+     output logic out_valid, output logic [35:0] out_rank,
+     output logic [PAYLOAD_WIDTH-1:0] out_payload);
+
+Table pipeline
+~~~~~~~~~~~~~~
+
+Stage 0 is the table pipeline's input register, loaded from the rank unit.
+The two packets of a paired operation arrive in consecutive cycles and stage
+0 holds both. With the issue cycle E (even):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - E
+     - 0
+     - Read both ways of the set: banks {0, set[0]} and {1, set[0]} at
+       address set[8:1].
+   * - E+1
+     - 1
+     - Data leave the banks. The write of the operation before is forwarded
+       on a {way, set} match. Tag compare with the valid vector.
+   * - E+2
+     - 2
+     - Decision: update with the 40-bit add and its forwarding, admission,
+       refusal, signature, valid vector, threshold and counters. The heap's
+       replace-root request is registered.
+   * - E+3
+     - 3
+     - Bank write (odd phase). The heap starts the replace-root.
+
+A hit is written three cycles after stage 0. The heap updates its root at the
+end of E+3, before the next decision at E+4. Retiring a slot clears its valid
+bit at the end of E+2, so the next operation's tag compare at E+3 sees it.
+
+Heap
+~~~~
+
+``fsr_heap`` holds 511 nodes of 46 bits. Level n holds nodes 2**n - 1 to
+2**(n+1) - 2. Levels 0 to 5 are flops. Levels 6 to 8 are split into left and
+right child banks, so that both children of a node are read at one address:
+level 6 in two ``fsr_sram_32x46``, level 7 in two ``fsr_sram_64x64``
+(two-port), level 8 in two ``fsr_sram_128x64``. The node at position p of a
+level (p from 0) is in the left bank if p is even, at address p / 2.
+
+A replace-root operation enters level 0 in the cycle after its request and
+moves down one level a cycle. At each level the compare of the moving node
+with both children and the select happen in the cycle in which the children
+leave the SRAM (or the flops), and the select drives the next level's read
+address. Operations come at most every two cycles. A write to an SRAM level
+is forwarded into the compare of a later operation on an address match, in
+the child-read cycle. Single-port banks (levels 6 and 8) read in one phase and
+write in the other, so a write waits one cycle in a holding register, which
+is forwarded too. An assertion checks heap order after every operation in
+simulation.
+
+::
+
+   module fsr_heap (
+     input  logic clk, input logic rst_n, input logic scan_en,
+     input  logic insert_valid, input logic [45:0] insert_node,
+     output logic [45:0] root, output logic busy,
+     input  logic read_valid, input logic [8:0] read_index,
+     output logic read_data_valid, output logic [45:0] read_data,
+     input  logic clear_start, output logic clear_busy,
+     input  logic bist_mode,
+     input  logic [1:0] l6_bist_ce, input logic [1:0] l6_bist_we,
+     input  logic [4:0] l6_bist_addr, input logic [45:0] l6_bist_wdata,
+     output logic [91:0] l6_bist_rdata,          // {right, left}
+     input  logic [1:0] l7_bist_ren, input logic [5:0] l7_bist_raddr,
+     input  logic [1:0] l7_bist_wen, input logic [5:0] l7_bist_waddr,
+     input  logic [63:0] l7_bist_wdata,
+     output logic [127:0] l7_bist_rdata,         // {right, left}
+     input  logic [1:0] l8_bist_ce, input logic [1:0] l8_bist_we,
+     input  logic [6:0] l8_bist_addr, input logic [63:0] l8_bist_wdata,
+     output logic [127:0] l8_bist_rdata);        // {right, left}
+
+``read_*`` serves the drain when ``busy`` is low, with a fixed latency of two
+cycles. ``clear_start`` fills every node with the empty node (rank all ones,
+slot 0): 128 cycles for the level-8 banks, the other levels in parallel.
+
+Drain and clear
+~~~~~~~~~~~~~~~
+
+``fsr_drain`` walks nodes 0 to 510. For a non-empty node it reads the table
+word of its slot and sends a flow record; then status record 0 and status
+record 1, the last with ``out_last``. It holds on ``out_ready``. The clear
+then runs: the valid vector, threshold and counters in one cycle, the heap
+fill in 128 cycles. The clear also runs after ``rst_n`` and after every exit
+from ``mbist``.
+
+Test control and MBIST
+~~~~~~~~~~~~~~~~~~~~~~
+
+The WIR's ``WS_MBIST`` decode (``wrck`` domain) passes through ``fsr_sync``
+into the ``clk`` mode register. While it is set the scheduler issues nothing;
+once the pipelines are idle, ``bist_mode`` rises and the wrappers hand the
+macros to ``fsr_mbist``. The start bit crosses as a toggle through
+``fsr_sync``. Done, fail and running cross back through ``fsr_sync`` into the
+MBIST register's capture. When the mode register falls, ``bist_mode`` falls,
+the controller stops, and a clear runs before the scheduler resumes.
+
+Top (``fsr_top``)
+-----------------
+
+Data flow
+~~~~~~~~~
+
+::
+
+   desc0 pins (left end)                           desc1 pins (right end)
+   input register, config decode                   input register, config decode
+   compression (seedless), delay line              compression, delay line
+   keyed mix and weight lookup (3 stages)          keyed mix and weight lookup
+   spine registers to the centre  --> centre <--   spine registers to the centre
+               pair buffer, steer with credits, configuration, interval control
+               lanes along the spine with repeaters to all eight slices
+               report merge from the slices back to the left end's report pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Unit
+   * - ``fsr_top``
+     - Top: unit instances, the eight slices, the spine wiring
+   * - ``fsr_ingress``
+     - Input register, ``ready`` register, configuration decode, seedless
+       compression, delay line, configuration notice to the other end
+   * - ``fsr_hash``
+     - Keyed mix (six rounds in three stages) and weight lookup
+   * - ``fsr_spine_pipe``
+     - Repeater registers along the spine
+   * - ``fsr_steer``
+     - Pair buffer, per-slice credits, lane issue, markers and status reads
+   * - ``fsr_config``
+     - Configuration registers, register replies, interval timer and the
+       end-of-interval sequence
+   * - ``fsr_report``
+     - Report merge, drain order, trailer, AXI4-Stream output register
+   * - ``fsr_tap``
+     - IEEE 1149.1 TAP and the wrapper serial port
+   * - ``fsr_reset_sync``
+     - ``rst_n`` synchronizer, asynchronous assertion
+
+Configuration at both ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each end keeps its own copy of the seed and the weights. A configuration
+descriptor travels down its own end's delay line like any other and updates
+that end's copy when it reaches the hash; it is also sent to the other end
+over the spine, where it arrives before any descriptor accepted after it
+reaches that end's hash. The delay line is one stage longer than that
+crossing, so both ends apply every configuration between the same two
+descriptors of the sequence. A ``desc1`` configuration is applied at the left
+end one cycle later than a ``desc0`` configuration at the right end, because
+a ``desc0`` descriptor of the same cycle comes before it.
+
+Both ends and all pipelines to the centre have the same latency, so the two
+descriptors of one acceptance cycle reach the centre in one cycle, as a pair.
+The pair buffer at the centre issues pairs in order. A pair issues when both
+its descriptors have a credit for their slices on their lanes; a marker pair
+needs a credit on every slice and both lanes. The centre sends ``hold`` to
+both ends when the buffer fills or the interval ends, and ``ready`` falls at
+the pins.
+
+Test block ports
+~~~~~~~~~~~~~~~~
+
+``fsr_table`` exposes the BIST side of its four banks (bank b = 2 * way +
+set[0]) as ``table_bist_ce[3:0]``, ``table_bist_we[3:0]``,
+``table_bist_addr[7:0]``, ``table_bist_wdata[127:0]`` and
+``table_bist_rdata[511:0]`` (bank b at [128b+127:128b]), with ``bist_mode``
+in. ``fsr_slice_test`` drives the same buses for the table and the heap:
+
+::
+
+   module fsr_slice_test (
+     input  logic wrck, input logic wrstn, input logic selectwir,
+     input  logic shiftwr, input logic capturewr, input logic updatewr,
+     input  logic wsi, output logic wso,
+     input  logic [346:0] boundary_capture,
+     input  logic clk, input logic rst_n,
+     input  logic core_idle,
+     output logic mbist_hold, output logic bist_mode, output logic clear_request,
+     output logic [3:0] table_bist_ce, output logic [3:0] table_bist_we,
+     output logic [7:0] table_bist_addr, output logic [127:0] table_bist_wdata,
+     input  logic [511:0] table_bist_rdata,
+     ... the l6, l7 and l8 buses of fsr_heap, in the other direction ...);
+
+``mbist_hold`` follows the ``clk`` mode register: the scheduler issues nothing
+while it is high. ``core_idle`` tells that the scheduler has stopped and the
+rank unit, table pipeline, heap and drain are idle. ``bist_mode`` rises only
+while both hold, and falls with the mode register; ``clear_request`` is a
+one-cycle pulse at that fall, and the slice then runs its clear.
+
+The WBR captures ``boundary_capture``, which ``fsr_slice`` forms from its port
+pins and output registers as ``{out_last, out_data, out_valid, lane1_credit,
+lane0_credit, out_ready, lane1_data, lane1_valid, lane0_data, lane0_valid}``.
+Bit 0 is the cell next to ``wso``.
