@@ -423,7 +423,16 @@ BIST result is lost.
 Test access
 -----------
 
-The TAP has a 4-bit instruction register.
+The TAP at the top reaches the wrappers of the eight slices through one
+serial chain. Every flop of the test access logic runs on ``tck``, which is
+also ``wrck`` at every slice.
+
+TAP
+~~~
+
+The instruction register has 4 bits. Capture-IR loads 4'b0001. A new
+instruction takes effect on the falling edge of ``tck`` in Update-IR, and
+Test-Logic-Reset selects IDCODE.
 
 .. list-table::
    :header-rows: 1
@@ -431,24 +440,81 @@ The TAP has a 4-bit instruction register.
    * - IR
      - Instruction
      - Data register
+     - Length
    * - 4'b0001
      - IDCODE
-     - 32-bit ID, 32'h1F5A_0001 (selected after reset)
+     - Identification, captures 32'h1F5A_0001
+     - 32
    * - 4'b0010
      - WIR_ACCESS
-     - The eight wrappers' WIRs in one chain, slice 0 nearest ``tdo``
+     - The eight WIRs
+     - 24
    * - 4'b0011
      - WDR_ACCESS
-     - The eight wrappers' selected data registers in one chain, slice 0
-       nearest ``tdo``
-   * - 4'b1111
+     - The data registers that the eight WIRs select
+     - 8 to 2,776
+   * - 4'b1111 and every other code
      - BYPASS
-     - 1-bit bypass
-   * - other
-     - BYPASS
-     - 1-bit bypass
+     - Bypass, captures 0
+     - 1
 
-Each slice wrapper has a 3-bit WIR:
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``. ``tdo`` changes
+on the falling edge, so you sample it on the next rising edge. In Shift-IR and
+Shift-DR it presents bit 0 of the register being shifted, and elsewhere it is
+0. Every register shifts toward bit 0. After as many shifts as the register
+has bits, the i-th bit that you shifted in stands in bit i, and the i-th bit
+that you read out was bit i of the captured value.
+
+Under WIR_ACCESS and WDR_ACCESS, ``tdi`` drives ``wsi`` of slice 7 and
+``wso`` of slice 0 reaches ``tdo``. The chain therefore holds slice 0's
+register first, then slice 1's, up to slice 7's. When every slice selects a
+register of L bits, chain bit L * i + j is bit j of slice i.
+
+Wrapper serial port
+~~~~~~~~~~~~~~~~~~~
+
+The TAP drives the same wrapper serial port into every slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Driven by the TAP
+     - Action in the wrapper
+   * - ``selectwir``
+     - High while the instruction is WIR_ACCESS. Changes on the falling edge
+       in Update-IR.
+     - High chooses the WIR, low the data register that the WIR selects.
+   * - ``capturewr``
+     - High in Capture-DR while the instruction is WIR_ACCESS or WDR_ACCESS.
+     - The chosen register captures on the rising edge of ``wrck``.
+   * - ``shiftwr``
+     - High in Shift-DR, under the same instructions.
+     - The chosen register shifts one place toward ``wso`` on the rising
+       edge of ``wrck``.
+   * - ``updatewr``
+     - High in Update-DR, under the same instructions.
+     - The WIR update and the MBIST start happen on the falling edge of
+       ``wrck``.
+   * - ``wrstn``
+     - Low in Test-Logic-Reset and while ``trst_n`` is low.
+     - Resets the wrapper asynchronously.
+   * - ``wsi``, ``wso``
+     - ``tdi`` into slice 7, slice 0 into ``tdo``.
+     - ``wso`` is bit 0 of the chosen register.
+
+``capturewr``, ``shiftwr``, ``updatewr`` and ``wrstn`` leave flops in the TAP
+and change just after the rising edge of ``tck`` that enters the state.
+``wso`` changes just after the rising edge of ``wrck``, and the TAP samples
+its end of the chain on the falling edge into ``tdo``. ``wrstn`` falls at once
+with ``trst_n``, or on the rising edge that enters Test-Logic-Reset, and rises
+on the rising edge that leaves it.
+
+Wrapper instructions
+~~~~~~~~~~~~~~~~~~~~
+
+Each wrapper has a 3-bit WIR. A WIR scan captures the instruction in force, so
+it reads back what the last update loaded. ``wrstn`` loads WS_BYPASS.
 
 .. list-table::
    :header-rows: 1
@@ -456,21 +522,147 @@ Each slice wrapper has a 3-bit WIR:
    * - WIR
      - Instruction
      - Data register
+     - Length
+     - Capture
    * - 3'b000
      - WS_BYPASS
-     - WBY, 1 bit (after ``wrstn``)
+     - WBY
+     - 1
+     - 0
    * - 3'b001
      - WS_SAMPLE
-     - WBR, one capture cell per functional port bit (observe only)
+     - WBR
+     - 347
+     - The slice's port bits
    * - 3'b010
      - WS_MBIST
-     - MBIST register, 4 bits; selects ``mbist`` mode
+     - MBIST register
+     - 4
+     - BIST status
    * - other
      - WS_BYPASS
      - WBY
+     - 1
+     - 0
 
-MBIST register (shift order bit 0 first): bit 0 start (update with 1 starts a
-run), bit 1 done, bit 2 fail, bit 3 running. Capture loads bits 1 to 3. A run
-is March C- over all ten macros of the slice at ``clk`` speed and takes 2,560
-cycles plus setup. Done and fail hold until the next start or until the slice
-leaves ``mbist``.
+Only WS_MBIST changes what the slice does. Under every other instruction it
+stays in ``func`` mode.
+
+The WBR has one observe-only cell per functional port bit. Capture loads the
+port bits and shifting changes nothing at the ports. Inputs are sampled at the
+pins and outputs at their output registers. The sample is taken on the rising
+edge of ``wrck`` without regard to ``clk``, so a bit is reliable only while its
+port is steady.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WBR bits
+     - Port
+   * - [0]
+     - ``lane0_valid``
+   * - [90:1]
+     - ``lane0_data[89:0]``
+   * - [91]
+     - ``lane1_valid``
+   * - [181:92]
+     - ``lane1_data[89:0]``
+   * - [182]
+     - ``out_ready``
+   * - [183]
+     - ``lane0_credit``
+   * - [184]
+     - ``lane1_credit``
+   * - [185]
+     - ``out_valid``
+   * - [345:186]
+     - ``out_data[159:0]``
+   * - [346]
+     - ``out_last``
+
+The MBIST register has 4 bits. The status bits pass through a two-flop
+synchronizer on ``wrck`` before the capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Capture loads
+     - Update
+   * - 0
+     - start
+     - 0
+     - 1 starts a run
+   * - 1
+     - done
+     - done
+     - none
+   * - 2
+     - fail
+     - fail
+     - none
+   * - 3
+     - running
+     - running
+     - none
+
+Memory BIST
+~~~~~~~~~~~
+
+When an update loads WS_MBIST, the slice stops taking descriptors from its
+queue 3 or 4 ``clk`` cycles after the falling edge of ``wrck`` in Update-DR.
+Once its pipelines are idle it hands its ten macros to the BIST controller.
+Descriptors for the slice wait in its queue and then in the top meanwhile, so
+both inputs can stall.
+
+An update with start at 1 begins a run. The run is March C- over all ten
+macros at once, one operation per ``clk`` cycle, over addresses 0 to 255:
+
+1. ascending, w0
+2. ascending, r0 then w1
+3. ascending, r1 then w0
+4. descending, r0 then w1
+5. descending, r1 then w0
+6. descending, r0
+
+w0 and w1 write all zeros and all ones over the macro's full width (128, 46,
+64 and 64 bits), and r0 and r1 read and compare with that background. A macro
+takes part only at addresses below its depth (256, 32, 64 or 128 words). The
+two-port level-7 macros are read and written through their separate ports. A
+run is 2,560 operations.
+
+The start reaches the controller 3 or 4 ``clk`` cycles after the falling edge
+of ``wrck`` in Update-DR. done rises and running falls 2,565 ``clk`` cycles
+after that, and fail is final one cycle before done rises. Through the TAP,
+with ``clk`` at 1.0 GHz and ``tck`` at 25 MHz, a Capture-DR sees done when the
+rising edge that leaves Capture-DR is the 67th or a later rising edge of
+``tck`` after the falling edge in Update-DR that started the run. A scan that
+reads done at 1 also reads the run's final fail.
+
+The following rules apply to a start:
+
+- A start that arrives while the slice is still waiting for its pipelines is
+  kept, and the run begins as soon as the macros are handed over.
+- A start during a run is ignored.
+- A new run clears done and fail. They otherwise hold until the slice leaves
+  ``mbist``.
+
+The slice leaves ``mbist`` when an update loads any other instruction, or when
+``wrstn`` falls. 4 or 5 ``clk`` cycles after the falling edge of ``wrck`` in
+Update-DR, or after ``wrstn`` falls, it takes its macros back and resets the
+controller, which clears done, fail and running. It then runs its clear. It
+then takes descriptors from its queue again. A run cut short leaves no
+result, so when you select WS_MBIST again the register reads 0 in bits 1 to 3.
+
+A TAP reset in mid-run (``trst_n`` low, or five ``tck`` cycles with ``tms``
+high) drops ``wrstn``. Every wrapper returns to WS_BYPASS and every slice in
+``mbist`` leaves it as above. IDCODE is selected. Slices that were not in
+``mbist`` go on with their traffic undisturbed.
+
+A core reset (``rst_n``) in mid-run stops the run at once. The WIR keeps
+WS_MBIST, so after the clear that follows the reset the slice returns to
+``mbist`` with bits 1 to 3 at 0, and you must start a new run.
+
+While ``test_mode`` is 1 the slice stays out of ``mbist`` whatever its WIR
+holds.

@@ -284,7 +284,7 @@ in. ``fsr_slice_test`` drives the same buses for the table and the heap:
      input  logic shiftwr, input logic capturewr, input logic updatewr,
      input  logic wsi, output logic wso,
      input  logic [346:0] boundary_capture,
-     input  logic clk, input logic rst_n,
+     input  logic clk, input logic rst_n, input logic test_mode,
      input  logic core_idle,
      output logic mbist_hold, output logic bist_mode, output logic clear_request,
      output logic [3:0] table_bist_ce, output logic [3:0] table_bist_we,
@@ -292,11 +292,15 @@ in. ``fsr_slice_test`` drives the same buses for the table and the heap:
      input  logic [511:0] table_bist_rdata,
      ... the l6, l7 and l8 buses of fsr_heap, in the other direction ...);
 
-``mbist_hold`` follows the ``clk`` mode register: the scheduler issues nothing
-while it is high. ``core_idle`` tells that the scheduler has stopped and the
+``mbist_hold`` follows the ``clk`` mode register and stays high through the
+``clear_request`` cycle: the scheduler issues nothing while it is high. ``core_idle`` tells that the scheduler has stopped and the
 rank unit, table pipeline, heap and drain are idle. ``bist_mode`` rises only
 while both hold, and falls with the mode register; ``clear_request`` is a
-one-cycle pulse at that fall, and the slice then runs its clear.
+one-cycle pulse one cycle after that fall, and the slice then runs its clear.
+``test_mode`` forces ``bist_mode`` low at once. A start that arrives before
+``bist_mode`` rises is held until it does; a start during a run is ignored.
+The wrapper's ``wso`` is a mux of the WIR and the selected data register under
+``selectwir``, which is static while the chain shifts.
 
 The WBR captures ``boundary_capture``, which ``fsr_slice`` forms from its port
 pins and output registers as ``{out_last, out_data, out_valid, lane1_credit,
