@@ -162,7 +162,7 @@ class weight ``w`` (both nonzero) is a 36-bit code of the quotient
 
 - If ``u`` is 0, the rank is 0.
 - Otherwise write ``q = 2**E * (1 + m / 2**30)`` with ``0 <= m < 2**30``,
-  ``m`` truncated toward zero, and ``-23 <= E <= 31``. The rank is
+  ``m`` truncated toward zero, and ``-24 <= E <= 31``. The rank is
   ``{E + 32, m}`` as a 6-bit and a 30-bit field.
 - A result of all ones is replaced by all ones minus 1.
 

@@ -155,8 +155,13 @@ address. Operations come at most every two cycles. A write to an SRAM level
 is forwarded into the compare of a later operation on an address match, in
 the child-read cycle. Single-port banks (levels 6 and 8) read in one phase and
 write in the other, so a write waits one cycle in a holding register, which
-is forwarded too. An assertion checks heap order after every operation in
-simulation.
+is forwarded too. The same holding register serves the two-port level 7, and
+a held write goes into its bank in the first cycle in which that level has no
+read, so at a spacing of three cycles it waits two. Heap order is asserted at
+every level decision: the node written is at least both children, forwarded
+values included. ``busy`` covers the operation stages and the three holding
+registers, but not the cycle in which ``insert_valid`` is high, nor the clear,
+so the slice's idle condition includes ``insert_valid`` and ``clear_busy``.
 
 ::
 
@@ -181,7 +186,10 @@ simulation.
 
 ``read_*`` serves the drain when ``busy`` is low, with a fixed latency of two
 cycles. ``clear_start`` fills every node with the empty node (rank all ones,
-slot 0): 128 cycles for the level-8 banks, the other levels in parallel.
+slot 0): ``clear_busy`` is high from the cycle after ``clear_start`` for 128
+cycles, the level-8 banks setting the length and the other levels filling in
+parallel. ``insert_valid`` must never be high in two consecutive cycles, nor
+during a clear, a drain read or ``bist_mode``.
 
 Drain and clear
 ~~~~~~~~~~~~~~~
