@@ -243,6 +243,9 @@ Data flow
      - Keyed mix (six rounds in three stages) and weight lookup
    * - ``fsr_spine_pipe``
      - Repeater registers along the spine
+   * - ``fsr_column``
+     - Registers of one slice column: lane and credit repeaters, the slices'
+       reset and ``out_ready``, and the column's 2:1 report merge
    * - ``fsr_steer``
      - Pair buffer, per-slice credits, lane issue, markers and status reads
    * - ``fsr_config``
@@ -314,3 +317,44 @@ The WBR captures ``boundary_capture``, which ``fsr_slice`` forms from its port
 pins and output registers as ``{out_last, out_data, out_valid, lane1_credit,
 lane0_credit, out_ready, lane1_data, lane1_valid, lane0_data, lane0_valid}``.
 Bit 0 is the cell next to ``wso``.
+
+Record handshake
+~~~~~~~~~~~~~~~~
+
+The slice's ``out_ready`` enters a flop, so a slice sends a beat in cycle t
+only if ``out_ready`` was high in cycle t-1, and ``out_valid`` with
+``out_data`` leave flops. The top keeps room for every beat it has allowed.
+
+Sizes at the top
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Delay line before the hash
+     - 5 stages
+     - One more than the 4-hop configuration notice between the ends
+   * - Pins to centre
+     - 12 cycles
+     - Input register, compression, delay line, three hash stages, spine
+   * - Pair buffer
+     - 16 entries and the head
+     - Holds what is in flight from the pins (12 cycles) plus the 3-cycle
+       return of ``hold``, above a hold level of 3
+   * - Report buffer
+     - 8 entries
+     - Report chain; drains run at about 0.55 beats a cycle because the round
+       trip to the far columns is about 13 cycles
+   * - Reply queue
+     - 4 entries
+     - Register replies waiting for the report chain
+
+The reset lasts at least eight cycles, so the spine repeaters need no reset.
+The interval timer starts when the hold is released, a timer end never splits
+a pair, and INTERVALS increments when the trailer is accepted. The ports
+``desc*_ready`` and ``rpt_tvalid`` are their registers gated by the second
+stage of the reset synchronizer, so they fall as soon as ``rst_n`` is
+asserted.

@@ -1,0 +1,196 @@
+// Configuration registers and interval control
+module fsr_config #(
+  parameter int REPLY_SLOTS = 4,
+  parameter int RESET_WAIT = 242,
+  parameter int RELEASE_WAIT = 248
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // issue events from the steer unit
+  input  logic [1:0]  packets_issued,
+  input  logic        config_fire,
+  input  logic [2:0]  config_op,
+  input  logic [63:0] config_payload,
+  input  logic        status_fire,
+  input  logic [2:0]  status_slice,
+  input  logic        marker_fire,
+  input  logic        head_partial,
+
+  // issue control
+  output logic        run,
+  output logic        end_pending,
+  output logic        reply_ready,
+  output logic        hold_request,
+
+  // messages to the report unit
+  output logic        message_valid,
+  output logic [1:0]  message_kind,
+  output logic [7:0]  message_address,
+  output logic [63:0] message_data,
+  input  logic        trailer_done,
+  input  logic        reply_return
+);
+
+  localparam logic [2:0] OP_SEED = 3'd1;
+  localparam logic [2:0] OP_WEIGHTS = 3'd2;
+  localparam logic [2:0] OP_INTERVAL = 3'd3;
+  localparam logic [2:0] OP_END = 3'd4;
+  localparam logic [2:0] OP_READ = 3'd5;
+  localparam logic [1:0] MESSAGE_REPLY = 2'd1;
+  localparam logic [1:0] MESSAGE_STATUS = 2'd2;
+  localparam logic [1:0] MESSAGE_DRAIN = 2'd3;
+  localparam logic [63:0] ID_VALUE = 64'h5446_5352_0001_0009;
+  localparam logic [63:0] WEIGHTS_RESET = 64'h0101_0101_0101_0101;
+
+  typedef enum logic [1:0] {
+    STATE_RUN,
+    STATE_ENDING,
+    STATE_DRAIN
+  } state_t;
+
+  state_t      state;
+  logic [8:0]  wait_count;
+  logic [31:0] timer_left;
+  logic [63:0] seed;
+  logic [63:0] weights;
+  logic [31:0] interval;
+  logic [63:0] intervals;
+  logic [63:0] accepted;
+  logic [2:0]  reply_credit;
+
+  assign run = (state != STATE_DRAIN);
+  assign end_pending = (state == STATE_ENDING);
+  assign reply_ready = (reply_credit != 3'd0);
+  assign hold_request = (state != STATE_RUN) | (wait_count != 9'd0);
+
+  // decode the issued entry
+  logic [7:0] read_address;
+  logic       register_read;
+  logic       ends_interval;
+  logic       timer_running;
+  logic       timer_expired;
+  logic       restart;
+
+  assign read_address = config_payload[7:0];
+  assign register_read = config_fire & (config_op == OP_READ) & (read_address[7:4] != 4'h1);
+  assign ends_interval = config_fire & ((config_op == OP_SEED) | (config_op == OP_END));
+  assign timer_running = (state == STATE_RUN) & (wait_count == 9'd0) & (interval != 32'd0);
+  assign timer_expired = timer_running & (timer_left <= 32'd1);
+  assign restart = config_fire & (config_op == OP_INTERVAL);
+
+  // select the reply data
+  logic [63:0] read_data;
+
+  always_comb begin
+    case (read_address)
+      8'h00: read_data = ID_VALUE;
+      8'h01: read_data = seed;
+      8'h02: read_data = weights;
+      8'h03: read_data = {32'b0, interval};
+      8'h04: read_data = intervals;
+      8'h05: read_data = accepted;
+      default: read_data = 64'b0;
+    endcase
+  end
+
+  // update registers and counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed <= 64'b0;
+      weights <= WEIGHTS_RESET;
+      interval <= 32'b0;
+      intervals <= 64'b0;
+      accepted <= 64'b0;
+    end else begin
+      accepted <= accepted + 64'(packets_issued);
+      if (config_fire && (config_op == OP_SEED)) begin
+        seed <= config_payload;
+      end
+      if (config_fire && (config_op == OP_WEIGHTS)) begin
+        weights <= config_payload;
+      end
+      if (config_fire && (config_op == OP_INTERVAL)) begin
+        interval <= config_payload[31:0];
+      end
+      if (trailer_done) begin
+        intervals <= intervals + 64'd1;
+      end
+    end
+  end
+
+  // run the interval sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_RUN;
+      wait_count <= 9'(RESET_WAIT);
+      timer_left <= 32'b0;
+    end else begin
+      if (wait_count != 9'd0) begin
+        wait_count <= wait_count - 9'd1;
+      end
+      if (restart) begin
+        timer_left <= config_payload[31:0];
+      end else if (trailer_done) begin
+        timer_left <= interval;
+      end else if (timer_expired && !head_partial) begin
+        timer_left <= interval;
+      end else if (timer_running && !timer_expired) begin
+        timer_left <= timer_left - 32'd1;
+      end
+      case (state)
+        STATE_RUN: begin
+          if (ends_interval || (timer_expired && !head_partial && !restart)) begin
+            state <= STATE_ENDING;
+          end
+        end
+        STATE_ENDING: begin
+          if (marker_fire) begin
+            state <= STATE_DRAIN;
+          end
+        end
+        default: begin
+          if (trailer_done) begin
+            state <= STATE_RUN;
+            wait_count <= 9'(RELEASE_WAIT);
+          end
+        end
+      endcase
+    end
+  end
+
+  // send one message per cycle at most
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      message_valid <= 1'b0;
+    end else begin
+      message_valid <= register_read | status_fire | marker_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_fire) begin
+      message_kind <= MESSAGE_DRAIN;
+      message_address <= 8'h00;
+      message_data <= intervals;
+    end else if (status_fire) begin
+      message_kind <= MESSAGE_STATUS;
+      message_address <= {5'b0, status_slice};
+      message_data <= 64'b0;
+    end else begin
+      message_kind <= MESSAGE_REPLY;
+      message_address <= read_address;
+      message_data <= read_data;
+    end
+  end
+
+  // count reply slots in the report unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_credit <= 3'(REPLY_SLOTS);
+    end else begin
+      reply_credit <= reply_credit - (register_read ? 3'd1 : 3'd0) + (reply_return ? 3'd1 : 3'd0);
+    end
+  end
+
+endmodule

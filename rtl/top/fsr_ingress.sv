@@ -1,0 +1,227 @@
+// Descriptor ingress
+module fsr_ingress #(
+  parameter int CROSSING_STAGES = 4,
+  parameter int NOTICE_DELAY = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         port_enable,
+
+  // MAC port
+  input  logic         desc_valid,
+  output logic         desc_ready,
+  input  logic [319:0] desc_data,
+  input  logic         hold,
+
+  // configuration notices between the two ends
+  output logic         notice_out_valid,
+  output logic         notice_out_weights,
+  output logic [63:0]  notice_out_payload,
+  input  logic         notice_in_valid,
+  input  logic         notice_in_weights,
+  input  logic [63:0]  notice_in_payload,
+
+  // delay line output and this end's configuration
+  output logic         line_valid,
+  output logic [2:0]   line_op,
+  output logic [127:0] line_key,
+  output logic [15:0]  line_bytes,
+  output logic [2:0]   line_class,
+  output logic [63:0]  seed,
+  output logic [63:0]  weights
+);
+
+  localparam int LINE_STAGES = CROSSING_STAGES + 1;
+  localparam int ENTRY_WIDTH = 3 + 128 + 16 + 3;
+  localparam logic [2:0] OP_PACKET = 3'd0;
+  localparam logic [2:0] OP_SEED = 3'd1;
+  localparam logic [2:0] OP_WEIGHTS = 3'd2;
+  localparam logic [63:0] WEIGHTS_RESET = 64'h0101_0101_0101_0101;
+
+  function automatic logic [127:0] rotl128(input logic [127:0] value, input int amount);
+    return (value << amount) | (value >> (128 - amount));
+  endfunction
+
+  // register ready at the pin
+  logic ready_q;
+  logic accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !hold;
+    end
+  end
+
+  assign desc_ready = ready_q & port_enable;
+  assign accept = desc_valid & desc_ready;
+
+  // capture the descriptor
+  logic         input_clk;
+  logic         input_valid;
+  logic [319:0] input_data;
+
+  fsr_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= desc_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= accept;
+    end
+  end
+
+  // decode and compress
+  logic [15:0]  input_bytes;
+  logic [7:0]   input_class;
+  logic         is_config;
+  logic         known_opcode;
+  logic [127:0] compressed;
+
+  assign input_bytes = input_data[311:296];
+  assign input_class = input_data[319:312];
+  assign is_config = (input_bytes == 16'd0);
+  assign known_opcode = (input_class >= 8'h01) && (input_class <= 8'h05);
+  assign compressed = input_data[127:0]
+                    ^ rotl128(input_data[255:128], 41)
+                    ^ rotl128({88'b0, input_data[295:256]}, 83);
+
+  // Unknown opcodes are accepted and dropped here. A configuration entry
+  // carries its payload in the low half of the key.
+  logic                   decoded_clk;
+  logic                   decoded_valid;
+  logic [ENTRY_WIDTH-1:0] decoded;
+
+  fsr_clock_gate u_decoded_gate (
+    .clk         (clk),
+    .enable      (input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decoded_clk)
+  );
+
+  always_ff @(posedge decoded_clk) begin
+    if (is_config) begin
+      decoded <= {input_class[2:0], 64'b0, input_data[63:0], input_bytes, input_class[7:5]};
+    end else begin
+      decoded <= {OP_PACKET, compressed, input_bytes, input_class[7:5]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decoded_valid <= 1'b0;
+    end else begin
+      decoded_valid <= input_valid & (!is_config | known_opcode);
+    end
+  end
+
+  // notify the other end
+  logic [2:0] decoded_op;
+
+  assign decoded_op = decoded[ENTRY_WIDTH-1 -: 3];
+  assign notice_out_valid = decoded_valid & ((decoded_op == OP_SEED) | (decoded_op == OP_WEIGHTS));
+  assign notice_out_weights = (decoded_op == OP_WEIGHTS);
+  assign notice_out_payload = decoded[82:19];
+
+  // Delay the entry one stage longer than the crossing, so a notice from the
+  // other end lands before any later descriptor reaches this end's hash.
+  logic                   stage_valid [LINE_STAGES];
+  logic [ENTRY_WIDTH-1:0] stage_entry [LINE_STAGES];
+
+  for (genvar s = 0; s < LINE_STAGES; s++) begin : g_line
+    logic                   source_valid;
+    logic [ENTRY_WIDTH-1:0] source_entry;
+    logic                   stage_clk;
+    logic [ENTRY_WIDTH-1:0] entry;
+
+    if (s == 0) begin : g_first
+      assign source_valid = decoded_valid;
+      assign source_entry = decoded;
+    end else begin : g_next
+      assign source_valid = stage_valid[s-1];
+      assign source_entry = stage_entry[s-1];
+    end
+
+    fsr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (source_valid),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      entry <= source_entry;
+    end
+
+    assign stage_entry[s] = entry;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid[s] <= 1'b0;
+      end else begin
+        stage_valid[s] <= source_valid;
+      end
+    end
+  end
+
+  assign line_valid = stage_valid[LINE_STAGES-1];
+  assign {line_op, line_key, line_bytes, line_class} = stage_entry[LINE_STAGES-1];
+
+  // align the other end's notice
+  logic        foreign_valid;
+  logic        foreign_weights;
+  logic [63:0] foreign_payload;
+
+  if (NOTICE_DELAY == 0) begin : g_notice_direct
+    assign foreign_valid = notice_in_valid;
+    assign foreign_weights = notice_in_weights;
+    assign foreign_payload = notice_in_payload;
+  end else begin : g_notice_delayed
+    fsr_spine_pipe #(
+      .WIDTH  (66),
+      .STAGES (NOTICE_DELAY)
+    ) u_notice_delay (
+      .clk      (clk),
+      .data_in  ({notice_in_payload, notice_in_weights, notice_in_valid}),
+      .data_out ({foreign_payload, foreign_weights, foreign_valid})
+    );
+  end
+
+  // This end's own entry is applied first and the other end's notice after
+  // it, because the notice always comes later in the sequence.
+  logic own_seed;
+  logic own_weights;
+
+  assign own_seed = line_valid & (line_op == OP_SEED);
+  assign own_weights = line_valid & (line_op == OP_WEIGHTS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed <= 64'b0;
+      weights <= WEIGHTS_RESET;
+    end else begin
+      if (foreign_valid && !foreign_weights) begin
+        seed <= foreign_payload;
+      end else if (own_seed) begin
+        seed <= line_key[63:0];
+      end
+      if (foreign_valid && foreign_weights) begin
+        weights <= foreign_payload;
+      end else if (own_weights) begin
+        weights <= line_key[63:0];
+      end
+    end
+  end
+
+endmodule
