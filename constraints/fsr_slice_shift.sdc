@@ -1,0 +1,3 @@
+# Slice constraints, scan shift mode
+set mode shift
+source [file join [file dirname [info script]] fsr_slice.sdc]

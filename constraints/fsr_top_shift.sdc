@@ -1,0 +1,3 @@
+# Top constraints, scan shift mode
+set mode shift
+source [file join [file dirname [info script]] fsr_top.sdc]
