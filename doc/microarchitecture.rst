@@ -133,7 +133,10 @@ The two packets of a paired operation arrive in consecutive cycles and stage
      - 3
      - Bank write (odd phase). The heap starts the replace-root.
 
-A hit is written three cycles after stage 0. The heap updates its root at the
+The previous operation's write is forwarded in stage 1, the stage-2 add
+takes registered operands, valid bits are set and retired at the end of stage
+2, and the threshold and counters are updated in stage 3. A hit is written
+three cycles after stage 0. The heap updates its root at the
 end of E+3, before the next decision at E+4. Retiring a slot clears its valid
 bit at the end of E+2, so the next operation's tag compare at E+3 sees it.
 
