@@ -5,6 +5,7 @@ module fsr_report #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         port_enable,
 
   // messages from the centre
@@ -265,25 +266,35 @@ module fsr_report #(
   assign head_type = head_record[159:156];
   assign reply_head = replies[reply_read];
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      if (buffer_pop) begin
-        beat_type <= head_type;
-        beat_slice <= head_slice;
-        if (head_type == BEAT_FLOW) begin
-          beat_low <= {head_record[159:64], head_slice, head_record[60:0]};
-        end else begin
-          beat_low <= head_record;
-        end
-      end else if (reply_pop) begin
-        beat_type <= BEAT_REPLY;
-        beat_slice <= 3'd0;
-        beat_low <= {88'b0, reply_head};
+  // gate the beat register's clock with the load
+  // rpt_tready then reaches one clock-gate enable instead of 170 flop
+  // enables, which keeps the 400 ps input budget.
+  logic beat_clk;
+
+  fsr_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (buffer_count != 4'd0) begin
+      beat_type <= head_type;
+      beat_slice <= head_slice;
+      if (head_type == BEAT_FLOW) begin
+        beat_low <= {head_record[159:64], head_slice, head_record[60:0]};
       end else begin
-        beat_type <= BEAT_TRAILER;
-        beat_slice <= 3'd0;
-        beat_low <= {64'b0, record_count, interval_number};
+        beat_low <= head_record;
       end
+    end else if (reply_count != 3'd0) begin
+      beat_type <= BEAT_REPLY;
+      beat_slice <= 3'd0;
+      beat_low <= {88'b0, reply_head};
+    end else begin
+      beat_type <= BEAT_TRAILER;
+      beat_slice <= 3'd0;
+      beat_low <= {64'b0, record_count, interval_number};
     end
   end
 

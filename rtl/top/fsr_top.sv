@@ -425,6 +425,7 @@ module fsr_top (
   ) u_report (
     .clk             (clk),
     .rst_n           (left_reset_n),
+    .scan_en         (scan_en),
     .port_enable     (port_enable),
     .message_valid   (report_message_valid),
     .message_kind    (report_message_kind),
