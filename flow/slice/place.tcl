@@ -8,7 +8,8 @@ set out $::env(SLICE_OUT)
 # Read the floorplan
 read_db $out/1_floorplan.odb
 set mode func
-read_sdc $::env(SLICE_SDC)
+set sdc_messages [with_output_to_variable sdc_output { read_sdc $::env(SLICE_SDC) }]
+set sdc_messages $sdc_output
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -41,3 +42,6 @@ puts "place: wrote $out/2_place.odb"
 
 # Report the placed timing
 source $flow_dir/timing.tcl
+
+# Stop on unconstrained endpoints, unmatched SDC objects, illegal macros and open supplies
+source $flow_dir/../common/flow_checks.tcl

@@ -1,0 +1,76 @@
+# Continuous integration
+#
+# make ci runs what every landing must pass: the unit benches, the function
+# checks of both levels, the slice flow through global placement with its
+# checks, equivalence of the placed slice netlist, and the early sign-off
+# runs of both levels.
+
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: ci ci-units ci-function ci-flow ci-equiv ci-early ci-negative
+ci: ci-units ci-function ci-flow ci-equiv ci-early ci-negative
+	@echo "ci: every step passed"
+
+# Unit benches in the four-state simulator
+ci-units: test-heap-unit test-rank-unit test-slice-unit test-top-unit test-testlogic-unit
+
+# Function checks of both levels
+ci-function:
+	$(SIGNOFF) run signoff/fsr_slice.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/function_slice
+	$(SIGNOFF) run signoff/fsr_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/function_top
+
+# Slice flow through global placement, then the floorplan and scan targets
+ci-flow: place-slice check-floorplan-slice
+
+# Placed slice netlist against the RTL
+ci-equiv: equiv-slice-placed
+
+# Constraints and taps of both levels before routing
+ci-early: $(SLICE_FLOW_DIR)/2_place.def synth-top
+	$(SIGNOFF) run signoff/fsr_slice.toml --early $(SLICE_FLOW_DIR)/2_place.def --out $(CI_DIR)/early_slice
+	$(SIGNOFF) run signoff/fsr_top.toml --early $(SYNTH_DIR)/fsr_top/fsr_top.v --out $(CI_DIR)/early_top
+
+# The project's own checks must fail on their bad inputs
+ci-negative: flow-check-negative floorplan-check-negative
+
+# Placed netlist of the slice, written from the database
+SLICE_PLACED_NETLIST_DIR := $(SLICE_FLOW_DIR)/netlist
+.PHONY: equiv-slice-placed flow-check-negative floorplan-check-negative
+equiv-slice-placed: $(EQUIV_DIR)/fsr_slice_placed/passed
+
+$(SLICE_PLACED_NETLIST_DIR)/fsr_slice.v: $(SLICE_FLOW_DIR)/2_place.odb flow/common/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) -exit flow/common/write_netlist.tcl
+	cp $(SYNTH_DIR)/fsr_slice/libraries.txt $(@D)/
+	rm -rf $(@D)/stages
+	cp -r $(SYNTH_DIR)/fsr_slice/stages $(@D)/stages
+
+$(EQUIV_DIR)/fsr_slice_placed/passed: $(SLICE_PLACED_NETLIST_DIR)/fsr_slice.v \
+    $(call content_stamp,equiv_fsr_slice_placed,$(SYNTH_SLICE_RTL) tools/equiv.sh)
+	rm -f $@
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_THREADS=$(THREADS) tools/equiv.sh fsr_slice $(SLICE_PLACED_NETLIST_DIR) $(@D) $(SYNTH_SLICE_RTL)
+	touch $@
+
+# Run the flow checks on an SDC that names a missing port; they must fail
+flow-check-negative: $(SLICE_FLOW_DIR)/2_place.odb
+	@if FLOW_CHECK_DB=$< FLOW_CHECK_SDC=tests/cases/flow_check_unmatched.sdc \
+	    $(PNR) -exit flow/common/flow_check_run.tcl > $(CI_DIR)/flow_check_negative.log 2>&1; then \
+	  echo "flow-check-negative: the flow checks passed a bad SDC"; exit 1; \
+	else \
+	  grep "flow check:" $(CI_DIR)/flow_check_negative.log; \
+	  echo "flow-check-negative: the flow checks caught the unmatched port"; \
+	fi
+
+# Run the floorplan check on a DEF with a pin moved off the spine edge; it must fail
+floorplan-check-negative: $(SLICE_FLOW_DIR)/2_place.def
+	mkdir -p $(CI_DIR)
+	tclsh tests/cases/floorplan_moved_pin.tcl $< $(CI_DIR)/moved_pin.def
+	@if CHECK_DEF=$(CI_DIR)/moved_pin.def CHECK_SETTINGS=flow/slice/settings.tcl \
+	    $(PNR) -exit scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_negative.log 2>&1; then \
+	  echo "floorplan-check-negative: the floorplan check passed a moved pin"; exit 1; \
+	else \
+	  tail -3 $(CI_DIR)/floorplan_negative.log; \
+	  echo "floorplan-check-negative: the floorplan check caught the moved pin"; \
+	fi
