@@ -6,6 +6,7 @@
 # runs of both levels.
 
 SIGNOFF ?= signoff
+SHELL := /bin/bash
 CI_DIR := $(BUILD)/ci
 SIGNOFF_FUNCTION ?= lock,design,bench
 
@@ -43,7 +44,8 @@ equiv-slice-placed: $(EQUIV_DIR)/fsr_slice_placed/passed
 $(SLICE_PLACED_NETLIST_DIR)/fsr_slice.v: $(SLICE_FLOW_DIR)/2_place.odb flow/common/write_netlist.tcl
 	mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) -exit flow/common/write_netlist.tcl
-	cp $(SYNTH_DIR)/fsr_slice/libraries.txt $(@D)/
+	ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_{L,R}VT_SS_nldm_* > $(@D)/libraries.txt
+	grep -v asap7sc7p5t_ $(SYNTH_DIR)/fsr_slice/libraries.txt >> $(@D)/libraries.txt
 	rm -rf $(@D)/stages
 	cp -r $(SYNTH_DIR)/fsr_slice/stages $(@D)/stages
 
