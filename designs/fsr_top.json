@@ -1,0 +1,43 @@
+{
+  "top": "fsr_top",
+  "files": [
+    "rtl/common/fsr_pkg.sv",
+    "rtl/common/fsr_clock_gate.sv",
+    "rtl/common/fsr_sync.sv",
+    "rtl/common/fsr_sram_*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fsr_tb",
+    "files": ["model/fsr_model.sv", "tb/fsr_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=slice_rate",
+      "+test=config",
+      "+test=drain",
+      "+test=reset",
+      "+test=tap",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fsr_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_32x46", "fakeregfile_64x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {"figure": "bench_desc_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Tomtit-FSR requirements", "Tomtit-FSR architecture"]}
+}

@@ -1,0 +1,1620 @@
+// Tomtit-FSR top-level testbench
+module fsr_tb;
+
+  import fsr_model_pkg::*;
+
+  localparam int TCK_HALF_NS = 20;
+  localparam int DR_BITS = 4096;
+  localparam int WBR_BITS = 347;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1F5A_0001;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_WIR = 4'b0010;
+  localparam logic [3:0] IR_WDR = 4'b0011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam logic [2:0] WS_BYPASS = 3'b000;
+  localparam logic [2:0] WS_SAMPLE = 3'b001;
+  localparam logic [2:0] WS_MBIST = 3'b010;
+
+  // pins
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         desc0_valid = 1'b0;
+  logic [319:0] desc0_data = '0;
+  logic         desc1_valid = 1'b0;
+  logic [319:0] desc1_data = '0;
+  logic         rpt_tready = 1'b0;
+  logic         tck = 1'b0;
+  logic         trst_n = 1'b0;
+  logic         tms = 1'b1;
+  logic         tdi = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  wire          desc0_ready;
+  wire          desc1_ready;
+  wire          rpt_tvalid;
+  wire  [255:0] rpt_tdata;
+  wire          rpt_tlast;
+  wire          tdo;
+  wire  [31:0]  scan_out;
+
+  fsr_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .desc0_valid (desc0_valid),
+    .desc0_ready (desc0_ready),
+    .desc0_data  (desc0_data),
+    .desc1_valid (desc1_valid),
+    .desc1_ready (desc1_ready),
+    .desc1_data  (desc1_data),
+    .rpt_tvalid  (rpt_tvalid),
+    .rpt_tready  (rpt_tready),
+    .rpt_tdata   (rpt_tdata),
+    .rpt_tlast   (rpt_tlast),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  real period_ns = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  always #(TCK_HALF_NS) tck = ~tck;
+
+  // bench state
+
+  typedef enum int {AUTO_NONE, AUTO_CHURN, AUTO_SAME, AUTO_SPREAD, AUTO_MIX} auto_e;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_HOLD} ready_e;
+
+  typedef struct {
+    logic [319:0] data;
+    int           gap;
+    bit           pair;
+  } item_t;
+
+  typedef struct {
+    logic [295:0] key;
+    logic [15:0]  bytes;
+    logic [7:0]   traffic_class;
+  } flow_t;
+
+  fsr_model      model;
+  fsr_flow_source source;
+
+  string  test_name = "";
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  int     errors = 0;
+  bit     verbose = 1'b0;
+  bit     reset_done = 1'b0;
+
+  // input driver
+  item_t  queue0 [$];
+  item_t  queue1 [$];
+  bit     offered [2] = '{1'b0, 1'b0};
+  bit     taken [2] = '{1'b0, 1'b0};
+  int     gap_left [2] = '{0, 0};
+  auto_e  auto_mode [2] = '{AUTO_NONE, AUTO_NONE};
+  logic [7:0] auto_mask = 8'hFF;
+  flow_t  same_flow;
+  flow_t  spread_flows [$];
+  flow_t  recent_flows [$];
+  flow_t  known_flows [logic [63:0]];
+  longint accepted_total = 0;
+  longint accept_cycle [2] = '{0, 0};
+  longint ready_rise_cycle = -1;
+  longint last_stall_cycle = 0;
+  longint stall_accepted = 0;
+  bit     stalled = 1'b0;
+  int     model_ends_seen = 0;
+
+  // report side
+  ready_e ready_mode = READY_ALWAYS;
+  int     ready_percent = 100;
+  longint beats_received = 0;
+  int     trailers_received = 0;
+  bit     slice_started [SLICES];
+  bit     timer_armed = 1'b0;
+  int     unordered_slice = -1;
+  beat_t  unordered_pool [$];
+  logic [27:0] drain_ranks [SLICES][$];
+
+  // messages
+
+  function automatic string describe(logic [255:0] beat, bit last);
+    string text;
+    case (beat[255:252])
+      BEAT_FLOW: text = $sformatf("flow slice %0d print %h packets %0d bytes %0d rank %h",
+                                  beat[250:248], beat[63:0], beat[87:64], beat[127:88], beat[155:128]);
+      BEAT_STATUS0: text = $sformatf("status0 slice %0d threshold %h admitted %0d rank-refused %0d updates %0d weight0 %0d",
+                                     beat[250:248], beat[35:0], beat[59:36], beat[83:60], beat[107:84], beat[131:108]);
+      BEAT_STATUS1: text = $sformatf("status1 slice %0d space flows %0d packets %0d bytes %0d weight0 bytes %0d",
+                                     beat[250:248], beat[23:0], beat[47:24], beat[87:48], beat[127:88]);
+      BEAT_REPLY: text = $sformatf("reply address %h data %h", beat[71:64], beat[63:0]);
+      BEAT_TRAILER: text = $sformatf("trailer interval %0d records %0d", beat[63:0], beat[95:64]);
+      default: text = $sformatf("raw %h", beat);
+    endcase
+    if (last) begin
+      text = {text, " with tlast"};
+    end
+    return text;
+  endfunction
+
+  string first_error = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    $display("[%0d] %s: error: %s", cycle, test_name, message);
+    if (errors >= 6) begin
+      $display("BENCH FAIL: %s (first of %0d errors)", first_error, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // descriptors
+
+  function automatic logic [319:0] config_desc(logic [7:0] opcode, logic [63:0] payload);
+    return {opcode, 16'd0, 232'd0, payload};
+  endfunction
+
+  function automatic logic [319:0] packet_desc(flow_t flow);
+    return {flow.traffic_class, flow.bytes, flow.key};
+  endfunction
+
+  function automatic logic [63:0] print_of_flow(flow_t flow);
+    return fingerprint(flow.key, model.seed);
+  endfunction
+
+  function automatic flow_t flow_of(logic [319:0] descriptor);
+    flow_t flow;
+    flow.key = descriptor[295:0];
+    flow.bytes = descriptor[311:296];
+    flow.traffic_class = descriptor[319:312];
+    return flow;
+  endfunction
+
+  // a new flow in a slice, of any rank
+  function automatic flow_t random_flow(int slice, logic [15:0] bytes, logic [7:0] traffic_class);
+    flow_t flow;
+    logic [63:0] print;
+    flow.key = source.key_for_slice(slice, print);
+    flow.bytes = bytes;
+    flow.traffic_class = traffic_class;
+    return flow;
+  endfunction
+
+  // a new flow in one set of one slice
+  function automatic flow_t flow_in_set(int slice, logic [8:0] set, logic [15:0] bytes, logic [7:0] traffic_class);
+    flow_t flow;
+    logic [63:0] print;
+    forever begin
+      flow.key = source.random_key();
+      print = fingerprint(flow.key, model.seed);
+      if (int'(print[63:61]) == slice && print[8:0] == set) begin
+        break;
+      end
+    end
+    flow.bytes = bytes;
+    flow.traffic_class = traffic_class;
+    return flow;
+  endfunction
+
+  // a flow from the source, remembered by its fingerprint
+  function automatic flow_t churn_flow(logic [7:0] mask);
+    flow_t flow;
+    flow = flow_of(source.next(mask));
+    known_flows[print_of_flow(flow)] = flow;
+    return flow;
+  endfunction
+
+  function automatic void push(int port, logic [319:0] data);
+    item_t item;
+    item.data = data;
+    item.gap = 0;
+    item.pair = 1'b0;
+    if (port == 0) begin
+      queue0.push_back(item);
+    end else begin
+      queue1.push_back(item);
+    end
+  endfunction
+
+  function automatic void push_gap(int port, int cycles);
+    item_t item;
+    item.data = '0;
+    item.gap = cycles;
+    item.pair = 1'b0;
+    if (cycles <= 0) begin
+      return;
+    end
+    if (port == 0) begin
+      queue0.push_back(item);
+    end else begin
+      queue1.push_back(item);
+    end
+  endfunction
+
+  // two descriptors accepted in one cycle, desc0 first in the sequence
+  function automatic void push_pair(logic [319:0] data0, logic [319:0] data1);
+    item_t item;
+    item.gap = 0;
+    item.pair = 1'b1;
+    item.data = data0;
+    queue0.push_back(item);
+    item.data = data1;
+    queue1.push_back(item);
+  endfunction
+
+  // report checker
+
+  function automatic bit reply_allowed(beat_t reply);
+    if (reply.end_index > trailers_received) begin
+      return 1'b1;
+    end
+    if (reply.end_index < trailers_received) begin
+      return 1'b0;
+    end
+    return reply.slice < 0 || !slice_started[reply.slice];
+  endfunction
+
+  function automatic void check_replies_before(int end_index, int slice);
+    foreach (model.replies[index]) begin
+      if (model.replies[index].end_index <= end_index && (slice < 0 || model.replies[index].slice == slice)) begin
+        fail($sformatf("reply not sent before %s: %s", slice < 0 ? "the trailer" : $sformatf("slice %0d's drain", slice),
+                       describe(model.replies[index].data, 1'b0)));
+      end
+    end
+  endfunction
+
+  // tell whether a full drain that arrived is a heap at all
+  function automatic void check_heap_order(int slice);
+    int parent;
+    if (drain_ranks[slice].size() != model.nodes) begin
+      return;
+    end
+    for (int node = 1; node < model.nodes; node++) begin
+      parent = (node - 1) / 2;
+      if (drain_ranks[slice][node] > drain_ranks[slice][parent]) begin
+        note($sformatf("slice %0d's drain as received is no heap: node %0d rank %h above its parent %0d rank %h",
+                       slice, node, drain_ranks[slice][node], parent, drain_ranks[slice][parent]));
+        return;
+      end
+    end
+    note($sformatf("slice %0d's drain as received keeps heap order", slice));
+  endfunction
+
+  // after a drain leaves node order, match the rest of that slice's records as a set
+  function automatic bit check_unordered(logic [255:0] data);
+    if (unordered_slice < 0) begin
+      return 1'b0;
+    end
+    if (data[255:252] == BEAT_FLOW && int'(data[250:248]) == unordered_slice) begin
+      drain_ranks[unordered_slice].push_back(data[155:128]);
+      foreach (unordered_pool[index]) begin
+        if (unordered_pool[index].data === data) begin
+          unordered_pool.delete(index);
+          return 1'b1;
+        end
+      end
+      fail($sformatf("slice %0d: record not expected anywhere in its drain: %s", unordered_slice, describe(data, 1'b0)));
+      return 1'b1;
+    end
+    if (unordered_pool.size() > 0) begin
+      fail($sformatf("slice %0d: %0d records missing from its drain, first %s", unordered_slice,
+                     unordered_pool.size(), describe(unordered_pool[0].data, 1'b0)));
+    end else begin
+      note($sformatf("slice %0d: every record arrived, out of node order", unordered_slice));
+    end
+    check_heap_order(unordered_slice);
+    unordered_slice = -1;
+    unordered_pool.delete();
+    return 1'b0;
+  endfunction
+
+  function automatic void check_beat(logic [255:0] data, logic last);
+    beat_t expected;
+    int    ahead;
+
+    beats_received++;
+    if (verbose) begin
+      note($sformatf("beat %0d: %s", beats_received, describe(data, last)));
+    end
+    if (check_unordered(data)) begin
+      return;
+    end
+
+    // replies, whose place among drain beats is free
+    if (!last) begin
+      foreach (model.replies[index]) begin
+        if (model.replies[index].data === data && reply_allowed(model.replies[index])) begin
+          model.replies.delete(index);
+          return;
+        end
+      end
+    end
+
+    // an interval that the timer ended, with the inputs idle
+    if (model.drain_beats.size() == 0 && timer_armed) begin
+      note("interval timer expired");
+      model.end_interval();
+      timer_armed = 1'b0;
+    end
+
+    if (model.drain_beats.size() == 0) begin
+      fail($sformatf("beat %0d not expected: %s", beats_received, describe(data, last)));
+      return;
+    end
+    expected = model.drain_beats[0];
+    if (data !== expected.data || last !== expected.last) begin
+      ahead = -1;
+      foreach (model.drain_beats[index]) begin
+        if (ahead < 0 && model.drain_beats[index].data === data) begin
+          ahead = index;
+        end
+      end
+      fail($sformatf("beat %0d mismatch, %s: received %s; expected %s", beats_received,
+                     ahead < 0 ? "not expected anywhere" : $sformatf("expected %0d beats later", ahead),
+                     describe(data, last), describe(expected.data, expected.last)));
+
+      // a flow record out of node order: take the rest of the slice as a set
+      if (expected.data[255:252] == BEAT_FLOW && data[255:252] == BEAT_FLOW
+          && expected.data[250:248] == data[250:248]) begin
+        unordered_slice = expected.slice;
+        if (expected.first_of_slice) begin
+          slice_started[expected.slice] = 1'b1;
+        end
+        while (model.drain_beats.size() > 0 && model.drain_beats[0].data[255:252] == BEAT_FLOW
+               && model.drain_beats[0].slice == unordered_slice) begin
+          unordered_pool.push_back(model.drain_beats.pop_front());
+        end
+        void'(check_unordered(data));
+        return;
+      end
+
+      // a few beats missing: skip them and take this one in its place
+      for (int index = 0; index < ahead && ahead <= 4; index++) begin
+        if (model.drain_beats[index].last) begin
+          ahead = -1;
+        end
+      end
+      if (ahead <= 0 || ahead > 4) begin
+        void'(model.drain_beats.pop_front());
+        return;
+      end
+      for (int skipped = 0; skipped < ahead; skipped++) begin
+        if (model.drain_beats[0].first_of_slice) begin
+          slice_started[model.drain_beats[0].slice] = 1'b1;
+        end
+        void'(model.drain_beats.pop_front());
+      end
+      expected = model.drain_beats[0];
+    end
+    void'(model.drain_beats.pop_front());
+    if (expected.data[255:252] == BEAT_FLOW) begin
+      drain_ranks[expected.slice].push_back(data[155:128]);
+    end
+
+    // replies go ahead of their slice's drain and of the trailer
+    if (expected.first_of_slice) begin
+      slice_started[expected.slice] = 1'b1;
+      check_replies_before(expected.end_index, expected.slice);
+    end
+    if (expected.last) begin
+      check_replies_before(expected.end_index, -1);
+      trailers_received++;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_started[slice] = 1'b0;
+        drain_ranks[slice].delete();
+      end
+    end
+  endfunction
+
+  // driver, on the falling edge, so that every pin is steady at the rising edge
+
+  function automatic void next_offer(int port, ref item_t queue [$]);
+    flow_t flow;
+    item_t item;
+    if (gap_left[port] > 0) begin
+      gap_left[port]--;
+      offered[port] = 1'b0;
+      return;
+    end
+    if (queue.size() > 0) begin
+      item = queue[0];
+      if (item.gap > 0) begin
+        queue.pop_front();
+        gap_left[port] = item.gap - 1;
+        offered[port] = 1'b0;
+        return;
+      end
+      if (item.pair) begin
+        offered[port] = 1'b0;
+        return;
+      end
+      queue.pop_front();
+      offered[port] = 1'b1;
+      if (port == 0) begin
+        desc0_data <= item.data;
+      end else begin
+        desc1_data <= item.data;
+      end
+      return;
+    end
+    offered[port] = 1'b1;
+    case (auto_mode[port])
+      AUTO_CHURN: flow = churn_flow(auto_mask);
+      AUTO_SAME: flow = same_flow;
+      AUTO_SPREAD: begin
+        flow = spread_flows[$urandom_range(spread_flows.size() - 1)];
+        flow.bytes = 16'($urandom_range(1500, 64));
+      end
+      AUTO_MIX: begin
+        if (recent_flows.size() > 16 && $urandom_range(99) < 50) begin
+          flow = recent_flows[$urandom_range(recent_flows.size() - 1)];
+          flow.bytes = 16'($urandom_range(1500, 40));
+        end else begin
+          flow = churn_flow(auto_mask);
+          recent_flows.push_back(flow);
+          if (recent_flows.size() > 256) begin
+            recent_flows.pop_front();
+          end
+        end
+      end
+      default: offered[port] = 1'b0;
+    endcase
+    if (offered[port]) begin
+      if (port == 0) begin
+        desc0_data <= packet_desc(flow);
+      end else begin
+        desc1_data <= packet_desc(flow);
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    logic ready_value;
+
+    // watchdog
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL: watchdog, %s still running after %0d cycles%s", test_name, cycle,
+               errors > 0 ? {", after ", first_error} : "");
+      $finish;
+    end
+
+    // report ready, and the beat that the next edge takes
+    case (ready_mode)
+      READY_ALWAYS: ready_value = 1'b1;
+      READY_RANDOM: ready_value = $urandom_range(99) < ready_percent;
+      default: ready_value = 1'b0;
+    endcase
+    rpt_tready <= ready_value;
+    if (rst_n && reset_done && rpt_tvalid === 1'b1 && ready_value) begin
+      check_beat(rpt_tdata, rpt_tlast);
+    end
+
+    // retire descriptors taken at the last edge
+    for (int port = 0; port < 2; port++) begin
+      if (taken[port]) begin
+        offered[port] = 1'b0;
+        taken[port] = 1'b0;
+      end
+    end
+
+    // present the next descriptors
+    if (rst_n) begin
+      if (!offered[0]) begin
+        next_offer(0, queue0);
+      end
+      if (!offered[1]) begin
+        next_offer(1, queue1);
+      end
+      if (!offered[0] && !offered[1] && gap_left[0] == 0 && gap_left[1] == 0
+          && queue0.size() > 0 && queue1.size() > 0 && queue0[0].pair && queue1[0].pair
+          && desc0_ready === 1'b1 && desc1_ready === 1'b1) begin
+        desc0_data <= queue0[0].data;
+        desc1_data <= queue1[0].data;
+        void'(queue0.pop_front());
+        void'(queue1.pop_front());
+        offered[0] = 1'b1;
+        offered[1] = 1'b1;
+      end
+    end else begin
+      offered[0] = 1'b0;
+      offered[1] = 1'b0;
+    end
+    desc0_valid <= offered[0];
+    desc1_valid <= offered[1];
+  end
+
+  // descriptors taken at the rising edge go to the model, desc0 first
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && reset_done && ready_rise_cycle < 0 && desc0_ready === 1'b1) begin
+      ready_rise_cycle = cycle;
+    end
+    if (rst_n && reset_done) begin
+      if (desc0_valid && desc0_ready === 1'b1) begin
+        model.accept(desc0_data);
+        taken[0] = 1'b1;
+        accepted_total++;
+        accept_cycle[0] = cycle;
+      end
+      if (desc1_valid && desc1_ready === 1'b1) begin
+        model.accept(desc1_data);
+        taken[1] = 1'b1;
+        accepted_total++;
+        accept_cycle[1] = cycle;
+      end
+      if (desc0_valid && desc0_ready !== 1'b1 && !stalled) begin
+        last_stall_cycle = cycle;
+        stall_accepted = accepted_total;
+      end
+      stalled = desc0_valid && desc0_ready !== 1'b1;
+      if (model.ends != model_ends_seen) begin
+        model_ends_seen = model.ends;
+        source.restart();
+        if (verbose) begin
+          foreach (model.drain_beats[index]) begin
+            note($sformatf("expect %0d: %s", index, describe(model.drain_beats[index].data, model.drain_beats[index].last)));
+          end
+        end
+      end
+    end
+  end
+
+  // port rules
+
+  // report stream: a stalled beat stays, unchanged
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+                   rpt_tvalid && !rpt_tready |=> rpt_tvalid && $stable(rpt_tdata) && $stable(rpt_tlast))
+    else $error("rpt_tvalid fell or the beat changed before rpt_tready");
+
+  // report stream: known values, and tlast only on a trailer
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+                   !$isunknown({rpt_tvalid, desc0_ready, desc1_ready}))
+    else $error("rpt_tvalid or desc*_ready unknown");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+                   rpt_tvalid |-> !$isunknown({rpt_tdata, rpt_tlast}))
+    else $error("report beat unknown while rpt_tvalid is high");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+                   rpt_tvalid && rpt_tlast |-> rpt_tdata[255:252] == BEAT_TRAILER)
+    else $error("rpt_tlast on a beat other than the trailer");
+
+  // descriptor inputs: the bench holds an offer until it is taken
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+                   desc0_valid && !desc0_ready |=> desc0_valid && $stable(desc0_data))
+    else $error("desc0 offer withdrawn");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+                   desc1_valid && !desc1_ready |=> desc1_valid && $stable(desc1_data))
+    else $error("desc1 offer withdrawn");
+
+  // no transfer while the core is in reset
+  assert property (@(posedge clk) cycle > 2 && !rst_n && $past(!rst_n)
+                   |-> desc0_ready !== 1'b1 && desc1_ready !== 1'b1 && rpt_tvalid !== 1'b1)
+    else $error("ready or rpt_tvalid high during rst_n");
+
+  // waits
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_inputs_idle(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (queue0.size() > 0 || queue1.size() > 0 || offered[0] || offered[1]
+           || gap_left[0] > 0 || gap_left[1] > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("inputs not taken within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_report_idle(int limit = 12000);
+    longint start;
+    start = cycle;
+    while (model.drain_beats.size() > 0 || model.replies.size() > 0 || timer_armed) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d beats and %0d replies still missing after %0d cycles%s%s", model.drain_beats.size(),
+                       model.replies.size(), limit, model.drain_beats.size() > 0 ?
+                       $sformatf(", next %s", describe(model.drain_beats[0].data, model.drain_beats[0].last)) : "",
+                       model.replies.size() > 0 ? $sformatf(", first reply %s", describe(model.replies[0].data, 1'b0)) : ""));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    longint start;
+    start = cycle;
+    while (!(desc0_ready === 1'b1 && desc1_ready === 1'b1)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("desc*_ready not high within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    auto_mode[0] = AUTO_NONE;
+    auto_mode[1] = AUTO_NONE;
+    wait_inputs_idle();
+  endtask
+
+  // end the interval on desc0, wait for the drain and the clear
+  task automatic end_interval();
+    push(0, config_desc(OP_END, 64'd0));
+    wait_inputs_idle();
+    wait_report_idle();
+    wait_cycles(8);
+    wait_ready(600);
+  endtask
+
+  task automatic read_register(int port, logic [7:0] address);
+    push(port, config_desc(OP_READ, {56'd0, address}));
+  endtask
+
+  // Take each end of the window where desc0 starts to stall, when that comes
+  // soon. The buffers ahead of a saturated slice are then full at both ends.
+  task automatic window_point(output longint at_cycle, output longint at_count);
+    longint seen;
+    seen = last_stall_cycle;
+    for (int step = 0; step < 300; step++) begin
+      @(posedge clk);
+      if (last_stall_cycle != seen) begin
+        at_cycle = last_stall_cycle;
+        at_count = stall_accepted;
+        return;
+      end
+    end
+    at_cycle = cycle;
+    at_count = accepted_total;
+  endtask
+
+  // accepted descriptors per 1,000 cycles over a window
+  task automatic measure_rate(string figure, int cycles);
+    longint first_cycle;
+    longint first_count;
+    longint last_cycle;
+    longint last_count;
+    real rate;
+    window_point(first_cycle, first_count);
+    wait_cycles(cycles);
+    window_point(last_cycle, last_count);
+    rate = 1000.0 * real'(last_count - first_count) / real'(last_cycle - first_cycle);
+    $display("FIGURE %s %.1f", figure, rate);
+    note($sformatf("%s: %0d descriptors in %0d cycles", figure, last_count - first_count, last_cycle - first_cycle));
+  endtask
+
+  // resets
+
+  task automatic apply_core_reset(int cycles);
+    @(negedge clk);
+    auto_mode[0] = AUTO_NONE;
+    auto_mode[1] = AUTO_NONE;
+    queue0.delete();
+    queue1.delete();
+    gap_left[0] = 0;
+    gap_left[1] = 0;
+    offered[0] = 1'b0;
+    offered[1] = 1'b0;
+    taken[0] = 1'b0;
+    taken[1] = 1'b0;
+    desc0_valid <= 1'b0;
+    desc1_valid <= 1'b0;
+    rst_n = 1'b0;
+    reset_done = 1'b0;
+    ready_rise_cycle = -1;
+    model.reset();
+    model_ends_seen = 0;
+    source.restart();
+    trailers_received = 0;
+    timer_armed = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_started[slice] = 1'b0;
+    end
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    reset_done = 1'b1;
+  endtask
+
+  task automatic start_design();
+    trst_n = 1'b0;
+    tms = 1'b1;
+    rst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    trst_n = 1'b1;
+    apply_core_reset(20);
+    wait_ready(400);
+    note("design out of reset");
+  endtask
+
+  // TAP
+
+  task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_moves(logic [7:0] path, int steps);
+    logic unused;
+    for (int step = 0; step < steps; step++) begin
+      tap_step(path[step], 1'b0, unused);
+    end
+  endtask
+
+  // Test-Logic-Reset, then Run-Test/Idle
+  task automatic tap_reset();
+    tap_moves(8'b0001_1111, 6);
+  endtask
+
+  task automatic tap_shift(input logic [DR_BITS-1:0] data_in, input int length, output logic [DR_BITS-1:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+    end
+    tap_moves(8'b0000_0001, 2);
+  endtask
+
+  task automatic tap_ir(logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_ir_capture(instruction, captured);
+  endtask
+
+  task automatic tap_ir_capture(input logic [3:0] instruction, output logic [3:0] captured);
+    logic [DR_BITS-1:0] seen;
+    tap_moves(8'b0000_0011, 4);
+    tap_shift({{(DR_BITS - 4){1'b0}}, instruction}, 4, seen);
+    captured = seen[3:0];
+  endtask
+
+  task automatic tap_dr(input logic [DR_BITS-1:0] data_in, input int length, output logic [DR_BITS-1:0] data_out);
+    tap_moves(8'b0000_0001, 3);
+    tap_shift(data_in, length, data_out);
+  endtask
+
+  // one WIR for every slice, slice 0 nearest tdo; captured gets the WIRs in force before
+  task automatic scan_wir(input logic [2:0] instruction [SLICES], output logic [2:0] captured [SLICES]);
+    logic [DR_BITS-1:0] chain;
+    logic [DR_BITS-1:0] seen;
+    chain = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      chain[3 * slice +: 3] = instruction[slice];
+    end
+    tap_ir(IR_WIR);
+    tap_dr(chain, 3 * SLICES, seen);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      captured[slice] = seen[3 * slice +: 3];
+    end
+  endtask
+
+  task automatic set_wir(logic [2:0] instruction [SLICES]);
+    logic [2:0] captured [SLICES];
+    scan_wir(instruction, captured);
+  endtask
+
+  task automatic set_all_wir(logic [2:0] instruction);
+    logic [2:0] each [SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      each[slice] = instruction;
+    end
+    set_wir(each);
+  endtask
+
+  // length of the chain between tdi and tdo, from a walking pattern
+  task automatic chain_length(output int length);
+    logic [DR_BITS-1:0] pattern;
+    logic [DR_BITS-1:0] seen;
+    bit aligned;
+    pattern = '0;
+    pattern[63:0] = 64'hC3A5_0F96_5AA5_3C01;
+    tap_dr(pattern, 64, seen);
+    length = -1;
+    for (int delay = 1; delay < 32 && length < 0; delay++) begin
+      aligned = 1'b1;
+      for (int index = delay; index < 64; index++) begin
+        if (seen[index] !== pattern[index - delay]) begin
+          aligned = 1'b0;
+        end
+      end
+      if (aligned) begin
+        length = delay;
+      end
+    end
+  endtask
+
+  task automatic run_mbist_all(bit cut_short);
+    logic [DR_BITS-1:0] start;
+    logic [DR_BITS-1:0] status;
+    bit all_done;
+
+    // enter mbist; every slice loses its contents here
+    set_all_wir(WS_MBIST);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.clear_slice(slice);
+    end
+    source.restart();
+    note("every wrapper in WS_MBIST");
+
+    // start every controller
+    start = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      start[4 * slice] = 1'b1;
+    end
+    tap_ir(IR_WDR);
+    tap_dr(start, 4 * SLICES, status);
+    note("MBIST started on every slice");
+    if (cut_short) begin
+      return;
+    end
+
+    // poll done and fail
+    for (int poll = 0; poll < 12; poll++) begin
+      wait_cycles(1500);
+      tap_dr('0, 4 * SLICES, status);
+      all_done = 1'b1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (status[4 * slice + 1] !== 1'b1) begin
+          all_done = 1'b0;
+        end
+      end
+      note($sformatf("MBIST poll %0d: done %b fail %b running %b", poll,
+                     {status[29], status[25], status[21], status[17], status[13], status[9], status[5], status[1]},
+                     {status[30], status[26], status[22], status[18], status[14], status[10], status[6], status[2]},
+                     {status[31], status[27], status[23], status[19], status[15], status[11], status[7], status[3]}));
+      if (all_done) begin
+        break;
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (status[4 * slice + 1] !== 1'b1) begin
+        fail($sformatf("MBIST of slice %0d not done", slice));
+      end else if (status[4 * slice + 2] !== 1'b0) begin
+        fail($sformatf("MBIST of slice %0d failed", slice));
+      end else begin
+        note($sformatf("MBIST of slice %0d passed", slice));
+      end
+    end
+
+    // leave mbist; each slice clears
+    set_all_wir(WS_BYPASS);
+    note("every wrapper back in WS_BYPASS");
+  endtask
+
+  // runs
+
+  // full churn on every slice, the peak workload
+  task automatic run_workload();
+    cycle_limit = 40000;
+    start_design();
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+
+    note("full churn, new flows that beat the root, both inputs every cycle");
+    auto_mask = 8'hFF;
+    auto_mode[0] = AUTO_CHURN;
+    auto_mode[1] = AUTO_CHURN;
+    wait_cycles(1500);
+    $display("FIGURE workload_from_ns %0d", $time);
+    measure_rate("desc_per_kcycle", 4000);
+    $display("FIGURE workload_to_ns %0d", $time);
+
+    // end the interval, a newcomer for the next one beside it on desc1
+    stop_traffic();
+    push_pair(config_desc(OP_END, 64'd0), packet_desc(churn_flow(8'hFF)));
+    wait_inputs_idle();
+    note($sformatf("interval ended after %0d admissions and %0d space refusals so far",
+                   model.total_admitted, model.total_space_refused));
+    wait_report_idle();
+    note("drain of the full heaps checked");
+    wait_ready(600);
+    end_interval();
+  endtask
+
+  // throughput of one slice
+  task automatic run_slice_rate();
+    flow_t flow;
+    cycle_limit = 40000;
+    start_design();
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+
+    // one flow into slice 0 every cycle
+    note("one flow into slice 0 every cycle");
+    same_flow = random_flow(0, 16'd1500, 8'h00);
+    auto_mode[0] = AUTO_SAME;
+    wait_cycles(300);
+    measure_rate("slice_same_flow_per_kcycle", 2000);
+    stop_traffic();
+
+    // established flows with spread keys into slice 5
+    note("64 established flows, spread keys, into slice 5");
+    for (int count = 0; count < 64; count++) begin
+      push(0, packet_desc(churn_flow(8'h20)));
+    end
+    wait_inputs_idle();
+    wait_cycles(200);
+    foreach (known_flows[print]) begin
+      if (int'(print[63:61]) == 5 && model.slot_of(print) >= 0) begin
+        spread_flows.push_back(known_flows[print]);
+      end
+    end
+    note($sformatf("%0d of them in the table", spread_flows.size()));
+    auto_mode[0] = AUTO_SPREAD;
+    wait_cycles(300);
+    measure_rate("slice_spread_per_kcycle", 2000);
+    stop_traffic();
+
+    // admissions into slice 2
+    note("new flows that beat the root into slice 2");
+    auto_mask = 8'h04;
+    auto_mode[0] = AUTO_CHURN;
+    wait_cycles(300);
+    measure_rate("slice_admit_per_kcycle", 2000);
+    stop_traffic();
+    note($sformatf("slice 2 holds %0d flows", model.flows_in_heap(2)));
+
+    end_interval();
+    note("drain checked");
+  endtask
+
+  // configuration writes and reads on both inputs
+  task automatic run_config();
+    flow_t flows [8];
+    logic [63:0] weights;
+    logic [63:0] weights_class3_off;
+    cycle_limit = 40000;
+    start_design();
+
+    // registers after reset
+    note("register reads after reset");
+    for (int address = 0; address < 8; address++) begin
+      read_register(address % 2, 8'(address));
+    end
+    push_pair(config_desc(OP_READ, 64'h0F), config_desc(OP_READ, 64'hFF));
+    for (int address = 8'h10; address < 8'h20; address++) begin
+      read_register(address % 2, 8'(address));
+    end
+    wait_inputs_idle();
+    wait_report_idle();
+
+    // weight writes against packets in the same cycle
+    note("weights on one input, packets on the other in the same cycle");
+    weights = 64'h0807_0605_0403_0201;
+    weights_class3_off = 64'h0807_0605_0003_0201;
+    push(1, config_desc(OP_WEIGHTS, weights));
+    push(0, config_desc(OP_READ, 64'h02));
+    wait_inputs_idle();
+    for (int index = 0; index < 8; index++) begin
+      flows[index] = random_flow(index, 16'(100 + 50 * index), 8'h60);
+    end
+    push_pair(packet_desc(flows[0]), config_desc(OP_WEIGHTS, weights_class3_off));
+    push_pair(config_desc(OP_WEIGHTS, weights), packet_desc(flows[1]));
+    push_pair(config_desc(OP_WEIGHTS, weights_class3_off), packet_desc(flows[2]));
+    push_pair(packet_desc(flows[3]), config_desc(OP_WEIGHTS, weights));
+    push_pair(config_desc(OP_WEIGHTS, weights_class3_off), config_desc(OP_READ, 64'h02));
+    push_pair(config_desc(OP_READ, 64'h02), config_desc(OP_WEIGHTS, weights));
+    wait_inputs_idle();
+    if (model.slot_of(print_of_flow(flows[0])) < 0 || model.slot_of(print_of_flow(flows[1])) < 0
+        || model.weight0_packets[2] != 24'd1 || model.weight0_packets[3] != 24'd1) begin
+      fail("weight cases did not reach the intended outcomes in the model");
+    end
+
+    // weight 0 on a flow in the table
+    note("weight 0 on a flow in the table");
+    push(0, config_desc(OP_WEIGHTS, weights_class3_off));
+    for (int count = 0; count < 5; count++) begin
+      push(0, packet_desc(flows[0]));
+    end
+    push(0, config_desc(OP_WEIGHTS, weights));
+    flows[0].traffic_class = 8'h20;
+    push(0, packet_desc(flows[0]));
+    wait_inputs_idle();
+
+    // status reads around packets of the same slice in one cycle
+    note("slice status reads beside packets of that slice");
+    push_pair(packet_desc(flows[4]), config_desc(OP_READ, 64'h14));
+    push_pair(config_desc(OP_READ, 64'h15), packet_desc(flows[5]));
+    push_pair(packet_desc(flows[4]), config_desc(OP_READ, 64'h1C));
+    push_pair(config_desc(OP_READ, 64'h05), packet_desc(flows[6]));
+    push_pair(packet_desc(flows[6]), config_desc(OP_READ, 64'h05));
+    wait_inputs_idle();
+    wait_report_idle();
+
+    // seed write on desc1 with a packet on desc0, then packets at once on desc0
+    note("seed on desc1, packets on desc0 in the same and the next cycles");
+    flows[7] = random_flow(7, 16'd700, 8'h00);
+    push_pair(packet_desc(flows[7]), config_desc(OP_SEED, 64'h0123_4567_89AB_CDEF));
+    for (int count = 0; count < 6; count++) begin
+      push(0, packet_desc(random_flow(-1, 16'(64 + count), 8'h00)));
+    end
+    push(0, packet_desc(flows[7]));
+    wait_inputs_idle();
+    wait_report_idle();
+    wait_ready(600);
+
+    // seed write on desc0 with a packet on desc1 in the same cycle
+    note("seed on desc0, packet on desc1 in the same cycle");
+    push_pair(config_desc(OP_SEED, 64'hFEDC_BA98_7654_3210), packet_desc(flows[7]));
+    for (int count = 0; count < 6; count++) begin
+      push(1, packet_desc(random_flow(-1, 16'(1000 + count), 8'h40)));
+    end
+    push(0, config_desc(OP_READ, 64'h01));
+    wait_inputs_idle();
+    wait_report_idle();
+    wait_ready(600);
+
+    // interval length, unknown opcodes and the counters
+    note("interval length, unknown opcodes, counters");
+    push(0, config_desc(OP_INTERVAL, 64'h0000_0000_0012_3456));
+    push(1, config_desc(OP_READ, 64'h03));
+    push(0, config_desc(OP_INTERVAL, 64'd0));
+    push(0, config_desc(8'h00, 64'hFFFF_FFFF_FFFF_FFFF));
+    push(1, config_desc(8'h06, 64'hFFFF_FFFF_FFFF_FFFF));
+    push(1, config_desc(8'hFF, 64'hFFFF_FFFF_FFFF_FFFF));
+    wait_inputs_idle();
+    push_pair(config_desc(OP_READ, 64'h03), config_desc(OP_READ, 64'h02));
+    push_pair(config_desc(OP_READ, 64'h04), config_desc(OP_READ, 64'h05));
+    push_pair(config_desc(OP_READ, 64'h00), config_desc(OP_READ, 64'h01));
+    wait_inputs_idle();
+    wait_report_idle();
+
+    // every slice status after traffic to every slice
+    note("status of every slice after mixed traffic");
+    auto_mask = 8'hFF;
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+    auto_mode[0] = AUTO_MIX;
+    auto_mode[1] = AUTO_MIX;
+    wait_cycles(300);
+    stop_traffic();
+    for (int address = 8'h10; address < 8'h20; address++) begin
+      read_register(address % 2, 8'(address));
+    end
+    wait_inputs_idle();
+    end_interval();
+    push_pair(config_desc(OP_READ, 64'h04), config_desc(OP_READ, 64'h05));
+    wait_inputs_idle();
+    wait_report_idle();
+    note("replies and drains checked");
+  endtask
+
+  // drain under back-pressure, descriptors in flight at the end, the timer
+  task automatic run_drain();
+    flow_t flow;
+    cycle_limit = 60000;
+    start_design();
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+
+    note("mixed traffic on every slice");
+    auto_mask = 8'hFF;
+    auto_mode[0] = AUTO_MIX;
+    auto_mode[1] = AUTO_MIX;
+    wait_cycles(1200);
+    auto_mode[0] = AUTO_NONE;
+    auto_mode[1] = AUTO_NONE;
+
+    // both inputs carry packets to every slice up to the cycle before the end
+    note("packets to every slice in the cycles before End interval");
+    for (int step = 0; step < 8; step++) begin
+      push_pair(packet_desc(random_flow(step, 16'd300, 8'h00)),
+                packet_desc(random_flow((step + 4) % 8, 16'd400, 8'h20)));
+    end
+    for (int step = 0; step < 8; step++) begin
+      flow = recent_flows[$urandom_range(recent_flows.size() - 1)];
+      push_pair(packet_desc(flow), packet_desc(churn_flow(8'(1 << step))));
+    end
+    push_pair(config_desc(OP_END, 64'd0), packet_desc(random_flow(3, 16'd500, 8'h00)));
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    wait_inputs_idle();
+    wait_cycles(400);
+    ready_mode = READY_HOLD;
+    wait_cycles(300);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_report_idle(30000);
+    note("drain under back-pressure checked");
+    ready_mode = READY_ALWAYS;
+    wait_ready(600);
+
+    // interval timer with idle inputs around its expiry
+    note("interval timer of 2500 cycles");
+    push(0, config_desc(OP_INTERVAL, 64'd2500));
+    wait_inputs_idle();
+    auto_mode[0] = AUTO_MIX;
+    auto_mode[1] = AUTO_MIX;
+    wait_cycles(1800);
+    stop_traffic();
+    timer_armed = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    wait_report_idle(8000);
+    ready_mode = READY_ALWAYS;
+    wait_ready(600);
+    push(0, config_desc(OP_INTERVAL, 64'd0));
+    push(1, config_desc(OP_READ, 64'h03));
+    wait_inputs_idle();
+    wait_report_idle();
+    note("timer drain checked, timer off");
+
+    // one more interval, ended by hand
+    auto_mode[0] = AUTO_MIX;
+    wait_cycles(200);
+    stop_traffic();
+    end_interval();
+  endtask
+
+  // core reset and TAP reset, each alone, in mid-traffic
+  task automatic run_reset();
+    longint released;
+    longint first_ready;
+    logic [DR_BITS-1:0] status;
+    flow_t first_flows [2];
+    cycle_limit = 60000;
+    start_design();
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+
+    // fill every heap
+    note("churn until every heap is full");
+    auto_mask = 8'hFF;
+    auto_mode[0] = AUTO_CHURN;
+    auto_mode[1] = AUTO_CHURN;
+    for (int wait_count = 0; wait_count < 100; wait_count++) begin
+      bit full;
+      wait_cycles(100);
+      full = 1'b1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        full &= model.heap_full(slice);
+      end
+      if (full) begin
+        break;
+      end
+    end
+    wait_cycles(100);
+    note("every heap full; core reset with traffic running");
+
+    // core reset alone, then descriptors waiting as ready rises
+    apply_core_reset(16);
+    released = cycle;
+    first_flows[0] = random_flow(0, 16'd1500, 8'h00);
+    first_flows[1] = random_flow(6, 16'd64, 8'h00);
+    push(0, packet_desc(first_flows[0]));
+    push(1, packet_desc(first_flows[1]));
+    wait_inputs_idle(1000);
+    first_ready = ready_rise_cycle;
+    note($sformatf("ready rose %0d cycles after rst_n; desc0 taken at %0d, desc1 at %0d",
+                   first_ready - released, accept_cycle[0] - released, accept_cycle[1] - released));
+    $display("FIGURE reset_to_ready_cycles %0d", first_ready - released);
+    if (first_ready - released < 250 || first_ready - released > 262) begin
+      fail($sformatf("ready rose %0d cycles after rst_n, not 256", first_ready - released));
+    end
+    if (accept_cycle[0] != first_ready) begin
+      fail("the descriptor waiting on desc0 was not taken in the first ready cycle");
+    end
+
+    // TAP reset alone with traffic running
+    note("TAP reset alone with traffic running");
+    auto_mode[0] = AUTO_CHURN;
+    auto_mode[1] = AUTO_CHURN;
+    wait_cycles(400);
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    trst_n = 1'b1;
+    wait_cycles(400);
+    stop_traffic();
+    wait_cycles(300);
+
+    // TAP reset in mid-BIST, with traffic waiting
+    note("TAP reset in mid-BIST");
+    tap_reset();
+    run_mbist_all(1'b1);
+    auto_mode[0] = AUTO_CHURN;
+    auto_mode[1] = AUTO_CHURN;
+    wait_cycles(1000);
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    note("TAP reset during MBIST");
+    wait_cycles(600);
+    stop_traffic();
+
+    // a run cut short leaves no result
+    wait_cycles(200);
+    tap_reset();
+    set_all_wir(WS_MBIST);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.clear_slice(slice);
+    end
+    source.restart();
+    tap_ir(IR_WDR);
+    tap_dr('0, 4 * SLICES, status);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (status[4 * slice + 1 +: 3] !== 3'b000) begin
+        fail($sformatf("slice %0d: MBIST register reads %b after a run cut short", slice, status[4 * slice +: 4]));
+      end
+    end
+    set_all_wir(WS_BYPASS);
+    note("no MBIST result left after the TAP reset");
+    auto_mode[0] = AUTO_CHURN;
+    auto_mode[1] = AUTO_CHURN;
+    wait_cycles(300);
+    stop_traffic();
+    end_interval();
+    note("drain after both resets checked");
+  endtask
+
+  // TAP, wrappers and MBIST
+  task automatic run_tap();
+    logic [DR_BITS-1:0] seen;
+    logic [2:0] instructions [SLICES];
+    logic [2:0] captured_wir [SLICES];
+    logic [3:0] captured_ir;
+    logic [159:0] record;
+    int length;
+    bit found;
+    cycle_limit = 80000;
+    start_design();
+
+    // IDCODE after reset, then by instruction
+    tap_moves(8'b0000_0000, 1);
+    tap_dr('0, 32, seen);
+    if (seen[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after reset reads %h", seen[31:0]));
+    end
+    tap_ir(IR_IDCODE);
+    tap_dr('0, 32, seen);
+    if (seen[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE reads %h", seen[31:0]));
+    end else begin
+      note($sformatf("IDCODE %h", seen[31:0]));
+    end
+
+    // IR capture
+    tap_ir_capture(IR_BYPASS, captured_ir);
+    if (captured_ir !== 4'b0001) begin
+      fail($sformatf("Capture-IR loads %b, not 0001", captured_ir));
+    end
+
+    // WIR read-back, every code but WS_MBIST and WS_SAMPLE
+    for (int slice = 0; slice < SLICES; slice++) begin
+      instructions[slice] = (slice % 6 == 0) ? WS_BYPASS : 3'(slice % 6 + 2);
+    end
+    set_wir(instructions);
+    scan_wir(instructions, captured_wir);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (captured_wir[slice] !== instructions[slice]) begin
+        fail($sformatf("WIR of slice %0d reads back %b, not %b", slice, captured_wir[slice], instructions[slice]));
+      end
+    end
+    tap_ir(IR_WDR);
+    chain_length(length);
+    if (length != SLICES) begin
+      fail($sformatf("chain under unused WIR codes is %0d long, not %0d", length, SLICES));
+    end
+
+    // chain lengths
+    tap_ir(IR_BYPASS);
+    chain_length(length);
+    note($sformatf("BYPASS length %0d", length));
+    if (length != 1) begin
+      fail($sformatf("BYPASS length %0d, not 1", length));
+    end
+    tap_ir(4'b0111);
+    chain_length(length);
+    if (length != 1) begin
+      fail($sformatf("unused instruction length %0d, not 1", length));
+    end
+    set_all_wir(WS_BYPASS);
+    tap_ir(IR_WDR);
+    chain_length(length);
+    note($sformatf("WS_BYPASS chain length %0d", length));
+    if (length != SLICES) begin
+      fail($sformatf("WS_BYPASS chain length %0d, not %0d", length, SLICES));
+    end
+
+    // MBIST of every slice
+    run_mbist_all(1'b0);
+
+    // fill slice 0, then hold the drain to sample its ports
+    note("fill slice 0, end the interval, stall the report output");
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+    auto_mask = 8'h01;
+    auto_mode[0] = AUTO_CHURN;
+    auto_mode[1] = AUTO_CHURN;
+    wait_cycles(700);
+    stop_traffic();
+    note($sformatf("slice 0 holds %0d flows", model.flows_in_heap(0)));
+    ready_mode = READY_HOLD;
+    push(0, config_desc(OP_END, 64'd0));
+    wait_inputs_idle();
+    wait_cycles(400);
+
+    // sample slice 0's boundary while its output is stalled
+    for (int slice = 0; slice < SLICES; slice++) begin
+      instructions[slice] = WS_BYPASS;
+    end
+    instructions[0] = WS_SAMPLE;
+    set_wir(instructions);
+    tap_ir(IR_WDR);
+    tap_dr('0, WBR_BITS, seen);
+    record = seen[345:186];
+    note($sformatf("WBR: lane valid %b %b, credits %b %b, out_valid %b, out_last %b, out_data %s",
+                   seen[0], seen[91], seen[183], seen[184], seen[185], seen[346],
+                   describe({4'h1, 92'd0, record}, 1'b0)));
+    found = 1'b0;
+    foreach (model.drain_beats[index]) begin
+      if (model.drain_beats[index].slice == 0 && model.drain_beats[index].data[159:0] === record) begin
+        found = 1'b1;
+      end
+    end
+    if (seen[0] !== 1'b0 || seen[91] !== 1'b0 || seen[183] !== 1'b0 || seen[184] !== 1'b0) begin
+      fail("WBR: lane valid or credit high while the inputs are held");
+    end
+    if (seen[185] !== 1'b1 || seen[346] !== 1'b0 || !found) begin
+      fail("WBR: slice 0's stalled output is not one of its flow records");
+    end
+    set_all_wir(WS_BYPASS);
+    ready_mode = READY_ALWAYS;
+    wait_report_idle();
+    wait_ready(600);
+    note("drain after the sample checked");
+
+    // traffic after MBIST on every slice
+    auto_mask = 8'hFF;
+    auto_mode[0] = AUTO_MIX;
+    auto_mode[1] = AUTO_MIX;
+    wait_cycles(600);
+    stop_traffic();
+    end_interval();
+  endtask
+
+  // directed hazard cases
+  task automatic run_cases();
+    flow_t slot0_flow;
+    flow_t flow;
+    flow_t other;
+    flow_t set_flows [5];
+    logic [63:0] print;
+    logic [63:0] other_print;
+    logic [45:0] root;
+    logic [63:0] root_print;
+    logic [35:0] first_rank;
+    logic [35:0] second_rank;
+    flow_t root_flow;
+    int target;
+    int shared;
+    int fillers;
+    cycle_limit = 60000;
+    start_design();
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+
+    // a flow in slot 0 during the first fill
+    note("flow in slot 0 of slice 0, then the first fill");
+    slot0_flow = flow_in_set(0, 9'd0, 16'd65535, 8'hE0);
+    push(0, packet_desc(slot0_flow));
+    wait_inputs_idle();
+    if (model.slot_of(print_of_flow(slot0_flow)) != 0) begin
+      fail("slot 0 flow not in slot 0 in the model");
+    end
+
+    // one new flow on both inputs in one cycle, into each slice
+    note("one new flow on both inputs in one cycle, 1500 and 64 bytes, every slice");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      flow = random_flow(slice, 16'd1500, 8'h00);
+      other = flow;
+      other.bytes = 16'd64;
+      push_pair(packet_desc(flow), packet_desc(other));
+    end
+    wait_inputs_idle();
+
+    // a full set in slice 4
+    note("full set in slice 4: space refusals and signatures");
+    set_flows[0] = flow_in_set(4, 9'd77, 16'd200, 8'h00);
+    for (int index = 1; index < 5; index++) begin
+      set_flows[index] = flow_in_set(4, 9'd77, 16'(200 + index), 8'h00);
+    end
+    push(0, packet_desc(set_flows[0]));
+    push(0, packet_desc(set_flows[1]));
+    wait_inputs_idle();
+    for (int count = 0; count < 12; count++) begin
+      push(count % 2, packet_desc(set_flows[2]));
+    end
+    wait_inputs_idle();
+    if (model.space_flows[4] != 24'd1 || model.space_packets[4] != 24'd12) begin
+      fail($sformatf("the refused flow did not count once as a flow in the model: %0d flows, %0d packets, %0d updates, %0d admitted", model.space_flows[4], model.space_packets[4], model.updates[4], model.admissions[4]));
+    end
+    push(1, packet_desc(set_flows[3]));
+    push(1, packet_desc(set_flows[2]));
+    push(0, packet_desc(set_flows[4]));
+    push(0, packet_desc(set_flows[0]));
+    wait_inputs_idle();
+    note($sformatf("slice 4: space flows %0d, packets %0d", model.space_flows[4], model.space_packets[4]));
+
+    // fill slices 0 to 3
+    note("fill slices 0 to 3");
+    auto_mask = 8'h0F;
+    auto_mode[0] = AUTO_CHURN;
+    auto_mode[1] = AUTO_CHURN;
+    for (int wait_count = 0; wait_count < 60; wait_count++) begin
+      wait_cycles(100);
+      if (model.heap_full(0) && model.heap_full(1) && model.heap_full(2) && model.heap_full(3)) begin
+        break;
+      end
+    end
+    stop_traffic();
+    push(1, packet_desc(slot0_flow));
+    push(1, packet_desc(slot0_flow));
+    wait_inputs_idle();
+    wait_cycles(100);
+
+    // a root flow updated while it is evicted, its slot taken at once
+    note("root flow of slice 1 updated while a newcomer evicts it");
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      root = model.heap[1][0];
+      root_print = model.print_in_slot(1, root[9:0]);
+      if (known_flows.exists(root_print) && (root[9] == 1'b0 || model.valid[1][{~root[9], root[8:0]}])) begin
+        break;
+      end
+      push(0, packet_desc(churn_flow(8'h02)));
+      wait_inputs_idle();
+    end
+    root_flow = known_flows[root_print];
+    do begin
+      flow = churn_flow(8'h02);
+      print = print_of_flow(flow);
+    end while (print[8:0] == root[8:0] || model.set_full(1, print[8:0]));
+    other = flow_in_set(1, root[8:0], 16'd65535, 8'hE0);
+    for (int count = 0; count < 24; count++) begin
+      root_flow.bytes = 16'(100 + count);
+      push(0, packet_desc(root_flow));
+    end
+    push_gap(1, 3);
+    push(1, packet_desc(flow));
+    push_gap(1, 2);
+    push(1, packet_desc(other));
+    wait_inputs_idle();
+    if (model.slot_of(print_of_flow(other)) != int'(root[9:0])) begin
+      fail("the newcomer did not take the evicted root's slot in the model");
+    end
+    wait_cycles(100);
+
+    // back-to-back replace-root operations along one path
+    note("back-to-back replace-root operations on one heap path in slice 2");
+    target = 7;
+    fillers = 0;
+    while (target <= 8 && fillers < 1500) begin
+      flow = churn_flow(8'h04);
+      other = churn_flow(8'h04);
+      print = print_of_flow(flow);
+      other_print = print_of_flow(other);
+      first_rank = rank_of(print, flow.bytes, model.weight_of(flow.traffic_class));
+      second_rank = rank_of(other_print, other.bytes, model.weight_of(other.traffic_class));
+      shared = model.shared_levels(2, first_rank, second_rank);
+      if (shared >= target && print[8:0] != other_print[8:0]
+          && !model.set_full(2, print[8:0]) && !model.set_full(2, other_print[8:0])) begin
+        wait_cycles(60);
+        push(0, packet_desc(flow));
+        push(0, packet_desc(other));
+        wait_inputs_idle();
+        note($sformatf("two newcomers share the path down to level %0d after %0d fillers", shared - 1, fillers));
+        target++;
+      end else begin
+        push(0, packet_desc(flow));
+        wait_inputs_idle();
+        fillers++;
+      end
+    end
+    if (target <= 8) begin
+      fail($sformatf("no back-to-back pair shared the path down to level %0d", target - 1));
+    end
+    wait_cycles(100);
+
+    // refused by rank, then a packet right behind it beats the root
+    note("first packet refused by rank, the next beats the root, gaps 0 to 6");
+    for (int gap = 0; gap <= 6; gap++) begin
+      do begin
+        flow = random_flow(3, 16'd1, 8'h00);
+        print = print_of_flow(flow);
+      end while (model.set_full(3, print[8:0])
+                 || rank_of(print, 16'd1, model.weight_of(8'h00)) < model.root_rank(3));
+      other = flow;
+      other.bytes = 16'd65535;
+      other.traffic_class = 8'hE0;
+      if (gap == 0) begin
+        push_pair(packet_desc(flow), packet_desc(other));
+      end else begin
+        push(0, packet_desc(flow));
+        push_gap(0, gap - 1);
+        push(0, packet_desc(other));
+      end
+      wait_inputs_idle();
+      if (model.slot_of(print) < 0) begin
+        fail($sformatf("gap %0d: the second packet was not admitted in the model", gap));
+      end
+      wait_cycles(40);
+    end
+
+    end_interval();
+    note("drain of every case checked");
+  endtask
+
+  // main
+
+  initial begin
+    model = new();
+    source = new(model);
+    verbose = $test$plusargs("verbose");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_started[slice] = 1'b0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    note("start");
+    case (test_name)
+      "workload": run_workload();
+      "slice_rate": run_slice_rate();
+      "config": run_config();
+      "drain": run_drain();
+      "reset": run_reset();
+      "tap": run_tap();
+      "cases": run_cases();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    // every expected beat must have arrived
+    if (model.drain_beats.size() != 0 || model.replies.size() != 0) begin
+      fail($sformatf("%0d beats and %0d replies never arrived", model.drain_beats.size(), model.replies.size()));
+    end
+    note($sformatf("%0d descriptors accepted, %0d report beats checked, %0d cycles",
+                   accepted_total, beats_received, cycle));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s (first of %0d errors)", first_error, errors);
+    end
+    $finish;
+  end
+
+endmodule
