@@ -266,7 +266,7 @@ module fsr_drain
 
   // check the record queue
   records_fit: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     count + 3'(push) - 3'(pop) <= 3'(DEPTH)
   );
 

@@ -421,22 +421,22 @@ module fsr_heap
 
   // check the request rules
   insert_spacing: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     insert_valid |=> !insert_valid
   );
 
   insert_when_ready: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     insert_valid |-> !clear_busy && !clear_start && !read_valid && !bist_mode
   );
 
   read_when_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid |-> !busy && !clear_busy
   );
 
   clear_when_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     clear_start |-> !busy
   );
 
@@ -445,7 +445,7 @@ module fsr_heap
   // the parent written one cycle before.
   for (genvar k = 0; k < LEVELS - 1; k++) begin : g_order_children
     heap_order_children: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       stage_valid[k] |->
         node_write[k][NODE_WIDTH-1:SLOT_WIDTH] >= child_left[k][NODE_WIDTH-1:SLOT_WIDTH] &&
         node_write[k][NODE_WIDTH-1:SLOT_WIDTH] >= child_right[k][NODE_WIDTH-1:SLOT_WIDTH]
@@ -464,7 +464,7 @@ module fsr_heap
     end
 
     heap_order_parent: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       stage_valid[k] |->
         parent_node[k][NODE_WIDTH-1:SLOT_WIDTH] >= node_write[k][NODE_WIDTH-1:SLOT_WIDTH]
     );

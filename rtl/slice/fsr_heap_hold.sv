@@ -47,7 +47,7 @@ module fsr_heap_hold #(
   assign child_right = forward && hold_position[0] ? hold_node : bank_right;
 
   held_write_overrun: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_valid && hold_valid && bank_read)
   );
 

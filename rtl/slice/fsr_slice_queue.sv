@@ -91,13 +91,13 @@ module fsr_slice_queue
 
   // check the top's credits
   queue_never_overflows: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     count + (POINTER_WIDTH + 1)'(write_count) - (POINTER_WIDTH + 1)'(read_enable)
       <= (POINTER_WIDTH + 1)'(QUEUE_DEPTH)
   );
 
   queue_read_when_valid: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     read_enable |-> head_valid
   );
 

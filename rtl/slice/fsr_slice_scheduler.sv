@@ -162,7 +162,7 @@ module fsr_slice_scheduler
 
   // check the pairing rule
   second_follows_first: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     take_second |-> $past(take_first)
   );
 
