@@ -238,7 +238,8 @@ Register map
    * - 8'h04
      - INTERVALS
      - 0
-     - Number of completed intervals.
+     - Number of completed intervals. It increments when the trailer beat
+       is accepted.
    * - 8'h05
      - ACCEPTED
      - 0

@@ -40,6 +40,8 @@ bench-all: $(BENCH_DIR)/obj/fsr_tb
 	echo "every run passed"
 
 # one run in the four-state simulator: make bench-sim TEST=reset
+bench-sim: SHELL := /bin/bash
+bench-sim: .SHELLFLAGS := -o pipefail -c
 bench-sim:
 	@mkdir -p $(BENCH_DIR)
 	$(SIM) --top fsr_tb --timescale 1ns/1ps --threads 1 \
