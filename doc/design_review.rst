@@ -29,7 +29,7 @@ First review
        levels 6, 7 and 8, inside the child-read cycle, including the holding
        register of the single-port banks.
      - Heap unit bench (back-to-back operations along one path); heap-order
-       assertions in ``fsr_heap``; ``+test=directed`` (R1 case).
+       assertions in ``fsr_heap``; ``+test=cases`` (R1 case).
    * - R2
      - A root flow updated while it is evicted writes its counts over the
        newcomer in its old slot; a read just before the newcomer's write sees
@@ -39,7 +39,7 @@ First review
        one table stage, so a retired slot's valid bit is clear before the
        next operation's tag compare. The previous operation's write is
        forwarded on a {way, set} match. An empty root retires nothing.
-     - ``+test=directed`` (update during eviction, admission into a freed
+     - ``+test=cases`` (update during eviction, admission into a freed
        slot, flow in slot 0 during the first fill).
    * - R3
      - With 511 flows in 512 two-way sets, about 29% of sets are full in
@@ -68,7 +68,7 @@ First review
      - Both lanes pass the same number of register stages to every slice,
        and the two descriptors of one acceptance cycle reach the centre as a
        pair.
-     - ``+test=directed`` (one new flow on both inputs in one cycle, 1,500
+     - ``+test=cases`` (one new flow on both inputs in one cycle, 1,500
        and 64 bytes, into a slice of each column).
    * - R6
      - A core reset clears flop levels and the valid vector but not the 448
@@ -76,7 +76,7 @@ First review
      - high
      - The end of ``rst_n`` starts every slice's clear, and ``desc*_ready``
        rises 256 cycles after reset.
-     - ``+test=resets`` (core reset mid-traffic with a full heap, access in
+     - ``+test=reset`` (core reset mid-traffic with a full heap, access in
        the first ready cycle); the four-state run after reset.
    * - R7
      - A TAP reset during MBIST switches the SRAM muxes inside a ``clk``
@@ -85,7 +85,7 @@ First review
      - The wrapper mode reaches ``clk`` through ``fsr_sync`` into a mode
        register; every exit from ``mbist`` stops the controller and runs the
        clear before traffic resumes.
-     - ``+test=resets`` (``trst_n`` mid-traffic and mid-BIST, then traffic).
+     - ``+test=reset`` (``trst_n`` mid-traffic and mid-BIST, then traffic).
    * - R8
      - A descriptor accepted in the interval's last cycle reaches its slice
        after a separately started drain has read and cleared it.
@@ -93,7 +93,7 @@ First review
      - An end-of-interval marker follows the last descriptor down both lanes;
        a slice drains once both markers have left its queue and its
        pipelines are idle.
-     - ``+test=interval`` (descriptors in flight to every slice in the cycles
+     - ``+test=drain`` (descriptors in flight to every slice in the cycles
        before an End interval descriptor).
    * - R9
      - Taking a configuration alone would need ``desc1_ready`` to react to
@@ -152,7 +152,7 @@ Second review
        spare bits; a newcomer whose signature matches is counted as a packet
        only. The remaining error (signature aliasing, signatures replaced by
        later refusals in the same set) is given by the model.
-     - ``+test=directed`` (one refused flow sending many packets counts as
+     - ``+test=cases`` (one refused flow sending many packets counts as
        one flow).
    * - S3
      - A packet that joins a newcomer in flight is lost when that newcomer is
@@ -161,5 +161,5 @@ Second review
      - Operations are decided in sequence order; a second packet of the same
        flow in one operation is evaluated after the first packet's outcome,
        as a newcomer on its own rank if the first was refused.
-     - ``+test=directed`` (first packet refused by rank, next packet beats
+     - ``+test=cases`` (first packet refused by rank, next packet beats
        the root, with and without a gap).
