@@ -1,0 +1,305 @@
+Top floorplan
+=============
+
+The top (``fsr_top``) places its eight slices in two rows of four around a
+horizontal spine. The lower row (``u_slice0`` to ``u_slice3``, left to right)
+stands in R0 and the upper row (``u_slice4`` to ``u_slice7``) is mirrored
+about the x axis, so that the pins of every slice face the spine. Vertical
+channels separate the columns, and an end block at each end of the spine
+holds the ingress of its MAC, its hash unit and the side pins. The top's own
+cells sit only in the spine, the channels and the end blocks. No row runs
+under a slice.
+
+The scripts are in ``flow/top/``, and every number that they use is in
+``flow/top/settings.tcl``. The slice size is read from the slice abstract, so
+the die follows the slice without edits. The figures below come from the
+slice flow's abstract (212.112 um by 144.224 um) and the first synthesized top
+netlist.
+
+Sizes
+-----
+
+The columns are stepped on a grid of 0.432 um, the least common multiple of
+the site width (0.054 um) and the M5 pitch (0.048 um), so every slice has its
+M5 pins on the top's M5 tracks and its edges on whole sites. Both the end
+block and the column step are rounded down to that grid, so that no channel
+grows past its limit. The rows start on a grid of 0.192 um, the least common
+multiple of the M4 and M6 pitches. The slice height is 0.032 um more than a
+multiple of 0.192 um, so a mirrored copy one spine above keeps its M6 straps
+and reserved tracks on the top's M6 tracks. The floorplan script checks both
+and stops if a pin or strap is off track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Slice, W x H
+     - 212.112 x 144.224 um
+     - slice abstract
+   * - End block
+     - 29.808 um
+     - 30 um rounded down to 0.432 um
+   * - Column step
+     - 223.776 um
+     - W + 12 um rounded down to 0.432 um
+   * - Channel
+     - 11.664 um
+     - column step - W
+   * - Spine
+     - 12.000 um
+     - exact
+   * - Lower row at
+     - y = 0.384 um
+     - die margin of one row (0.27 um) rounded up to 0.192 um
+   * - Die
+     - 943.056 x 301.320 um
+     - 2 x 29.808 + 3 x 223.776 + W, and 2 H + 12 um, each on whole sites
+       and rows plus the margin
+
+The margin of 0.216 um (four sites) at the sides and 0.27 um (one row) at top
+and bottom keeps the rails and the via enclosures of the grid inside the die.
+
+The plan estimated 872 um by 272 um for a slice of 194 um by 130 um. The die
+grows with the slice, which has more flops than the plan counted.
+
+Slice placement
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``u_slice0`` to ``u_slice3``
+     - x = 29.808, 253.584, 477.360, 701.136, y = 0.384
+     - R0
+   * - ``u_slice4`` to ``u_slice7``
+     - same x, y = 156.608
+     - MX
+
+The orientation is chosen by query: the script finds the edge that holds the
+slice's signal pins and mirrors the row on the other side of the spine, so a
+slice abstract with its pins on the bottom edge gives MX below and R0 above.
+The rows are cut 1 um around every slice, and taps go in every remaining row
+at 25 um. Every row, including the short rows of the channels, has a tap.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``desc0_*``, ``rpt_*``
+     - left
+     - M4, M6
+   * - ``desc1_*``
+     - right
+     - M4, M6
+   * - ``clk``, ``rst_n``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - bottom, within the central channel (between ``u_slice1`` and
+       ``u_slice2``)
+     - M3
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - top, within the central channel
+     - M3
+
+The pins at the central channel use M3 because M5 carries the top's supply
+straps there. Within each edge the pins are placed for wire length.
+
+Routing layers
+--------------
+
+Top signals route on M2 to M7. Over a slice the top can use only M7 and the
+free M6 tracks, because the slice abstract obstructs M1 to M5 and every M6
+track but each third one. M8 and M9 carry power only. The spine is 12 um tall
+and holds only about 190 M6 tracks, so the lanes and report chains need the
+free M6 tracks over the slices. Note that an abstract with a whole-layer M6
+obstruction closes them and leaves the spine alone for every horizontal
+wire.
+
+Power grid
+----------
+
+VDD and VSS bumps alternate at 50 um in a checkerboard that is centred on the
+die, with every 16 um pad inside it: 19 columns by 6 rows, 57 bumps of each
+net. Within a bump column the M9 VDD straps run 2.5 um left of the bump
+centres and the VSS straps 2.5 um right of them, each net every 10 um. So the
+pad of either net covers two straps of its own net. The feed points of the
+top's IR check are those two points under each pad, 114 for each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch of each net (um)
+     - Where
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+     - top's rows
+   * - M5
+     - straps
+     - 0.12
+     - 2.7
+     - top's rows, stopping short of the slices
+   * - M7
+     - VDD and VSS strap pairs, 0.32 um apart
+     - 0.288
+     - 9.6
+     - over the slices only, centred on the length of their M6 straps
+   * - M8
+     - straps, VDD and VSS interleaved at 5 um
+     - 1.6
+     - 10
+     - whole die
+   * - M9
+     - straps under the bumps, interleaved at 5 um
+     - 1.6
+     - 10
+     - whole die, pins of the top
+
+The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um, M7 to M8 0.08 um and
+M8 to M9 0.114 um, which keeps the cut spacing of the kit's rules. The top's
+own cells reach M8 by the M5 straps and stacked vias.
+
+Each M7 strap lands on every slice M6 strap of its net that it crosses. With
+the current abstract that gives 1,078 landings of each net on 49 straps of a
+slice, 9.6 um apart along the strap and at most 4.3 um from a strap end. The
+script checks that all eight copies get the same pattern, in the slice's own
+frame, and writes it to ``build/top_flow/results/slice_landing.toml`` as the
+``[power]`` sources of the slice's own IR run.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The top's share is 2.0% of the supply at 1.0 times the peak power. The grid is
+sized for 2.0% at 1.25 times that power, which leaves the share a margin of a
+fifth. The estimate below counts the top's cells at an activity of 0.25 and
+each slice at 50 mW (40 mW, an estimate until the slice's own power run gives
+its figure, times 1.25), fed at the bump points. M8 and M9 take 0.01 kohm per um
+at minimum width (0.4 ohm per square), the value that sign-off uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop at 0.70 V, 1.25 x power (estimate)
+   * - VDD
+     - 9.8 mV, 1.40%
+   * - VSS
+     - 10.1 mV, 1.45%
+
+The worst points are the landings near the middle of each slice, where the
+slice draws its current. With an earlier abstract they lay in the top's own
+rows beside the clock gates of the end blocks, and halving the M5 pitch from
+5.4 um to 2.7 um took the worst drop there from 2.01% to 1.45%.
+
+Placement
+---------
+
+The repeater registers of the spine are fixed before the other cells move,
+because a chain of registers between two anchors has the same wire length
+wherever its stages sit and the placer would bunch them. Each stage of a pipe
+is packed into the spine rows at its share of the way between the pipe's
+anchors, which are the middle of the left end block, the middle of the central
+channel and the middle of the right end block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipe
+     - From, to
+     - Stages at x (um)
+   * - ``u_feed0``, ``u_return_pipe``
+     - left end, centre
+     - 167.1, 319.3
+   * - ``u_feed1``
+     - right end, centre
+     - 775.9, 623.7
+   * - ``u_message_pipe``
+     - centre, left end
+     - 319.3, 167.1
+   * - ``u_notice_rightward``
+     - left end, right end
+     - 197.6, 380.2, 562.9, 745.5
+   * - ``u_notice_leftward``
+     - right end, left end
+     - the same, in reverse order
+   * - ``u_hold_left``, ``u_hold_right``
+     - centre, each end
+     - 243.2, 699.8
+
+The other cells are then placed by timing-driven global placement at a target
+density of 0.7, repaired for slew and load, and legalized. No placement region
+is used. The netlist is flat and only registers keep their unit's name, so a
+region can hold a unit's registers but not its logic. Such regions also kept
+other cells out of their area and made timing far worse.
+
+The placed figures below rest on the slice abstract, which has no timing view
+yet, and on ideal clocks, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Top cells after repair
+     - 40,418 (6,313 um2)
+   * - Fill of the top's rows
+     - 18.5% of 34,184 um2
+   * - Setup WNS, TNS at SS
+     - -142 ps, -3.1 ns
+   * - Failing endpoints
+     - 98
+   * - Trial global route
+     - no overflow after 7 rounds, 3.5% of the die above 100% of the
+       detailed router's fill
+
+Placed timing moves a great deal with the target density. On the same inputs,
+densities of 0.55 to 0.85 gave WNS between -142 ps (0.7) and -649 ps (0.6).
+With an earlier abstract, fixing the repeaters took the WNS from -335 ps to
+-207 ps and the failing endpoints from 971 to 176.
+
+Of the misses that remain, 64 lie inside ``u_steer``, whose 3,450 registers
+spread over about 400 um of the spine, and 31 run from the reset synchronizer
+output (``u_reset.chain[1]``) to the report unit in the left end block. The
+worst path also starts there: ``desc0_ready`` and ``desc1_ready`` pass through
+a gate on that reset on their way to the pins, so their 500 ps budget spans
+the die. The slice outputs have no driver model until the slice's Liberty is
+read (``SLICE_LIB``), so the nets that they drive show slews of up to 930 ps.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result under ``build/top_flow/``
+   * - ``make floorplan-top``
+     - ``results/1_floorplan.odb`` and ``.def``
+   * - ``make bumps``
+     - rewrites ``flow/top/bumps.toml`` from the floorplan's die
+   * - ``make pdn-top``
+     - ``results/2_pdn.odb``, ``.def`` and ``slice_landing.toml``
+   * - ``make place-top``
+     - ``results/3_1_global_place.*``, ``results/3_place.*`` and
+       ``reports/place.png``
+   * - ``make ir-top``
+     - ``reports/ir_VDD.csv`` and ``ir_VSS.csv``
+
+The netlist comes from synthesis (``build/synth/fsr_top/fsr_top.v``) and the
+slice abstract from the slice flow (``SLICE_LEF``). The sign-off
+configuration of the top must include ``flow/top/bumps.toml``, which holds its
+``[power]`` sources. If the die changes, you must run ``make bumps`` and
+commit the new file, because the grid step stops on a bump file made for
+another die.

@@ -1,0 +1,56 @@
+# Top flow settings
+
+# Floorplan
+set spine_height 12.0
+set channel_width 12.0
+set end_block_width 30.0
+set die_margin 0.192
+set slice_cell fsr_slice
+set slice_halo 1.0
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_layers_side {M4 M6}
+set pin_layers_end {M3}
+set signal_layers M2-M7
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.7
+set m7_width 0.288
+set m7_pitch 9.6
+set m7_pair_spacing 0.32
+set m8_width 1.6
+set m8_pitch 10.0
+set m9_width 1.6
+set m9_pitch 10.0
+set landing_pitch_max 10.0
+
+# Bumps
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Placement
+set place_density 0.7
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set spine_pipes {
+  u_feed0 left centre
+  u_feed1 right centre
+  u_notice_rightward left right
+  u_notice_leftward right left
+  u_message_pipe centre left
+  u_return_pipe left centre
+  u_hold_left centre left
+  u_hold_right centre right
+}
+
+# IR estimate, with each slice at an estimated peak power until its own power run
+# gives the figure
+set ir_supply 0.70
+set ir_scale 1.25
+set ir_slice_power_mw 40.0
+set ir_activity 0.2
+set ir_m8_m9_resistance 0.01

@@ -1,0 +1,74 @@
+# Top physical design through placement
+
+TOP_FLOW_DIR := $(BUILD)/top_flow
+TOP_RESULTS := $(TOP_FLOW_DIR)/results
+TOP_REPORTS := $(TOP_FLOW_DIR)/reports
+TOP_LOGS := $(TOP_FLOW_DIR)/logs
+TOP_FLOW_THREADS ?= 3
+
+# Inputs from synthesis and the slice flow
+TOP_NETLIST ?= $(BUILD)/synth/fsr_top/fsr_top.v
+TOP_FLOW_SDC ?= constraints/fsr_top_func.sdc
+SLICE_LEF ?= $(BUILD)/slice_flow/fsr_slice.lef
+SLICE_LIB ?=
+BUMPS_FILE := flow/top/bumps.toml
+
+# Kit views, LVT and RVT as in synthesis
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+TOP_SC_LEF := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_LIB_FILES := $(foreach vt,LVT RVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+TOP_FLOW_ENV = \
+  DESIGN_NAME=fsr_top \
+  FLOW_DIR=flow/top \
+  PLATFORM_DIR=$(ASAP7_DIR) \
+  TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  SC_LEF="$(TOP_SC_LEF)" \
+  ADDITIONAL_LEFS="$(SLICE_LEF)" \
+  LIB_FILES="$(TOP_LIB_FILES)" \
+  ADDITIONAL_LIBS="$(SLICE_LIB)" \
+  MAKE_TRACKS=$(ASAP7_DIR)/openRoad/make_tracks.tcl \
+  SET_RC_TCL=$(ASAP7_DIR)/setRC.tcl \
+  NETLIST=$(TOP_NETLIST) \
+  SDC_FILE=$(TOP_FLOW_SDC) \
+  BUMPS_FILE=$(BUMPS_FILE) \
+  RESULTS_DIR=$(TOP_RESULTS) \
+  REPORTS_DIR=$(TOP_REPORTS)
+
+top_flow_run = @echo "top $(1): log in $(TOP_LOGS)/$(1).log" && \
+  mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) && \
+  $(TOP_FLOW_ENV) $(PNR) -threads $(TOP_FLOW_THREADS) -no_splash -log $(TOP_LOGS)/$(1).log -exit flow/top/$(1).tcl
+
+TOP_FLOW_COMMON := flow/top/settings.tcl flow/top/libraries.tcl
+TOP_SDC_FILES := $(TOP_FLOW_SDC) constraints/fsr_top.sdc
+
+.PHONY: floorplan-top bumps pdn-top place-top ir-top
+floorplan-top: $(TOP_RESULTS)/1_floorplan.odb
+pdn-top: $(TOP_RESULTS)/2_pdn.odb
+place-top: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/place.png
+
+$(TOP_RESULTS)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(call content_stamp,top_floorplan,flow/top/floorplan.tcl $(TOP_FLOW_COMMON) $(TOP_SDC_FILES))
+	$(call top_flow_run,floorplan)
+
+# Rewrite the committed bump assignment after the die has changed
+bumps: $(TOP_RESULTS)/1_floorplan.odb
+	tclsh scripts/bumps.tcl flow/top/settings.tcl $(TOP_RESULTS)/1_floorplan.def $(BUMPS_FILE)
+
+$(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb $(call content_stamp,top_pdn,flow/top/pdn.tcl flow/top/feed_points.tcl $(BUMPS_FILE) $(TOP_FLOW_COMMON))
+	$(call top_flow_run,pdn)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_pdn.odb $(call content_stamp,top_place,flow/top/place.tcl flow/top/repeaters.tcl $(TOP_FLOW_COMMON) $(TOP_SDC_FILES))
+	$(call top_flow_run,place)
+
+# Static IR estimate of the top's grid at the bumps
+ir-top: $(TOP_REPORTS)/ir_VDD.csv
+$(TOP_REPORTS)/ir_VDD.csv: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top_ir,flow/top/ir.tcl flow/top/feed_points.tcl $(BUMPS_FILE) $(TOP_FLOW_COMMON) $(TOP_SDC_FILES))
+	$(call top_flow_run,ir)
+
+# Picture of the placed top, drawn by OpenROAD
+OPENROAD ?= openroad
+$(TOP_REPORTS)/place.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
+	@echo "drawing $@"
+	@$(TOP_FLOW_ENV) IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/top/image.tcl > $(TOP_LOGS)/image.log 2>&1
