@@ -10,8 +10,8 @@ SHELL := /bin/bash
 CI_DIR := $(BUILD)/ci
 SIGNOFF_FUNCTION ?= lock,design,bench
 
-.PHONY: ci ci-units ci-function ci-flow ci-equiv ci-early ci-negative
-ci: ci-units ci-function ci-flow ci-equiv ci-early ci-negative
+.PHONY: ci ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
+ci: ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
 	@echo "ci: every step passed"
 
 # Unit benches in the four-state simulator
@@ -28,13 +28,16 @@ ci-flow: place-slice check-floorplan-slice
 # Placed slice netlist against the RTL
 ci-equiv: equiv-slice-placed
 
+# Scan shift through every chain and the four-state reset check
+ci-netlist: scan-shift-slice xcheck-slice xcheck-top
+
 # Constraints and taps of both levels before routing
 ci-early: $(SLICE_FLOW_DIR)/2_place.def synth-top
 	$(SIGNOFF) run signoff/fsr_slice.toml --early $(SLICE_FLOW_DIR)/2_place.def --out $(CI_DIR)/early_slice
 	$(SIGNOFF) run signoff/fsr_top.toml --early $(SYNTH_DIR)/fsr_top/fsr_top.v --out $(CI_DIR)/early_top
 
 # The project's own checks must fail on their bad inputs
-ci-negative: flow-check-negative floorplan-check-negative
+ci-negative: flow-check-negative floorplan-check-negative scan-shift-slice-broken xcheck-slice-broken
 
 # Placed netlist of the slice, written from the database
 SLICE_PLACED_NETLIST_DIR := $(SLICE_FLOW_DIR)/netlist
