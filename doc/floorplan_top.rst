@@ -238,11 +238,32 @@ channel and the middle of the right end block.
      - centre, each end
      - 243.2, 699.8
 
+The chain of each end's reset synchronizer (``u_reset_left``,
+``u_reset_right``) is fixed in the same way, halfway between its end block
+and the centre, at 243.2 um and 699.8 um. The ``rst_n`` pin stands at the
+central channel, and ``rst_n`` must reach every synchronizer within the
+1000 ps bound of the constraints. Left to the placer, the synchronizers went
+to x = 150 um and 830 um, and the buffer tree of ``rst_n`` missed the bound by
+276 ps. In the end blocks the wire would be longer still, about 590 um from
+the pin. Halfway, ``rst_n`` arrives within 650 ps, and the synchronizer's
+second stage clears the port registers of its end over an ordinary one-cycle
+recovery path.
+
 The other cells are then placed by timing-driven global placement at a target
 density of 0.7, repaired for slew and load, and legalized. No placement region
 is used. The netlist is flat and only registers keep their unit's name, so a
 region can hold a unit's registers but not its logic. Such regions also kept
 other cells out of their area and made timing far worse.
+
+Global placement does not swell cells for routing room
+(``place_max_inflation`` is 1.0). The spine carries most of the top's
+horizontal wires, and when the placer swelled the cells there, it pushed
+hundreds of them over the slices, where there are no rows. Legalization then
+moved them by up to 101 um, away from their logic and without a buffer on the
+new wire. Over three seeds of the placer on one netlist, the worst WNS was
+-119 ps with swelling and +37 ps without it, and on a later netlist -108 ps
+and +74 ps. A trial global route of a placement without swelling still ends
+with no overflow.
 
 The placed figures below rest on the slice abstract, which has no timing view
 yet, and on ideal clocks, so they are estimates.
@@ -253,29 +274,28 @@ yet, and on ideal clocks, so they are estimates.
    * - Figure
      - Value
    * - Top cells after repair
-     - 40,418 (6,313 um2)
+     - 33,877 (5,610 um2)
    * - Fill of the top's rows
-     - 18.5% of 34,184 um2
+     - 16.4% of 34,184 um2
    * - Setup WNS, TNS at SS
-     - -142 ps, -3.1 ns
+     - +129 ps, 0
    * - Failing endpoints
-     - 98
+     - 0
+   * - Largest move in legalization
+     - 20 um
    * - Trial global route
-     - no overflow after 7 rounds, 3.5% of the die above 100% of the
+     - no overflow after 9 rounds, 3.5% of the die above 100% of the
        detailed router's fill
 
-Placed timing moves a great deal with the target density. On the same inputs,
-densities of 0.55 to 0.85 gave WNS between -142 ps (0.7) and -649 ps (0.6).
-With an earlier abstract, fixing the repeaters took the WNS from -335 ps to
--207 ps and the failing endpoints from 971 to 176.
+The run record *Top placement closure* gives the rounds that led here. Placed
+timing also moves with the target density. With the first netlist, densities
+of 0.55 to 0.85 gave WNS between -142 ps (0.7) and -649 ps (0.6). With an
+earlier abstract, fixing the repeaters took the WNS from -335 ps to -207 ps
+and the failing endpoints from 971 to 176.
 
-Of the misses that remain, 64 lie inside ``u_steer``, whose 3,450 registers
-spread over about 400 um of the spine, and 31 run from the reset synchronizer
-output (``u_reset.chain[1]``) to the report unit in the left end block. The
-worst path also starts there: ``desc0_ready`` and ``desc1_ready`` pass through
-a gate on that reset on their way to the pins, so their 500 ps budget spans
-the die. The slice outputs have no driver model until the slice's Liberty is
-read (``SLICE_LIB``), so the nets that they drive show slews of up to 930 ps.
+Nine pins exceed the 320 ps slew limit, all on nets driven by slice outputs
+(``lane*_credit`` and ``wso``). These have no driver model until the slice's
+Liberty is read (``SLICE_LIB``), so their slews of up to 860 ps are not real.
 
 Running the flow
 ----------------

@@ -259,7 +259,8 @@ Data flow
    * - ``fsr_tap``
      - IEEE 1149.1 TAP and the wrapper serial port
    * - ``fsr_reset_sync``
-     - ``rst_n`` synchronizer, asynchronous assertion
+     - ``rst_n`` synchronizer, asynchronous assertion, one for the centre and
+       one for each end
 
 Configuration at both ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,6 +282,44 @@ its descriptors have a credit for their slices on their lanes; a marker pair
 needs a credit on every slice and both lanes. The centre sends ``hold`` to
 both ends when the buffer fills or the interval ends, and ``ready`` falls at
 the pins.
+
+Every pair that arrives is written into the pair buffer, together with its
+class bits (packet, status read, register read, target slice), which are
+worked out on arrival. A pair that finds the buffer empty and the head free
+goes to the head in the same cycle and frees its slot at once. The buffer's
+read select is one-hot and kept once for each lane half, and the head is
+loaded through clock gates. The issue decision therefore reaches only those
+gates, the pointers and the credit counters, never the buffer's entries
+or the wide read mux.
+
+Register reads
+~~~~~~~~~~~~~~
+
+``fsr_config`` registers the address of a register read and selects the reply
+data one cycle later. Nothing else issues in a read's own cycle and the
+registers change only at the end of a cycle, so the reply still shows every
+descriptor before the read and none after it. ACCEPTED adds the packets
+issued in the cycle before, and the delayed select makes up for that lag.
+
+Reset
+~~~~~
+
+Three ``fsr_reset_sync`` instances synchronize ``rst_n``. ``u_reset`` serves
+the steer unit, the configuration unit, the four columns and the eight
+slices, with one copy for each column and its two slices, so every slice
+leaves reset in the same cycle. ``u_reset_left`` serves the left ingress,
+hash and report units, and ``u_reset_right`` the right ingress and hash. The
+synchronizers can release one cycle apart when ``rst_n`` rises close to a
+clock edge. The inputs stay held for more than 240 cycles after a reset, so the
+difference is never seen. The configuration and report units register their
+reset once more next to their own flops. ``RESET_WAIT`` counts that stage,
+and ``desc*_ready`` rises 256 cycles after ``rst_n``.
+
+``desc*_ready`` and ``rpt_tvalid`` leave flops that the second stage of their
+end's synchronizer clears asynchronously, so they fall as soon as ``rst_n`` is
+asserted and nothing lies between the flop and the pin. These three flops
+stay off the scan chains, like the synchronizers, because the kit's scan
+flops have no reset pin.
 
 Test block ports
 ~~~~~~~~~~~~~~~~
@@ -357,7 +396,4 @@ Sizes at the top
 
 The reset lasts at least eight cycles, so the spine repeaters need no reset.
 The interval timer starts when the hold is released, a timer end never splits
-a pair, and INTERVALS increments when the trailer is accepted. The ports
-``desc*_ready`` and ``rpt_tvalid`` are their registers gated by the second
-stage of the reset synchronizer, so they fall as soon as ``rst_n`` is
-asserted.
+a pair, and INTERVALS increments when the trailer is accepted.

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers
 source $::env(FLOW_DIR)/repeaters.tcl
 
 # Spread the top's cells over the spine, channels and end blocks
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -routability_max_inflation_ratio $place_max_inflation
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/3_1_global_place.odb
 write_def $::env(RESULTS_DIR)/3_1_global_place.def

@@ -83,3 +83,17 @@ foreach {pipe from to} $spine_pipes {
       [llength $members($pipe,$stage)] [ord::dbu_to_microns $x]]
   }
 }
+
+# Fix the chain of each end's reset synchronizer halfway to the centre
+foreach {sync from to} $reset_synchronizers {
+  set pattern [format {^%s\.(chain|spine)} $sync]
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  set x [expr {($anchor($from) + $anchor($to)) / 2}]
+  place_stage $insts $x
+  puts [format "%s: %d registers at x = %.1f um" $sync [llength $insts] [ord::dbu_to_microns $x]]
+}

@@ -34,7 +34,10 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # Placement
+# Cells are not swollen for routing room. The spine's horizontal demand swelled them until
+# they spilled over the slices, and legalization then moved some of them by up to 100 um.
 set place_density 0.7
+set place_max_inflation 1.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set spine_pipes {
   u_feed0 left centre
@@ -45,6 +48,14 @@ set spine_pipes {
   u_return_pipe left centre
   u_hold_left centre left
   u_hold_right centre right
+}
+
+# Reset synchronizers of the end blocks, fixed halfway between their end and the centre. The
+# rst_n pin is at the central channel, and from there rst_n must reach every synchronizer
+# within 1000 ps. The synchronizer then clears the port registers of its end over a clk-timed path.
+set reset_synchronizers {
+  u_reset_left left centre
+  u_reset_right right centre
 }
 
 # IR estimate, with each slice at an estimated peak power until its own power run

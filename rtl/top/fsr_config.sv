@@ -1,7 +1,7 @@
 // Configuration registers and interval control
 module fsr_config #(
   parameter int REPLY_SLOTS = 4,
-  parameter int RESET_WAIT = 242,
+  parameter int RESET_WAIT = 241,
   parameter int RELEASE_WAIT = 248
 ) (
   input  logic        clk,
@@ -43,6 +43,14 @@ module fsr_config #(
   localparam logic [63:0] ID_VALUE = 64'h5446_5352_0001_0009;
   localparam logic [63:0] WEIGHTS_RESET = 64'h0101_0101_0101_0101;
 
+  // Register the reset next to this unit's own flops. RESET_WAIT is one
+  // cycle shorter for this stage, so ready still rises 256 cycles after rst_n.
+  logic local_reset_n;
+
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_n;
+  end
+
   typedef enum logic [1:0] {
     STATE_RUN,
     STATE_ENDING,
@@ -80,10 +88,16 @@ module fsr_config #(
   assign restart = config_fire & (config_op == OP_INTERVAL);
 
   // select the reply data
+  // The address waits one cycle in a register before the select. Nothing
+  // else issues in a read's own cycle and registers change only at the end
+  // of a cycle, so the reply still shows every descriptor before the read
+  // and none after it.
+  logic [1:0]  request_kind;
+  logic [7:0]  request_address;
   logic [63:0] read_data;
 
   always_comb begin
-    case (read_address)
+    case (request_address)
       8'h00: read_data = ID_VALUE;
       8'h01: read_data = seed;
       8'h02: read_data = weights;
@@ -94,16 +108,29 @@ module fsr_config #(
     endcase
   end
 
+  // Count issued packets one cycle late, so the 64-bit add starts from a
+  // flop. A read's data is selected one cycle late too, so ACCEPTED still
+  // counts every packet before the read.
+  logic [1:0] packets_counted;
+
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      packets_counted <= 2'd0;
+    end else begin
+      packets_counted <= packets_issued;
+    end
+  end
+
   // update registers and counters
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
       seed <= 64'b0;
       weights <= WEIGHTS_RESET;
       interval <= 32'b0;
       intervals <= 64'b0;
       accepted <= 64'b0;
     end else begin
-      accepted <= accepted + 64'(packets_issued);
+      accepted <= accepted + 64'(packets_counted);
       if (config_fire && (config_op == OP_SEED)) begin
         seed <= config_payload;
       end
@@ -121,7 +148,7 @@ module fsr_config #(
 
   // run the interval sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
       state <= STATE_RUN;
       wait_count <= 9'(RESET_WAIT);
       timer_left <= 32'b0;
@@ -160,33 +187,44 @@ module fsr_config #(
   end
 
   // send one message per cycle at most
+  logic request_valid;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
+      request_valid <= 1'b0;
       message_valid <= 1'b0;
     end else begin
-      message_valid <= register_read | status_fire | marker_fire;
+      request_valid <= register_read | status_fire | marker_fire;
+      message_valid <= request_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (marker_fire) begin
-      message_kind <= MESSAGE_DRAIN;
-      message_address <= 8'h00;
-      message_data <= intervals;
+      request_kind <= MESSAGE_DRAIN;
+      request_address <= 8'h00;
     end else if (status_fire) begin
-      message_kind <= MESSAGE_STATUS;
-      message_address <= {5'b0, status_slice};
-      message_data <= 64'b0;
+      request_kind <= MESSAGE_STATUS;
+      request_address <= {5'b0, status_slice};
     end else begin
-      message_kind <= MESSAGE_REPLY;
-      message_address <= read_address;
-      message_data <= read_data;
+      request_kind <= MESSAGE_REPLY;
+      request_address <= read_address;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    message_kind <= request_kind;
+    message_address <= request_address;
+    case (request_kind)
+      MESSAGE_DRAIN: message_data <= intervals;
+      MESSAGE_STATUS: message_data <= 64'b0;
+      default: message_data <= read_data;
+    endcase
   end
 
   // count reply slots in the report unit
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
       reply_credit <= 3'(REPLY_SLOTS);
     end else begin
       reply_credit <= reply_credit - (register_read ? 3'd1 : 3'd0) + (reply_return ? 3'd1 : 3'd0);

@@ -43,20 +43,23 @@ module fsr_ingress #(
     return (value << amount) | (value >> (128 - amount));
   endfunction
 
-  // register ready at the pin
+  // Clear ready asynchronously from this end's own reset synchronizer, so
+  // the pin falls as rst_n asserts and still leaves a flop with no gate after it.
   logic ready_q;
   logic accept;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable) begin
+      ready_q <= 1'b0;
+    end else if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= !hold;
     end
   end
 
-  assign desc_ready = ready_q & port_enable;
-  assign accept = desc_valid & desc_ready;
+  assign desc_ready = ready_q;
+  assign accept = desc_valid & ready_q;
 
   // capture the descriptor
   logic         input_clk;

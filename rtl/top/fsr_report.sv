@@ -40,6 +40,14 @@ module fsr_report #(
   localparam int BUFFER_DEPTH = 1 << BUFFER_POINTER;
   localparam int REPLY_DEPTH = 1 << REPLY_POINTER;
 
+  // Register the reset next to this unit's own flops. The reset lasts at
+  // least eight cycles, so one more stage loses nothing.
+  logic local_reset_n;
+
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_n;
+  end
+
   // decode messages
   logic status_message;
   logic drain_message;
@@ -101,7 +109,7 @@ module fsr_report #(
               & ((5'(buffer_count) + 5'(outstanding)) < 5'(BUFFER_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
       grant_active <= 1'b0;
       current_slice <= 3'd0;
       outstanding <= 4'd0;
@@ -128,7 +136,7 @@ module fsr_report #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (!rst_n) begin
+      if (!local_reset_n) begin
         pending[s] <= 6'd0;
       end else begin
         pending[s] <= pending[s]
@@ -147,7 +155,7 @@ module fsr_report #(
   logic [2:0]  reply_count;
   logic        tvalid_q;
 
-  assign rpt_tvalid = tvalid_q & port_enable;
+  assign rpt_tvalid = tvalid_q;
   assign output_load = !rpt_tvalid | rpt_tready;
   assign trailer_taken = rpt_tvalid & rpt_tready & rpt_tlast;
   assign trailer_ready = draining & drains_done & !trailer_loaded & (buffer_count == 4'd0)
@@ -156,7 +164,7 @@ module fsr_report #(
   assign reply_pop = output_load & (buffer_count == 4'd0) & (reply_count != 3'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
       draining <= 1'b0;
       drain_slice <= 3'd0;
       drains_done <= 1'b0;
@@ -201,14 +209,28 @@ module fsr_report #(
   logic [BUFFER_POINTER-1:0] buffer_write;
   logic [BUFFER_POINTER-1:0] buffer_read;
 
-  always_ff @(posedge clk) begin
-    if (chain_valid) begin
-      buffer[buffer_write] <= {current_slice, chain_data};
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+    logic entry_clk;
+
+    fsr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (chain_valid & (buffer_write == BUFFER_POINTER'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [162:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {current_slice, chain_data};
     end
+
+    assign buffer[e] = entry;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
       buffer_write <= '0;
       buffer_read <= '0;
       buffer_count <= 4'd0;
@@ -235,7 +257,7 @@ module fsr_report #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_reset_n) begin
       reply_write <= '0;
       reply_read <= '0;
       reply_count <= 3'd0;
@@ -298,12 +320,21 @@ module fsr_report #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // clear tvalid as rst_n asserts, like desc*_ready at the ingress
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable) begin
       tvalid_q <= 1'b0;
-      rpt_tlast <= 1'b0;
+    end else if (!local_reset_n) begin
+      tvalid_q <= 1'b0;
     end else if (output_load) begin
       tvalid_q <= buffer_pop | reply_pop | trailer_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      rpt_tlast <= 1'b0;
+    end else if (output_load) begin
       rpt_tlast <= !buffer_pop & !reply_pop & trailer_ready;
     end
   end
@@ -311,8 +342,8 @@ module fsr_report #(
   assign rpt_tdata = {beat_type, 1'b0, beat_slice, 88'b0, beat_low};
 
   // check that every last beat closes a reply or a drain
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
     !(chain_valid && chain_last) || has_pending[current_slice] || (draining && (current_slice == drain_slice)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(chain_valid && (buffer_count == 4'(BUFFER_DEPTH))));
+  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1) !(chain_valid && (buffer_count == 4'(BUFFER_DEPTH))));
 
 endmodule

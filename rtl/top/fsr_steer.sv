@@ -59,10 +59,16 @@ module fsr_steer #(
 
   // buffer pairs behind a decoded head
   logic [181:0] entries [DEPTH];
+  logic [11:0]  entry_class [DEPTH];
   logic [1:0]   arrival_valid [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH:0]   count;
+
+  // The read pointer is one-hot, with one copy for each lane half, and the
+  // count's zero test is registered the same way, so the wide read mux of
+  // each half starts from flops of its own.
+  logic [1:0][DEPTH-1:0] read_select;
+  logic [1:0]            buffered;
 
   logic        head_valid;
   logic        head_first;
@@ -131,11 +137,21 @@ module fsr_steer #(
   assign head_partial = head_valid & head_first & !pending0;
 
   // advance the buffer
+  // Every arrival is written at the write pointer, and a pair that goes
+  // straight to the head frees its slot at once. The array and the head's
+  // data select then do not wait for the issue decision, which only reaches
+  // the head's clock gates and the pointers.
   logic         arrival;
   logic         head_free;
   logic         from_array;
   logic         bypass;
   logic         to_array;
+  logic         head_load;
+  logic [181:0] array_head;
+  logic [11:0]  array_class;
+  logic [1:0]   array_valid;
+  logic [5:0]   arrival_class0;
+  logic [5:0]   arrival_class1;
   logic [181:0] next_head;
   logic [1:0]   next_valid;
   logic [5:0]   next_class0;
@@ -143,51 +159,122 @@ module fsr_steer #(
 
   assign arrival = in_valid0 | in_valid1;
   assign head_free = !head_valid | ((!pending0 | fire0) & (!pending1 | fire1));
-  assign from_array = head_free & (count != '0);
-  assign bypass = head_free & (count == '0) & arrival;
+  assign from_array = head_free & buffered[0];
+  assign bypass = head_free & !buffered[0] & arrival;
   assign to_array = arrival & !bypass;
-  assign next_head = from_array ? entries[read_pointer] : {in_entry1, in_entry0};
-  assign next_valid = from_array ? arrival_valid[read_pointer] : {in_valid1, in_valid0};
-  assign next_class0 = classify(next_head[90:0]);
-  assign next_class1 = classify(next_head[181:91]);
+  assign head_load = from_array | bypass;
 
-  always_ff @(posedge clk) begin
-    if (to_array) begin
-      entries[write_pointer] <= {in_entry1, in_entry0};
-      arrival_valid[write_pointer] <= {in_valid1, in_valid0};
+  // Classify each arrival once, as it is written, so that the class bits
+  // of the head do not wait for the read mux.
+  assign arrival_class0 = classify(in_entry0);
+  assign arrival_class1 = classify(in_entry1);
+
+  // read each half through its own one-hot select
+  always_comb begin
+    array_head = '0;
+    array_class = '0;
+    array_valid = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      array_head[90:0] |= {91{read_select[0][e]}} & entries[e][90:0];
+      array_head[181:91] |= {91{read_select[1][e]}} & entries[e][181:91];
+      array_class[5:0] |= {6{read_select[0][e]}} & entry_class[e][5:0];
+      array_class[11:6] |= {6{read_select[1][e]}} & entry_class[e][11:6];
+      array_valid[0] |= read_select[0][e] & arrival_valid[e][0];
+      array_valid[1] |= read_select[1][e] & arrival_valid[e][1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_array || bypass) begin
-      {head1, head0} <= next_head;
-      {packet0, status0, reply0, target0} <= next_class0;
-      {packet1, status1, reply1, target1} <= next_class1;
+  assign next_head[90:0] = buffered[0] ? array_head[90:0] : in_entry0;
+  assign next_head[181:91] = buffered[1] ? array_head[181:91] : in_entry1;
+  assign next_valid[0] = buffered[0] ? array_valid[0] : in_valid0;
+  assign next_valid[1] = buffered[1] ? array_valid[1] : in_valid1;
+  assign next_class0 = buffered[0] ? array_class[5:0] : arrival_class0;
+  assign next_class1 = buffered[1] ? array_class[11:6] : arrival_class1;
+
+  // write arrivals through one clock gate per entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    fsr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (arrival & (write_pointer == POINTER_WIDTH'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [181:0] entry;
+    logic [11:0]  class_bits;
+    logic [1:0]   valid_bits;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {in_entry1, in_entry0};
+      class_bits <= {arrival_class1, arrival_class0};
+      valid_bits <= {in_valid1, in_valid0};
     end
+
+    assign entries[e] = entry;
+    assign entry_class[e] = class_bits;
+    assign arrival_valid[e] = valid_bits;
   end
+
+  // load each half of the head through its own clock gate
+  logic head0_clk;
+  logic head1_clk;
+
+  fsr_clock_gate u_head0_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head0_clk)
+  );
+
+  fsr_clock_gate u_head1_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head1_clk)
+  );
+
+  always_ff @(posedge head0_clk) begin
+    head0 <= next_head[90:0];
+    {packet0, status0, reply0, target0} <= next_class0;
+  end
+
+  always_ff @(posedge head1_clk) begin
+    head1 <= next_head[181:91];
+    {packet1, status1, reply1, target1} <= next_class1;
+  end
+
+  // move the pointers and the head's flags
+  logic buffered_next;
+
+  assign buffered_next = to_array | (count > (POINTER_WIDTH+1)'(1)) | ((count == (POINTER_WIDTH+1)'(1)) & !from_array);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= {2{DEPTH'(1)}};
       count <= '0;
+      buffered <= 2'b00;
       head_valid <= 1'b0;
       head_first <= 1'b0;
       pending0 <= 1'b0;
       pending1 <= 1'b0;
     end else begin
-      if (to_array) begin
+      if (arrival) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (from_array) begin
-        read_pointer <= read_pointer + 1'b1;
+      if (head_load) begin
+        read_select[0] <= {read_select[0][DEPTH-2:0], read_select[0][DEPTH-1]};
+        read_select[1] <= {read_select[1][DEPTH-2:0], read_select[1][DEPTH-1]};
       end
       case ({to_array, from_array})
         2'b10: count <= count + 1'b1;
         2'b01: count <= count - 1'b1;
         default: count <= count;
       endcase
-      if (from_array || bypass) begin
+      buffered <= {2{buffered_next}};
+      if (head_load) begin
         head_valid <= 1'b1;
         head_first <= next_valid[0];
         {pending1, pending0} <= next_valid;
@@ -208,7 +295,7 @@ module fsr_steer #(
   logic                     head_kept;
   logic [POINTER_WIDTH+1:0] occupancy_next;
 
-  assign head_kept = from_array | bypass | !head_free;
+  assign head_kept = head_load | !head_free;
   assign occupancy_next = (POINTER_WIDTH+2)'(count) + (POINTER_WIDTH+2)'(to_array)
                         - (POINTER_WIDTH+2)'(from_array) + (POINTER_WIDTH+2)'(head_kept);
 
@@ -310,7 +397,9 @@ module fsr_steer #(
     end
   end
 
-  // check the buffer never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(to_array && (count == (POINTER_WIDTH+1)'(DEPTH))));
+  // check the buffer never overflows and the copies agree
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffered == {2{count != '0}});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_select[0] == read_select[1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrival && (count == (POINTER_WIDTH+1)'(DEPTH))));
 
 endmodule

@@ -39,27 +39,48 @@ module fsr_top (
   localparam int FEED_STAGES = 2;
   localparam int REPLY_POINTER = 2;
 
-  // synchronize the core reset
-  logic       port_enable;
-  logic [6:0] reset_n;
-  logic       centre_reset_n;
-  logic       left_reset_n;
-  logic       right_reset_n;
+  // synchronize the core reset for the centre and for each end
+  // Each end has a synchronizer of its own, which clears the ready and tvalid
+  // port registers as rst_n asserts, so no reset wire crosses the die to them.
+  logic [5:0] reset_n;
+  logic       steer_reset_n;
+  logic       config_reset_n;
   logic [3:0] column_reset_n;
+  logic       left_port_enable;
+  logic [2:0] left_reset_n;
+  logic       right_port_enable;
+  logic [1:0] right_reset_n;
 
   fsr_reset_sync #(
-    .OUTPUTS (7)
+    .OUTPUTS (6)
   ) u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
-    .port_enable (port_enable),
+    .port_enable (),
     .reset_n     (reset_n)
   );
 
-  assign centre_reset_n = reset_n[0];
-  assign left_reset_n = reset_n[1];
-  assign right_reset_n = reset_n[2];
-  assign column_reset_n = reset_n[6:3];
+  assign steer_reset_n = reset_n[0];
+  assign config_reset_n = reset_n[1];
+  assign column_reset_n = reset_n[5:2];
+
+  fsr_reset_sync #(
+    .OUTPUTS (3)
+  ) u_reset_left (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_enable (left_port_enable),
+    .reset_n     (left_reset_n)
+  );
+
+  fsr_reset_sync #(
+    .OUTPUTS (2)
+  ) u_reset_right (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_enable (right_port_enable),
+    .reset_n     (right_reset_n)
+  );
 
   // take descriptors at both ends
   logic         left_hold;
@@ -96,9 +117,9 @@ module fsr_top (
     .NOTICE_DELAY    (1)
   ) u_ingress0 (
     .clk                (clk),
-    .rst_n              (left_reset_n),
+    .rst_n              (left_reset_n[0]),
     .scan_en            (scan_en),
-    .port_enable        (port_enable),
+    .port_enable        (left_port_enable),
     .desc_valid         (desc0_valid),
     .desc_ready         (desc0_ready),
     .desc_data          (desc0_data),
@@ -120,7 +141,7 @@ module fsr_top (
 
   fsr_hash u_hash0 (
     .clk             (clk),
-    .rst_n           (left_reset_n),
+    .rst_n           (left_reset_n[1]),
     .scan_en         (scan_en),
     .in_valid        (left_line_valid),
     .in_op           (left_line_op),
@@ -141,9 +162,9 @@ module fsr_top (
     .NOTICE_DELAY    (0)
   ) u_ingress1 (
     .clk                (clk),
-    .rst_n              (right_reset_n),
+    .rst_n              (right_reset_n[0]),
     .scan_en            (scan_en),
-    .port_enable        (port_enable),
+    .port_enable        (right_port_enable),
     .desc_valid         (desc1_valid),
     .desc_ready         (desc1_ready),
     .desc_data          (desc1_data),
@@ -165,7 +186,7 @@ module fsr_top (
 
   fsr_hash u_hash1 (
     .clk             (clk),
-    .rst_n           (right_reset_n),
+    .rst_n           (right_reset_n[1]),
     .scan_en         (scan_en),
     .in_valid        (right_line_valid),
     .in_op           (right_line_op),
@@ -247,7 +268,7 @@ module fsr_top (
 
   fsr_steer u_steer (
     .clk            (clk),
-    .rst_n          (centre_reset_n),
+    .rst_n          (steer_reset_n),
     .scan_en        (scan_en),
     .in_valid0      (centre_valid0),
     .in_entry0      (centre_entry0),
@@ -286,7 +307,7 @@ module fsr_top (
     .REPLY_SLOTS (1 << REPLY_POINTER)
   ) u_config (
     .clk             (clk),
-    .rst_n           (centre_reset_n),
+    .rst_n           (config_reset_n),
     .packets_issued  (packets_issued),
     .config_fire     (config_fire),
     .config_op       (config_op),
@@ -424,9 +445,9 @@ module fsr_top (
     .REPLY_POINTER (REPLY_POINTER)
   ) u_report (
     .clk             (clk),
-    .rst_n           (left_reset_n),
+    .rst_n           (left_reset_n[2]),
     .scan_en         (scan_en),
-    .port_enable     (port_enable),
+    .port_enable     (left_port_enable),
     .message_valid   (report_message_valid),
     .message_kind    (report_message_kind),
     .message_address (report_message_address),

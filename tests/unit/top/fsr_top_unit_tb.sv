@@ -560,7 +560,16 @@ module fsr_top_unit_tb;
     $display("%0t: reset in mid-traffic", $time);
     traffic(500, 1000);
     repeat (300) @(posedge clk);
-    rst_n <= 1'b0;
+
+    // drop rst_n between two edges and look before the next one
+    #0.25;
+    $display("%0t: rst_n falls with desc0_ready %0b, desc1_ready %0b, rpt_tvalid %0b", $time,
+             desc0_ready, desc1_ready, rpt_tvalid);
+    rst_n = 1'b0;
+    #0.1;
+    if (desc0_ready || desc1_ready || rpt_tvalid) begin
+      fail("a port stays open after rst_n falls, before the next edge");
+    end
     @(posedge clk);
     #0.1;
     if (desc0_ready || desc1_ready || rpt_tvalid) begin
