@@ -85,8 +85,11 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain alone. It is synchronized at the top by
-``fsr_reset_sync`` (asynchronous assertion, two-flop release) and distributed
-as a registered synchronous reset, released in the same cycle at every slice.
+three ``fsr_reset_sync`` instances (asynchronous assertion, two-flop release):
+one at the centre, whose output is distributed as a registered synchronous
+reset released in the same cycle at every slice, and one for each end block,
+placed halfway to the centre, which clears the port flops of
+``desc*_ready`` and ``rpt_tvalid`` at once.
 Its end starts every slice's clear, because the heap levels in SRAM keep their
 old contents. The top holds ``desc*_ready`` low for 256 cycles after reset,
 which covers the clear (128 cycles for the level-8 banks) and the reset's
@@ -208,7 +211,8 @@ Test
 Every ``clk`` flop is on a scan chain. The slice has 16 chains of about 600
 flops each, with a lock-up latch at each scan output; the top has 32 chains,
 each through its own flops and four slice chains. TAP, wrapper and
-reset-synchronizer flops are outside the chains. Clock gates are ICG cells
+reset-synchronizer flops are outside the chains, and so are the three port
+flops that the end synchronizers clear asynchronously. Clock gates are ICG cells
 behind ``fsr_clock_gate`` with the test enable on ``scan_en``. Each slice runs
 March C- over its ten macros at ``clk`` speed, started and read through its
 IEEE 1500 wrapper from the top's TAP.
