@@ -4,6 +4,7 @@ module fsr_column #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              pin_reset_n,
 
   // lanes from the centre, bit 0 for the bottom slice and bit 1 for the top one
   input  logic [1:0]        lane0_valid_in,
@@ -106,7 +107,9 @@ module fsr_column #(
   end
 
   // check that one slice sends at a time
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take[0] && take[1]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((|ready_delayed) && chain_slot_in));
+  // The column's reset is a registered copy that comes up at random before
+  // the reset pin's low level reaches it, so the checks also wait for the pin.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1) !(take[0] && take[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1) !((|ready_delayed) && chain_slot_in));
 
 endmodule

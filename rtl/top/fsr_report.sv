@@ -5,6 +5,7 @@ module fsr_report #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_reset_n,
   input  logic         scan_en,
   input  logic         port_enable,
 
@@ -342,8 +343,8 @@ module fsr_report #(
   assign rpt_tdata = {beat_type, 1'b0, beat_slice, 88'b0, beat_low};
 
   // check that every last beat closes a reply or a drain
-  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1 || pin_reset_n !== 1'b1)
     !(chain_valid && chain_last) || has_pending[current_slice] || (draining && (current_slice == drain_slice)));
-  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1) !(chain_valid && (buffer_count == 4'(BUFFER_DEPTH))));
+  assert property (@(posedge clk) disable iff (local_reset_n !== 1'b1 || pin_reset_n !== 1'b1) !(chain_valid && (buffer_count == 4'(BUFFER_DEPTH))));
 
 endmodule

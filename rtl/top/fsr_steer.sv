@@ -5,6 +5,7 @@ module fsr_steer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_reset_n,
   input  logic        scan_en,
 
   // pairs from both ends, entry {op, fingerprint, bytes, weight}
@@ -340,8 +341,8 @@ module fsr_steer #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit0[s] <= CREDIT_WIDTH'(LANE_CREDITS));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit1[s] <= CREDIT_WIDTH'(LANE_CREDITS));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1) credit0[s] <= CREDIT_WIDTH'(LANE_CREDITS));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1) credit1[s] <= CREDIT_WIDTH'(LANE_CREDITS));
   end
 
   // load the lane registers
@@ -398,8 +399,8 @@ module fsr_steer #(
   end
 
   // check the buffer never overflows and the copies agree
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffered == {2{count != '0}});
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_select[0] == read_select[1]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrival && (count == (POINTER_WIDTH+1)'(DEPTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1) buffered == {2{count != '0}});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1) read_select[0] == read_select[1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1) !(arrival && (count == (POINTER_WIDTH+1)'(DEPTH))));
 
 endmodule

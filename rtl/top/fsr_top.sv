@@ -269,6 +269,7 @@ module fsr_top (
   fsr_steer u_steer (
     .clk            (clk),
     .rst_n          (steer_reset_n),
+    .pin_reset_n    (rst_n),
     .scan_en        (scan_en),
     .in_valid0      (centre_valid0),
     .in_entry0      (centre_entry0),
@@ -404,6 +405,7 @@ module fsr_top (
     ) u_column (
       .clk                (clk),
       .rst_n              (column_reset_n[c]),
+      .pin_reset_n        (rst_n),
       .lane0_valid_in     ({lane0_valid[c+4], lane0_valid[c]}),
       .lane0_data_in      (lane0_data),
       .lane1_valid_in     ({lane1_valid[c+4], lane1_valid[c]}),
@@ -446,6 +448,7 @@ module fsr_top (
   ) u_report (
     .clk             (clk),
     .rst_n           (left_reset_n[2]),
+    .pin_reset_n     (rst_n),
     .scan_en         (scan_en),
     .port_enable     (left_port_enable),
     .message_valid   (report_message_valid),
