@@ -10,19 +10,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fsr_tb",
-    "files": ["model/fsr_model.sv", "tb/fsr_tb.sv"],
+    "files": [
+      "model/fsr_model.sv",
+      "tb/fsr_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=slice_rate",
@@ -30,14 +49,31 @@
       "+test=drain",
       "+test=reset",
       "+test=tap",
-      "+test=cases"
+      "+test=cases",
+      "+test=rank",
+      "+test=mbist"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fsr_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_32x46", "fakeregfile_64x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_32x46",
+    "fakeregfile_64x64",
+    "fakeram7_128x64",
+    "fsr_slice"
+  ],
   "platform": "asap7",
   "flow": null,
-  "goal": {"figure": "bench_desc_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Tomtit-FSR requirements", "Tomtit-FSR architecture"]}
+  "goal": {
+    "figure": "bench_desc_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Tomtit-FSR requirements",
+      "Tomtit-FSR architecture"
+    ]
+  }
 }

@@ -2,7 +2,7 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS := 3
-BENCH_RUNS := workload slice_rate config drain reset tap cases
+BENCH_RUNS := workload slice_rate config drain reset tap cases rank mbist
 TEST ?= workload
 
 BENCH_RTL := rtl/common/fsr_pkg.sv rtl/common/fsr_clock_gate.sv rtl/common/fsr_sync.sv \

@@ -8,7 +8,7 @@
 SIGNOFF ?= signoff
 SHELL := /bin/bash
 CI_DIR := $(BUILD)/ci
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
 ci: ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative

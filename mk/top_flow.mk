@@ -72,3 +72,58 @@ $(TOP_REPORTS)/place.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
 	@echo "drawing $@"
 	@$(TOP_FLOW_ENV) IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/top/image.tcl > $(TOP_LOGS)/image.log 2>&1
+
+# Top layout after placement
+
+TOP_SLICE_VIEWS ?= $(BUILD)/slice_flow/views
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/fsr_slice.gds
+TOP_BACK_ENV = $(TOP_FLOW_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) PNR_HOOKS=tools
+TOP_BACK_COMMON := $(TOP_FLOW_COMMON) flow/top/settings_back_end.tcl flow/top/corners.tcl flow/top/tree_constraints.tcl $(TOP_SDC_FILES)
+TOP_SLICE_LIBS := $(foreach corner,ss ff,$(TOP_SLICE_VIEWS)/fsr_slice_$(corner).lib)
+
+top_back_run = @echo "top $(1): log in $(TOP_LOGS)/$(1).log" && \
+  mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) && \
+  $(TOP_BACK_ENV) $(PNR) -threads $(TOP_FLOW_THREADS) -no_splash -log $(TOP_LOGS)/$(1).log -exit flow/top/$(1).tcl
+
+.PHONY: scan-top cts-top route-top gds-top
+scan-top: $(TOP_RESULTS)/3_scan.odb
+
+# Scan flops, 32 chains through the top's flops and four slice chains each, scan_en tree
+$(TOP_RESULTS)/3_scan.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SLICE_LIBS) \
+    $(call content_stamp,top_scan,flow/top/scan.tcl flow/common/scan_swap.tcl $(TOP_BACK_COMMON))
+	$(call top_back_run,scan)
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# Clock trees against the slices' insertion delay, constraints read again, repair at SS and FF
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_scan.odb $(TOP_SLICE_LIBS) \
+    $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/stage_report.tcl tools/pnr_cts.tcl $(TOP_BACK_COMMON))
+	$(call top_back_run,cts)
+route-top: $(TOP_RESULTS)/6_final.odb
+
+# Global route and repair on its wires, stopping on any overflow
+$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SLICE_LIBS) \
+    $(call content_stamp,top_global_route,flow/top/global_route.tcl flow/top/stage_report.tcl $(TOP_BACK_COMMON))
+	$(call top_back_run,global_route)
+
+# Fill and detailed route
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_global_route.odb \
+    $(call content_stamp,top_route,flow/top/route.tcl $(TOP_BACK_COMMON))
+	$(call top_back_run,route)
+
+# Final database, DEF, netlist and extracted timing
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb \
+    $(call content_stamp,top_finish,flow/top/finish.tcl flow/top/stage_report.tcl $(TOP_BACK_COMMON))
+	$(call top_back_run,finish)
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb ;
+
+# GDS with the slice layout merged into each of the eight copies
+# The slice's SRAMs have no layout, so they stay empty cells.
+TOP_GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_SC_LEF) $(SLICE_LEF)
+TOP_CELL_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-top: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_GDS) flow/top/gds.py
+	@echo "top gds: log in $(TOP_LOGS)/gds.log"
+	klayout -zz -r flow/top/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=fsr_top \
+	  -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" \
+	  -rd block_gds="$(TOP_SLICE_GDS)" -rd allow_empty="fake*" > $(TOP_LOGS)/gds.log 2>&1

@@ -1,4 +1,4 @@
-include = "signoff/fsr_top.limits.toml"
+include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_layout.toml", "flow/top/bumps.toml"]
 design = "designs/fsr_top.json"
 
 # SRAM simulation models
@@ -17,3 +17,14 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "fsr_drain"
+text = ["default: begin"]
+reason = "the drain state register takes only its six named codes, from its reset and its own transitions, so no input leads to the two unused codes"
+
+[[coverage.exclude]]
+module = "fsr_mbist"
+text = ["end else if (mismatch != 10'd0) begin"]
+reason = "the macro models return every word as written, so a March compare never mismatches; the fail path needs a faulty macro, which the bench cannot make from the ports"

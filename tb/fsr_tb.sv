@@ -75,7 +75,20 @@ module fsr_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
 
-  always #(TCK_HALF_NS) tck = ~tck;
+  // A stretch set during the high phase lengthens the next low phase once.
+  // The MBIST timing checks use it to place one sampling edge of tck.
+  real tck_stretch_ns = 0.0;
+
+  initial begin
+    forever begin
+      #(TCK_HALF_NS) tck = 1'b1;
+      #(TCK_HALF_NS) tck = 1'b0;
+      if (tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
+    end
+  end
 
   // bench state
 
@@ -217,6 +230,51 @@ module fsr_tb;
         break;
       end
     end
+    flow.bytes = bytes;
+    flow.traffic_class = traffic_class;
+    return flow;
+  endfunction
+
+  // A key whose fingerprint under the current seed is print. The six rounds
+  // are a Feistel network, so they run backwards from any final pair (a, b)
+  // with a ^ b = print, and the compression is met through the low 128 bits.
+  function automatic logic [295:0] key_of_print(logic [63:0] print);
+    logic [63:0]  a;
+    logic [63:0]  b;
+    logic [63:0]  earlier_a;
+    logic [63:0]  mixed;
+    logic [127:0] compressed;
+    logic [295:0] key;
+
+    // undo the rounds
+    a = {$urandom, $urandom};
+    b = a ^ print;
+    for (int round = 6; round >= 1; round--) begin
+      earlier_a = b;
+      mixed = (rotl64(earlier_a, 1) & rotl64(earlier_a, 8)) ^ rotl64(earlier_a, 2)
+              ^ (64'(round) * 64'h9E37_79B9_7F4A_7C15);
+      b = a ^ mixed;
+      a = earlier_a;
+    end
+
+    // undo the seed and the compression
+    compressed = {a ^ model.seed, b ^ {model.seed[31:0], model.seed[63:32]}};
+    key[295:256] = {8'd17, $urandom};
+    key[255:128] = {$urandom, $urandom, $urandom, $urandom};
+    key[127:0] = compressed ^ rotl128(key[255:128], 41) ^ rotl128({88'b0, key[295:256]}, 83);
+    if (fingerprint(key, model.seed) !== print) begin
+      fail($sformatf("no key found for fingerprint %h", print));
+    end
+    return key;
+  endfunction
+
+  // a new flow of a chosen slice, hash word and set
+  function automatic flow_t flow_with_print(int slice, logic [31:0] hash_word, logic [8:0] set,
+                                            logic [15:0] bytes, logic [7:0] traffic_class);
+    flow_t flow;
+    logic [19:0] middle;
+    middle = 20'($urandom);
+    flow.key = key_of_print({3'(slice), hash_word, middle, set});
     flow.bytes = bytes;
     flow.traffic_class = traffic_class;
     return flow;
@@ -701,8 +759,11 @@ module fsr_tb;
     at_count = accepted_total;
   endtask
 
-  // accepted descriptors per 1,000 cycles over a window
-  task automatic measure_rate(string figure, int cycles);
+  // Accepted descriptors per 1,000 cycles over a window, held to the goal.
+  // The window's ends fall on stalls, which can cost it a descriptor or two,
+  // so a rate within 2% of the goal passes here; sign-off holds the figure
+  // to the goal itself.
+  task automatic measure_rate(string figure, int cycles, real goal);
     longint first_cycle;
     longint first_count;
     longint last_cycle;
@@ -714,6 +775,9 @@ module fsr_tb;
     rate = 1000.0 * real'(last_count - first_count) / real'(last_cycle - first_cycle);
     $display("FIGURE %s %.1f", figure, rate);
     note($sformatf("%s: %0d descriptors in %0d cycles", figure, last_count - first_count, last_cycle - first_cycle));
+    if (rate < 0.98 * goal) begin
+      fail($sformatf("%s is %.1f, below the goal of %.0f", figure, rate, goal));
+    end
   endtask
 
   // resets
@@ -761,11 +825,21 @@ module fsr_tb;
 
   // TAP
 
+  // edges seen by tap_step, for the MBIST timing checks
+  longint tck_rises = 0;
+  longint tck_rises_at_fall = 0;
+  realtime tck_fall_ns = 0.0;
+  realtime tck_rise_ns = 0.0;
+
   task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);
     @(negedge tck);
+    tck_fall_ns = $realtime;
+    tck_rises_at_fall = tck_rises;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
+    tck_rise_ns = $realtime;
+    tck_rises++;
     tdo_value = tdo;
   endtask
 
@@ -806,6 +880,35 @@ module fsr_tb;
   task automatic tap_dr(input logic [DR_BITS-1:0] data_in, input int length, output logic [DR_BITS-1:0] data_out);
     tap_moves(8'b0000_0001, 3);
     tap_shift(data_in, length, data_out);
+  endtask
+
+  // Shift the first part bits, go through Exit1, Pause (twice) and Exit2
+  // back to Shift, then shift the rest. Starts and ends in Shift.
+  task automatic tap_shift_paused(input logic [DR_BITS-1:0] data_in, input int length, input int part,
+                                  output logic [DR_BITS-1:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == part - 1 || index == length - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+      if (index == part - 1) begin
+        tap_moves(8'b0000_0100, 4);
+      end
+    end
+    tap_moves(8'b0000_0001, 2);
+  endtask
+
+  task automatic tap_ir_paused(input logic [3:0] instruction, input int part, output logic [3:0] captured);
+    logic [DR_BITS-1:0] seen;
+    tap_moves(8'b0000_0011, 4);
+    tap_shift_paused({{(DR_BITS - 4){1'b0}}, instruction}, 4, part, seen);
+    captured = seen[3:0];
+  endtask
+
+  task automatic tap_dr_paused(input logic [DR_BITS-1:0] data_in, input int length, input int part,
+                               output logic [DR_BITS-1:0] data_out);
+    tap_moves(8'b0000_0001, 3);
+    tap_shift_paused(data_in, length, part, data_out);
   endtask
 
   // one WIR for every slice, slice 0 nearest tdo; captured gets the WIRs in force before
@@ -931,7 +1034,7 @@ module fsr_tb;
     auto_mode[1] = AUTO_CHURN;
     wait_cycles(1500);
     $display("FIGURE workload_from_ns %0d", $time);
-    measure_rate("desc_per_kcycle", 4000);
+    measure_rate("desc_per_kcycle", 4000, 2000.0);
     $display("FIGURE workload_to_ns %0d", $time);
 
     // end the interval, a newcomer for the next one beside it on desc1
@@ -959,7 +1062,7 @@ module fsr_tb;
     same_flow = random_flow(0, 16'd1500, 8'h00);
     auto_mode[0] = AUTO_SAME;
     wait_cycles(300);
-    measure_rate("slice_same_flow_per_kcycle", 2000);
+    measure_rate("slice_same_flow_per_kcycle", 2000, 1000.0);
     stop_traffic();
 
     // established flows with spread keys into slice 5
@@ -977,7 +1080,7 @@ module fsr_tb;
     note($sformatf("%0d of them in the table", spread_flows.size()));
     auto_mode[0] = AUTO_SPREAD;
     wait_cycles(300);
-    measure_rate("slice_spread_per_kcycle", 2000);
+    measure_rate("slice_spread_per_kcycle", 2000, 500.0);
     stop_traffic();
 
     // admissions into slice 2
@@ -985,10 +1088,22 @@ module fsr_tb;
     auto_mask = 8'h04;
     auto_mode[0] = AUTO_CHURN;
     wait_cycles(300);
-    measure_rate("slice_admit_per_kcycle", 2000);
+    measure_rate("slice_admit_per_kcycle", 2000, 500.0);
     stop_traffic();
     note($sformatf("slice 2 holds %0d flows", model.flows_in_heap(2)));
 
+    // Saturate each slice in turn, desc0 always into it and desc1 every
+    // other cycle, so that its credits run out and return unevenly on the
+    // two lanes.
+    note("every slice saturated in turn, lane 1 at half the load of lane 0");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int step = 0; step < 60; step++) begin
+        push_pair(packet_desc(random_flow(slice, 16'(200 + step), 8'h20)),
+                  packet_desc(random_flow(step % 2 == 0 ? slice : (slice + 1) % SLICES, 16'(300 + step), 8'h40)));
+      end
+    end
+
+    // end the interval right behind them, while slice 7 still lacks credits
     end_interval();
     note("drain checked");
   endtask
@@ -998,6 +1113,9 @@ module fsr_tb;
     flow_t flows [8];
     logic [63:0] weights;
     logic [63:0] weights_class3_off;
+    logic [23:0] weight0_before;
+    logic [23:0] updates_before;
+    flow_t zero_flow;
     cycle_limit = 40000;
     start_design();
 
@@ -1045,6 +1163,29 @@ module fsr_tb;
     flows[0].traffic_class = 8'h20;
     push(0, packet_desc(flows[0]));
     wait_inputs_idle();
+
+    // An update and a weight-0 packet of one flow, back to back, are two
+    // operations: the second is counted as weight 0, never as an update.
+    note("update then weight-0 packet of one flow, same cycle and back to back");
+    push(0, config_desc(OP_WEIGHTS, weights_class3_off));
+    weight0_before = model.weight0_packets[0];
+    updates_before = model.updates[0];
+    zero_flow = flows[0];
+    zero_flow.traffic_class = 8'h60;
+    for (int count = 0; count < 4; count++) begin
+      zero_flow.bytes = 16'(300 + count);
+      push_pair(packet_desc(flows[0]), packet_desc(zero_flow));
+    end
+    for (int count = 0; count < 4; count++) begin
+      zero_flow.bytes = 16'(400 + count);
+      push(0, packet_desc(flows[0]));
+      push(0, packet_desc(zero_flow));
+    end
+    push(0, config_desc(OP_WEIGHTS, weights));
+    wait_inputs_idle();
+    if (model.weight0_packets[0] - weight0_before != 24'd8 || model.updates[0] - updates_before != 24'd8) begin
+      fail("the update and weight-0 pairs did not reach the intended counts in the model");
+    end
 
     // status reads around packets of the same slice in one cycle
     note("slice status reads beside packets of that slice");
@@ -1286,6 +1427,8 @@ module fsr_tb;
     logic [DR_BITS-1:0] seen;
     logic [2:0] instructions [SLICES];
     logic [2:0] captured_wir [SLICES];
+    logic [2:0] next_instructions [SLICES];
+    logic [2:0] neighbour_codes [3] = '{3'b011, 3'b101, 3'b110};
     logic [3:0] captured_ir;
     logic [159:0] record;
     int length;
@@ -1313,6 +1456,30 @@ module fsr_tb;
       fail($sformatf("Capture-IR loads %b, not 0001", captured_ir));
     end
 
+    // Pause in the middle of an IR scan that loads IDCODE, then read IDCODE
+    // through a DR scan paused after 13 bits
+    tap_ir_paused(IR_IDCODE, 2, captured_ir);
+    tap_dr_paused('0, 32, 13, seen);
+    if (captured_ir !== 4'b0001 || seen[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("paused scans: Capture-IR loads %b, IDCODE reads %h", captured_ir, seen[31:0]));
+    end
+
+    // Update-IR through Exit1, Pause and Exit2 without a shift loads the
+    // captured 0001, which is IDCODE. The same walk through the DR states
+    // changes nothing.
+    tap_ir(IR_BYPASS);
+    tap_moves(8'b0000_1011, 4);
+    tap_moves(8'b0000_1100, 4);
+    tap_moves(8'b0000_0000, 1);
+    tap_moves(8'b0000_0101, 3);
+    tap_moves(8'b0000_1100, 4);
+    tap_moves(8'b0000_0000, 1);
+    tap_dr('0, 32, seen);
+    if (seen[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("Update-IR without a shift leaves IDCODE reading %h", seen[31:0]));
+    end
+    note("paused and empty scans checked");
+
     // WIR read-back, every code but WS_MBIST and WS_SAMPLE
     for (int slice = 0; slice < SLICES; slice++) begin
       instructions[slice] = (slice % 6 == 0) ? WS_BYPASS : 3'(slice % 6 + 2);
@@ -1329,6 +1496,26 @@ module fsr_tb;
     if (length != SLICES) begin
       fail($sformatf("chain under unused WIR codes is %0d long, not %0d", length, SLICES));
     end
+
+    // the unused codes one bit away from WS_MBIST or WS_SAMPLE, on every slice
+    foreach (neighbour_codes[round]) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        next_instructions[slice] = neighbour_codes[round];
+      end
+      scan_wir(next_instructions, captured_wir);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (captured_wir[slice] !== instructions[slice]) begin
+          fail($sformatf("WIR of slice %0d reads back %b, not %b", slice, captured_wir[slice], instructions[slice]));
+        end
+      end
+      instructions = next_instructions;
+      tap_ir(IR_WDR);
+      chain_length(length);
+      if (length != SLICES) begin
+        fail($sformatf("chain with every WIR at %b is %0d long, not %0d", neighbour_codes[round], length, SLICES));
+      end
+    end
+    note("unused WIR codes select the bypass register on every slice");
 
     // chain lengths
     tap_ir(IR_BYPASS);
@@ -1423,6 +1610,8 @@ module fsr_tb;
     int target;
     int shared;
     int fillers;
+    int full_set;
+    logic [23:0] space_before;
     cycle_limit = 60000;
     start_design();
     push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
@@ -1574,8 +1763,452 @@ module fsr_tb;
       wait_cycles(40);
     end
 
+    // the same pair into a full set: refused by rank, then refused for space
+    note("first packet refused by rank, the second refused for space, in one operation");
+    full_set = -1;
+    for (int set = 0; set < 512 && full_set < 0; set++) begin
+      if (model.set_full(3, 9'(set))) begin
+        full_set = set;
+      end
+    end
+    if (full_set < 0) begin
+      fail("slice 3 has no full set in the model");
+    end else begin
+      do begin
+        flow = flow_in_set(3, 9'(full_set), 16'd1, 8'h00);
+        print = print_of_flow(flow);
+      end while (rank_of(print, 16'd1, model.weight_of(8'h00)) < model.root_rank(3));
+      other = flow;
+      other.bytes = 16'd65535;
+      other.traffic_class = 8'hE0;
+      space_before = model.space_packets[3];
+      push_pair(packet_desc(flow), packet_desc(other));
+      wait_inputs_idle();
+      if (model.space_packets[3] - space_before != 24'd1) begin
+        fail("the second packet was not refused for space in the model");
+      end
+    end
+
     end_interval();
     note("drain of every case checked");
+  endtask
+
+  // Rank cases
+
+  // class 0 weighs 1 and class 1 weighs 255; the rest as in WEIGHTS_POWERS
+  localparam logic [63:0] WEIGHTS_RANK = 64'h8040_2010_0804_FF01;
+
+  // A hash word and a byte count, at weight 255, whose quotient stands just
+  // below a step of the mantissa: the bit pair m[low+1:low] holds pair and
+  // the rest falls short of carrying into it by one or two parts in the
+  // divisor. The divisor is odd, so the shortfall must be 2 for an odd pair.
+  function automatic bit near_step(int low, logic [1:0] pair, output logic [31:0] hash_word,
+                                   output logic [15:0] bytes);
+    longint divisor;
+    longint dividend;
+    longint inverse;
+    longint shortfall;
+    logic [63:0] quotient;
+    int scale;
+    int shift;
+    shortfall = pair[0] ? 2 : 1;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      bytes = 16'($urandom_range(8224, 1029)) | 16'd1;
+      divisor = longint'(bytes) * 255;
+      dividend = longint'({1'b1, 31'($urandom)});
+
+      // scale the quotient to 31 bits, its leading one and m
+      scale = 30;
+      while (((dividend << scale) / divisor) >= (64'sd1 << 31)) begin
+        scale--;
+      end
+      shift = scale - low;
+      if (shift < 1) begin
+        continue;
+      end
+
+      // choose the dividend with dividend * 2**shift = -shortfall modulo the divisor
+      inverse = 1;
+      repeat (shift) begin
+        inverse = inverse[0] ? (inverse + divisor) >>> 1 : inverse >>> 1;
+      end
+      dividend = dividend - dividend % divisor + (divisor - (shortfall * inverse) % divisor);
+      if (dividend >= (64'sd1 << 32)) begin
+        dividend -= divisor;
+      end
+      quotient = 64'((dividend << scale) / divisor);
+      if (dividend < (64'sd1 << 31) || quotient < (64'd1 << 30) || quotient >= (64'd1 << 31)) begin
+        continue;
+      end
+      if (quotient[low +: 2] != pair || (dividend << shift) % divisor != divisor - shortfall) begin
+        continue;
+      end
+      hash_word = 32'(dividend);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a hash word over a power of two whose quotient is exact, with m[low+1:low] = pair
+  function automatic logic [31:0] exact_power(int low, logic [1:0] pair);
+    logic [31:0] hash_word;
+    hash_word = {1'b1, 31'($urandom)};
+    hash_word[low + 2 -: 2] = pair;
+    hash_word = hash_word & ~((32'd1 << (low + 1)) - 32'd1);
+    return hash_word;
+  endfunction
+
+  // a hash word that three divides into an exact quotient of 31 bits, with m[low+1:low] = pair
+  function automatic logic [31:0] exact_three(int low, logic [1:0] pair);
+    logic [31:0] quotient;
+    quotient = {2'b01, 30'($urandom)};
+    quotient[low + 1 -: 2] = pair;
+    quotient = quotient & ~((32'd1 << low) - 32'd1);
+    if (quotient > 32'd1_431_655_764) begin
+      quotient[29:28] = 2'b00;
+    end
+    return quotient * 32'd3;
+  endfunction
+
+  // rank of a flow under the model's weights
+  function automatic logic [35:0] rank_of_flow(flow_t flow);
+    return rank_of(print_of_flow(flow), flow.bytes, model.weight_of(flow.traffic_class));
+  endfunction
+
+  // ranks at the edges of truncation, then every slot retired in turn
+  task automatic run_rank();
+    flow_t first_tier [SLICES][511];
+    flow_t second_tier [SLICES][511];
+    flow_t newcomer;
+    flow_t cases [$];
+    flow_t flow;
+    logic [31:0] hash_word;
+    logic [15:0] bytes;
+    logic [35:0] last_rank;
+    logic [23:0] refused_before;
+    int records [SLICES];
+    int low;
+    int pair;
+    cycle_limit = 40000;
+    start_design();
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_RANK));
+    wait_inputs_idle();
+
+    // Fill way 0 of sets 0 to 510 in every slice, with ranks that fall
+    // with the set, so that the roots come out in set order.
+    note("fill way 0 of sets 0 to 510 in every slice");
+    for (int set = 0; set < 511; set++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        hash_word = 32'hFFFF_F000 - 32'(set) * 32'h0040_0000 - 32'($urandom_range(32'h1F_FFFF));
+        first_tier[slice][set] = flow_with_print(slice, hash_word, 9'(set), 16'd65535, 8'h20);
+        push(slice % 2, packet_desc(first_tier[slice][set]));
+      end
+    end
+    wait_inputs_idle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!model.heap_full(slice) || model.threshold[slice] != RANK_EMPTY
+          || model.root_rank(slice) != rank_of_flow(first_tier[slice][0])) begin
+        fail($sformatf("slice %0d is not full with the flow of set 0 at the root in the model", slice));
+      end
+    end
+
+    // Newcomers refused by rank, in falling rank, each followed by a read of
+    // status record 0, so that the threshold shows every one of their ranks
+    // in full. Their quotients are exact or stand just short of a step.
+    note("ranks at the edges of truncation, refused, with the threshold read after each");
+    for (low = 0; low <= 10; low += 2) begin
+      if (low == 6 || low == 8) begin
+        continue;
+      end
+      for (pair = 0; pair < 3; pair++) begin
+        for (int copy = 0; copy < 3; copy++) begin
+          if (!near_step(low, 2'(pair), hash_word, bytes)) begin
+            fail($sformatf("no quotient found just below a step at bit %0d", low));
+          end
+          cases.push_back(flow_with_print(0, hash_word, 9'($urandom), bytes, 8'h20));
+        end
+      end
+    end
+    cases.push_back(flow_with_print(0, exact_power(0, 2'd3), 9'($urandom), 16'd4, 8'h00));
+    cases.push_back(flow_with_print(0, exact_power(0, 2'd2), 9'($urandom), 16'd32, 8'h00));
+    cases.push_back(flow_with_print(0, exact_power(0, 2'd1), 9'($urandom), 16'd512, 8'h00));
+    cases.push_back(flow_with_print(0, exact_power(2, 2'd3), 9'($urandom), 16'd8192, 8'h00));
+    cases.push_back(flow_with_print(0, exact_power(4, 2'd3), 9'($urandom), 16'd2, 8'h00));
+    cases.push_back(flow_with_print(0, exact_three(0, 2'd3), 9'($urandom), 16'd3, 8'h00));
+    cases.push_back(flow_with_print(0, exact_three(2, 2'd3), 9'($urandom), 16'd3, 8'h00));
+    cases.push_back(flow_with_print(0, exact_three(0, 2'd1), 9'($urandom), 16'd3, 8'h00));
+
+    // order the cases by falling rank
+    for (int first = 0; first < cases.size(); first++) begin
+      for (int later = first + 1; later < cases.size(); later++) begin
+        if (rank_of_flow(cases[later]) > rank_of_flow(cases[first])) begin
+          flow = cases[first];
+          cases[first] = cases[later];
+          cases[later] = flow;
+        end
+      end
+    end
+    refused_before = model.refused_by_rank[0];
+    last_rank = model.threshold[0];
+    foreach (cases[index]) begin
+      if (rank_of_flow(cases[index]) >= last_rank || rank_of_flow(cases[index]) <= model.root_rank(0)) begin
+        continue;
+      end
+      last_rank = rank_of_flow(cases[index]);
+      push_pair(packet_desc(cases[index]), config_desc(OP_READ, 64'h10));
+    end
+    wait_inputs_idle();
+    note($sformatf("%0d rank cases refused, threshold now %h", model.refused_by_rank[0] - refused_before,
+                   model.threshold[0]));
+    if (model.refused_by_rank[0] - refused_before < 24'd40) begin
+      fail("fewer than 40 rank cases were refused by rank in the model");
+    end
+    wait_report_idle();
+
+    // Update each root flow while it is the root, then evict it with a
+    // newcomer into way 1 of the same set. A packet of the evicted flow right
+    // behind the newcomer misses and is refused by rank. Then do the same to
+    // the newcomers, with flows into the freed way 0, so that every slot but
+    // the two of set 511 is retired once.
+    note("every way-0 root updated, evicted and missed, in every slice");
+    for (int set = 0; set < 511; set++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        flow = first_tier[slice][set];
+        flow.bytes = 16'(64 + set);
+        push(slice % 2, packet_desc(flow));
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        second_tier[slice][set] = flow_with_print(slice, 32'h00FF_C000 - 32'(set) * 32'h4000, 9'(set),
+                                                  16'd65535, 8'h20);
+        push_pair(packet_desc(second_tier[slice][set]), packet_desc(first_tier[slice][set]));
+      end
+    end
+    wait_inputs_idle();
+    note("every way-1 root updated, evicted and missed, in every slice");
+    for (int set = 0; set < 511; set++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        flow = second_tier[slice][set];
+        flow.bytes = 16'(64 + set);
+        push(slice % 2, packet_desc(flow));
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        hash_word = set == 510 ? 32'd0 : 32'h0000_FFC0 - 32'(set) * 32'd64;
+        newcomer = flow_with_print(slice, hash_word, 9'(set), 16'd65535, 8'h20);
+        push_pair(packet_desc(newcomer), packet_desc(second_tier[slice][set]));
+      end
+    end
+    wait_inputs_idle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (model.admissions[slice] != 24'd1533 || model.updates[slice] != 24'd1022
+          || model.refused_by_rank[slice] < 24'd1022 || model.space_flows[slice] != 24'd0) begin
+        fail($sformatf("slice %0d: the retirements did not reach the intended counts in the model", slice));
+      end
+    end
+
+    // Drain the full slices into a report output that is ready 60% of
+    // cycles, and hold it once in each slice's drain with 10 to 17 of its
+    // records still to come, so that some walk ends on a full record buffer.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      records[slice] = model.flows_in_heap(slice);
+    end
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    push(0, config_desc(OP_END, 64'd0));
+    wait_inputs_idle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int wait_count = 0; wait_count < 8000; wait_count++) begin
+        if (drain_ranks[slice].size() >= records[slice] - (10 + slice)) begin
+          break;
+        end
+        @(posedge clk);
+      end
+      ready_mode = READY_HOLD;
+      wait_cycles(80);
+      ready_mode = READY_RANDOM;
+    end
+    wait_report_idle(30000);
+    ready_mode = READY_ALWAYS;
+    wait_ready(600);
+    note("drain of every slice checked");
+  endtask
+
+  // MBIST timing
+
+  // Start a run on every slice and capture the MBIST registers with the
+  // rising edge capture_edge after the update edge. The edge two before it,
+  // which samples done into the synchronizer, comes stretch_ns late.
+  task automatic mbist_timing(int capture_edge, int stretch_ns, bit second_start);
+    logic [DR_BITS-1:0] start;
+    logic [DR_BITS-1:0] status;
+    logic unused;
+    realtime update_ns;
+    realtime sample_ns;
+    realtime first_clk_ns;
+    realtime done_early_ns;
+    realtime done_late_ns;
+    longint update_rises;
+    bit expect_done;
+    string expectation;
+
+    start = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      start[4 * slice] = 1'b1;
+    end
+    tap_dr(start, 4 * SLICES, status);
+    update_ns = tck_fall_ns;
+    update_rises = tck_rises_at_fall;
+
+    // a start during the run is ignored
+    if (second_start) begin
+      tap_dr(start, 4 * SLICES, status);
+    end
+
+    // idle, then Select-DR on the sampling edge, Capture-DR, Shift-DR
+    while (tck_rises - update_rises < capture_edge - 3) begin
+      tap_moves(8'b0000_0000, 1);
+    end
+    tck_stretch_ns = real'(stretch_ns);
+    tap_step(1'b1, 1'b0, unused);
+    sample_ns = tck_rise_ns;
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (tck_rises - update_rises != capture_edge) begin
+      fail($sformatf("bench: capture on edge %0d, not %0d", tck_rises - update_rises, capture_edge));
+    end
+    tap_shift('0, 4 * SLICES, status);
+
+    // The start arrives on the 3rd or 4th clk edge after the update edge,
+    // and done rises 2,565 cycles later.
+    first_clk_ns = ($floor(update_ns / period_ns - 0.5) + 1.5) * period_ns;
+    done_early_ns = first_clk_ns + (2 + 2565) * period_ns;
+    done_late_ns = done_early_ns + period_ns;
+    if (sample_ns < done_early_ns) begin
+      expect_done = 1'b0;
+    end else if (sample_ns > done_late_ns) begin
+      expect_done = 1'b1;
+    end else begin
+      fail($sformatf("bench: sampling edge %.1f ns after the update falls where done may rise", sample_ns - update_ns));
+    end
+    expectation = expect_done ? "done without fail" : "running";
+    note($sformatf("capture on edge %0d, done sampled %.1f ns after the update edge, %s expected",
+                   capture_edge, sample_ns - update_ns, expectation));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (status[4 * slice + 1 +: 3] !== (expect_done ? 3'b001 : 3'b100)) begin
+        fail($sformatf("slice %0d: MBIST register reads running %b fail %b done %b, expected %s", slice,
+                       status[4 * slice + 3], status[4 * slice + 2], status[4 * slice + 1], expectation));
+      end
+    end
+
+    // let every run end
+    while ($realtime < done_late_ns + 20 * period_ns) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // done at its stated edge, a core reset in mid-run, traffic afterwards
+  task automatic run_mbist();
+    logic [DR_BITS-1:0] start;
+    logic [DR_BITS-1:0] status;
+    cycle_limit = 60000;
+    start_design();
+
+    tap_reset();
+    set_all_wir(WS_MBIST);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.clear_slice(slice);
+    end
+    source.restart();
+    tap_ir(IR_WDR);
+    wait_cycles(100);
+    note("every wrapper in WS_MBIST");
+
+    // done on the 67th edge and not before, and within a cycle of its time
+    mbist_timing(66, 0, 1'b0);
+    mbist_timing(67, 0, 1'b1);
+    mbist_timing(66, 27, 1'b0);
+    mbist_timing(66, 29, 1'b0);
+
+    // Descriptors wait in the queues and then in the top while every slice
+    // is in mbist, and are taken after the clear that ends it.
+    note("traffic while every slice is in mbist, then back to functional mode");
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    auto_mask = 8'hFF;
+    auto_mode[0] = AUTO_MIX;
+    auto_mode[1] = AUTO_MIX;
+    wait_cycles(400);
+    if (desc0_ready !== 1'b0 || desc1_ready !== 1'b0) begin
+      fail("the inputs still take descriptors with every slice in mbist");
+    end
+    note($sformatf("inputs stalled after %0d descriptors", accepted_total));
+    set_all_wir(WS_BYPASS);
+    wait_cycles(300);
+    stop_traffic();
+    end_interval();
+
+    // An interval that ends while slice 3 in mbist holds all its credits
+    // drains only after slice 3 is back in functional mode.
+    note("interval ended while slice 3 holds every credit of both lanes");
+    set_all_wir(WS_MBIST);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.clear_slice(slice);
+    end
+    source.restart();
+    for (int step = 0; step < 16; step++) begin
+      push_pair(packet_desc(random_flow(3, 16'(500 + step), 8'h00)), packet_desc(random_flow(3, 16'(600 + step), 8'h20)));
+    end
+    push(0, config_desc(OP_END, 64'd0));
+    wait_inputs_idle();
+    wait_cycles(300);
+    set_all_wir(WS_BYPASS);
+    wait_report_idle();
+    wait_ready(600);
+
+    // core reset in mid-run: the run stops and leaves no result
+    note("core reset in mid-run");
+    set_all_wir(WS_MBIST);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.clear_slice(slice);
+    end
+    source.restart();
+    tap_ir(IR_WDR);
+    start = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      start[4 * slice] = 1'b1;
+    end
+    tap_dr(start, 4 * SLICES, status);
+    wait_cycles(1000);
+    apply_core_reset(16);
+    wait_ready(600);
+    wait_cycles(200);
+    tap_dr('0, 4 * SLICES, status);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (status[4 * slice + 1 +: 3] !== 3'b000) begin
+        fail($sformatf("slice %0d: MBIST register reads %b after a core reset in mid-run", slice, status[4 * slice +: 4]));
+      end
+    end
+
+    // a new run after the reset completes
+    tap_dr(start, 4 * SLICES, status);
+    wait_cycles(2800);
+    tap_dr('0, 4 * SLICES, status);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (status[4 * slice + 1 +: 3] !== 3'b001) begin
+        fail($sformatf("slice %0d: MBIST register reads %b after a run started behind the core reset", slice,
+                       status[4 * slice +: 4]));
+      end
+    end
+    note("new run after the core reset passed");
+
+    // traffic on every slice after leaving mbist
+    set_all_wir(WS_BYPASS);
+    push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
+    wait_inputs_idle();
+    auto_mode[0] = AUTO_MIX;
+    auto_mode[1] = AUTO_MIX;
+    wait_cycles(600);
+    stop_traffic();
+    end_interval();
+    note("drain after MBIST checked");
   endtask
 
   // main
@@ -1599,6 +2232,8 @@ module fsr_tb;
       "reset": run_reset();
       "tap": run_tap();
       "cases": run_cases();
+      "rank": run_rank();
+      "mbist": run_mbist();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

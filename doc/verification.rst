@@ -1,0 +1,342 @@
+Verification
+============
+
+The top-level testbench ``tb/fsr_tb.sv`` drives ``fsr_top`` at its pins and
+checks every report beat against the reference model ``model/fsr_model.sv``.
+The model takes the accepted descriptors one at a time in sequence order, as
+``interface.rst`` describes, and keeps the expected drain beats and register
+replies. The bench compares each beat in full, all 256 bits and ``rpt_tlast``.
+Replies are matched wherever ``interface.rst`` leaves their place free, and
+drain beats in the stated order. Assertions in the bench hold the port rules:
+a stalled beat stays unchanged, ``rpt_tlast`` comes only with a trailer, no
+ready or valid is unknown after reset, and no port transfers while ``rst_n``
+is low.
+A run ends with ``BENCH PASS`` only when every expected beat has arrived.
+
+The slice is signed off through the same bench, with ``u_slice0`` as its
+instance. Mutants of ``fsr_slice`` apply to all eight slices, while mutants of
+the flattened top apply to one instance, so every directed case below runs
+on every slice unless it names one.
+
+Running the bench
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make bench TEST=rank``
+     - One run in the two-state build, log in ``build/bench/rank.log``
+   * - ``make bench-all``
+     - Every run, with its figures and verdict
+   * - ``make bench-sim TEST=rank``
+     - One run in the four-state simulator
+   * - ``signoff run signoff/fsr_top.toml --only lock,design,bench``
+     - The runs as sign-off judges them (also for ``fsr_slice.toml``)
+   * - ``signoff run signoff/fsr_slice.toml --only mutants``
+     - Mutant check, about 11 minutes for the slice and 25 for the top
+   * - ``signoff run signoff/fsr_top.toml --only coverage``
+     - Line and branch coverage, list in ``coverage/uncovered.txt``
+
+The tool commands behind these targets are described in ``tools/``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - ``workload``
+     - Full churn on both inputs, every descriptor a new flow that beats the
+       root, until every heap is full. Prints ``desc_per_kcycle`` and fails
+       below 98% of its goal of 2000. Then the interval ends with a newcomer
+       for the next one beside the End interval descriptor, and all eight
+       full drains are checked. The window between ``workload_from_ns`` and
+       ``workload_to_ns`` gives the activity for power.
+     - R3, R4
+   * - ``slice_rate``
+     - One flow into slice 0 every cycle, established flows with spread keys
+       into slice 5, and root-beating newcomers into slice 2, each held to
+       98% of its goal (1000, 500 and 500 per 1,000 cycles). Then each slice
+       in turn is saturated on both lanes, and the interval ends while slice
+       7 still lacks credits.
+     - R4
+   * - ``config``
+     - Register reads after reset, configuration writes beside packets in
+       the same cycle on either input, weight 0 on a flow in the table, an
+       update and a weight-0 packet of one flow back to back (they must not
+       pair), status reads beside packets of the same slice, seed writes on
+       either input, the interval register and unknown opcodes.
+     - R9
+   * - ``drain``
+     - Mixed traffic, packets to every slice up to the cycle before End
+       interval, a drain under random and held back-pressure, and an
+       interval ended by the timer with the inputs idle.
+     - R8
+   * - ``reset``
+     - A core reset with every heap full and traffic running, ready 256
+       cycles later and a descriptor taken in the first ready cycle, a TAP
+       reset with traffic running, a TAP reset in mid-BIST with traffic
+       waiting, and the empty MBIST register after the cut-short run.
+     - R6, R7
+   * - ``tap``
+     - IDCODE, Capture-IR, paused IR and DR scans, Update-IR without a
+       shift, WIR read-back, the chain under every unused WIR code (all
+       slices at 011, 101 and 110 in turn), BYPASS, an MBIST run on every
+       slice, and a WBR sample of slice 0's stalled output.
+     - R7
+   * - ``cases``
+     - A flow in slot 0 during the first fill, one new flow on both inputs
+       in one cycle (1,500 and 64 bytes) into every slice, space refusals
+       and their signatures, a root flow updated while a newcomer evicts it,
+       back-to-back replace-root operations sharing the path down to levels
+       6, 7 and 8, and a packet refused by rank followed at gaps 0 to 6 by one
+       that beats the root, also into a full set.
+     - R1, R2, R5
+   * - ``rank``
+     - Ranks at the edges of truncation, each refused and read back in full
+       through the threshold of status record 0. Then every slot but the two
+       of set 511 is retired in turn in every slice, with its flow updated
+       at the root and a packet of it right behind its eviction. The eight
+       full slices drain under back-pressure.
+     - R2
+   * - ``mbist``
+     - The edge at which done appears, a start during a run, descriptors
+       waiting while every slice is in ``mbist``, an interval ended while
+       slice 3 in ``mbist`` holds every credit, a core reset in mid-run, and
+       traffic after ``mbist``.
+     - R7
+
+Directed flows
+~~~~~~~~~~~~~~
+
+The ``rank`` run builds flows with a chosen slice, hash word and set. The six
+rounds of the fingerprint form a Feistel network, so the bench runs them
+backwards from a random final pair whose exclusive or is the wanted
+fingerprint, and meets the compression with the low 128 key bits. Each key is
+checked against the model's fingerprint.
+
+The rank cases use a divisor d of bytes times weight and a quotient scaled to
+31 bits. A case is exact when the quotient leaves no remainder, with the last
+kept bit pair m[1:0], or a pair higher up, at 1, 2 or 3. A case stands just
+below a step when everything below the pair falls short of carrying into it
+by 1/d (even pair) or 2/d (odd pair), with d odd and between 2**18 and 2**21.
+The run makes 36 cases below a step and 8 exact ones, and sends them in
+falling rank, each with a read of status record 0 of slice 0.
+
+MBIST timing
+~~~~~~~~~~~~
+
+A start reaches the controller on the 3rd or 4th rising ``clk`` edge after
+the falling ``tck`` edge in Update-DR, and done rises 2,565 cycles later. With
+``clk`` edges 0.5 ns after each ``tck`` edge, done therefore rises 2,567.5 or
+2,568.5 ns after the update edge. The capture reads done as sampled two
+``tck`` rising edges earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture edge
+     - Sampling edge after the update
+     - Expected
+   * - 66th
+     - 2,540 ns
+     - running, not done
+   * - 67th, with a second start during the run
+     - 2,580 ns
+     - done, no fail
+   * - 66th, sampling edge stretched by 27 ns
+     - 2,567 ns
+     - running, not done
+   * - 66th, sampling edge stretched by 29 ns
+     - 2,569 ns
+     - done, no fail
+
+The stretch lengthens one low phase of ``tck``, which the TAP allows. It
+places a sampling edge within a cycle of the time that ``interface.rst``
+gives, so a run that ends even one cycle early or late fails.
+
+Results
+-------
+
+Bench time
+~~~~~~~~~~
+
+Sign-off measures the nine runs at about 18 s in all for ``fsr_slice`` and
+21 s for ``fsr_top`` on a shared machine. The longest runs are ``tap``
+(72 us of simulated time, about 5 s) and ``mbist`` (55 us, about 4 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds (slice)
+     - Seconds (top)
+   * - ``workload``
+     - 1.2
+     - 1.5
+   * - ``slice_rate``
+     - 1.5
+     - 1.7
+   * - ``config``
+     - 0.6
+     - 0.8
+   * - ``drain``
+     - 2.3
+     - 1.3
+   * - ``reset``
+     - 1.6
+     - 1.6
+   * - ``tap``
+     - 4.9
+     - 6.1
+   * - ``cases``
+     - 0.8
+     - 0.8
+   * - ``rank``
+     - 1.8
+     - 2.6
+   * - ``mbist``
+     - 3.8
+     - 4.6
+
+Mutants
+~~~~~~~
+
+Each check draws 30 mutants over all modules and 20 in control logic. A
+mutant that the prover shows to change no output, or that changes only a RAM's
+idle pins, is replaced by another, so the draw of a run can differ from the one
+before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - All (at least 26)
+     - Control (at least 14)
+   * - ``fsr_slice``
+     - seven runs
+     - 25 of 30 (83.3%)
+     - 14 of 20 (70%)
+   * - ``fsr_slice``
+     - nine runs
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+   * - ``fsr_top``
+     - nine runs, ``rank`` and ``mbist`` in their first form
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+   * - ``fsr_top``
+     - nine runs
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+
+The last ``fsr_top`` figures come from the bench before the root updates of
+way 1 in ``rank`` and the ended interval in ``mbist`` were added, which only
+add checks.
+
+These survivors of the earlier runs are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Mutant
+     - Caught by
+     - Check
+   * - Scheduler pairs a weight-0 packet behind an update of its flow
+     - ``config``
+     - weight-0 and update counts of the back-to-back packets
+   * - MBIST ends early, skips its flush, or never sequences (five mutants)
+     - ``mbist``
+     - done and running on the stated edges
+   * - Rank unit, bits 4 and 6 of three times the divisor stuck
+     - ``rank``
+     - full threshold after exact and near-step quotients
+   * - Valid group 16 retired without a retirement
+     - ``rank``
+     - update of each root flow while it is the root
+   * - Scheduler never pairs two packets of one flow
+     - ``slice_rate``
+     - ``slice_same_flow_per_kcycle`` against its goal
+   * - A slot in valid group 18 of slice 6 never retires
+     - ``rank``
+     - every slot retired, then a packet of its old flow
+   * - Wrapper of slice 6 decodes 110 as WS_MBIST
+     - ``tap``
+     - chain length with every WIR at 011, 101 and 110
+
+These stay open, because no test can reach them or because the test that
+would reach them does not fit the time budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Level
+     - Mutant
+     - Reason
+   * - slice
+     - ``fsr_heap_hold``: level-7 ``hold_position[0]`` stuck at 1 while a
+       held write waits
+     - Unreachable. The table pipeline issues only on even phase (asserted
+       in ``fsr_table``), so heap operations are an even number of cycles
+       apart. A held write then never meets a level-7 read and never waits,
+       and the register differs only while it is not valid.
+   * - slice
+     - ``fsr_mbist``: level-7 read enable also high in write cycles
+     - No output changes. The extra reads return data that no compare uses,
+       and the functional ports ignore the BIST read enable.
+   * - top
+     - ``fsr_column``: lane-1 credit of slice 6 stuck at 1
+     - The extra credits matter only when the top offers more than 16
+       descriptors to that lane of a stalled slice. Each such offer blocks
+       the inputs until the slice resumes, so one stall covers one lane of
+       one slice, and the 16 lanes need about 40,000 cycles of ``mbist``
+       entries and exits.
+   * - top
+     - ``fsr_clock_gate``: clock of queue entry 29 of slice 3 inverted
+     - No output changes. The entry takes the same word on the falling
+       edge before the rising edge that would have stored it, and the queue
+       counts it only from that rising edge.
+   * - top
+     - ``fsr_slice_queue``: entry 30 of slice 4 written from an idle lane 1
+     - The entry is live only when the queue is full, or holds 31 entries
+       while lane 0 writes alone, with the head at entry 30. The credit
+       round trip keeps a busy queue below 32 entries, so only a stall fills
+       it, and every head position of every slice needs 32 stalls a slice.
+   * - top
+     - ``fsr_mbist``: table BIST enable not cleared when ``mbist`` ends
+     - No output changes. The enable stays high for one cycle after
+       ``bist_mode`` falls, while the wrappers already select the
+       functional ports.
+
+Coverage
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``fsr_slice``
+     - 100% (656 of 656)
+     - 99.4% (341 of 343)
+   * - ``fsr_top``
+     - 100% (1,206 of 1,206)
+     - 99.7% (603 of 605)
+
+The two branches left are the saturation of the 24-bit and 40-bit counters in
+``fsr_table``, which needs 2**24 packets of one slice in one interval, about
+17 ms of traffic. Two exclusions in ``signoff/fsr_slice.toml`` and
+``signoff/fsr_top.toml`` leave out code that no input reaches: the default
+arm of the drain state machine, whose two spare codes are never entered, and
+the MBIST fail path, which needs a macro that returns a word other than the
+one written.

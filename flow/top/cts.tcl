@@ -1,0 +1,52 @@
+# Top clock tree
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/settings_back_end.tcl
+set corners $repair_corners
+source $::env(FLOW_DIR)/corners.tcl
+
+# Read the scan placement and its constraints
+read_db $::env(RESULTS_DIR)/3_scan.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_dont_use $back_end_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Put a buffer between every switching port and the logic
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Build the trees of clk and tck
+# The slice clock pins are sinks with the insertion delay of their Liberty, so the top's registers
+# are clocked about as late as the registers inside the slices.
+if {![run_hook pnr_cts]} {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+}
+
+# Read the constraints that follow the tree
+source $::env(FLOW_DIR)/tree_constraints.tcl
+
+# Report the tree before repair
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew and load, then setup and hold at both corners
+repair_clock_nets
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
+puts "cts: wrote $::env(RESULTS_DIR)/4_cts.odb"
+
+# Report the timing after the tree
+estimate_parasitics -placement
+set stage cts
+source $::env(FLOW_DIR)/stage_report.tcl

@@ -1,0 +1,44 @@
+# Top global route
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/settings_back_end.tcl
+set corners $repair_corners
+source $::env(FLOW_DIR)/corners.tcl
+
+# Read the clock trees and the constraints that follow them
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(FLOW_DIR)/tree_constraints.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_dont_use $back_end_dont_use
+
+# Route signals on M2 to M7 and clocks from M4, leaving M8 and M9 to the supply mesh
+# Over a slice the abstract leaves only M7 and the reserved M6 tracks open.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route, and stop here on any overflow with the congestion report
+global_route -congestion_report_file $::env(REPORTS_DIR)/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on the routed wires, then legalize and route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/global_route_incremental_congestion.rpt
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_1_global_route.odb
+write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
+puts "global_route: wrote $::env(RESULTS_DIR)/5_1_global_route.odb"
+
+# Report the timing on the global routes
+estimate_parasitics -global_routing
+set stage groute
+source $::env(FLOW_DIR)/stage_report.tcl

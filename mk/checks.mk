@@ -1,0 +1,116 @@
+# Project checks of targets that sign-off does not measure
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_KIT_LIBS := $(CHECK_KIT)/lib/NLDM
+
+# Inputs, read as they stand: run the flow stages and sign-off first
+CHECK_SLICE_ROUTED ?= $(BUILD)/slice_flow/5_final.odb
+CHECK_SLICE_CTS ?= $(BUILD)/slice_flow/3_cts.odb
+CHECK_SLICE_SIGNOFF ?= $(BUILD)/signoff/fsr_slice_full
+CHECK_TOP_PLACED ?= $(BUILD)/top_flow/results/3_place.odb
+CHECK_TOP_CTS ?= $(BUILD)/top_flow/results/4_cts.odb
+CHECK_TOP_IR ?= $(BUILD)/top_flow/reports
+
+# Netlists of each level, latest stage first
+CHECK_SLICE_NETLISTS ?= $(BUILD)/slice_flow/5_final.v $(BUILD)/slice_flow/3_cts.def $(BUILD)/slice_flow/2_place.def \
+  $(BUILD)/synth/fsr_slice/fsr_slice.v
+CHECK_TOP_NETLISTS ?= $(BUILD)/top_flow/results/5_final.v $(BUILD)/top_flow/results/3_place.def \
+  $(BUILD)/synth/fsr_top/fsr_top.v
+
+# SS views for the clock report
+CHECK_SS_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(CHECK_KIT_LIBS)/asap7sc7p5t_$(group)_*VT_SS_nldm_2*))
+CHECK_SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_128x64,$(CHECK_KIT_LIBS)/$(macro).lib)
+CHECK_SLICE_SS_LIB ?= $(BUILD)/slice_flow/views/fsr_slice_ss.lib
+
+# Run a check script in the router, keep its log and show its own lines
+# $(call check_in_router,NAME,SCRIPT,ENVIRONMENT)
+define check_in_router
+@mkdir -p $(CHECKS_DIR)
+@echo "$(1): running $(2), log in $(CHECKS_DIR)/$(1).log"
+@$(3) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit $(2) > $(CHECKS_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -E '^(check_|Error)' $(CHECKS_DIR)/$(1).log; \
+  if [ $$status -ne 0 ]; then echo "$(1): FAIL"; exit 1; fi; echo "$(1): PASS"
+endef
+
+CHECK_IR_ARGS = --top-settings flow/top/settings.tcl --slice-report $(CHECK_SLICE_SIGNOFF)/report.json
+
+.PHONY: checks check-ir check-ir-negative check-slvt check-slice-routed check-top-floorplan check-clock
+checks: check-ir check-slvt check-slice-routed check-top-floorplan check-clock
+
+# Top drop at each slice plus the slice's own, at 1.25 times peak power
+check-ir:
+	python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
+	  --top-csv VDD=$(CHECK_TOP_IR)/ir_VDD.csv VSS=$(CHECK_TOP_IR)/ir_VSS.csv \
+	  --slice-csv VDD=$(CHECK_SLICE_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_SLICE_SIGNOFF)/ir/VSS.voltage.csv
+
+# Run the IR sum on calm copies of the maps, then with one slice's top drop raised; only the second may fail.
+# Then take away an input, which must fail too.
+CHECK_IR_CASE := $(CHECKS_DIR)/ir_case
+check-ir-negative:
+	@mkdir -p $(CHECK_IR_CASE)
+	@for rail in VDD VSS; do \
+	  python3 tests/cases/ir_raised_drop.py $(CHECK_TOP_IR)/ir_$$rail.csv $(CHECK_IR_CASE)/top_$$rail.csv \
+	    --rail $$rail --supply 0.7 --percent 1.0 || exit 1; \
+	  python3 tests/cases/ir_raised_drop.py $(CHECK_SLICE_SIGNOFF)/ir/$$rail.voltage.csv $(CHECK_IR_CASE)/slice_$$rail.csv \
+	    --rail $$rail --supply 0.7 --percent 0.2 || exit 1; \
+	done
+	@python3 tests/cases/ir_raised_drop.py $(CHECK_IR_CASE)/top_VSS.csv $(CHECK_IR_CASE)/top_VSS_raised.csv \
+	  --rail VSS --supply 0.7 --percent 4.0 --instance u_slice3
+	@echo "check-ir-negative: calm maps, which must pass"
+	@python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
+	  --top-csv VDD=$(CHECK_IR_CASE)/top_VDD.csv VSS=$(CHECK_IR_CASE)/top_VSS.csv \
+	  --slice-csv VDD=$(CHECK_IR_CASE)/slice_VDD.csv VSS=$(CHECK_IR_CASE)/slice_VSS.csv \
+	  > $(CHECK_IR_CASE)/calm.log 2>&1 || { cat $(CHECK_IR_CASE)/calm.log; echo "check-ir-negative: FAIL, the calm maps failed"; exit 1; }
+	@tail -1 $(CHECK_IR_CASE)/calm.log
+	@echo "check-ir-negative: u_slice3 VSS raised to 4.0% at the top, which must fail there alone"
+	@if python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
+	    --top-csv VDD=$(CHECK_IR_CASE)/top_VDD.csv VSS=$(CHECK_IR_CASE)/top_VSS_raised.csv \
+	    --slice-csv VDD=$(CHECK_IR_CASE)/slice_VDD.csv VSS=$(CHECK_IR_CASE)/slice_VSS.csv \
+	    > $(CHECK_IR_CASE)/raised.log 2>&1; then \
+	  cat $(CHECK_IR_CASE)/raised.log; echo "check-ir-negative: FAIL, the raised drop passed"; exit 1; \
+	fi
+	@grep -E 'FAIL' $(CHECK_IR_CASE)/raised.log
+	@test "$$(grep -c 'FAIL over' $(CHECK_IR_CASE)/raised.log)" = 1 && grep -q '^u_slice3 *VSS .*FAIL over' $(CHECK_IR_CASE)/raised.log \
+	  || { echo "check-ir-negative: FAIL, the raised drop was not caught at u_slice3 VSS alone"; exit 1; }
+	@echo "check-ir-negative: slice map missing, which must fail"
+	@if python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
+	    --top-csv VDD=$(CHECK_IR_CASE)/top_VDD.csv VSS=$(CHECK_IR_CASE)/top_VSS.csv \
+	    --slice-csv VDD=$(CHECK_IR_CASE)/slice_VDD.csv VSS=$(CHECK_IR_CASE)/missing.csv \
+	    > $(CHECK_IR_CASE)/missing.log 2>&1; then \
+	  echo "check-ir-negative: FAIL, a missing map passed"; exit 1; \
+	fi
+	@tail -1 $(CHECK_IR_CASE)/missing.log
+	@echo "check-ir-negative: PASS, the check caught the raised drop and the missing map"
+
+# SLVT share of the cells at each level
+check-slvt:
+	python3 scripts/check_slvt.py --level fsr_slice $(CHECK_SLICE_NETLISTS) --level fsr_top $(CHECK_TOP_NETLISTS)
+
+# Reserved M6 tracks, layers, pins, utilization and scan chains on the routed slice
+check-slice-routed:
+	$(call check_in_router,check-slice-routed,scripts/check_slice_routed.tcl,\
+	  CHECK_LAYOUT=$(CHECK_SLICE_ROUTED) CHECK_SETTINGS=flow/slice/settings.tcl)
+
+# Channels, spine, end blocks, orientations, pin sides and cell overlap on the placed top
+check-top-floorplan:
+	$(call check_in_router,check-top-floorplan,scripts/check_top_floorplan.tcl,\
+	  CHECK_LAYOUT=$(CHECK_TOP_PLACED) CHECK_SETTINGS=flow/top/settings.tcl)
+
+# Insertion delay and skew at SS of each level that has a clock tree
+check-clock:
+	$(call check_in_router,check-clock-slice,scripts/check_clock.tcl,\
+	  CHECK_LEVEL=fsr_slice CHECK_LAYOUT=$(CHECK_SLICE_CTS) CHECK_SDC=constraints/fsr_slice_func.sdc \
+	  CHECK_RC=$(CHECK_KIT)/setRC.tcl CHECK_LIBS="$(CHECK_SS_LIBS) $(CHECK_SRAM_LIBS)")
+	@if [ -f $(CHECK_TOP_CTS) ]; then \
+	  $(MAKE) --no-print-directory check-clock-top; \
+	else \
+	  echo "check-clock: fsr_top has no clock tree yet ($(CHECK_TOP_CTS)), so only the slice is reported"; \
+	fi
+
+.PHONY: check-clock-top
+check-clock-top:
+	$(call check_in_router,check-clock-top,scripts/check_clock.tcl,\
+	  CHECK_LEVEL=fsr_top CHECK_LAYOUT=$(CHECK_TOP_CTS) CHECK_SDC=constraints/fsr_top_func.sdc \
+	  CHECK_RC=$(CHECK_KIT)/setRC.tcl CHECK_LIBS="$(CHECK_SS_LIBS) $(CHECK_SLICE_SS_LIB)")

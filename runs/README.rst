@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the slice layout, from the netlist of synthesis to the
+stage that it reached. Setup figures are at SS, hold figures at the worst
+corner, all with the clock tree propagated from the clock tree stage on.
+Overflow is counted at global route against the capacity that the layer
+adjustments leave; none of the runs had a gcell edge over its real
+capacity. The DRC count is the router's own check, then the sign-off deck
+where it ran. Area is cells and macros over the core of 29,303 um2, without
+fillers. Paths to and from the SRAM macros rest on their typical-only views,
+so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Placement after the ``out_ready`` change
+     - placed, ideal clocks
+     - -202.4 ps
+     - -20,272 ps
+     - not timed
+     - not run
+     - not run
+     - 15,978 um2, 55%
+     - ``slice_place_1.rst``
+   * - First routed slice
+     - sign-off, FAIL
+     - +30.0 ps
+     - 0
+     - +8.1 ps (FF)
+     - 106 tracks
+     - 0, deck 0
+     - 16,771 um2, 57%
+     - ``slice_route_1.rst``
+   * - SRAM clocks on register leaves
+     - sign-off, FAIL
+     - +24.7 ps (+31.2 ps by sign-off)
+     - 0
+     - +2.1 ps (TT, sign-off)
+     - 99 tracks
+     - 0, deck 0
+     - 16,851 um2, 58%
+     - ``slice_route_2.rst``
+   * - SRAM clocks on own leaf buffers
+     - sign-off, FAIL on IR only
+     - +37.1 ps (+46.6 ps by sign-off)
+     - 0
+     - +8.5 ps (FF, sign-off)
+     - 53 tracks
+     - 0, deck 0
+     - 16,739 um2, 57%
+     - ``slice_signoff_3.rst``
+
+The first routed slice is not a valid layout: its SRAM clock pins were on
+data nets, so its slack left the macros untimed.
