@@ -78,7 +78,7 @@ $(TOP_REPORTS)/place.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
 TOP_SLICE_VIEWS ?= $(BUILD)/slice_flow/views
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/fsr_slice.gds
 TOP_BACK_ENV = $(TOP_FLOW_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) PNR_HOOKS=tools
-TOP_BACK_COMMON := $(TOP_FLOW_COMMON) flow/top/settings_back_end.tcl flow/top/corners.tcl flow/top/tree_constraints.tcl $(TOP_SDC_FILES)
+TOP_BACK_COMMON := $(TOP_FLOW_COMMON) flow/top/settings_back_end.tcl tools/pnr_noise.tcl flow/top/corners.tcl flow/top/tree_constraints.tcl $(TOP_SDC_FILES)
 TOP_SLICE_LIBS := $(foreach corner,ss ff,$(TOP_SLICE_VIEWS)/fsr_slice_$(corner).lib)
 
 top_back_run = @echo "top $(1): log in $(TOP_LOGS)/$(1).log" && \

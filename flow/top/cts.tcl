@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/corners.tcl
 
 # Read the scan placement and its constraints
 read_db $::env(RESULTS_DIR)/3_scan.odb
+
+# Apply the router's own settings of repair
+run_hook pnr_noise
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer

@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/corners.tcl
 
 # Read the clock trees and the constraints that follow them
 read_db $::env(RESULTS_DIR)/4_cts.odb
+
+# Apply the router's own settings of repair
+run_hook pnr_noise
 source $::env(FLOW_DIR)/tree_constraints.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
