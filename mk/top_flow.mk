@@ -127,3 +127,14 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_GDS) flow/top
 	klayout -zz -r flow/top/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=fsr_top \
 	  -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" \
 	  -rd block_gds="$(TOP_SLICE_GDS)" -rd allow_empty="fake*" > $(TOP_LOGS)/gds.log 2>&1
+
+# Whole sign-off of the top, with the slice's views and its own whole run
+TOP_SIGNOFF_CONFIG := $(BUILD)/signoff/fsr_top_full.toml
+TOP_SIGNOFF_OUT := $(BUILD)/signoff/fsr_top_full
+.PHONY: signoff-top
+signoff-top: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(SLICE_LEF) $(TOP_SLICE_GDS) \
+    $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/fsr_slice_$(corner).lib)
+	mkdir -p $(dir $(TOP_SIGNOFF_CONFIG))
+	printf 'include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_common.toml", "signoff/fsr_top_slice.toml"]\nname = "fsr_top"\n' \
+	  > $(TOP_SIGNOFF_CONFIG)
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)

@@ -1,30 +1,6 @@
-include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_layout.toml", "flow/top/bumps.toml"]
-design = "designs/fsr_top.json"
+include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_common.toml"]
 
-# SRAM simulation models
+# The hardened slice by name alone, for the function and early runs, which need no views of its
+# layout. make signoff-top joins signoff/fsr_top_common.toml with signoff/fsr_top_slice.toml instead.
 [[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["rtl/macros/fakeram_32x46.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-# Coverage exclusions
-[[coverage.exclude]]
-module = "fsr_drain"
-text = ["default: begin"]
-reason = "the drain state register takes only its six named codes, from its reset and its own transitions, so no input leads to the two unused codes"
-
-[[coverage.exclude]]
-module = "fsr_mbist"
-text = ["end else if (mismatch != 10'd0) begin"]
-reason = "the macro models return every word as written, so a March compare never mismatches; the fail path needs a faulty macro, which the bench cannot make from the ports"
+name = "fsr_slice"

@@ -32,10 +32,6 @@ output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# The hardened slice, by the views of its routed layout
-[[macro]]
-name = "fsr_slice"
-
 # Scan chains and lock-up latches
 [[inserted]]
 hold = { scan_en = 0 }
