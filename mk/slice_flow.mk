@@ -123,4 +123,4 @@ signoff-slice: $(SLICE_FLOW_DIR)/5_final.def $(SLICE_FLOW_DIR)/5_final.gds $(SLI
 	mkdir -p $(dir $(SLICE_SIGNOFF_CONFIG))
 	printf 'include = ["signoff/fsr_slice.limits.toml", "signoff/fsr_slice.toml", "signoff/fsr_slice_layout.toml"]\nname = "fsr_slice"\n' \
 	  > $(SLICE_SIGNOFF_CONFIG)
-	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SLICE_SIGNOFF_OUT)
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SLICE_SIGNOFF_OUT)

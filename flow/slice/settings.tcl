@@ -49,9 +49,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.12
-set m5_strap_pitch 2.88
+set m5_strap_pitch 0.96
 set m6_strap_width 0.032
-set m6_strap_pitch 2.88
+set m6_strap_pitch 0.96
 set m6_via_offsets {-0.03 0.03}
 set macro_grid_halo 1.08
 

@@ -79,6 +79,12 @@ foreach mterm [[[ord::get_db] findMaster $slice_cell] getMTerms] {
 set strap_length [expr {$strap_right - $strap_left}]
 set pair_width [expr {2 * $m7_width + $m7_pair_spacing}]
 set pair_count [expr {int(floor(($strap_length - $pair_width) / $m7_pitch)) + 1}]
+
+# Keep the count odd, so that a pair lands on the slice's centre line, the point of each strap
+# farthest from its ends
+if {$pair_count % 2 == 0} {
+  incr pair_count -1
+}
 set m7_offset [expr {($strap_left + $strap_right - ($pair_count - 1) * $m7_pitch - $m7_width - $m7_pair_spacing) / 2.0}]
 puts [format "slice M6 straps from %.3f to %.3f um, %d M7 pairs" $strap_left $strap_right $pair_count]
 define_pdn_grid -name slice_landing -macro -cells $slice_cell -grid_over_pg_pins \

@@ -21,11 +21,11 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 2.7
 set m7_width 0.288
-set m7_pitch 9.6
+set m7_pitch 4.8
 set m7_pair_spacing 0.32
-set m8_width 1.6
-set m8_pitch 10.0
-set m9_width 1.6
+set m8_width 1.96
+set m8_pitch 6.0
+set m9_width 2.0
 set m9_pitch 10.0
 set landing_pitch_max 10.0
 
