@@ -76,4 +76,10 @@ set_output_delay {*}$on_clk -min 0 [get_ports scan_out*]
 if {$mode ne "shift"} {
   # scan_en is 0 in this mode, so scan_out carries no data and nothing samples it
   set_false_path -to [get_ports scan_out*]
+
+  # scan_in reaches only SI pins, which scan_en = 0 deselects in this mode, so its setup at this
+  # clock is not needed. The equivalence check holds scan_en at 0 and proves every register equal to
+  # the RTL, which has no scan path, so no register depends on scan_in here. Hold stays timed, as in
+  # the shift mode.
+  set_false_path -setup -from [get_ports scan_in*]
 }

@@ -78,7 +78,7 @@ $(TOP_REPORTS)/place.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
 TOP_SLICE_VIEWS ?= $(BUILD)/slice_flow/views
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/fsr_slice.gds
 TOP_BACK_ENV = $(TOP_FLOW_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) PNR_HOOKS=tools
-TOP_BACK_COMMON := $(TOP_FLOW_COMMON) flow/top/settings_back_end.tcl tools/pnr_noise.tcl flow/top/corners.tcl flow/top/tree_constraints.tcl $(TOP_SDC_FILES)
+TOP_BACK_COMMON := $(TOP_FLOW_COMMON) flow/top/settings_back_end.tcl tools/pnr_noise.tcl tools/pnr_tree_even.tcl flow/top/corners.tcl flow/top/tree_constraints.tcl $(TOP_SDC_FILES)
 TOP_SLICE_LIBS := $(foreach corner,ss ff,$(TOP_SLICE_VIEWS)/fsr_slice_$(corner).lib)
 
 top_back_run = @echo "top $(1): log in $(TOP_LOGS)/$(1).log" && \
@@ -118,8 +118,10 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb \
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb ;
 
 # GDS with the slice layout merged into each of the eight copies
+# The reader takes relative LEF paths from the DEF's folder, so the slice abstract is given in full;
+# without it the mirrored copies lose their height offset.
 # The slice's SRAMs have no layout, so they stay empty cells.
-TOP_GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_SC_LEF) $(SLICE_LEF)
+TOP_GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_SC_LEF) $(abspath $(SLICE_LEF))
 TOP_CELL_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-top: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_GDS) flow/top/gds.py
@@ -137,4 +139,4 @@ signoff-top: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(SLICE_LEF) 
 	mkdir -p $(dir $(TOP_SIGNOFF_CONFIG))
 	printf 'include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_common.toml", "signoff/fsr_top_slice.toml"]\nname = "fsr_top"\n' \
 	  > $(TOP_SIGNOFF_CONFIG)
-	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)

@@ -41,7 +41,8 @@ report_worst_slack -min -digits 1
 repair_clock_nets
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

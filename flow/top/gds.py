@@ -4,12 +4,20 @@
 #   -rd cell_gds="G..." -rd block_gds="G..." -rd allow_empty="PATTERN..." -rd top=NAME
 
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
 
 # Read the routed DEF with the platform's layer map
 # The LEF paths of the technology file count from the DEF's folder, so every LEF is given here in full.
+# Stop on a LEF that the reader would look for in the wrong folder, or that is missing. Without
+# the slice abstract the reader makes a dummy macro and mirrored copies land a slice height off.
+for lef in lefs.split():
+    if not os.path.isabs(lef) or not os.path.isfile(lef):
+        print(f"gds: LEF {lef} must be an existing file given by its full path")
+        sys.exit(1)
+
 technology = db.Technology()
 technology.load(lyt)
 options = technology.load_layout_options

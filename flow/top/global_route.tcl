@@ -30,9 +30,14 @@ report_worst_slack -min -digits 1
 
 # Repair on the routed wires, then legalize and route the changed nets again
 global_route -start_incremental
+
+# Even out the clock trees on their routed wires, which spread the arrivals by about 180 ps
+# against 40 ps on the estimate of the tree stage
+run_hook pnr_tree_even
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/global_route_incremental_congestion.rpt
 check_placement -verbose

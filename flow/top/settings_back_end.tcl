@@ -40,6 +40,9 @@ set clock_layers M4-M7
 set setup_margin 10
 set hold_margin 12
 set max_utilization 95
+# The shift paths between scan flops under different leaf buffers need about one hold cell each,
+# over the repair's default cap of 20% of the cells
+set hold_buffer_percent 60
 
 # Routing
 # Over the slices only M7 and the reserved M6 tracks are open, so the spine and channels carry the rest.
