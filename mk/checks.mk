@@ -36,11 +36,18 @@ endef
 
 CHECK_IR_ARGS = --top-settings flow/top/settings.tcl --slice-report $(CHECK_SLICE_SIGNOFF)/report.json
 
-.PHONY: checks check-ir check-ir-negative check-slvt check-slice-routed check-top-floorplan check-clock
+.PHONY: checks check-ir check-ir-placed check-ir-negative check-slvt check-slice-routed check-top-floorplan check-clock
 checks: check-ir check-slvt check-slice-routed check-top-floorplan check-clock
 
-# Top drop at each slice plus the slice's own, at 1.25 times peak power
+# Top drop at each slice plus the slice's own, at 1.25 times peak power, from the sign-off runs of both levels
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/fsr_top_full
 check-ir:
+	python3 scripts/check_ir.py $(CHECK_IR_ARGS) --top-from-signoff \
+	  --top-csv VDD=$(CHECK_TOP_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_TOP_SIGNOFF)/ir/VSS.voltage.csv \
+	  --slice-csv VDD=$(CHECK_SLICE_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_SLICE_SIGNOFF)/ir/VSS.voltage.csv
+
+# The same sum on the top's own estimate at placement (make ir-top), before a top sign-off run exists
+check-ir-placed:
 	python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
 	  --top-csv VDD=$(CHECK_TOP_IR)/ir_VDD.csv VSS=$(CHECK_TOP_IR)/ir_VSS.csv \
 	  --slice-csv VDD=$(CHECK_SLICE_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_SLICE_SIGNOFF)/ir/VSS.voltage.csv
@@ -51,7 +58,7 @@ CHECK_IR_CASE := $(CHECKS_DIR)/ir_case
 check-ir-negative:
 	@mkdir -p $(CHECK_IR_CASE)
 	@for rail in VDD VSS; do \
-	  python3 tests/cases/ir_raised_drop.py $(CHECK_TOP_IR)/ir_$$rail.csv $(CHECK_IR_CASE)/top_$$rail.csv \
+	  python3 tests/cases/ir_raised_drop.py $(CHECK_TOP_SIGNOFF)/ir/$$rail.voltage.csv $(CHECK_IR_CASE)/top_$$rail.csv \
 	    --rail $$rail --supply 0.7 --percent 1.0 || exit 1; \
 	  python3 tests/cases/ir_raised_drop.py $(CHECK_SLICE_SIGNOFF)/ir/$$rail.voltage.csv $(CHECK_IR_CASE)/slice_$$rail.csv \
 	    --rail $$rail --supply 0.7 --percent 0.2 || exit 1; \
@@ -59,13 +66,13 @@ check-ir-negative:
 	@python3 tests/cases/ir_raised_drop.py $(CHECK_IR_CASE)/top_VSS.csv $(CHECK_IR_CASE)/top_VSS_raised.csv \
 	  --rail VSS --supply 0.7 --percent 4.0 --instance u_slice3
 	@echo "check-ir-negative: calm maps, which must pass"
-	@python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
+	@python3 scripts/check_ir.py $(CHECK_IR_ARGS) --top-from-signoff \
 	  --top-csv VDD=$(CHECK_IR_CASE)/top_VDD.csv VSS=$(CHECK_IR_CASE)/top_VSS.csv \
 	  --slice-csv VDD=$(CHECK_IR_CASE)/slice_VDD.csv VSS=$(CHECK_IR_CASE)/slice_VSS.csv \
 	  > $(CHECK_IR_CASE)/calm.log 2>&1 || { cat $(CHECK_IR_CASE)/calm.log; echo "check-ir-negative: FAIL, the calm maps failed"; exit 1; }
 	@tail -1 $(CHECK_IR_CASE)/calm.log
 	@echo "check-ir-negative: u_slice3 VSS raised to 4.0% at the top, which must fail there alone"
-	@if python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
+	@if python3 scripts/check_ir.py $(CHECK_IR_ARGS) --top-from-signoff \
 	    --top-csv VDD=$(CHECK_IR_CASE)/top_VDD.csv VSS=$(CHECK_IR_CASE)/top_VSS_raised.csv \
 	    --slice-csv VDD=$(CHECK_IR_CASE)/slice_VDD.csv VSS=$(CHECK_IR_CASE)/slice_VSS.csv \
 	    > $(CHECK_IR_CASE)/raised.log 2>&1; then \
@@ -75,7 +82,7 @@ check-ir-negative:
 	@test "$$(grep -c 'FAIL over' $(CHECK_IR_CASE)/raised.log)" = 1 && grep -q '^u_slice3 *VSS .*FAIL over' $(CHECK_IR_CASE)/raised.log \
 	  || { echo "check-ir-negative: FAIL, the raised drop was not caught at u_slice3 VSS alone"; exit 1; }
 	@echo "check-ir-negative: slice map missing, which must fail"
-	@if python3 scripts/check_ir.py $(CHECK_IR_ARGS) \
+	@if python3 scripts/check_ir.py $(CHECK_IR_ARGS) --top-from-signoff \
 	    --top-csv VDD=$(CHECK_IR_CASE)/top_VDD.csv VSS=$(CHECK_IR_CASE)/top_VSS.csv \
 	    --slice-csv VDD=$(CHECK_IR_CASE)/slice_VDD.csv VSS=$(CHECK_IR_CASE)/missing.csv \
 	    > $(CHECK_IR_CASE)/missing.log 2>&1; then \

@@ -124,3 +124,8 @@ signoff-slice: $(SLICE_FLOW_DIR)/5_final.def $(SLICE_FLOW_DIR)/5_final.gds $(SLI
 	printf 'include = ["signoff/fsr_slice.limits.toml", "signoff/fsr_slice.toml", "signoff/fsr_slice_layout.toml"]\nname = "fsr_slice"\n' \
 	  > $(SLICE_SIGNOFF_CONFIG)
 	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SLICE_SIGNOFF_OUT)
+
+# Picture of the routed slice for the documents, drawn by OpenROAD
+.PHONY: image-slice-routed
+image-slice-routed: $(SLICE_FLOW_DIR)/5_final.def flow/slice/image_routed.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/slice/image_routed.tcl

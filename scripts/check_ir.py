@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--slice-csv", nargs="+", required=True, metavar="RAIL=FILE")
     parser.add_argument("--slice-report", required=True)
     parser.add_argument("--instances", nargs="+", default=[f"u_slice{index}" for index in range(8)])
+    parser.add_argument("--top-from-signoff", action="store_true",
+                        help="the top maps come from a sign-off run, at 1.00 times peak with each slice at its own run's power")
     arguments = parser.parse_args()
 
     # Read the power that each input was computed at
@@ -109,15 +111,19 @@ def main():
         return 1
     top_supply = settings["ir_supply"]
     assumed_mw = settings["ir_slice_power_mw"]
+    top_scale = settings["ir_scale"]
+    if arguments.top_from_signoff:
+        assumed_mw = peak_mw
+        top_scale = 1.0
     say(f"slice input: {arguments.slice_report}, {basis or f'{peak_mw:.2f} mW'}, supply {slice_supply:.3f} V, 1.00 times peak")
-    say(f"top input: slices at {assumed_mw:.1f} mW times {settings['ir_scale']:.2f}, supply {top_supply:.3f} V")
+    say(f"top input: slices at {assumed_mw:.1f} mW times {top_scale:.2f}, supply {top_supply:.3f} V")
 
     # Scale both levels to 1.25 times the peak power
     # Where the slice's own run draws more than the top's run assumed, the whole top drop is raised by that
     # ratio. This overstates the top's own cells, which draw a few percent of the current. No credit is taken
     # for a slice that draws less.
     slice_factor = TARGET_SCALE
-    top_factor = TARGET_SCALE / settings["ir_scale"] * max(1.0, peak_mw / assumed_mw)
+    top_factor = TARGET_SCALE / top_scale * max(1.0, peak_mw / assumed_mw)
     say(f"scale factors to {TARGET_SCALE:.2f} times peak: top {top_factor:.3f}, slice {slice_factor:.3f}")
 
     # Find the worst drop of each rail at each slice instance and inside the slice

@@ -11,7 +11,8 @@ read_def $::env(IMAGE_DEF)
 
 # Draw the cells, slices and pins without the supply mesh, which hides them
 set die_width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-set resolution [expr {$die_width / 4000.0}]
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 4000}]
+set resolution [expr {$die_width / double($pixels)}]
 gui::show "
   gui::fit
   gui::set_display_controls {*} visible false

@@ -1,0 +1,22 @@
+name,figure,value
+fsr_slice,bench_cycles,15033
+fsr_slice,bench_desc_per_kcycle,2000
+fsr_slice,bench_reset_to_ready_cycles,255
+fsr_slice,bench_slice_admit_per_kcycle,500
+fsr_slice,bench_slice_same_flow_per_kcycle,1000
+fsr_slice,bench_slice_spread_per_kcycle,511.7
+fsr_slice,bench_workload_from_ns,1899
+fsr_slice,bench_workload_to_ns,6499
+fsr_slice,cell_area_um2,9679.5
+fsr_slice,core_area_um2,29303.5
+fsr_slice,die_area_um2,30591.6
+fsr_slice,excepted_endpoints,2210
+fsr_slice,exceptions,6
+fsr_slice,hold_slack_ns,0.005759
+fsr_slice,max_delays_ns,27
+fsr_slice,period_ns,1
+fsr_slice,power_mw,56.9504
+fsr_slice,setup_slack_ns,0.048233
+fsr_slice,synth_cells,46759
+fsr_slice,timed_endpoints,82051
+fsr_slice,wire_length_um,466603
