@@ -69,8 +69,8 @@ reason = "report beat bits [251] and [247:160] carry no field in any beat type a
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.chain", "u_reset_left.chain", "u_reset_right.chain"]
-reason = "rst_n asserts asynchronously and is released through a synchronizer chain in each reset domain of the top"
+to = ["u_reset.chain", "u_reset.spine", "u_reset.reset_n", "u_reset_left.chain", "u_reset_right.chain"]
+reason = "rst_n asserts asynchronously and is released through a synchronizer chain in each reset domain of the top; at the centre the two output stages that follow the chain clear with it too"
 
 [[crossing]]
 scheme = "other"

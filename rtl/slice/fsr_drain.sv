@@ -6,6 +6,7 @@ module fsr_drain
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   pin_reset_n,
   input  logic                   scan_en,
   input  logic                   drain_request,
   output logic                   busy,
@@ -266,7 +267,7 @@ module fsr_drain
 
   // check the record queue
   records_fit: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     count + 3'(push) - 3'(pop) <= 3'(DEPTH)
   );
 

@@ -4,6 +4,7 @@ module fsr_heap
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_reset_n,
   input  logic         scan_en,
   input  logic         insert_valid,
   input  logic [45:0]  insert_node,
@@ -201,6 +202,7 @@ module fsr_heap
   fsr_heap_hold #(.LEVEL(6)) u_level6_hold (
     .clk             (clk),
     .rst_n           (rst_n),
+    .pin_reset_n     (pin_reset_n),
     .write_valid     (stage_valid[6]),
     .write_position  (stage_path[6][5:0]),
     .write_node      (node_write[6]),
@@ -259,6 +261,7 @@ module fsr_heap
   fsr_heap_hold #(.LEVEL(7)) u_level7_hold (
     .clk             (clk),
     .rst_n           (rst_n),
+    .pin_reset_n     (pin_reset_n),
     .write_valid     (stage_valid[7]),
     .write_position  (stage_path[7][6:0]),
     .write_node      (node_write[7]),
@@ -316,6 +319,7 @@ module fsr_heap
   fsr_heap_hold #(.LEVEL(8)) u_level8_hold (
     .clk             (clk),
     .rst_n           (rst_n),
+    .pin_reset_n     (pin_reset_n),
     .write_valid     (stage_valid[8]),
     .write_position  (stage_path[8]),
     .write_node      (node_write[8]),
@@ -421,22 +425,22 @@ module fsr_heap
 
   // check the request rules
   insert_spacing: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     insert_valid |=> !insert_valid
   );
 
   insert_when_ready: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     insert_valid |-> !clear_busy && !clear_start && !read_valid && !bist_mode
   );
 
   read_when_idle: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     read_valid |-> !busy && !clear_busy
   );
 
   clear_when_idle: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     clear_start |-> !busy
   );
 
@@ -445,7 +449,7 @@ module fsr_heap
   // the parent written one cycle before.
   for (genvar k = 0; k < LEVELS - 1; k++) begin : g_order_children
     heap_order_children: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
       stage_valid[k] |->
         node_write[k][NODE_WIDTH-1:SLOT_WIDTH] >= child_left[k][NODE_WIDTH-1:SLOT_WIDTH] &&
         node_write[k][NODE_WIDTH-1:SLOT_WIDTH] >= child_right[k][NODE_WIDTH-1:SLOT_WIDTH]
@@ -464,7 +468,7 @@ module fsr_heap
     end
 
     heap_order_parent: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
       stage_valid[k] |->
         parent_node[k][NODE_WIDTH-1:SLOT_WIDTH] >= node_write[k][NODE_WIDTH-1:SLOT_WIDTH]
     );

@@ -4,6 +4,7 @@ module fsr_heap_hold #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             pin_reset_n,
   input  logic             write_valid,
   input  logic [LEVEL-1:0] write_position,
   input  logic [45:0]      write_node,
@@ -47,7 +48,7 @@ module fsr_heap_hold #(
   assign child_right = forward && hold_position[0] ? hold_node : bank_right;
 
   held_write_overrun: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     !(write_valid && hold_valid && bank_read)
   );
 

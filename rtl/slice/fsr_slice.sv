@@ -72,6 +72,7 @@ module fsr_slice
   fsr_slice_queue u_queue (
     .clk          (clk),
     .rst_n        (reset_n),
+    .pin_reset_n  (rst_n),
     .scan_en      (scan_en),
     .lane0_valid  (lane0_valid_q),
     .lane0_data   (lane0_data_q),
@@ -108,6 +109,7 @@ module fsr_slice
   fsr_slice_scheduler u_scheduler (
     .clk               (clk),
     .rst_n             (reset_n),
+    .pin_reset_n       (rst_n),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_lane         (head_lane),
@@ -169,6 +171,7 @@ module fsr_slice
   fsr_table u_table (
     .clk              (clk),
     .rst_n            (reset_n),
+    .pin_reset_n      (rst_n),
     .scan_en          (scan_en),
     .phase            (phase),
     .in_valid         (rank_valid),
@@ -223,6 +226,7 @@ module fsr_slice
   fsr_heap u_heap (
     .clk             (clk),
     .rst_n           (reset_n),
+    .pin_reset_n     (rst_n),
     .scan_en         (scan_en),
     .insert_valid    (insert_valid),
     .insert_node     (insert_node),
@@ -268,6 +272,7 @@ module fsr_slice
   ) u_drain (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .pin_reset_n          (rst_n),
     .scan_en              (scan_en),
     .drain_request        (drain_request),
     .busy                 (drain_busy),

@@ -4,6 +4,7 @@ module fsr_slice_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  pin_reset_n,
   input  logic                  scan_en,
   input  logic                  lane0_valid,
   input  logic [LANE_WIDTH-1:0] lane0_data,
@@ -91,13 +92,13 @@ module fsr_slice_queue
 
   // check the top's credits
   queue_never_overflows: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     count + (POINTER_WIDTH + 1)'(write_count) - (POINTER_WIDTH + 1)'(read_enable)
       <= (POINTER_WIDTH + 1)'(QUEUE_DEPTH)
   );
 
   queue_read_when_valid: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     read_enable |-> head_valid
   );
 

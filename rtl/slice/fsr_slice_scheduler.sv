@@ -4,6 +4,7 @@ module fsr_slice_scheduler
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  pin_reset_n,
   input  logic                  head_valid,
   input  logic [LANE_WIDTH-1:0] head_data,
   input  logic                  head_lane,
@@ -162,7 +163,7 @@ module fsr_slice_scheduler
 
   // check the pairing rule
   second_follows_first: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     take_second |-> $past(take_first)
   );
 

@@ -4,6 +4,7 @@ module fsr_table
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   pin_reset_n,
   input  logic                   scan_en,
   input  logic                   phase,
   input  logic                   in_valid,
@@ -471,23 +472,23 @@ module fsr_table
 
   // check the phase and the write latency
   lookup_on_even_phase: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     st0_valid |-> !phase
   );
 
   second_joins_first: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     in_valid && in_second |-> st0_valid && !st0_weight_zero
   );
 
   hit_written_in_time: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     st3_valid && st3_update |-> st3_write && $past(st0_valid, 3)
   );
 
   // A flow updated in back-to-back operations must carry the sequential sum.
   back_to_back_sum: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_reset_n !== 1'b1)
     st3_valid && st3_update && $past(st3_write, 2)
       && $past({st3_way, st3_set}, 2) == {st3_way, st3_set}
     |-> st3_word[115:76] == add_bytes($past(st3_word[115:76], 2), st3_byte_increment)

@@ -1,7 +1,8 @@
 // Core reset synchronizer
 module fsr_reset_sync #(
   parameter int OUTPUTS = 1,
-  parameter int LENGTH = 8
+  parameter int LENGTH = 8,
+  parameter bit CLEAR_OUTPUTS = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -26,9 +27,23 @@ module fsr_reset_sync #(
   assign port_enable = chain[1];
 
   // register twice so every unit and slice leaves reset in the same cycle
-  always_ff @(posedge clk) begin
-    spine <= chain[LENGTH-1];
-    reset_n <= {OUTPUTS{spine}};
+  // With CLEAR_OUTPUTS both stages also assert with rst_n, which keeps them
+  // off the scan chains like the chain above.
+  if (CLEAR_OUTPUTS) begin : g_clear
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spine <= 1'b0;
+        reset_n <= '0;
+      end else begin
+        spine <= chain[LENGTH-1];
+        reset_n <= {OUTPUTS{spine}};
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      spine <= chain[LENGTH-1];
+      reset_n <= {OUTPUTS{spine}};
+    end
   end
 
 endmodule

@@ -51,8 +51,14 @@ module fsr_top (
   logic       right_port_enable;
   logic [1:0] right_reset_n;
 
+  // The centre's outputs also clear with rst_n, so the slices and the centre
+  // units are in reset as soon as the pin falls instead of running two cycles
+  // on the state their flops start in. The end synchronizers keep registered
+  // outputs, because their copies are placed at the die's ends, out of reach
+  // of the bound on rst_n.
   fsr_reset_sync #(
-    .OUTPUTS (6)
+    .OUTPUTS       (6),
+    .CLEAR_OUTPUTS (1'b1)
   ) u_reset (
     .clk         (clk),
     .rst_n       (rst_n),

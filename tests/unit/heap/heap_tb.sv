@@ -42,6 +42,7 @@ module heap_tb;
   fsr_heap dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .pin_reset_n     (rst_n),
     .scan_en         (scan_en),
     .insert_valid    (insert_valid),
     .insert_node     (insert_node),
