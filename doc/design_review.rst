@@ -1,12 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later from the requirements alone. Each
-row gives the failing case they worked through, its severity, the fix or the
-reason for none, and the test or run that covers it. Test names are the
-testbench runs (``+test=NAME``) of ``tb/fsr_tb.sv``; unit benches are under
-``tests/unit``.
+Each row gives a failing case found in the review of the plan, its severity,
+the fix or the reason for none, and the test or run that covers it. Test
+names are the testbench runs (``+test=NAME``) of ``tb/fsr_tb.sv``; unit
+benches are under ``tests/unit``.
 
 First review
 ------------

@@ -64,8 +64,9 @@ Clocks, resets and ports
 
 ``clk`` and ``wrck`` enter on the pin edge. The top balances its own clock
 tree against the insertion delay that the slice's Liberty gives for each
-corner. ``rst_n`` is a synchronous reset from the top, released in the same
-cycle at all eight slices.
+corner. ``rst_n`` comes from a register of the top that clears as soon as the
+top's reset pin falls, and is released on ``clk`` in the same cycle at all
+eight slices. The slice registers it once more before its logic uses it.
 
 Every functional port is registered inside the slice, and the top registers
 it on its side too. Of the 1,000 ps period, the top keeps 600 ps and the

@@ -86,8 +86,9 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain alone. It is synchronized at the top by
 three ``fsr_reset_sync`` instances (asynchronous assertion, two-flop release):
-one at the centre, whose output is distributed as a registered synchronous
-reset released in the same cycle at every slice, and one for each end block,
+one at the centre, whose output is distributed as a registered reset that
+asserts with the pin and is released in the same cycle at every slice, and one
+for each end block,
 placed halfway to the centre, which clears the port flops of
 ``desc*_ready`` and ``rpt_tvalid`` at once.
 Its end starts every slice's clear, because the heap levels in SRAM keep their
@@ -208,7 +209,7 @@ stacks, at most 10 um apart along each strap.
 Test
 ----
 
-Every ``clk`` flop is on a scan chain. The slice has 16 chains of about 600
+Every ``clk`` flop is on a scan chain. The slice has 16 chains of 804 or 805
 flops each, with a lock-up latch at each scan output; the top has 32 chains,
 each through its own flops and four slice chains. TAP, wrapper and
 reset-synchronizer flops are outside the chains, and so are the three port
@@ -216,3 +217,26 @@ flops that the end synchronizers clear asynchronously. Clock gates are ICG cells
 behind ``fsr_clock_gate`` with the test enable on ``scan_en``. Each slice runs
 March C- over its ten macros at ``clk`` speed, started and read through its
 IEEE 1500 wrapper from the top's TAP.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3e675fd``, the last commit that changed
+``rtl/``. At that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Outline
+   * - Slice
+     - 46,769 (46,759 cells and 10 macros), 13,233 flops
+     - 212.112 x 144.224 um, 30,592 um2
+   * - Top
+     - 28,380 (28,372 cells and 8 slices), 12,199 flops
+     - 943.056 x 301.320 um, 284,162 um2
+
+From the freeze on, the coverage check runs in CI with the mutants, and an
+RTL change needs a reason from a run report, a design review finding or a
+failing test, named in its commit message.
