@@ -8,7 +8,9 @@
 SIGNOFF ?= signoff
 SHELL := /bin/bash
 CI_DIR := $(BUILD)/ci
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION_THREADS ?= 4
+# Coverage joined at RTL freeze
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
 ci: ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
@@ -18,9 +20,17 @@ ci: ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
 ci-units: test-heap-unit test-rank-unit test-slice-unit test-top-unit test-testlogic-unit
 
 # Function checks of both levels
+# The two levels run side by side, each with half the threads, since their mutants take most of the time.
 ci-function:
-	$(SIGNOFF) run signoff/fsr_slice.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/function_slice
-	$(SIGNOFF) run signoff/fsr_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/function_top
+	@mkdir -p $(CI_DIR)
+	@$(SIGNOFF) run signoff/fsr_slice.toml --only $(SIGNOFF_FUNCTION) -j $(CI_FUNCTION_THREADS) \
+	  --out $(CI_DIR)/function_slice > $(CI_DIR)/function_slice.log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run signoff/fsr_top.toml --only $(SIGNOFF_FUNCTION) -j $(CI_FUNCTION_THREADS) \
+	  --out $(CI_DIR)/function_top > $(CI_DIR)/function_top.log 2>&1 & top=$$!; \
+	wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
+	cat $(CI_DIR)/function_slice.log $(CI_DIR)/function_top.log; \
+	echo "ci-function: slice exit $$slice_status, top exit $$top_status"; \
+	[ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 # Slice flow through global placement, then the floorplan and scan targets
 ci-flow: place-slice check-floorplan-slice
