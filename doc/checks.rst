@@ -44,15 +44,17 @@ to ``build/checks/``.
 IR sum
 ------
 
-The slice's drop comes from its own sign-off run, fed at the top's landing
-points at 1.0 times the peak workload's power (the full-churn run), so it is
-scaled by 1.25. The top's run assumes each slice at ``ir_slice_power_mw``
-times ``ir_scale`` (``flow/top/settings.tcl``). Where the slice's own run draws
-more, the top's drop is raised by that ratio, which overstates the top's own
-cells. No credit is taken for a slice that draws less. The worst drop of each
-rail inside the slice is added to the top's worst drop at each instance. A
-share over 2.0% for the top or 0.4% for the slice, both at 1.0 times, is
-flagged but does not fail the check.
+Both drops come from the levels' own sign-off runs at 1.0 times the peak
+workload's power (the full-churn run), so both are scaled by 1.25. The
+slice's run is fed at the top's landing points. The top's run counts each
+slice at the power of the slice's own run, which sign-off puts on the slice's
+M6 straps at its centre, so the top's figure at a slice already includes the
+drop along those straps; adding the slice's own worst drop counts that part
+twice, which errs on the safe side. The worst drop of each rail inside the
+slice is added to the top's drop at each instance. A share over 2.0% for the
+top or 0.4% for the slice, both at 1.0 times, is flagged but does not fail
+the check. ``make check-ir-placed`` makes the same sum on the top's own
+estimate at placement (``make ir-top``), before a top sign-off run exists.
 
 To see the check fail, run ``make check-ir-negative``. It writes calm copies
 of the maps with ``tests/cases/ir_raised_drop.py`` (which must pass), raises
@@ -67,3 +69,62 @@ insertion bound keeps the cost of 5% OCV on each side of the slice boundary
 to 30 ps. The skew bound is a third of the 320 ps that the decision stage
 leaves at SS. Arrivals carry the late derate, and clock gates and latches are
 not counted as sinks.
+
+Flat timing
+-----------
+
+Sign-off times each level on its own, and the top reads the slice through
+its Liberty view, so no sign-off run sees a path that crosses a slice pin
+with both clock trees in it. ``make flat-timing`` times the whole design
+instead. It links the top's final netlist with the slice's final netlist in
+each of the eight instances, reads the top's SPEF, and reads the slice's SPEF
+once for each instance with ``read_spef -path``. Each session times one mode
+at one corner (``func``, ``shift`` and ``mbist``, at SS and FF) with the top's
+mode SDC and propagated clocks. Two sessions run side by side with two
+threads each. A session takes about half a minute and 2.6 GB.
+
+By default the inputs come from the whole sign-off runs of both levels
+(``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef`` under
+``build/signoff/fsr_top_full`` and ``build/signoff/fsr_slice_full``), and the
+summary prints the slacks of both runs' ``report.json`` beside the flat ones.
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_SLICE_NETLIST``,
+``FLAT_SLICE_SPEF`` and ``FLAT_SIGNOFF_REPORTS`` point it elsewhere, for
+example at the top flow's own results before a top sign-off run exists.
+
+The top's constraints see only the slice's pins, so the session adds what
+the slice's own constraints hold inside it. The four SRAM masters get the
+10% cell derate of ``fsr_slice.sdc``. The slice's crossings between ``clk``
+and ``wrck`` are crossings between ``clk`` and ``tck`` at the top, and get the
+slice's bound of one ``clk`` period without clock latency and no hold check.
+The session fails if such a crossing ends in the top. Port budgets count from
+the mean clock arrival over every register of the flat design, the slices'
+included, so a path from or to a top port can differ from the top's sign-off.
+
+A session fails when a path group has negative setup or hold slack, an
+endpoint is unconstrained, a level has drivers without parasitics (a driver
+whose net reaches no other pin is left out), the top does not link or a slice
+instance is linked as a cell, or an input is missing or unreadable. Each
+session writes ``flat_timing.log``, the worst paths (``setup.rpt``,
+``hold.rpt``), every failing endpoint with its place (inside the top, inside
+a slice, or across the slice pins) and the annotation report to
+``build/flat_timing/MODE_CORNER/``. SRAM delays rest on their typical-only
+views, so every slack through an SRAM is an estimate.
+
+The ``func`` session at SS also measures the whole ``clk`` tree: the latest
+rising arrival at every register and SRAM clock pin of the top and of each
+slice, with the arrival at each slice's ``clk`` pin, and the insertion delay
+and skew of the top, of each slice and of the whole tree. It fails above the
+bounds of ``scripts/check_clock.tcl``. ``make flat-clock`` runs that session
+alone and is the top's clock check. Note that the 300 ps insertion bound was
+derived for a slice's own tree. The top's tree reaches the slice pins at
+about 380 ps, so the whole tree cannot meet it, and the figure stands in
+``signoff/pending`` until a bound for the whole tree is derived.
+
+To see the checks fail, run ``make flat-timing-negative``. It points
+``flat-timing`` at a missing sign-off report, runs a session without the
+slice netlist, runs one with the slice's SPEF cut after half of its nets
+(which must fail at each of the eight slices and not at the top), runs one
+with ``tests/cases/flat_tight_clock.sdc`` (600 ps of setup uncertainty, which
+must fail more endpoints than the plain session), and runs one with
+``tests/cases/flat_late_clock.sdc`` (``clk`` 400 ps late at its source, which
+must fail the insertion bound 400 ps later).
