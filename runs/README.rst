@@ -59,6 +59,53 @@ so every slack here is an estimate.
      - 0, deck 0
      - 16,739 um2, 57%
      - ``slice_signoff_3.rst``
+   * - Dense M5 and M6 grid, landings every 4.8 um
+     - sign-off, PASS
+     - +38.1 ps (+48.2 ps by sign-off)
+     - 0
+     - +5.8 ps (FF, sign-off)
+     - not counted
+     - 0, deck 0
+     - 16,624 um2, 57%
+     - ``slice_ir_grid.rst``, ``slice_signoff_4.rst``
 
 The first routed slice is not a valid layout: its SRAM clock pins were on
 data nets, so its slack left the macros untimed.
+
+Top runs
+--------
+
+Figures of the top come from its own flow (setup at SS, hold at FF, after
+extraction) and, where it ran, its sign-off run. Cells are the top's own,
+without the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - First routed top, old slice grid
+     - sign-off, stopped after the timing and layout groups
+     - -85.1 ps (-407.9 ps by sign-off, a scan input)
+     - -603.0 ps
+     - -58.0 ps (FF)
+     - none over real capacity
+     - 0
+     - 48,191
+     - ``top_route_1.rst``
+   * - Dense slice grid, landings every 4.8 um, pin-cleared reset
+     - TOP_RUN2_STAGE
+     - -334.3 ps
+     - -64,362 ps
+     - -170.3 ps (FF)
+     - none over real capacity
+     - 0
+     - 55,469
+     - ``top_signoff_2.rst``

@@ -12,7 +12,14 @@ whole run with no failing item::
    PASS  mutants      2 of 2 items passed
    SIGNOFF PASS fsr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run wrote its main figures to ``runs/signoff.csv``.
+The run wrote its main figures to ``runs/signoff.csv``. After the reset
+change of commit ``3e675fd`` (the slice's assertions are also held off by its
+pin reset, and its netlist is unchanged), the slice was rebuilt from that
+RTL and run again with ``make signoff-slice``. It gave the same figures and
+passed the record check too::
+
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS fsr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
