@@ -121,3 +121,17 @@ check-clock-top:
 	$(call check_in_router,check-clock-top,scripts/check_clock.tcl,\
 	  CHECK_LEVEL=fsr_top CHECK_LAYOUT=$(CHECK_TOP_CTS) CHECK_SDC=constraints/fsr_top_func.sdc \
 	  CHECK_RC=$(CHECK_KIT)/setRC.tcl CHECK_LIBS="$(CHECK_SS_LIBS) $(CHECK_SLICE_SS_LIB)")
+
+# Drop maps of both levels at 1.25 times peak power, from their sign-off runs
+# Colour runs from blue at no drop to red at the level's share of the 3% limit at 1.25 times:
+# 0.5% for the slice and 2.5% for the top. Sign-off gives each slice's current at one point of the
+# top, drawn as a square at the slice's centre.
+IR_MAP_DIR := doc/images
+.PHONY: ir-maps
+ir-maps:
+	@for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py $(CHECK_SLICE_SIGNOFF)/ir/$$rail.voltage.csv $(IR_MAP_DIR)/ir_slice_$$rail.png \
+	    --rail $$rail --die 212.112 144.224 --full-scale-pct 0.5 --pixel-um 1.0 --zoom 4 || exit 1; \
+	  python3 scripts/ir_map.py $(CHECK_TOP_SIGNOFF)/ir/$$rail.voltage.csv $(IR_MAP_DIR)/ir_top_$$rail.png \
+	    --rail $$rail --die 943.056 301.320 --full-scale-pct 2.5 --pixel-um 1.0 --zoom 1 --mark u_slice || exit 1; \
+	done
