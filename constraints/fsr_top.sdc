@@ -82,4 +82,9 @@ if {$mode ne "shift"} {
   # the RTL, which has no scan path, so no register depends on scan_in here. Hold stays timed, as in
   # the shift mode.
   set_false_path -setup -from [get_ports scan_in*]
+
+  # The lock-up latches pass each top chain on to a slice's scan_in, whose flops select no SI input
+  # with scan_en at 0. The top's equivalence run holds these pins at their tied value and proves
+  # the design equal to the RTL, so their setup at this clock is not needed either.
+  set_false_path -setup -to [get_pins u_slice*/scan_in*]
 }

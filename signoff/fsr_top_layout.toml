@@ -34,10 +34,10 @@ load_ff = 10
 
 # Scan chains and lock-up latches
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are stitched into the chains after placement, so scan_in feeds SI pins of the top's flops and not the slices' own chains until the layout, and each slice's scan_in pins are rewired from their ties to the top's chains then"
+reason = "the top's flops are stitched into the chains after placement, so scan_in feeds SI pins of the top's flops and not the slices' own chains until the layout. Each slice's scan_in pins are rewired then from their ties to the chains; with scan_en at 0 the slice selects no SI input, as its own equivalence run proves, so they are held at their tied value here"
 
 [[allow]]
 what = "latch"
