@@ -16,7 +16,7 @@ CHECK_TOP_IR ?= $(BUILD)/top_flow/reports
 # Netlists of each level, latest stage first
 CHECK_SLICE_NETLISTS ?= $(BUILD)/slice_flow/5_final.v $(BUILD)/slice_flow/3_cts.def $(BUILD)/slice_flow/2_place.def \
   $(BUILD)/synth/fsr_slice/fsr_slice.v
-CHECK_TOP_NETLISTS ?= $(BUILD)/top_flow/results/5_final.v $(BUILD)/top_flow/results/3_place.def \
+CHECK_TOP_NETLISTS ?= $(BUILD)/top_flow/results/6_final.v $(BUILD)/top_flow/results/3_place.def \
   $(BUILD)/synth/fsr_top/fsr_top.v
 
 # SS views for the clock report

@@ -101,8 +101,8 @@ without the slices.
      - 48,191
      - ``top_route_1.rst``
    * - Dense slice grid, landings every 4.8 um, pin-cleared reset
-     - TOP_RUN2_STAGE
-     - -334.3 ps
+     - sign-off, FAIL
+     - -334.3 ps (-397.5 ps by sign-off, -265.1 ps on functional paths)
      - -64,362 ps
      - -170.3 ps (FF)
      - none over real capacity
