@@ -109,9 +109,12 @@ First review
        the bumps.
      - medium
      - The top lands via stacks on every slice M6 strap at a pitch of at most
-       10 um, and the slice's IR run is fed at those landing points.
-     - Slice and top IR runs; the script that adds the top's drop at each
-       slice to the slice's own at 1.25 times peak power.
+       10 um (4.8 um since ``slice_ir_grid``), and the slice's IR run is fed
+       at those landing points (``flow/slice/landing.toml``).
+     - Slice sign-off run ``slice_signoff_4`` (0.375%), top sign-off run
+       ``top_signoff_2`` and ``make check-ir``, which adds the top's drop at
+       each slice to the slice's own at 1.25 times peak power (3.081% worst,
+       open).
    * - R11
      - The top's named registers and two hash units exceed the 16,000-cell
        estimate.
