@@ -60,6 +60,11 @@ Sign-off lines
                       output_setup/shift/SS: -0.12935 ns, u_slice4/scan_out[3] to scan_out[16]
    FAIL  ir           drop/VDD: 2.0903 % (at most 2), 14.6 mV at u_slice1 (359.64, 72.464)
    FAIL  clocks       port_skew/func/SS/clk: 0.062153 ns (at most 0.05); slew/func/TT: 94.221 ps (at most 60)
+   FAIL  drc          rule/M4.S.2: 18 at (367.69, 7.21) in fsr_top
+                      rule/M6.W.2: 2101 of 'Max. vertical width of M6 : 640nm' at (358.64, 147.43) in fsr_top
+                      rule/V7.M7.EN.1: 277 at (594.89, 155.47) in fsr_top
+   PASS  levels       1 of 1 items passed
+   PASS  mutants      2 of 2 items passed
    PASS  gatesim      18 of 18 items passed
    PASS  lvs          7 of 7 items passed
    PASS  crossings    8 of 8 items passed
@@ -80,6 +85,17 @@ The worst setup path of the functional mode runs from a lock-up latch to a
 slice's ``scan_in``, which the slice does not select with ``scan_en`` at 0.
 Its setup is now false in the functional and MBIST modes, with the
 equivalence run as proof; this change has not been through a whole run.
+
+The deck ran on 589 of the die's 2,945 windows, in 65 minutes. The M6.W.2
+markers lie on the spine, where the grid's via stacks from the M5 straps to
+the M8 straps leave M6 pads as tall as the 1.96 um M8 strap; the V7 markers
+lie at the ends of the M7 landing pairs on the slices' edges; the M4 markers
+over ``u_slice1`` are not yet traced. The grid needs via stacks whose
+intermediate pads keep to M6's width limit, for example through M6 and M7
+straps of their own in the spine.
+
+The run ended ``SIGNOFF FAIL fsr_top (not signed off): 22 passed; failed:
+equiv, rtl, ir, drc, slack, clocks, electrical, record``.
 
 Project checks on this run
 --------------------------

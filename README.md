@@ -10,7 +10,7 @@ memory over a 256-bit AXI4-Stream.
 
 The design is **not signed off**. The slice is: its whole sign-off run gives
 SIGNOFF PASS. The top is routed to GDS and has had a whole sign-off run, which
-fails on timing, slew, clock skew and its static drop on VDD (see below). The RTL
+fails on timing, slew, clock skew, DRC in its power grid and its static drop on VDD (see below). Its gate-level simulation, LVS, crossings and mutants pass. The RTL
 is frozen at commit `3e675fd` (see the specification's RTL freeze section).
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
@@ -39,6 +39,7 @@ constraint change of commit `c080081`.
 | Slice DRC and LVS | no error | deck 0, LVS pass | slice sign-off |
 | Top setup at SS | >= 0 | -397.5 ps at a lock-up latch to a slice scan_in (now false in this mode), -265.1 ps on functional paths; 512 endpoints | top sign-off (`runs/top_signoff_2.rst`) |
 | Top hold at FF | >= 0 | -164.0 ps (1,489 endpoints) | top sign-off |
+| Top DRC and LVS | no error | LVS pass; DRC 2,396 markers in 3 rules on a fifth of the die (grid via stacks on the spine, landing pair ends) | top sign-off |
 | Top static IR at 1.0x peak | <= 2.0% | 2.09% VDD (fail), 1.96% VSS | top sign-off |
 | IR, top plus slice at 1.25x peak | <= 3.0% | 3.081% worst (u_slice1 VDD), 14 of 16 instance rails pass | `make check-ir` |
 | Flat timing, top with routed slices | >= 0 | -405.1 ps setup (SS), -164.0 ps hold (FF); nothing fails inside a slice | `make flat-timing` |
@@ -83,6 +84,9 @@ Open, as listed in `signoff/pending`:
 - flat timing, which fails where the top does and nowhere inside a slice,
   and the clock figures of the whole tree, whose insertion bound has yet to
   be derived for the whole tree;
+- DRC of the top's power grid: M6 pads of the via stacks from M5 to M8 are
+  wider than M6 allows, and V7 enclosure fails at the ends of the landing
+  pairs;
 - the top's run record, written once it passes.
 
 The last whole top run predates one constraint change (the slices' scan_in
