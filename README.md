@@ -89,7 +89,10 @@ Open, as listed in `signoff/pending`:
   pairs;
 - the top's run record, written once it passes.
 
-The last whole top run predates one constraint change (the slices' scan_in
+The whole top run stopped `rtl` and `equiv` on a configuration error (a
+slice pin listed as an inserted port); after the fix, `signoff run --only
+equiv,rtl` on the same layout passed both. The last whole top run also
+predates one constraint change (the slices' scan_in
 pins without setup outside the shift mode); it has not been through the
 flow or a whole run.
 
