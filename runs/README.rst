@@ -96,7 +96,7 @@ without the slices.
      - -85.1 ps (-407.9 ps by sign-off, a scan input)
      - -603.0 ps
      - -58.0 ps (FF)
-     - none over real capacity
+     - 422 edges over the adjusted capacity, none over the real one
      - 0
      - 48,191
      - ``top_route_1.rst``
@@ -105,7 +105,7 @@ without the slices.
      - -334.3 ps (-397.5 ps by sign-off, -265.1 ps on functional paths)
      - -64,362 ps
      - -170.3 ps (FF)
-     - none over real capacity
+     - 17,194 edges over the adjusted capacity, none over the real one
      - 0
      - 55,469
      - ``top_signoff_2.rst``
