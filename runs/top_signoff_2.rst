@@ -108,3 +108,23 @@ endpoints cross the slice pins (lock-up latch to slice ``scan_in`` at worst)
 and 471 are inside the top. ``make test-netlist-final`` passes: 32 top chains
 of 3,595 or 3,596 flops and 16 slice chains of 804 or 805, with the broken
 copy failing on exactly chains 6, 13 and 27.
+
+Rebuild with the last constraint change
+---------------------------------------
+
+The constraint change of ``c080081`` (no setup from the lock-up latches into
+the slices' ``scan_in`` outside the shift mode) also reaches the flow, whose
+repair had spent buffers on those paths. ``make`` rebuilt the top from
+placement on it (46,889 top cells against 55,469), and the flow's own check
+gave -216.4 ps setup at SS and -79.5 ps and -62.6 ps hold at SS and FF. A run
+of ``signoff run build/signoff/fsr_top_full.toml --only slack,electrical,clocks``
+on that layout gave::
+
+   OPEN  slack        fail setup/func/SS: -0.1289 ns, g_column[3].u_column.chain_valid_out$_DFF_P_/QN
+                        to g_column[2].u_column.chain_data_out[11]$_DFF_P_/D; 36 of 25879 endpoints miss
+                      fail hold/func/FF: -0.0612 ns, u_report.replies[0][61]$_DFFE_PP_/QN
+                        to u_report.beat_low[56]$_DFF_P_/SI; 1382 of 26031 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 2 pins over; worst load_slew9647/A 0.396 ns (at most 0.32)
+
+Its GDS, drop, DRC and the rest were not run again; the figures above under
+"Sign-off lines" are those of the whole run on the earlier layout.

@@ -37,8 +37,8 @@ constraint change of commit `c080081`.
 | Slice setup and hold, every mode and corner | >= 0 | +48.2 ps setup (SS), +5.8 ps hold (FF) | slice sign-off |
 | Slice static IR at 1.0x peak | <= 0.4% | 0.375% | slice sign-off |
 | Slice DRC and LVS | no error | deck 0, LVS pass | slice sign-off |
-| Top setup at SS | >= 0 | -397.5 ps at a lock-up latch to a slice scan_in (now false in this mode), -265.1 ps on functional paths; 512 endpoints | top sign-off (`runs/top_signoff_2.rst`) |
-| Top hold at FF | >= 0 | -164.0 ps (1,489 endpoints) | top sign-off |
+| Top setup at SS | >= 0 | -128.9 ps, 36 endpoints (whole run on the layout before `c080081`: -265.1 ps on functional paths) | `--only slack` on the layout rebuilt at `c080081` (`runs/top_signoff_2.rst`) |
+| Top hold at FF | >= 0 | -61.2 ps, 1,382 endpoints (whole run before: -164.0 ps) | same |
 | Top DRC and LVS | no error | LVS pass; DRC 2,396 markers in 3 rules on a fifth of the die (grid via stacks on the spine, landing pair ends) | top sign-off |
 | Top static IR at 1.0x peak | <= 2.0% | 2.09% VDD (fail), 1.96% VSS | top sign-off |
 | IR, top plus slice at 1.25x peak | <= 3.0% | 3.081% worst (u_slice1 VDD), 14 of 16 instance rails pass | `make check-ir` |
@@ -73,8 +73,10 @@ checks, IR sum, flat timing).
 
 Open, as listed in `signoff/pending`:
 
-- top timing: setup -265.1 ps on functional paths at SS and hold -164.0 ps
-  at FF, with 117 slew misses and port skew and clock slew over their limits.
+- top timing: setup -128.9 ps at SS and hold -61.2 ps at FF on the layout
+  that the committed files build (-265.1 ps and -164.0 ps in the whole run on
+  the layout before), with slew misses and port skew and clock slew over
+  their limits.
   The top's wiring does not fit in the 12 um spine and detours over the
   slices, and the routed clock spreads by about 270 ps (`runs/top_signoff_2.rst`).
   The next step is the top's floorplan and clock distribution, not repair;
@@ -92,9 +94,10 @@ Open, as listed in `signoff/pending`:
 The whole top run stopped `rtl` and `equiv` on a configuration error (a
 slice pin listed as an inserted port); after the fix, `signoff run --only
 equiv,rtl` on the same layout passed both. The last whole top run also
-predates one constraint change (the slices' scan_in
-pins without setup outside the shift mode); it has not been through the
-flow or a whole run.
+predates one constraint change (the slices' scan_in pins without setup
+outside the shift mode). The top rebuilt on it has been through
+`--only slack,electrical,clocks`, not through a whole run; every other top
+figure here is that of the whole run.
 
 ## Using the repository
 
