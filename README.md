@@ -29,7 +29,9 @@ on M6 and M7, because the 12 um spine cannot hold its horizontal traffic.
 Figures come from the runs named in the last column (records in `runs/`),
 made at commit `96a4bad`: the slice's whole sign-off run and the top's
 (`runs/top_signoff_2.rst`), both on the frozen RTL. The top's run predates the
-constraint change of commit `c080081`.
+constraint change of commit `c080081`; its setup and hold rows come from the
+top rebuilt on that change, timed by sign-off alone. The README itself is at
+a later commit, which changed only documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
