@@ -23,6 +23,60 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # Build the rails, the M5 straps and their vias
 pdngen
 
+# Take out the M4 to M5 vias on a macro's supply stripes next to its signal pins
+# The kit's SRAM views start their M4 supply stripes 24 nm from the signal pins on the pin edge,
+# on overlapping heights. A via there puts its M4 pad 37 nm from the end of the wire into the
+# signal pin, under the 40 nm that M4 needs (M4.S.2). Each stripe keeps the vias of the other
+# M5 straps along its length.
+set via_keepout [expr {round($macro_pin_via_keepout * $dbu)}]
+set doomed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set pins_left ""
+  set pins_right ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$pins_left eq "" || [$box xMin] < $pins_left} {
+      set pins_left [$box xMin]
+    }
+    if {$pins_right eq "" || [$box xMax] > $pins_right} {
+      set pins_right [$box xMax]
+    }
+  }
+  set macro_box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$y > [$macro_box yMin] && $y < [$macro_box yMax]
+            && $x > $pins_left - $via_keepout && $x < $pins_right + $via_keepout} {
+          lappend doomed $sbox
+        }
+      }
+    }
+  }
+}
+foreach sbox $doomed {
+  odb::dbSBox_destroy $sbox
+}
+puts "pdn: took out [llength $doomed] M4 to M5 vias beside macro signal pins"
+
 # M6 straps
 # The grid generator builds no M5 to M6 via on a minimum-width M6 strap, so the M6 straps, their vias
 # and the supply pins are drawn here. Each strap sits on one free track: VDD on phase 1, VSS on phase 2.

@@ -54,6 +54,8 @@ set m6_strap_width 0.032
 set m6_strap_pitch 0.96
 set m6_via_offsets {-0.03 0.03}
 set macro_grid_halo 1.08
+# No M4 to M5 supply via within this distance of a macro's signal pins
+set macro_pin_via_keepout 0.15
 
 # Taps
 set tap_distance 25
