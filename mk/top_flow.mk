@@ -4,7 +4,7 @@ TOP_FLOW_DIR := $(BUILD)/top_flow
 TOP_RESULTS := $(TOP_FLOW_DIR)/results
 TOP_REPORTS := $(TOP_FLOW_DIR)/reports
 TOP_LOGS := $(TOP_FLOW_DIR)/logs
-TOP_FLOW_THREADS ?= 3
+TOP_FLOW_THREADS ?= 8
 
 # Inputs from synthesis and the slice flow
 TOP_NETLIST ?= $(BUILD)/synth/fsr_top/fsr_top.v
@@ -58,7 +58,7 @@ bumps: $(TOP_RESULTS)/1_floorplan.odb
 $(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb $(call content_stamp,top_pdn,flow/top/pdn.tcl flow/top/feed_points.tcl $(BUMPS_FILE) $(TOP_FLOW_COMMON))
 	$(call top_flow_run,pdn)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_pdn.odb $(call content_stamp,top_place,flow/top/place.tcl flow/top/repeaters.tcl $(TOP_FLOW_COMMON) $(TOP_SDC_FILES))
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_pdn.odb $(call content_stamp,top_place,flow/top/place.tcl flow/top/repeaters.tcl flow/top/port_registers.tcl $(TOP_FLOW_COMMON) $(TOP_SDC_FILES))
 	$(call top_flow_run,place)
 
 # Static IR estimate of the top's grid at the bumps
@@ -110,8 +110,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_global_route.odb \
     $(call content_stamp,top_route,flow/top/route.tcl $(TOP_BACK_COMMON))
 	$(call top_back_run,route)
 
+# Timing ECO on the routed layout: clock trees evened out, repair on extracted wires, changes routed
+$(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_LIBS) \
+    $(call content_stamp,top_eco,flow/top/eco.tcl tools/pnr_routed_tree.tcl tools/pnr_routed_repair.tcl $(TOP_BACK_COMMON))
+	$(call top_back_run,eco)
+
 # Final database, DEF, netlist and extracted timing
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb \
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_eco.odb \
     $(call content_stamp,top_finish,flow/top/finish.tcl flow/top/stage_report.tcl $(TOP_BACK_COMMON))
 	$(call top_back_run,finish)
 

@@ -13,7 +13,7 @@ run_hook pnr_noise
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
-set_dont_use $back_end_dont_use
+apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Put a buffer between every switching port and the logic
@@ -41,8 +41,10 @@ report_worst_slack -min -digits 1
 repair_clock_nets
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $hold_buffer_percent
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+    -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 

@@ -6,10 +6,10 @@ set corners $repair_corners
 source $::env(FLOW_DIR)/corners.tcl
 
 # Read the routed top and the constraints that follow the trees
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_2_eco.odb
 source $::env(FLOW_DIR)/tree_constraints.tcl
 source $platform/setRC.tcl
-set_dont_use $back_end_dont_use
+apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)

@@ -13,7 +13,7 @@ run_hook pnr_noise
 source $::env(FLOW_DIR)/tree_constraints.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
-set_dont_use $back_end_dont_use
+apply_dont_use
 
 # Route signals on M2 to M7 and clocks from M4, leaving M8 and M9 to the supply mesh
 # Over a slice the abstract leaves only M7 and the reserved M6 tracks open.
@@ -36,8 +36,10 @@ global_route -start_incremental
 run_hook pnr_tree_even
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $hold_buffer_percent
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+    -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/global_route_incremental_congestion.rpt
 check_placement -verbose

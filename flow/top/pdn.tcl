@@ -49,7 +49,7 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9
   -starts_with $m9_first
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows $m5_m8_stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Land M7 strap pairs on every slice M6 strap, centred on the straps' length so that

@@ -8,11 +8,13 @@ source $::env(SET_RC_TCL)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-# Fix the spine repeaters
+# Fix the spine repeaters, and the port registers in the end blocks
 source $::env(FLOW_DIR)/repeaters.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
 
 # Spread the top's cells over the spine, channels and end blocks
 global_placement -timing_driven -density $place_density -routability_max_inflation_ratio $place_max_inflation
+release_port_registers
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/3_1_global_place.odb
 write_def $::env(RESULTS_DIR)/3_1_global_place.def

@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(RESULTS_DIR)/5_1_global_route.odb
 source $::env(FLOW_DIR)/tree_constraints.tcl
 source $platform/setRC.tcl
-set_dont_use $back_end_dont_use
+apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fill the rows before routing

@@ -10,8 +10,24 @@ set platform $::env(PLATFORM_DIR)
 set rc_rules $platform/rcx_patterns.rules
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
-# Repair may size the scan flops but uses no SLVT, no flop without a scan twin and no clock gate
-set back_end_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+# Repair may size the scan flops but uses no SLVT or RVT, no flop without a scan twin and no clock gate.
+set back_end_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# Bar the cells that repair may not use
+proc apply_dont_use {} {
+  set_dont_use $::back_end_dont_use
+}
+
+# The hold delay cells are the exception to the kit's bar on its fractional drives (*xp*) and to
+# LVT, in hold repair alone: the routed top needs about one cell a scan hop, and a delay cell there
+# takes the place of three or four buffers. Left free for repair_design, they served it as slow
+# buffers for slew, and setup at the first global route fell from -295 ps to -517 ps.
+set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+proc with_hold_cells {script} {
+  unset_dont_use [get_lib_cells $::hold_delay_cells]
+  uplevel 1 $script
+  set_dont_use [get_lib_cells $::hold_delay_cells]
+}
 
 # Scan
 set scan_chains 32
@@ -43,6 +59,10 @@ set max_utilization 95
 # The shift paths between scan flops under different leaf buffers need about one hold cell each,
 # over the repair's default cap of 20% of the cells
 set hold_buffer_percent 60
+# Margins of the repair on the routed layout. Sign-off reads the same extraction, so the
+# margins only cover the change in coupling when the repaired nets are routed again.
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Routing
 # Over the slices only M7 and the reserved M6 tracks are open, so the spine and channels carry the rest.

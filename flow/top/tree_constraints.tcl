@@ -12,3 +12,13 @@ unset_case_analysis [get_ports scan_en]
 # scan_en free, they would only draw setup repair away from the functional paths.
 set_false_path -setup -through [get_pins */SI]
 set_false_path -setup -to [get_pins u_slice*/scan_in*]
+
+# Time the slices' scan outputs to the scan_out ports at the shift mode's budget, which the
+# functional constraints leave out. A slice's last lock-up latch launches its scan_out on the
+# falling edge, and shift mode puts 40% of its 10 ns period outside, so the path has 1 ns after
+# the falling edge. At this 1 ns clock that is an output delay of -500 ps; the hold side moves by
+# the same amount.
+unset_path_exceptions -to [get_ports scan_out*]
+set on_clk [at_mean_arrival clk]
+set_output_delay {*}$on_clk -max -500 [get_ports scan_out*]
+set_output_delay {*}$on_clk -min -500 [get_ports scan_out*]
