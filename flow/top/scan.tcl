@@ -65,6 +65,34 @@ proc strip_order {members strip} {
   return [lsort -integer -index 0 $keyed]
 }
 
+# Order a chain's flops by clock branch, and in vertical strips within each branch
+# A scan hop between two gated branches of the tree carries their skew into its hold check. On the
+# routed top those branches differ by up to 140 ps, and ordering by place alone left 261 such hops
+# failing hold, more than repair could route buffers for in the spine. Branches follow each other
+# from left to right by the mean place of their flops.
+proc branch_order {members strip} {
+  set branches [dict create]
+  foreach member $members {
+    set inst [lindex $member 2]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set key [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    dict lappend branches $key $member
+  }
+  set keyed {}
+  dict for {key group} $branches {
+    set sum 0
+    foreach member $group {
+      incr sum [lindex $member 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $group]}] $group]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend order {*}[strip_order [lindex $item 1] $strip]
+  }
+  return $order
+}
+
 proc pin_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list $x $y]
@@ -82,7 +110,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set slice [expr {$chain / $slice_chains_per_chain}]
   set first_slice_chain [expr {$slice_chains_per_chain * ($chain % $slice_chains_per_chain)}]
   set part [lindex [split_even [lindex $slice_groups $slice] 0 $slice_chains_per_chain] [expr {$chain % $slice_chains_per_chain}]]
-  set order [strip_order $part $strip]
+  set order [branch_order $part $strip]
 
   # Find the net from the scan_in port and the slice pin that it reaches
   set slice_pin [[$block findInst u_slice$slice] findITerm "scan_in\[$first_slice_chain\]"]
@@ -201,7 +229,7 @@ foreach load $loads {
 
 # Power the new cells and legalize
 global_connect
-set_dont_use $back_end_dont_use
+apply_dont_use
 detailed_placement
 check_placement -verbose
 
