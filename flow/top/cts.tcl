@@ -39,7 +39,7 @@ report_worst_slack -min -digits 1
 
 # Repair slew and load, then setup and hold at both corners
 repair_clock_nets
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 with_hold_cells {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \

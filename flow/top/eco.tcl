@@ -33,7 +33,7 @@ if {![run_hook pnr_routed_tree]} {
 if {![run_hook pnr_routed_repair]} {
   extract_parasitics -ext_model_file $rc_rules
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
   with_hold_cells {
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \

@@ -34,7 +34,7 @@ global_route -start_incremental
 # Even out the clock trees on their routed wires, which spread the arrivals by about 180 ps
 # against 40 ps on the estimate of the tree stage
 run_hook pnr_tree_even
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 with_hold_cells {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \

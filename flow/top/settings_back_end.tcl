@@ -59,9 +59,15 @@ set max_utilization 95
 # The shift paths between scan flops under different leaf buffers need about one hold cell each,
 # over the repair's default cap of 20% of the cells
 set hold_buffer_percent 60
-# Margins of the repair on the routed layout. Sign-off reads the same extraction, so the
-# margins only cover the change in coupling when the repaired nets are routed again.
-set eco_setup_margin 5
+# Share of each slew and load limit that repair keeps in hand. The routed top read up to 10% more
+# slew than the global routes at the slices' test_mode pins, which sign-off failed (run top_route_4).
+set slew_margin 10
+set cap_margin 10
+
+# Margins of the repair on the routed layout. The setup margin also covers the port budgets: sign-off
+# counts them from the clock pin nearest the mean arrival of its own final tree, and on the first
+# routed layout that read 12 ps worse at the desc1 inputs than the flow (run top_route_4).
+set eco_setup_margin 15
 set eco_hold_margin 5
 
 # Routing
