@@ -10,6 +10,7 @@ set routed_repair_args [list -setup_margin $eco_setup_margin -hold_margin $eco_h
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter $route_iterations -or_seed $route_seed]]
 repair_routed_timing {*}$routed_repair_args -skip_hold
+source $::env(FLOW_DIR)/tree_constraints.tcl
 with_hold_cells {
   repair_routed_timing {*}$routed_repair_args
 }
