@@ -32,7 +32,10 @@ if {![run_hook pnr_cts]} {
 source $::env(FLOW_DIR)/tree_constraints.tcl
 
 # Report the tree before repair
+# The constraints are read once more with the wires estimated: the port budgets count from the clock
+# pin nearest the mean arrival, and that pin is chosen when the constraints are read.
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/tree_constraints.tcl
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/settings_back_end.tcl
 set corners $repair_corners
 source $::env(FLOW_DIR)/corners.tcl
+set repair_input_hold 1
 
 read_db $::env(RESULTS_DIR)/5_route.odb
 run_hook pnr_noise
@@ -23,6 +24,13 @@ define_process_corner -ext_model_index 0 X
 
 # The fillers hold every free site; repair needs them
 remove_fillers
+
+# Read the constraints again on extracted wires, so that the port budgets count from the clock pin
+# nearest the mean arrival of the routed tree, as sign-off's do. Read before extraction, they counted
+# from a pin 45 ps earlier at SS, and the desc1 inputs kept hold cells that sign-off then read as
+# setup misses (run top_route_5).
+extract_parasitics -ext_model_file $rc_rules
+source $::env(FLOW_DIR)/tree_constraints.tcl
 
 # Even out the routed clock trees
 if {![run_hook pnr_routed_tree]} {

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/settings_back_end.tcl
 set corners $repair_corners
 source $::env(FLOW_DIR)/corners.tcl
+set repair_input_hold 1
 
 # Read the routed top and the constraints that follow the trees
 read_db $::env(RESULTS_DIR)/5_2_eco.odb
@@ -51,5 +52,6 @@ write_spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+source $::env(FLOW_DIR)/tree_constraints.tcl
 set stage final
 source $::env(FLOW_DIR)/stage_report.tcl

@@ -25,6 +25,7 @@ foreach {layer share} $route_adjustment {
 # Route, and stop here on any overflow with the congestion report
 global_route -congestion_report_file $::env(REPORTS_DIR)/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/tree_constraints.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

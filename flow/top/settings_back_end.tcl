@@ -70,6 +70,9 @@ set cap_margin 10
 set eco_setup_margin 15
 set eco_hold_margin 5
 
+# Data inputs whose hold is repaired only in the routed ECO
+set deferred_hold_inputs {desc0_* desc1_* rpt_tready}
+
 # Routing
 # Over the slices only M7 and the reserved M6 tracks are open, so the spine and channels carry the rest.
 set route_adjustment {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.15}

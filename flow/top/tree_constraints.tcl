@@ -8,6 +8,18 @@ set_propagated_clock [all_clocks]
 # Free scan_en, so that the shift paths from QN to SI get hold repair
 unset_case_analysis [get_ports scan_en]
 
+# Free test_mode too. Held constant, its net carries no transition, so repair never saw its slew;
+# sign-off found its long repeater chain to the eight slices up to 113 ps over the 320 ps limit.
+unset_case_analysis [get_ports test_mode]
+
+# Repair hold from the data inputs once, on the extracted wires of the routed layout. Their budgets
+# count from the clock pin nearest the mean arrival, which each stage picks anew on its own wires;
+# hold cells put in for the picks of the tree and global route stages stayed and came to 366 ps of
+# delay at SS on some desc1 inputs, which sign-off then read as setup misses (run top_route_6).
+if {![info exists ::repair_input_hold] || !$::repair_input_hold} {
+  set_false_path -hold -from [get_ports $deferred_hold_inputs]
+}
+
 # Leave setup on the shift paths to the shift mode, where they have 10 ns. Timed here at 1 GHz with
 # scan_en free, they would only draw setup repair away from the functional paths.
 set_false_path -setup -through [get_pins */SI]
