@@ -15,6 +15,8 @@ FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/{CORNER}.spef
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RUN)/parasitics/{CORNER}.spef
+# Port delays of the top's own run, with the clock pins that it counted them from ({mode} too)
+FLAT_PORT_SDC ?= $(FLAT_TOP_RUN)/timing/{mode}/{CORNER}/effective.sdc
 
 # Sign-off reports whose slacks are printed beside the flat ones
 FLAT_SIGNOFF_REPORTS ?= $(FLAT_SLICE_RUN)/report.json $(FLAT_TOP_RUN)/report.json
@@ -25,7 +27,7 @@ FLAT_UNANNOTATED_LIMIT ?= 0
 # $(call flat_session_env,MODE,CORNER,REPORTS)
 flat_session_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
-  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF='$(FLAT_SLICE_SPEF)' \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF='$(FLAT_SLICE_SPEF)' FLAT_PORT_SDC='$(FLAT_PORT_SDC)' \
   FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
 
 # $(call flat_run,REPORTS,ENVIRONMENT) runs one session into REPORTS/flat_timing.log and keeps its exit status

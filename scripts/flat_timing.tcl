@@ -6,6 +6,7 @@ set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/fsr_top_$mode.sdc"}]
 set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
+set port_sdc [expr {[info exists ::env(FLAT_PORT_SDC)] ? $::env(FLAT_PORT_SDC) : ""}]
 file mkdir $reports
 set failures {}
 
@@ -37,7 +38,12 @@ set slice_netlist $::env(FLAT_SLICE_NETLIST)
 puts "flat_timing: $mode at $corner, constraints $sdc"
 puts "flat_timing: top $top_netlist with $top_spef"
 puts "flat_timing: slice $slice_netlist with $slice_spef"
-foreach file [list $sdc $top_netlist $top_spef $slice_netlist $slice_spef] {
+set port_sdc [string map [list \{CORNER\} $corner_tag \{corner\} $corner \{mode\} $mode] $port_sdc]
+set inputs [list $sdc $top_netlist $top_spef $slice_netlist $slice_spef]
+if {$port_sdc ne ""} {
+  lappend inputs $port_sdc
+}
+foreach file $inputs {
   if {![file readable $file]} {
     give_up "missing input $file"
   }
@@ -147,6 +153,54 @@ foreach owner $owners {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Exceptions that end at slice pins
+# The top's constraints give setup to the slices' scan_in pins up outside the shift mode. At the top
+# those are pins of a hardened block, where paths end; here they are hierarchical pins that paths pass,
+# so the same exception is given through them.
+if {$mode ne "shift"} {
+  set_false_path -setup -through [get_pins u_slice*/scan_in*]
+}
+
+# Port budgets counted from the clock pins that the top's own sign-off run took
+# The budgets count from the clock pin nearest the mean arrival of the registers. At the top, sign-off
+# counts the top's own registers, the slices being blocks; here the slices' registers would count too
+# and draw the mean some 100 ps earlier. So each port delay of the top's sign-off run, with its
+# reference pin, takes the place of the one read above. That run writes its constraints in ns; the
+# kit's Liberty and the project's constraints are in ps.
+if {$port_sdc ne ""} {
+  set stream [open $port_sdc]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  if {![regexp -line {^create_clock -name clk -period ([0-9.]+) } $text -> port_sdc_period]
+      || $port_sdc_period <= 0 || $port_sdc_period > 1000} {
+    give_up "no clk period in ns in $port_sdc"
+  }
+  set time_scale 1000.0
+  set replaced 0
+  set unset_done [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+        $line -> direction value clock side reference port]} {
+      if {[string match set_input_delay* $line] || [string match set_output_delay* $line]} {
+        give_up "unread port delay in $port_sdc: $line"
+      }
+      continue
+    }
+    set key $direction,$port
+    if {![dict exists $unset_done $key]} {
+      unset_${direction}_delay -clock [get_clocks $clock] [get_ports $port]
+      dict set unset_done $key 1
+    }
+    set_${direction}_delay [expr {$value * $time_scale}] -clock [get_clocks $clock] -$side -add_delay \
+      -reference_pin [get_pins $reference] [get_ports $port]
+    incr replaced
+  }
+  if {$replaced == 0} {
+    give_up "no port delay in $port_sdc"
+  }
+  puts "flat_timing: $replaced port delays from $port_sdc, times scaled by $time_scale"
+}
 
 # Slice crossings
 # wrck of every slice is tck at the top, so the slice's clk-wrck crossings are clk-tck paths here. They take the
