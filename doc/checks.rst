@@ -88,7 +88,7 @@ By default the inputs come from the whole sign-off runs of both levels
 ``build/signoff/fsr_top_full`` and ``build/signoff/fsr_slice_full``), and the
 summary prints the slacks of both runs' ``report.json`` beside the flat ones.
 ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_SLICE_NETLIST``,
-``FLAT_SLICE_SPEF`` and ``FLAT_SIGNOFF_REPORTS`` point it elsewhere, for
+``FLAT_SLICE_SPEF``, ``FLAT_PORT_SDC`` and ``FLAT_SIGNOFF_REPORTS`` point it elsewhere, for
 example at the top flow's own results before a top sign-off run exists.
 
 The top's constraints see only the slice's pins, so the session adds what
@@ -96,9 +96,19 @@ the slice's own constraints hold inside it. The four SRAM masters get the
 10% cell derate of ``fsr_slice.sdc``. The slice's crossings between ``clk``
 and ``wrck`` are crossings between ``clk`` and ``tck`` at the top, and get the
 slice's bound of one ``clk`` period without clock latency and no hold check.
-The session fails if such a crossing ends in the top. Port budgets count from
-the mean clock arrival over every register of the flat design, the slices'
-included, so a path from or to a top port can differ from the top's sign-off.
+The session fails if such a crossing ends in the top. The top's constraints
+also take setup off the paths to the slices' ``scan_in`` pins outside the
+shift mode; those are hierarchical pins here, which paths pass, so the
+session gives the same exception through them.
+
+Port budgets count from the clock pin nearest the mean arrival of the
+registers. At the top, sign-off counts the top's own registers, the slices
+being blocks; flat, the slices' registers would join the mean and draw it
+about 100 ps earlier. So each session replaces the port delays that the
+top's constraints give with those of the top's own sign-off run, with the
+same reference pins (``FLAT_PORT_SDC``, by default the run's
+``timing/MODE/CORNER/effective.sdc``, whose times are in ns). It stops on a
+port delay line that it cannot read.
 
 A session fails when a path group has negative setup or hold slack, an
 endpoint is unconstrained, a level has drivers without parasitics (a driver
@@ -117,8 +127,10 @@ and skew of the top, of each slice and of the whole tree. It fails above the
 bounds of ``scripts/check_clock.tcl``. ``make flat-clock`` runs that session
 alone and is the top's clock check. Note that the 300 ps insertion bound was
 derived for a slice's own tree. The top's tree reaches the slice pins at
-about 380 ps, so the whole tree cannot meet it, and the figure stands in
-``signoff/pending`` until a bound for the whole tree is derived.
+about 430 ps at SS, so the whole tree cannot meet it, and the figure stands
+in ``signoff/pending`` until a bound for the whole tree is derived. On the
+signed-off layout every flat setup and hold check passes, and the session
+fails on these bounds alone (``runs/top_signoff_3.rst``).
 
 To see the checks fail, run ``make flat-timing-negative``. It points
 ``flat-timing`` at a missing sign-off report, runs a session without the

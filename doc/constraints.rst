@@ -226,3 +226,46 @@ clock groups and no false paths between clocks.
 Until the scan chains are stitched, ``scan_out`` is tied low, so an early
 sign-off run on the slice's synthesized netlist reports that its false path
 matches no path. It matches from the stitched, placed layout onward.
+
+Constraints of the top's layout flow
+------------------------------------
+
+After the clock tree, each stage of the top's flow reads the functional SDC
+again and then ``flow/top/tree_constraints.tcl``, which changes what the flow
+repairs. None of it reaches sign-off, which reads the mode SDCs alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Case analysis taken off ``scan_en``
+     - The shift paths from QN to SI then get hold repair at the functional
+       clock, which is the tighter case for hold.
+   * - Case analysis taken off ``test_mode``
+     - A net held constant carries no transition, so repair never saw the
+       slew of the long repeater chain from the ``test_mode`` pin to the
+       eight slices; sign-off found it up to 113 ps over its limit.
+   * - ``set_false_path -setup`` through every SI pin and to the slices'
+       ``scan_in`` pins
+     - Setup on the shift paths belongs to the shift mode, where they have
+       10 ns; timed at 1 GHz with ``scan_en`` free they would only draw
+       repair away from the functional paths.
+   * - Output delay of -500 ps (max and min) on ``scan_out``, in place of the
+       false path
+     - The slices' last lock-up latches launch ``scan_out`` on the falling
+       edge, and shift mode puts 40% of its 10 ns period outside, which
+       leaves 1 ns after the falling edge. At the flow's 1 ns clock that is
+       an output delay of -500 ps.
+   * - ``set_false_path -hold`` from ``desc0_*``, ``desc1_*`` and
+       ``rpt_tready``, except in the routed ECO and the final report
+     - Their budgets count from the clock pin nearest the mean arrival, which
+       each stage picks anew on its own wires. Hold cells put in for the
+       earlier stages' picks stayed and cost up to 366 ps at SS, which
+       sign-off read as setup misses. The ECO repairs their hold once, on
+       the extracted layout.
+
+The stages also read the constraints again once their wires have values
+(estimated after the tree, global routes, extraction in the ECO and at the
+end), because the reference pin of the port budgets is chosen when the
+constraints are read.

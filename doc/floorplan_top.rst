@@ -130,8 +130,10 @@ VDD and VSS bumps alternate at 50 um in a checkerboard that is centred on the
 die, with every 16 um pad inside it: 19 columns by 6 rows, 57 bumps of each
 net. Within a bump column the M9 VDD straps run 2.5 um left of the bump
 centres and the VSS straps 2.5 um right of them, each net every 10 um. So the
-pad of either net covers two straps of its own net. The feed points of the
-top's IR check are those two points under each pad, 114 for each net.
+pad of either net covers two straps of its own net. A pad feeds each of them
+over its whole height, so the feed points of the top's IR check are five
+points on each of those straps, 3.5 um apart within the pad: 570 for each
+net (``scripts/bumps.tcl`` writes them to ``flow/top/bumps.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -152,28 +154,33 @@ top's IR check are those two points under each pad, 114 for each net.
      - 2.7
      - top's rows, stopping short of the slices
    * - M7
-     - VDD and VSS strap pairs, 0.32 um apart
+     - VDD and VSS strap pairs, 0.32 um apart, an odd number of pairs
+       centred on the slice's M6 straps
      - 0.288
-     - 9.6
-     - over the slices only, centred on the length of their M6 straps
+     - 4.8
+     - over the slices only
    * - M8
-     - straps, VDD and VSS interleaved at 5 um
-     - 1.6
-     - 10
+     - straps, VDD and VSS interleaved at 3 um
+     - 1.96
+     - 6.0
      - whole die
    * - M9
      - straps under the bumps, interleaved at 5 um
-     - 1.6
+     - 2.0
      - 10
      - whole die, pins of the top
 
 The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um, M7 to M8 0.08 um and
 M8 to M9 0.114 um, which keeps the cut spacing of the kit's rules. The top's
-own cells reach M8 by the M5 straps and stacked vias.
+own cells reach M8 from the M5 straps by via stacks of four cut rows, whose
+M6 and M7 pads are about 0.3 um tall: a stack as tall as the 1.96 um M8 strap
+breaks the 0.64 um that M6 may be tall (M6.W.2) and the M7 enclosure of its
+V7 cuts (V7.M7.EN.1), and blocks the spine's M6 tracks. The top's cells draw
+about 25 mW, which the smaller stacks carry.
 
 Each M7 strap lands on every slice M6 strap of its net that it crosses. With
-the current abstract that gives 1,078 landings of each net on 49 straps of a
-slice, 9.6 um apart along the strap and at most 4.3 um from a strap end. The
+the current abstract that gives 6,235 landings of each net on 145 straps of a
+slice, 4.8 um apart along the strap and at most 4.3 um from a strap end. The
 script checks that all eight copies get the same pattern, in the slice's own
 frame, and writes it to ``build/top_flow/results/slice_landing.toml`` as the
 ``[power]`` sources of the slice's own IR run.
@@ -181,22 +188,32 @@ frame, and writes it to ``build/top_flow/results/slice_landing.toml`` as the
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The top's share is 2.0% of the supply at 1.0 times the peak power. The grid is
-sized for 2.0% at 1.25 times that power, which leaves the share a margin of a
-fifth. The estimate below counts the top's cells at an activity of 0.25 and
-each slice at 50 mW (40 mW, an estimate until the slice's own power run gives
-its figure, times 1.25), fed at the bump points. M8 and M9 take 0.01 kohm per um
-at minimum width (0.4 ohm per square), the value that sign-off uses.
+The top's share is 2.0% of the supply at 1.0 times the peak power, and the
+sum of the top's drop at a slice and the slice's own drop may take 3.0% at
+1.25 times. Sign-off feeds the grid at the 570 points of each net's bumps and
+puts each slice's current, from the slice's own power run (56.95 mW), on its
+M6 straps at its centre. M8 and M9 take 0.4 ohm per square, the value that
+sign-off uses. The figures below are those of the top's whole sign-off run
+(``runs/top_signoff_3.rst``) and of ``make check-ir``.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - Worst drop at 0.70 V, 1.25 x power (estimate)
+     - Top drop at 1.0 times peak
+     - Top plus slice at 1.25 times peak, worst instance
    * - VDD
-     - 9.8 mV, 1.40%
+     - 1.536% at ``u_slice7``
+     - 2.388% at ``u_slice7``
    * - VSS
-     - 10.1 mV, 1.45%
+     - 1.558% at ``u_slice0``
+     - 2.383% at ``u_slice0``
+
+On the earlier layout of ``runs/top_signoff_2.rst``, fed at one point of each
+strap under a pad, sign-off read 2.09% on VDD; its drop script on that layout
+with the five points a strap gave 1.51%. With one point, the thin M9 strap
+carries the bump's current along its length into that point. The placed-stage estimate of ``make ir-top`` is kept as a quick check
+before routing.
 
 The worst points are the landings near the middle of each slice, where the
 slice draws its current. With an earlier abstract they lay in the top's own
@@ -248,6 +265,18 @@ to x = 150 um and 830 um, and the buffer tree of ``rst_n`` missed the bound by
 the pin. Halfway, ``rst_n`` arrives within 650 ps, and the synchronizer's
 second stage clears the port registers of its end over an ordinary one-cycle
 recovery path.
+
+The registers on the paths of the data ports at each end (``desc0_*`` and
+``rpt_*`` on the left, ``desc1_*`` on the right) are packed into the rows of
+their end block before global placement, next to the edge and each at the
+height of its pins (``flow/top/port_registers.tcl``): 509 on the left and
+323 on the right, none more than 5.5 um from its pins' height. They are fixed
+while the placer draws their other logic towards them, and freed for
+legalization and repair after it. The port budgets leave the path between
+such a register and its pin a fixed share of the period, and the port skew
+limit asks that these registers get their clock within 50 ps of their mean.
+Left to the placer, the report beat registers had spread up to 200 um along
+the spine, and their clock arrived up to 130 ps after the others.
 
 The other cells are then placed by timing-driven global placement at a target
 density of 0.7, repaired for slew and load, and legalized. No placement region
@@ -316,6 +345,15 @@ Running the flow
        ``reports/place.png``
    * - ``make ir-top``
      - ``reports/ir_VDD.csv`` and ``ir_VSS.csv``
+   * - ``make scan-top``
+     - ``results/3_scan.odb`` and ``scan_chains.txt``
+   * - ``make cts-top``
+     - ``results/4_cts.odb``
+   * - ``make route-top``
+     - ``results/5_1_global_route.odb``, ``5_route.odb``, ``5_2_eco.odb``,
+       and ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
+   * - ``make gds-top``
+     - ``results/6_final.gds`` with the slice's GDS merged
 
 The netlist comes from synthesis (``build/synth/fsr_top/fsr_top.v``) and the
 slice abstract from the slice flow (``SLICE_LEF``). The sign-off
@@ -323,3 +361,47 @@ configuration of the top must include ``flow/top/bumps.toml``, which holds its
 ``[power]`` sources. If the die changes, you must run ``make bumps`` and
 commit the new file, because the grid step stops on a bump file made for
 another die.
+
+Back end
+--------
+
+The stages after placement run with eight threads, each from the database of
+the stage before, and each reads the slice's Liberty of its corners (SS and
+FF in one session).
+
+*Scan* swaps the flops for scan flops and stitches 32 chains, each through a
+share of the top's flops, a lock-up latch and four slice chains. Within its
+share a chain visits the flops clock branch by clock branch (the net on their
+clock pin: the clock itself or a clock gate's output), and within a branch in
+10 um strips. A scan hop between two gated branches carries their skew into
+its hold check; ordered by place alone, 261 hops failed hold by up to 82 ps on
+the routed tree. ``scan_en`` gets a buffer tree.
+
+*Clock tree.* The tree of ``clk`` reaches the top's registers and the eight
+slice clock pins, which count with the slices' insertion delay from their
+Liberty, and is built with a skew bound of 30 ps and a slew bound of 45 ps.
+The constraints are then read again on the estimated wires: the port
+budgets count from the clock pin nearest the mean arrival, chosen when the
+constraints are read. Repair at SS and FF follows.
+
+*Global route* runs on M2 to M7 (clocks M4 to M7), evens out the trees on the
+routes, reads the constraints again and repairs on the routed wires. Repair
+keeps to LVT and keeps 10% of each slew and load limit in hand; hold repair
+alone may use the kit's hold delay cells.
+
+*Route* fills the rows and routes in detail.
+
+*ECO* takes the fillers out, extracts the layout, reads the constraints
+again, evens out the routed trees, and repairs setup, slew and load to a
+15 ps margin on the extracted wires, routing each round's changes and
+extracting again; it then reads the constraints once more and repairs hold
+the same way. Hold from the desc and rpt_tready inputs is repaired only here,
+once, on the extracted layout. The fillers go back in.
+
+*Finish* checks placement, supplies and the router's rules, writes the final
+database, DEF, netlist and SPEF, and times the layout at both corners.
+
+The flow itself times ``test_mode`` as a signal, and the slices' scan outputs
+at the shift mode's budget, which its functional constraints leave out
+(``flow/top/tree_constraints.tcl``). ``runs/top_route_3.rst`` gives the builds
+that led to this flow.

@@ -109,3 +109,48 @@ without the slices.
      - 0
      - 55,469
      - ``top_signoff_2.rst``
+   * - Spine stacks, bump pads, port registers, LVT, routed ECO (build 3)
+     - ``--only slack,electrical``
+     - +7.3 ps (met by sign-off)
+     - 0
+     - -82.3 ps (FF; -75.1 ps by sign-off)
+     - not counted
+     - 0
+     - 50,028
+     - ``top_route_3.rst``
+   * - Scan chains by clock branch (build 4)
+     - ``--only slack,electrical,clocks``
+     - +1.8 ps (-10.0 ps by sign-off, desc1 inputs)
+     - 0
+     - +5.0 ps (FF; +3.0 ps by sign-off)
+     - not counted
+     - 0
+     - 44,703
+     - ``top_route_3.rst``
+   * - Repair margins (build 5)
+     - ``--only slack,electrical``
+     - +31.7 ps (-10.5 ps by sign-off)
+     - 0
+     - +5.3 ps (FF; +7.0 ps by sign-off)
+     - not counted
+     - 0
+     - 44,931
+     - ``top_route_3.rst``
+   * - Constraints read on wires, test_mode timed (build 6)
+     - ``--only slack,electrical``
+     - -29.9 ps (-22.7 ps by sign-off)
+     - -3,405 ps
+     - +5.7 ps (FF; +6.0 ps by sign-off)
+     - not counted
+     - 0
+     - 46,015
+     - ``top_route_3.rst``
+   * - Input hold in the ECO alone (build 7)
+     - whole sign-off
+     - +22.7 ps (+40.5 ps by sign-off)
+     - 0
+     - +5.1 ps (FF; +4.6 ps by sign-off)
+     - not counted
+     - 0
+     - 45,044
+     - ``top_route_3.rst``, ``top_signoff_3.rst``

@@ -8,10 +8,13 @@ flows with their packet and byte counts in a two-way flow table and a
 nine-level max-heap. At the end of an interval the slices are drained to host
 memory over a 256-bit AXI4-Stream.
 
-The design is **not signed off**. The slice is: its whole sign-off run gives
-SIGNOFF PASS. The top is routed to GDS and has had a whole sign-off run, which
-fails on timing, slew, clock skew, DRC in its power grid and its static drop on VDD (see below). Its gate-level simulation, LVS, crossings and mutants pass. The RTL
-is frozen at commit `3e675fd` (see the specification's RTL freeze section).
+Both levels are signed off: the whole `signoff run` of the slice and of the
+top each end in SIGNOFF PASS (`runs/slice_signoff_5.rst`,
+`runs/top_signoff_3.rst`). The project's own clock-tree check stays open:
+the top's tree and the whole tree from `clk` through the slices exceed the
+insertion and skew bounds that were derived for a slice's own tree (see
+below). The RTL is frozen at commit
+`3e675fd` (see the specification's RTL freeze section).
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
 
@@ -21,85 +24,80 @@ heap banks in the middle column, pins on the top edge facing the spine.
 ![Routed top](doc/images/fsr_top_routed.png)
 
 The routed top (943 x 301 um), supply nets hidden: two rows of four slices
-around the horizontal spine. The top's own wiring spreads far over the slices
-on M6 and M7, because the 12 um spine cannot hold its horizontal traffic.
+around the horizontal spine. The 12 um spine cannot hold all of the top's
+horizontal wires, so they also run over the slices on the free M6 tracks and
+on M7, up to about 40 um on either side.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`),
-made at commit `96a4bad`: the slice's whole sign-off run and the top's
-(`runs/top_signoff_2.rst`), both on the frozen RTL. The top's run predates the
-constraint change of commit `c080081`; its setup and hold rows come from the
-top rebuilt on that change, timed by sign-off alone. The README itself is at
-a later commit, which changed only documents.
+Figures come from the runs named in the last column (records in `runs/`):
+the slice's whole sign-off run on the layout built at commit `44dcab5`, and
+the top's whole sign-off run on the layout built at commit `8cf5e06`, both on
+the frozen RTL; the project's checks ran on those two runs' results (flat
+timing with the script of commit `9dddfc5`). The README itself is at a later
+commit, which changed only documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice: whole sign-off | SIGNOFF PASS | PASS, 29 checks | slice sign-off (`runs/slice_signoff_4.rst`) |
+| Slice: whole sign-off | SIGNOFF PASS | PASS, 28 checks | slice sign-off (`runs/slice_signoff_5.rst`) |
+| Top: whole sign-off | SIGNOFF PASS | PASS, 29 checks | top sign-off (`runs/top_signoff_3.rst`) |
 | Slice setup and hold, every mode and corner | >= 0 | +48.2 ps setup (SS), +5.8 ps hold (FF) | slice sign-off |
+| Top setup and hold, every mode and corner | >= 0 | +40.5 ps setup (SS), +4.6 ps hold (FF) | top sign-off |
+| Top port skew (clk) | <= 50 ps | 33.3 ps (FF), 31.7 ps (SS) | top sign-off |
+| Clock slew at registers (TT) | <= 60 ps | slice within, top 41.7 ps | both sign-offs |
 | Slice static IR at 1.0x peak | <= 0.4% | 0.375% | slice sign-off |
-| Slice DRC and LVS | no error | deck 0, LVS pass | slice sign-off |
-| Top setup at SS | >= 0 | -128.9 ps, 36 endpoints (whole run on the layout before `c080081`: -265.1 ps on functional paths) | `--only slack` on the layout rebuilt at `c080081` (`runs/top_signoff_2.rst`) |
-| Top hold at FF | >= 0 | -61.2 ps, 1,382 endpoints (whole run before: -164.0 ps) | same |
-| Top DRC and LVS | no error | LVS pass; DRC 2,396 markers in 3 rules on a fifth of the die (grid via stacks on the spine, landing pair ends) | top sign-off |
-| Top static IR at 1.0x peak | <= 2.0% | 2.09% VDD (fail), 1.96% VSS | top sign-off |
-| IR, top plus slice at 1.25x peak | <= 3.0% | 3.081% worst (u_slice1 VDD), 14 of 16 instance rails pass | `make check-ir` |
-| Flat timing, top with routed slices | >= 0 | -405.1 ps setup (SS), -164.0 ps hold (FF); nothing fails inside a slice | `make flat-timing` |
+| Top static IR at 1.0x peak | <= 2.0% | 1.558% VSS, 1.536% VDD | top sign-off |
+| IR, top plus slice at 1.25x peak | <= 3.0% | 2.388% worst (u_slice7 VDD), all 16 instance rails pass | `make check-ir` |
+| DRC and LVS | no error | deck 0 and LVS pass at both levels | both sign-offs |
+| Flat timing, top with routed slices | >= 0 | +40.6 ps setup (SS), +4.6 ps hold (FF), every mode | `make flat-timing` |
+| Slice clk tree, insertion and skew at SS | 300 ps and 100 ps | 269.9 ps and 92.3 ps | `make check-clock` |
+| Top and whole clk tree, insertion and skew at SS | the slice's bounds | top 353.7 ps and 262.6 ps, whole 901.7 ps and 340.1 ps (open, see below) | `make check-clock`, `make flat-clock` |
 | desc_per_kcycle (full churn) | >= 2000 | 2000 | bench `+test=workload` |
 | slice_same_flow_per_kcycle | >= 1000 | 1000 | bench `+test=slice_rate` |
 | slice_spread_per_kcycle | >= 500 | 511.7 | bench `+test=slice_rate` |
 | slice_admit_per_kcycle | >= 500 | 500 | bench `+test=slice_rate` |
 | Slice cells | 52,000 planned (26,000 estimate) | 46,769 synthesized, 57,735 routed | `make synth-slice`, slice sign-off |
-| Top own cells | 32,000 planned (16,000 estimate) | 28,380 synthesized, 55,469 routed | `make synth-top`, top flow |
+| Top own cells | 32,000 planned (16,000 estimate) | 28,130 synthesized, 45,044 routed | top sign-off |
 | SLVT share | <= 25% per level | 0% at both levels | `make check-slvt` |
 | Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | slice sign-off |
 | M6 reservation over the slice | every third track free | free in the routed slice | `make check-slice-routed` |
 | Top floorplan | channels <= 12 um | 943.056 x 301.320 um, channels 11.664 um, spine 12.0 um | `make check-top-floorplan` |
 | Mutants caught | 26/30, 14/20 | slice 29/30 and 19/20, top 28/30 and 18/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | slice 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
-| Scan shift, routed netlists | every chain | 16 slice chains of 804 or 805 flops, 32 top chains of 3,595 or 3,596; all pass | `make test-netlist-final` |
+| Scan shift, routed netlists | every chain | 16 slice chains of up to 805 flops, 32 top chains of up to 3,596; all pass | `make test-netlist-final` |
 
 SRAM timing and power rest on the macros' typical-only views and are
-estimates. Slice power on the full-churn run is 56.95 mW, most of it macros.
+estimates. Power on the full-churn run is 56.95 mW a slice and 477.6 mW for
+the die, most of it macros.
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the reference model and the
 self-checking testbench (9 runs, about 20 s), RTL of both levels at full size
-and frozen, constraints by mode, synthesis, both floorplans, the slice from
-netlist to GDS and hand-off views with SIGNOFF PASS, the top from netlist to
-routed GDS with scan, clock tree and a whole sign-off run, and the project's
-own checks (scan shift through every chain of the routed netlists,
+and frozen, constraints by mode, synthesis, both floorplans and power grids,
+scan, clock trees, routing, a timing ECO on the routed top, GDS and hand-off
+views, a whole sign-off run of each level with SIGNOFF PASS, and the
+project's own checks: scan shift through every chain of the routed netlists,
 four-state reset checks, placed-netlist equivalence, floorplan and flow
-checks, IR sum, flat timing).
+checks, the IR sum across the hierarchy, and flat timing, which passes in
+every mode and corner.
 
 Open, as listed in `signoff/pending`:
 
-- top timing: setup -128.9 ps at SS and hold -61.2 ps at FF on the layout
-  that the committed files build (-265.1 ps and -164.0 ps in the whole run on
-  the layout before), with slew misses and port skew and clock slew over
-  their limits.
-  The top's wiring does not fit in the 12 um spine and detours over the
-  slices, and the routed clock spreads by about 270 ps (`runs/top_signoff_2.rst`).
-  The next step is the top's floorplan and clock distribution, not repair;
-- the top's static drop on VDD, 2.09% against its 2.0% share, and with it
-  the IR sum across the hierarchy, 3.081% against 3.0% at two of sixteen
-  instance rails;
-- flat timing, which fails where the top does and nowhere inside a slice,
-  and the clock figures of the whole tree, whose insertion bound has yet to
-  be derived for the whole tree;
-- DRC of the top's power grid: M6 pads of the via stacks from M5 to M8 are
-  wider than M6 allows, and V7 enclosure fails at the ends of the landing
-  pairs;
-- the top's run record, written once it passes.
+- the clock trees beyond a slice: from `clk` through the slices the whole
+  tree has 901.7 ps of insertion and 340.1 ps of skew at SS (`make
+  flat-clock`), and the top's own tree 353.7 ps and 262.6 ps at its tree
+  stage (`make check-clock`). The project's bounds of 300 ps and 100 ps were
+  derived for a slice's own tree, which passes them (269.9 ps and 92.3 ps);
+  no bound has been derived for the top's or the whole tree yet. The skew
+  between the top's registers and the slices' is timed by sign-off and by
+  the flat run, which pass. Because the flat run's functional SS session
+  judges the whole tree too, `make flat-timing` exits 1 on it.
 
-The whole top run stopped `rtl` and `equiv` on a configuration error (a
-slice pin listed as an inserted port); after the fix, `signoff run --only
-equiv,rtl` on the same layout passed both. The last whole top run also
-predates one constraint change (the slices' scan_in pins without setup
-outside the shift mode). The top rebuilt on it has been through
-`--only slack,electrical,clocks`, not through a whole run; every other top
-figure here is that of the whole run.
+Known limits of the figures: the SRAMs have only typical views (derated by
+10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
+at each level (the top's earlier run found a slice fault that the slice's own
+sample had missed, since fixed); ASAP7 has no antenna rules.
 
 ## Using the repository
 
