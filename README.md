@@ -57,7 +57,7 @@ commit, which changed only documents.
 | slice_spread_per_kcycle | >= 500 | 511.7 | bench `+test=slice_rate` |
 | slice_admit_per_kcycle | >= 500 | 500 | bench `+test=slice_rate` |
 | Slice cells | 52,000 planned (26,000 estimate) | 46,769 synthesized, 57,735 routed | `make synth-slice`, slice sign-off |
-| Top own cells | 32,000 planned (16,000 estimate) | 28,130 synthesized, 45,044 routed | top sign-off |
+| Top own cells | 32,000 planned (16,000 estimate) | 28,130 synthesized (28,372 at the freeze, before the constraint change of `c080081`), 45,044 routed | top sign-off |
 | SLVT share | <= 25% per level | 0% at both levels | `make check-slvt` |
 | Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | slice sign-off |
 | M6 reservation over the slice | every third track free | free in the routed slice | `make check-slice-routed` |
