@@ -41,9 +41,8 @@ The routed clock spreads the register arrivals at SS over 600 to 780 ps,
 against 580 to 640 ps on the estimate of the tree stage. The worst setup path
 leaves ``u_steer.lane1_data[6]`` behind the lane's clock gate at 742 ps and
 ends in column 0 at 583 ps, so 159 ps of the miss is skew. Hold repair at
-global route stopped at the repair's default cap of buffers
-(``RSZ-0508``), with 538 of the 718 failing FF endpoints on scan shift paths
-into ``SI`` pins.
+global route stopped at the repair's default cap of buffers, with 538 of the
+718 failing FF endpoints on scan shift paths into ``SI`` pins.
 
 Sign-off lines
 --------------
