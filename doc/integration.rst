@@ -45,16 +45,16 @@ Inside the slice every third M6 track is left free of slice metal, power
 included: tracks with n mod 3 = 0, counting from y = 0.016 um. The abstract
 leaves those tracks open, and the top may route over the slice on them and on
 M7. The slice's M6 supply straps are single minimum-width wires on tracks
-n mod 45 = 1 (VDD) and n mod 45 = 2 (VSS), a pitch of 2.88 um for each net.
+n mod 15 = 1 (VDD) and n mod 15 = 2 (VSS), a pitch of 0.96 um for each net.
 Mirrored copies keep the same pattern.
 
 Power landing
 -------------
 
 The slice's supply pins are its M6 straps. The top reaches them from its
-M8/M9 mesh through M7 straps with via stacks that land on every slice strap
-at a pitch of 9.6 um, at most 4.26 um from each end of the strap: 1,078
-landings per net on each copy. The slice's own static IR run is fed at
+M8/M9 mesh through pairs of M7 straps with via stacks that land on every
+slice strap at a pitch of 4.8 um, at most 4.26 um from each end of the strap:
+6,235 landings per net on the 145 straps of each net on each copy. The slice's own static IR run is fed at
 exactly these points, so the drop along the thin M6 straps is counted once,
 in the slice's share of 0.4%. The top's flow writes the pattern to
 ``build/top_flow/results/slice_landing.toml``.
