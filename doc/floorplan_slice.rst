@@ -175,20 +175,23 @@ Power grid
      - 0.54 per net
      - M1 to M2
    * - M5
-     - vertical VDD and VSS straps, 0.24 um apart
+     - vertical VDD and VSS straps, 0.12 um apart
      - 0.12
-     - 2.88 per pair
+     - 0.96 per pair
      - M2 to M5 stacks, M4 to M5 on macros
    * - M6
      - horizontal VDD and VSS straps on adjacent free tracks
      - 0.032
-     - 2.88 (45 tracks) per pair
+     - 0.96 (15 tracks) per pair
      - two cuts of VIA56 at each M5 crossing
 
-A VDD strap lies on a track with n mod 45 = 1 and its VSS strap on the next
+A VDD strap lies on a track with n mod 15 = 1 and its VSS strap on the next
 track, so no strap touches a reserved track. The M6 straps are the supply
 pins of the slice. The macros' M4 supply stripes are crossed by the M5 straps,
-which run over every macro.
+which run over every macro. No M4 to M5 via is kept within 0.15 um of a
+macro's signal pins: the kit's SRAM views start their supply stripes 24 nm
+from those pins, and a via there stood 37 nm from the end of the wire into
+the next signal pin, under the 40 nm that M4 needs (``runs/slice_signoff_5.rst``).
 
 The grid generator builds no M5 to M6 via on a minimum-width M6 strap, so
 ``pdn.tcl`` draws the M6 straps, their vias and the supply pins itself after
