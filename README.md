@@ -62,8 +62,8 @@ commit, which changed only documents.
 | Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | slice sign-off |
 | M6 reservation over the slice | every third track free | free in the routed slice | `make check-slice-routed` |
 | Top floorplan | channels <= 12 um | 943.056 x 301.320 um, channels 11.664 um, spine 12.0 um | `make check-top-floorplan` |
-| Mutants caught | 26/30, 14/20 | slice 29/30 and 19/20, top 28/30 and 18/20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | slice 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
+| Mutants caught | 26/30, 14/20 | slice 29/30 and 19/20, top 28/30 and 18/20 | both sign-offs |
+| Coverage | 90% lines and branches | slice 100% / 99.4%, top 100% / 99.7% | both sign-offs |
 | Scan shift, routed netlists | every chain | 16 slice chains of up to 805 flops, 32 top chains of up to 3,596; all pass | `make test-netlist-final` |
 
 SRAM timing and power rest on the macros' typical-only views and are
