@@ -106,3 +106,21 @@ a slice's own tree. That stays open in ``signoff/pending`` (``top_clock``).
 chains of up to 3,596, each top chain carrying four slice chains; the broken
 copy fails on exactly chains 6, 13 and 27; the four-state reset checks of
 both levels pass.
+
+Second draw of the deck's windows
+---------------------------------
+
+Sign-off's DRC checks a fifth of the die's 10 um windows, and the top's
+earlier run had found a slice fault that the slice's own sample missed. So
+the deck ran once more on other windows of both final layouts, with
+``signoff run ... --only drc --seed 2``:
+
+::
+
+   fsr_slice  PASS  drc  3 of 3 items passed
+                      note: the deck ran on 66 of the die's 330 windows; --seed draws others
+   fsr_top    PASS  drc  3 of 3 items passed
+                      note: the deck ran on 589 of the die's 2945 windows; --seed draws others
+
+The two draws of each level may share windows; together they still leave
+some of the die unchecked.
