@@ -96,13 +96,13 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # Clock trees against the slices' insertion delay, constraints read again, repair at SS and FF
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_scan.odb $(TOP_SLICE_LIBS) \
-    $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/stage_report.tcl tools/pnr_cts.tcl $(TOP_BACK_COMMON))
+    $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/stage_report.tcl tools/pnr_top_cts.tcl $(TOP_BACK_COMMON))
 	$(call top_back_run,cts)
 route-top: $(TOP_RESULTS)/6_final.odb
 
 # Global route and repair on its wires, stopping on any overflow
 $(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SLICE_LIBS) \
-    $(call content_stamp,top_global_route,flow/top/global_route.tcl flow/top/stage_report.tcl $(TOP_BACK_COMMON))
+    $(call content_stamp,top_global_route,flow/top/global_route.tcl flow/top/stage_report.tcl tools/pnr_clock_routes.tcl $(TOP_BACK_COMMON))
 	$(call top_back_run,global_route)
 
 # Fill and detailed route

@@ -23,7 +23,7 @@ detailed_placement
 # Build the trees of clk and tck
 # The slice clock pins are sinks with the insertion delay of their Liberty, so the top's registers
 # are clocked about as late as the registers inside the slices.
-if {![run_hook pnr_cts]} {
+if {![run_hook pnr_top_cts]} {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 }

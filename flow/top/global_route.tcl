@@ -22,6 +22,11 @@ foreach {layer share} $route_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Keep the tree's nets between tree cells short and on M6 and M7
+# Left to the router, they were led round the full spine over the slices, and the arrivals at the
+# top's registers spread by 247 ps where the tree stage had 27 ps.
+run_hook pnr_clock_routes
+
 # Route, and stop here on any overflow with the congestion report
 global_route -congestion_report_file $::env(REPORTS_DIR)/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
