@@ -10,7 +10,8 @@ CHECK_SLICE_ROUTED ?= $(BUILD)/slice_flow/5_final.odb
 CHECK_SLICE_CTS ?= $(BUILD)/slice_flow/3_cts.odb
 CHECK_SLICE_SIGNOFF ?= $(BUILD)/signoff/fsr_slice_full
 CHECK_TOP_PLACED ?= $(BUILD)/top_flow/results/3_place.odb
-CHECK_TOP_CTS ?= $(BUILD)/top_flow/results/4_cts.odb
+CHECK_TOP_ROUTED ?= $(BUILD)/top_flow/results/6_final.odb
+CHECK_TOP_SPEF ?= $(BUILD)/top_flow/results/6_final.spef
 CHECK_TOP_IR ?= $(BUILD)/top_flow/reports
 
 # Netlists of each level, latest stage first
@@ -105,21 +106,22 @@ check-top-floorplan:
 	$(call check_in_router,check-top-floorplan,scripts/check_top_floorplan.tcl,\
 	  CHECK_LAYOUT=$(CHECK_TOP_PLACED) CHECK_SETTINGS=flow/top/settings.tcl)
 
-# Insertion delay and skew at SS of each level that has a clock tree
+# Insertion delay and skew at SS: the slice's tree at its tree stage, the top's routed and extracted
 check-clock:
 	$(call check_in_router,check-clock-slice,scripts/check_clock.tcl,\
 	  CHECK_LEVEL=fsr_slice CHECK_LAYOUT=$(CHECK_SLICE_CTS) CHECK_SDC=constraints/fsr_slice_func.sdc \
 	  CHECK_RC=$(CHECK_KIT)/setRC.tcl CHECK_LIBS="$(CHECK_SS_LIBS) $(CHECK_SRAM_LIBS)")
-	@if [ -f $(CHECK_TOP_CTS) ]; then \
+	@if [ -f $(CHECK_TOP_ROUTED) ]; then \
 	  $(MAKE) --no-print-directory check-clock-top; \
 	else \
-	  echo "check-clock: fsr_top has no clock tree yet ($(CHECK_TOP_CTS)), so only the slice is reported"; \
+	  echo "check-clock: fsr_top has no routed layout yet ($(CHECK_TOP_ROUTED)), so only the slice is reported"; \
 	fi
 
 .PHONY: check-clock-top
 check-clock-top:
 	$(call check_in_router,check-clock-top,scripts/check_clock.tcl,\
-	  CHECK_LEVEL=fsr_top CHECK_LAYOUT=$(CHECK_TOP_CTS) CHECK_SDC=constraints/fsr_top_func.sdc \
+	  CHECK_LEVEL=fsr_top CHECK_LAYOUT=$(CHECK_TOP_ROUTED) CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_PARTITIONS=fsr_slice \
+	  CHECK_SDC=constraints/fsr_top_func.sdc \
 	  CHECK_RC=$(CHECK_KIT)/setRC.tcl CHECK_LIBS="$(CHECK_SS_LIBS) $(CHECK_SLICE_SS_LIB)")
 
 # Drop maps of both levels at 1.25 times peak power, from their sign-off runs

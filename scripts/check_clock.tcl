@@ -22,7 +22,18 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 source $::env(CHECK_RC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Take the routed wires where the level gives them, else estimate them from the placement
+# The top's tree is timed routed: its nets run in the full spine, where the placement estimate read
+# a fifth of the routed skew.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file readable $::env(CHECK_SPEF)]} {
+    puts "check_clock: FAIL, no parasitics $::env(CHECK_SPEF)"
+    exit 1
+  }
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Measure the latest arrival of the rising clock at every register and SRAM clock pin
 # The arrivals carry the late derate of the constraints, so the skew compares like with like.
@@ -30,35 +41,55 @@ set failures 0
 puts [format "%-8s %-6s %-9s %6s %9s %9s %9s" level clock sinks count "min ps" "max ps" "skew ps"]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
-  set register_pins [all_registers -clock $clock_name -edge_triggered -clock_pins]
+  # Leave the blocks' clock pins out of the registers: they are counted with the macros below, and a
+  # block's pins of other clocks would otherwise join this clock's figures.
+  set register_pins {}
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      lappend register_pins $pin
+    }
+  }
+  # A partition's clock pin is no sink: its registers come later by the partition's own tree, which
+  # the top's tree allows for. Its pins are shown apart and left out of the figures.
+  set partitions [expr {[info exists ::env(CHECK_PARTITIONS)] ? $::env(CHECK_PARTITIONS) : {}}]
   set sram_pins {}
+  set partition_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    set partition [expr {[[$inst getMaster] getName] in $partitions}]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$clock_name in [get_name [get_property $pin clocks]]} {
+        if {$clock_name ni [get_name [get_property $pin clocks]]} {
+          continue
+        }
+        if {$partition} {
+          lappend partition_pins $pin
+        } else {
           lappend sram_pins $pin
         }
       }
     }
   }
-  # A pin behind a clock inverter sees the rising edge half a period late. Take that half period off,
-  # which holds while every latency is below half a period.
+  # A pin behind a clock inverter takes its rising edge from the falling source edge, half a period
+  # late, and sees the falling edge first. Take the half period off where the fall arrives first. The
+  # top's tree is longer than half a period, so the test on the arrival alone would not serve there.
   set half_period [expr {[get_property $clock period] / 2.0}]
   set all_arrivals {}
-  foreach {group pins} [list registers $register_pins srams $sram_pins] {
+  foreach {group pins} [list registers $register_pins macros $sram_pins partitions $partition_pins] {
     set arrivals {}
     set unclocked 0
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival]} {
+      set fall [get_property $pin arrival_max_fall]
+      if {![string is double -strict $arrival] || ![string is double -strict $fall]} {
         incr unclocked
         continue
       }
-      if {$arrival >= $half_period} {
+      if {$fall < $arrival} {
         set arrival [expr {$arrival - $half_period}]
       }
       lappend arrivals $arrival
@@ -69,7 +100,9 @@ foreach clock [all_clocks] {
     if {[llength $arrivals] == 0} {
       continue
     }
-    lappend all_arrivals {*}$arrivals
+    if {$group ne "partitions"} {
+      lappend all_arrivals {*}$arrivals
+    }
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     puts [format "%-8s %-6s %-9s %6d %9.1f %9.1f %9.1f" $level $clock_name $group [llength $arrivals] $low $high [expr {$high - $low}]]
