@@ -37,9 +37,11 @@ to ``build/checks/``.
        30 um, a slice whose pins do not face the spine, a pin off its
        interface's edge, or a top cell over a slice
    * - ``make check-clock``
-     - the CTS database of the slice, and of the top once it exists
+     - the slice's CTS database, and the top's routed database with its
+       SPEF once it exists
      - insertion delay at most 300 ps, skew at most 100 ps, at SS
-     - a clock is out of bounds or has no arrivals
+     - a clock is out of bounds or has no arrivals, or the top's SPEF is
+       missing
 
 IR sum
 ------
@@ -68,7 +70,23 @@ Sign-off judges the port registers. This check reports the whole tree. The
 insertion bound keeps the cost of 5% OCV on each side of the slice boundary
 to 30 ps. The skew bound is a third of the 320 ps that the decision stage
 leaves at SS. Arrivals carry the late derate, and clock gates and latches are
-not counted as sinks.
+not counted as sinks. A pin behind a clock inverter is found by its falling
+edge arriving first, and its arrival is taken half a period earlier.
+
+The slice is read at its tree stage with wires estimated from the placement.
+The top is read routed, with the flow's SPEF, because its tree nets run in
+the full spine: on the same tree the placement estimate gave 27 ps of skew
+among the top's registers and the routed layout 236.6 ps. The slices' clock
+pins are listed as ``partitions`` and are not counted as sinks, since the
+registers behind them come later by the slice's own tree, which the top's
+tree allows for. Those registers are measured by ``make flat-clock``.
+
+The bounds were derived for the slice's own tree. The top's registers are
+balanced against the latest register in each slice (the slice pin's arrival
+plus the maximum clock tree path of its Liberty, about 250 ps at SS), and
+the trunk reaches the slice pins after about 360 ps, so the top's insertion
+cannot come within 300 ps. No bound has been derived for the top's tree or
+the whole tree, and their figures stand in ``signoff/pending``.
 
 Flat timing
 -----------
@@ -123,14 +141,12 @@ views, so every slack through an SRAM is an estimate.
 The ``func`` session at SS also measures the whole ``clk`` tree: the latest
 rising arrival at every register and SRAM clock pin of the top and of each
 slice, with the arrival at each slice's ``clk`` pin, and the insertion delay
-and skew of the top, of each slice and of the whole tree. It fails above the
-bounds of ``scripts/check_clock.tcl``. ``make flat-clock`` runs that session
-alone and is the top's clock check. Note that the 300 ps insertion bound was
-derived for a slice's own tree. The top's tree reaches the slice pins at
-about 430 ps at SS, so the whole tree cannot meet it, and the figure stands
-in ``signoff/pending`` until a bound for the whole tree is derived. On the
-signed-off layout every flat setup and hold check passes, and the session
-fails on these bounds alone (``runs/top_signoff_3.rst``).
+and skew of the top, of each slice and of the whole tree, against the bounds
+of ``scripts/check_clock.tcl``. These figures do not decide the session's
+timing verdict. ``make flat-clock`` runs that session alone and passes only
+on its ``flat_clock: PASS`` line. The whole tree cannot meet the 300 ps
+insertion bound, for the reason given under clock bounds, and its figures
+stand in ``signoff/pending``.
 
 To see the checks fail, run ``make flat-timing-negative``. It points
 ``flat-timing`` at a missing sign-off report, runs a session without the

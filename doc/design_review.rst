@@ -112,9 +112,9 @@ First review
        10 um (4.8 um since ``slice_ir_grid``), and the slice's IR run is fed
        at those landing points (``flow/slice/landing.toml``).
      - Slice sign-off run ``slice_signoff_5`` (0.375%), top sign-off run
-       ``top_signoff_3`` (1.558%) and ``make check-ir``, which adds the top's
+       ``top_signoff_4`` (1.558%) and ``make check-ir``, which adds the top's
        drop at each slice to the slice's own at 1.25 times peak power
-       (2.388% worst, against 3.0%).
+       (2.389% worst, against 3.0%).
    * - R11
      - The top's named registers and two hash units exceed the 16,000-cell
        estimate.

@@ -194,7 +194,7 @@ sum of the top's drop at a slice and the slice's own drop may take 3.0% at
 puts each slice's current, from the slice's own power run (56.95 mW), on its
 M6 straps at its centre. M8 and M9 take 0.4 ohm per square, the value that
 sign-off uses. The figures below are those of the top's whole sign-off run
-(``runs/top_signoff_3.rst``) and of ``make check-ir``.
+(``runs/top_signoff_4.rst``) and of ``make check-ir``.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ sign-off uses. The figures below are those of the top's whole sign-off run
      - Top plus slice at 1.25 times peak, worst instance
    * - VDD
      - 1.536% at ``u_slice7``
-     - 2.388% at ``u_slice7``
+     - 2.389% at ``u_slice7``
    * - VSS
      - 1.558% at ``u_slice0``
      - 2.383% at ``u_slice0``
@@ -380,12 +380,17 @@ the routed tree. ``scan_en`` gets a buffer tree.
 *Clock tree.* The tree of ``clk`` reaches the top's registers and the eight
 slice clock pins, which count with the slices' insertion delay from their
 Liberty, and is built with a skew bound of 30 ps and a slew bound of 45 ps.
+Its nets get no non-default rule. The builder's default of double spacing
+on every level took tracks that the full spine does not have, and the router
+led those nets out over the slices and back (``runs/top_clock_1.rst``).
 The constraints are then read again on the estimated wires: the port
 budgets count from the clock pin nearest the mean arrival, chosen when the
 constraints are read. Repair at SS and FF follows.
 
-*Global route* runs on M2 to M7 (clocks M4 to M7), evens out the trees on the
-routes, reads the constraints again and repairs on the routed wires. Repair
+*Global route* runs on M2 to M7 (clocks M4 to M7). Each tree net that drives
+only tree cells or slice pins is first held to M6 and M7 and to 1.2 times its
+span plus 20 um, so that it is routed first and does not go round. The stage
+then evens out the trees on the routes, reads the constraints again and repairs on the routed wires. Repair
 keeps to LVT and keeps 10% of each slew and load limit in hand; hold repair
 alone may use the kit's hold delay cells.
 

@@ -154,3 +154,12 @@ without the slices.
      - 0
      - 45,044
      - ``top_route_3.rst``, ``top_signoff_3.rst``
+   * - Tree without non-default rule, tree nets held to M6-M7 (trial 4)
+     - whole sign-off
+     - +23.4 ps (+23.1 ps by sign-off)
+     - 0
+     - +10.9 ps (FF; +10.7 ps by sign-off)
+     - not counted
+     - 0
+     - 44,178
+     - ``top_clock_1.rst``, ``top_signoff_4.rst``

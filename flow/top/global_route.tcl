@@ -24,7 +24,7 @@ foreach {layer share} $route_adjustment {
 
 # Keep the tree's nets between tree cells short and on M6 and M7
 # Left to the router, they were led round the full spine over the slices, and the arrivals at the
-# top's registers spread by 247 ps where the tree stage had 27 ps.
+# top's registers spread by 237 ps where the tree stage had 27 ps.
 run_hook pnr_clock_routes
 
 # Route, and stop here on any overflow with the congestion report

@@ -8,12 +8,13 @@ flows with their packet and byte counts in a two-way flow table and a
 nine-level max-heap. At the end of an interval the slices are drained to host
 memory over a 256-bit AXI4-Stream.
 
-Both levels are signed off: the whole `signoff run` of the slice and of the
-top each end in SIGNOFF PASS (`runs/slice_signoff_5.rst`,
-`runs/top_signoff_3.rst`). The project's own clock-tree check stays open:
-the top's tree and the whole tree from `clk` through the slices exceed the
-insertion and skew bounds that were derived for a slice's own tree (see
-below). The RTL is frozen at commit
+The whole `signoff run` of the slice and of the top each end in SIGNOFF
+PASS (`runs/slice_signoff_5.rst`, `runs/top_signoff_4.rst`), and the flat
+timing of the whole design passes in every mode and corner. The design is
+not signed off as a whole yet, because the project's own clock-tree check
+stays open: the top's tree and the whole tree from `clk` through the slices
+exceed the insertion and skew bounds that were derived for a slice's own
+tree (see below). The RTL is frozen at commit
 `3e675fd` (see the specification's RTL freeze section).
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
@@ -32,32 +33,32 @@ on M7, up to about 40 um on either side.
 
 Figures come from the runs named in the last column (records in `runs/`):
 the slice's whole sign-off run on the layout built at commit `44dcab5`, and
-the top's whole sign-off run on the layout built at commit `8cf5e06`, both on
-the frozen RTL; the project's checks ran on those two runs' results (flat
-timing with the script of commit `9dddfc5`). The README itself is at a later
-commit, which changed only documents.
+the top's whole sign-off run on the layout built at commit `2a71e79`, both on
+the frozen RTL; the project's checks ran on those two runs' results with the
+scripts of commit `6d58572`. The README itself is at a later commit, which
+changed only documents and a comment in the top's global route script.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice: whole sign-off | SIGNOFF PASS | PASS, 28 checks | slice sign-off (`runs/slice_signoff_5.rst`) |
-| Top: whole sign-off | SIGNOFF PASS | PASS, 29 checks | top sign-off (`runs/top_signoff_3.rst`) |
+| Top: whole sign-off | SIGNOFF PASS | PASS, 29 checks | top sign-off (`runs/top_signoff_4.rst`) |
 | Slice setup and hold, every mode and corner | >= 0 | +48.2 ps setup (SS), +5.8 ps hold (FF) | slice sign-off |
-| Top setup and hold, every mode and corner | >= 0 | +40.5 ps setup (SS), +4.6 ps hold (FF) | top sign-off |
-| Top port skew (clk) | <= 50 ps | 33.3 ps (FF), 31.7 ps (SS) | top sign-off |
-| Clock slew at registers (TT) | <= 60 ps | slice within, top 41.7 ps | both sign-offs |
+| Top setup and hold, every mode and corner | >= 0 | +23.1 ps setup (SS), +10.7 ps hold (FF) | top sign-off |
+| Top port skew (clk) | <= 50 ps | 46.7 ps (SS), 28.5 ps (FF) | top sign-off |
+| Clock slew at registers (TT) | <= 60 ps | slice within, top 42.8 ps | both sign-offs |
 | Slice static IR at 1.0x peak | <= 0.4% | 0.375% | slice sign-off |
 | Top static IR at 1.0x peak | <= 2.0% | 1.558% VSS, 1.536% VDD | top sign-off |
-| IR, top plus slice at 1.25x peak | <= 3.0% | 2.388% worst (u_slice7 VDD), all 16 instance rails pass | `make check-ir` |
+| IR, top plus slice at 1.25x peak | <= 3.0% | 2.389% worst (u_slice7 VDD), all 16 instance rails pass | `make check-ir` |
 | DRC and LVS | no error | deck 0 and LVS pass at both levels | both sign-offs |
-| Flat timing, top with routed slices | >= 0 | +40.6 ps setup (SS), +4.6 ps hold (FF), every mode | `make flat-timing` |
+| Flat timing, top with routed slices | >= 0 | +23.2 ps setup (SS), +5.8 ps hold (FF), every mode | `make flat-timing` |
 | Slice clk tree, insertion and skew at SS | 300 ps and 100 ps | 269.9 ps and 92.3 ps | `make check-clock` |
-| Top and whole clk tree, insertion and skew at SS | the slice's bounds | top 353.7 ps and 262.6 ps, whole 901.7 ps and 340.1 ps (open, see below) | `make check-clock`, `make flat-clock` |
+| Top and whole clk tree, insertion and skew at SS | the slice's bounds | top registers 732.1 ps and 130.4 ps routed, whole 728.7 ps and 215.9 ps (open, see below) | `make check-clock`, `make flat-clock` |
 | desc_per_kcycle (full churn) | >= 2000 | 2000 | bench `+test=workload` |
 | slice_same_flow_per_kcycle | >= 1000 | 1000 | bench `+test=slice_rate` |
 | slice_spread_per_kcycle | >= 500 | 511.7 | bench `+test=slice_rate` |
 | slice_admit_per_kcycle | >= 500 | 500 | bench `+test=slice_rate` |
 | Slice cells | 52,000 planned (26,000 estimate) | 46,769 synthesized, 57,735 routed | `make synth-slice`, slice sign-off |
-| Top own cells | 32,000 planned (16,000 estimate) | 28,130 synthesized (28,372 at the freeze, before the constraint change of `c080081`), 45,044 routed | top sign-off |
+| Top own cells | 32,000 planned (16,000 estimate) | 28,130 synthesized (28,372 at the freeze, before the constraint change of `c080081`), 44,178 routed | top sign-off |
 | SLVT share | <= 25% per level | 0% at both levels | `make check-slvt` |
 | Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | slice sign-off |
 | M6 reservation over the slice | every third track free | free in the routed slice | `make check-slice-routed` |
@@ -67,7 +68,7 @@ commit, which changed only documents.
 | Scan shift, routed netlists | every chain | 16 slice chains of up to 805 flops, 32 top chains of up to 3,596; all pass | `make test-netlist-final` |
 
 SRAM timing and power rest on the macros' typical-only views and are
-estimates. Power on the full-churn run is 56.95 mW a slice and 477.6 mW for
+estimates. Power on the full-churn run is 56.95 mW a slice and 477.4 mW for
 the die, most of it macros.
 
 ## Closed and open
@@ -82,17 +83,26 @@ four-state reset checks, placed-netlist equivalence, floorplan and flow
 checks, the IR sum across the hierarchy, and flat timing, which passes in
 every mode and corner.
 
+The top's clock tree was reworked after its first sign-off: its nets now
+have no non-default rule, and the nets between tree cells are held to M6
+and M7 and close to their span before global routing. The top's registers
+spread over 130.4 ps routed, against 236.6 ps, and the whole tree's
+insertion fell from 901.7 ps to 728.7 ps (`runs/top_clock_1.rst`).
+
 Open, as listed in `signoff/pending`:
 
 - the clock trees beyond a slice: from `clk` through the slices the whole
-  tree has 901.7 ps of insertion and 340.1 ps of skew at SS (`make
-  flat-clock`), and the top's own tree 353.7 ps and 262.6 ps at its tree
-  stage (`make check-clock`). The project's bounds of 300 ps and 100 ps were
-  derived for a slice's own tree, which passes them (269.9 ps and 92.3 ps);
-  no bound has been derived for the top's or the whole tree yet. The skew
-  between the top's registers and the slices' is timed by sign-off and by
-  the flat run, which pass. Because the flat run's functional SS session
-  judges the whole tree too, `make flat-timing` exits 1 on it.
+  tree has 728.7 ps of insertion and 215.9 ps of skew at SS (`make
+  flat-clock`), and the top's own registers are clocked from 601.7 to
+  732.1 ps on the routed top (`make check-clock`). The project's bounds of
+  300 ps and 100 ps were derived for a slice's own tree, which passes them
+  (269.9 ps and 92.3 ps). The top's registers are balanced against the
+  latest register of each slice, so their insertion cannot come within
+  300 ps, and no bound has been derived for the top's or the whole tree. The
+  skew between the top's registers and the slices' is timed by sign-off and
+  by the flat run, which pass. An earlier figure for the top's tree (353.7 ps
+  and 262.6 ps) came from a fault in the check, which took half a period off
+  every arrival over 500 ps; it is corrected.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
