@@ -128,3 +128,13 @@ them RVT). ``make check-top-floorplan`` passes. ``make test-netlist-final``
 passes: 16 slice chains, 32 top chains of up to 3,596 cycles, the broken copy
 caught on chains 6, 13 and 27, and the four-state reset checks of both
 levels.
+
+A second draw of the deck's windows on this layout, with
+``signoff run ... --only drc --seed 2``, also passes::
+
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 589 of the die's 2945 windows; --seed draws others
+
+The slice's layout is that of ``top_signoff_3.rst``, whose second draw
+passed. The two draws of each level may share windows, and together they
+still leave some of the die unchecked.

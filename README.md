@@ -108,7 +108,7 @@ Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
 at each level (the top's earlier run found a slice fault that the slice's own
 sample had missed, since fixed; a second draw of windows on both final
-layouts also passed, `runs/top_signoff_3.rst`); ASAP7 has no antenna rules.
+layouts also passed, `runs/top_signoff_3.rst` and `runs/top_signoff_4.rst`); ASAP7 has no antenna rules.
 
 ## Using the repository
 
