@@ -103,6 +103,10 @@ Open, as listed in `signoff/pending`:
   by the flat run, which pass. An earlier figure for the top's tree (353.7 ps
   and 262.6 ps) came from a fault in the check, which took half a period off
   every arrival over 500 ps; it is corrected.
+- the top's port skew at SS is 46.7 ps against its limit of 50 ps, up from
+  31.7 ps before the tree change: the ingress registers at the left end are
+  clocked earlier than the mean (`runs/top_signoff_4.rst`). It passes, with
+  little margin.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
@@ -119,8 +123,9 @@ netlist with the RTL, scan shift and four-state reset checks, early sign-off
 runs of both levels, and the negative cases of the project's own checks.
 
 `make signoff-slice` and `make signoff-top` build each level to GDS and run
-its whole sign-off; `make check-ir`, `make flat-timing` and
-`make test-netlist-final` run the project's checks on those results.
+its whole sign-off; `make check-ir`, `make flat-timing`, `make flat-clock`,
+`make check-clock` and `make test-netlist-final` run the project's checks on
+those results.
 
 The machine's `signoff` command is the project's sign-off and must be
 installed, as must the synthesis, place-and-route, simulation and equivalence
