@@ -103,16 +103,14 @@ Open, as listed in `signoff/pending`:
   by the flat run, which pass. An earlier figure for the top's tree (353.7 ps
   and 262.6 ps) came from a fault in the check, which took half a period off
   every arrival over 500 ps; it is corrected.
-- the top's port skew at SS is 46.7 ps against its limit of 50 ps, up from
-  31.7 ps before the tree change: the ingress registers at the left end are
-  clocked earlier than the mean (`runs/top_signoff_4.rst`). It passes, with
-  little margin.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
 at each level (the top's earlier run found a slice fault that the slice's own
 sample had missed, since fixed; a second draw of windows on both final
-layouts also passed, `runs/top_signoff_3.rst` and `runs/top_signoff_4.rst`); ASAP7 has no antenna rules.
+layouts also passed, `runs/top_signoff_3.rst` and `runs/top_signoff_4.rst`); ASAP7 has no antenna rules. The top's port skew at SS passes at 46.7 ps against its limit of 50 ps, up
+from 31.7 ps before the tree change, because the ingress registers at the
+left end are clocked earlier than the mean (`runs/top_signoff_4.rst`).
 
 ## Using the repository
 
