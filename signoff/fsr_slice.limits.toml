@@ -49,3 +49,8 @@ min = 500
 [[goal]]
 figure = "bench_slice_admit_per_kcycle"
 min = 500
+
+# Outline at RTL freeze, 3:2 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30600

@@ -64,3 +64,8 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_desc_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: two rows of four slices, 12 um spine and channels, 30 um end blocks
+[[goal]]
+figure = "die_area_um2"
+max = 284200
