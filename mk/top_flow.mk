@@ -51,9 +51,10 @@ place-top: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/place.png
 $(TOP_RESULTS)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(call content_stamp,top_floorplan,flow/top/floorplan.tcl $(TOP_FLOW_COMMON) $(TOP_SDC_FILES))
 	$(call top_flow_run,floorplan)
 
-# Rewrite the committed bump assignment after the die has changed
+# Rewrite the committed feed points and bump assignment after the die has changed
+BUMPS_CSV := flow/top/bumps.csv
 bumps: $(TOP_RESULTS)/1_floorplan.odb
-	tclsh scripts/bumps.tcl flow/top/settings.tcl $(TOP_RESULTS)/1_floorplan.def $(BUMPS_FILE)
+	tclsh scripts/bumps.tcl flow/top/settings.tcl $(TOP_RESULTS)/1_floorplan.def $(BUMPS_FILE) $(BUMPS_CSV)
 
 $(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb $(call content_stamp,top_pdn,flow/top/pdn.tcl flow/top/feed_points.tcl $(BUMPS_FILE) $(TOP_FLOW_COMMON))
 	$(call top_flow_run,pdn)
