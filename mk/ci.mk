@@ -1,26 +1,38 @@
 # Continuous integration
-#
-# make ci runs what every landing must pass: the unit benches, the function
-# checks of both levels, the slice flow through global placement with its
-# checks, equivalence of the placed slice netlist, and the early sign-off
-# runs of both levels.
 
 SIGNOFF ?= signoff
 SHELL := /bin/bash
 CI_DIR := $(BUILD)/ci
-CI_FUNCTION_THREADS ?= 4
+# The two levels' function checks run side by side, so each takes half of THREADS
+CI_FUNCTION_THREADS ?= $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 # Coverage joined at RTL freeze
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
+CI_STEPS := ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
 
-.PHONY: ci ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
-ci: ci-units ci-function ci-flow ci-equiv ci-netlist ci-early ci-negative
-	@echo "ci: every step passed"
+.PHONY: ci $(CI_STEPS)
+
+# Run every step, even after a failure, and count the results
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory THREADS=$(THREADS) $$step; then \
+	    passed=$$((passed + 1)); \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Unit benches in the four-state simulator
 ci-units: test-heap-unit test-rank-unit test-slice-unit test-top-unit test-testlogic-unit
 
 # Function checks of both levels
-# The two levels run side by side, each with half the threads, since their mutants take most of the time.
+# The two levels run side by side, since their mutants take most of the time.
 ci-function:
 	@mkdir -p $(CI_DIR)
 	@$(SIGNOFF) run signoff/fsr_slice.toml --only $(SIGNOFF_FUNCTION) -j $(CI_FUNCTION_THREADS) \
@@ -43,8 +55,8 @@ ci-netlist: scan-shift-slice xcheck-slice xcheck-top
 
 # Constraints and taps of both levels before routing
 ci-early: $(SLICE_FLOW_DIR)/2_place.def synth-top
-	$(SIGNOFF) run signoff/fsr_slice.toml --early $(SLICE_FLOW_DIR)/2_place.def --out $(CI_DIR)/early_slice
-	$(SIGNOFF) run signoff/fsr_top.toml --early $(SYNTH_DIR)/fsr_top/fsr_top.v --out $(CI_DIR)/early_top
+	$(SIGNOFF) run signoff/fsr_slice.toml --early $(SLICE_FLOW_DIR)/2_place.def -j $(THREADS) --out $(CI_DIR)/early_slice
+	$(SIGNOFF) run signoff/fsr_top.toml --early $(SYNTH_DIR)/fsr_top/fsr_top.v -j $(THREADS) --out $(CI_DIR)/early_top
 
 # The project's own checks must fail on their bad inputs
 ci-negative: flow-check-negative floorplan-check-negative scan-shift-slice-broken xcheck-slice-broken

@@ -119,6 +119,10 @@ checks with mutants and coverage at both levels, the slice flow through
 placement with its flow and floorplan checks, equivalence of the placed slice
 netlist with the RTL, scan shift and four-state reset checks, early sign-off
 runs of both levels, and the negative cases of the project's own checks.
+`make ci` runs every step even after one has failed, prints each step's
+result and time, and ends with the count of passed and failed steps.
+`.ci/run` first installs the packages that CI needs, and sets the thread
+count from `CI_THREADS` (8 by default).
 
 `make signoff-slice` and `make signoff-top` build each level to GDS and run
 its whole sign-off; `make check-ir`, `make flat-timing`, `make flat-clock`,
