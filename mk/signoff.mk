@@ -2,7 +2,7 @@
 
 SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
 
-# Give every step the same thread counts, so that the run repeats the recorded layouts.
+# Pass the thread counts to every step, since the layouts depend on them.
 # The sign-off runs are never recorded here, so their record check compares them with runs/signoff.csv.
 # Steps call make by name, not $(MAKE), so that make -n signoff lists them and runs none.
 SIGNOFF_STEP_MAKE = make --no-print-directory THREADS=$(THREADS) TOP_FLOW_THREADS=$(TOP_FLOW_THREADS) \
