@@ -28,19 +28,28 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Estimate of the requirements
+     - Size in the locked limits
    * - Top
      - ``fsr_top``
      - 1
-     - 16,000 own cells (estimate)
+     - 16,000 own cells
+     - 32,000
    * - Slice, hardened
      - ``fsr_slice``
      - 8 (``u_slice0`` to ``u_slice7``)
-     - 26,000 each (estimate)
+     - 26,000 each
+     - 52,000
 
-The slice is a hardened partition, placed eight times. Its sign-off limits
-allow 52,000 cells and the top's 32,000. ``HEAP_LEVELS`` is 9, so each slice
-keeps k = 511 flows; the heap levels 6 to 8 in SRAM fix it at 9.
+The slice is a hardened partition, placed eight times. ``HEAP_LEVELS`` is 9,
+so each slice keeps k = 511 flows; the heap levels 6 to 8 in SRAM fix it at
+9.
+
+The sizes in the locked limits are ceilings, not a plan. Sign-off fails a
+synthesized netlist of more than 1.5 times the size (78,000 cells for the
+slice and 48,000 for the top, buffers and ties aside), although its report
+calls the size planned. The design's size against the estimate is given
+under Size below.
 
 Clocks and modes
 ----------------
@@ -217,6 +226,251 @@ flops that the end synchronizers clear asynchronously. Clock gates are ICG cells
 behind ``fsr_clock_gate`` with the test enable on ``scan_en``. Each slice runs
 March C- over its ten macros at ``clk`` speed, started and read through its
 IEEE 1500 wrapper from the top's TAP.
+
+Size
+----
+
+The requirements estimate about 224,000 cells and 80 SRAMs as placed: 16,000
+cells for the top and 26,000 for each of the eight slices. The design is
+counted here at its full size, with k = 511, which the memory list fixes
+(heap levels 6 to 8 in SRAM). No logic was added or cut for the count.
+
+Counting by unit
+~~~~~~~~~~~~~~~~
+
+Synthesis flattens each level, and in its netlist only registers and clock
+gates keep the name of their unit. The other cells are numbered, and so are
+most of the cells that the layout flow adds (in the routed slice, 13,308 of
+57,735 cells carry a unit's path). A count of the final netlist by name
+prefix would therefore place only the flops.
+
+The tables below come from a second synthesis of each level with the same
+libraries, constraints and settings as the first, in which every module is
+kept as a group of cells while the logic is still optimised across the
+module borders. Each cell of its flat netlist then begins with the path of
+its module, and the cells are counted by the first instance of the level on
+that path. ``make size-units`` runs it and writes ``units.tsv`` and
+``counts.txt`` to ``build/size_units/fsr_slice/`` and ``fsr_top/``. It
+leaves ``build/synth/`` alone.
+
+The flops of each unit equal those of the flat synthesis
+(``build/synth/*/registers.tsv``) at both levels. The slice comes to the
+same 46,759 cells as its flat synthesis. The top comes to 28,401, which is
+271 more than its flat synthesis (28,130), all of them inverters. Logic at
+a module border is given to one side by the synthesis tool, so the split of
+such logic between two units (a wrapper's BIST multiplexer, for example) is
+approximate.
+
+Cells are standard cells, without the SRAM macros and the slices. Inverters
+are counted apart because the kit's scan flops have only a QN output, so
+most flops are followed by an inverter. The last column is the unit's share
+of its level's estimate.
+
+.. list-table:: Slice, by unit (``build/size_units/fsr_slice/units.tsv``)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Inverters
+     - Of 26,000
+   * - Port registers and boundary logic
+     - ``fsr_slice`` itself
+     - 2,626
+     - 184
+     - 1,013
+     - 10.1%
+   * - Input queue
+     - ``u_queue``
+     - 6,229
+     - 2,930
+     - 237
+     - 24.0%
+   * - Scheduler
+     - ``u_scheduler``
+     - 604
+     - 164
+     - 28
+     - 2.3%
+   * - Rank unit
+     - ``u_rank``
+     - 12,017
+     - 3,121
+     - 2,197
+     - 46.2%
+   * - Table pipeline, with 4 SRAM wrappers
+     - ``u_table``
+     - 9,381
+     - 2,092
+     - 1,651
+     - 36.1%
+   * - Heap, with 6 SRAM wrappers
+     - ``u_heap``
+     - 11,077
+     - 3,584
+     - 1,250
+     - 42.6%
+   * - Drain and clear
+     - ``u_drain``
+     - 2,451
+     - 736
+     - 513
+     - 9.4%
+   * - Wrapper, test control and MBIST
+     - ``u_test``
+     - 2,374
+     - 422
+     - 561
+     - 9.1%
+   * - Slice
+     -
+     - 46,759
+     - 13,233
+     - 7,450
+     - 179.8%
+
+.. list-table:: Top, by unit (``build/size_units/fsr_top/units.tsv``)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Inverters
+     - Of 16,000
+   * - Ingress, MAC 0
+     - ``u_ingress0``
+     - 2,816
+     - 1,422
+     - 904
+     - 17.6%
+   * - Ingress, MAC 1
+     - ``u_ingress1``
+     - 2,726
+     - 1,356
+     - 837
+     - 17.0%
+   * - Hash (x2)
+     - ``u_hash0``, ``u_hash1``
+     - 4,397
+     - 808
+     - 808
+     - 27.5%
+   * - Spine pipes
+     - ``u_feed0``, ``u_feed1``, ``u_notice_rightward``,
+       ``u_notice_leftward``, ``u_message_pipe``, ``u_return_pipe``,
+       ``u_hold_left``, ``u_hold_right``
+     - 1,976
+     - 1,052
+     - 918
+     - 12.4%
+   * - Columns (x4)
+     - ``g_column[0..3].u_column``
+     - 2,666
+     - 1,436
+     - 512
+     - 16.7%
+   * - Steer and pair buffer
+     - ``u_steer``
+     - 6,457
+     - 3,670
+     - 540
+     - 40.4%
+   * - Configuration and interval control
+     - ``u_config``
+     - 1,800
+     - 423
+     - 393
+     - 11.3%
+   * - Report merge
+     - ``u_report``
+     - 3,913
+     - 1,943
+     - 411
+     - 24.5%
+   * - TAP
+     - ``u_tap``
+     - 182
+     - 51
+     - 58
+     - 1.1%
+   * - Reset synchronizers (x3)
+     - ``u_reset``, ``u_reset_left``, ``u_reset_right``
+     - 63
+     - 38
+     - 25
+     - 0.4%
+   * - Wiring between units
+     - ``fsr_top`` itself
+     - 1,405
+     - 0
+     - 1,276
+     - 8.8%
+   * - Top
+     -
+     - 28,401
+     - 12,199
+     - 6,682
+     - 177.5%
+
+Both levels exceed their estimate by the flops that the function holds and
+the inverters behind them. Flops and inverters alone make 20,683 cells of
+the slice and 18,881 of the top. The largest stores are these:
+
+- the rank unit's divider pipeline, 18 stages, which carries the 79-bit
+  operation beside its own stages (1,422 flops of payload);
+- the heap's levels 0 to 5, 63 nodes of 46 bits (2,898 flops);
+- the input queue, 32 entries of 91 bits (2,912 flops);
+- the table's 1,024-bit valid vector;
+- the top's pair buffer, 16 entries of 196 bits (3,136 flops);
+- the top's report buffer, 8 entries of 163 bits (1,304 flops);
+- each ingress unit's delay line, 5 stages of 150 bits (750 flops).
+
+Whole design
+~~~~~~~~~~~~
+
+The placed counts are those of the routed layouts judged by the whole
+sign-off runs *Top whole sign-off run on the evened clock tree* and *Slice
+without supply vias beside the SRAM signal pins* (``runs/top_signoff_4.rst``,
+``runs/slice_signoff_5.rst``). They count standard cells without taps and
+fillers, as sign-off does. The SRAMs as placed are the ten macros in the
+final DEF of the slice, in each of the eight slice instances of the top's
+final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Synthesized
+     - Placed and routed
+   * - Top's own cells
+     - 16,000
+     - 28,130
+     - 44,178
+   * - Cells of one slice
+     - 26,000
+     - 46,759
+     - 57,735
+   * - Whole design, top and eight slices
+     - 224,000
+     - 402,202 (1.80 times)
+     - 506,058 (2.26 times)
+   * - SRAM macros
+     - 80
+     - 80
+     - 80
+
+The taps add 4,496 cells to each slice and 12,635 to the top (48,603 in
+all), which neither column counts.
+
+The routed slice holds 10,976 cells more than its netlist, and the routed
+top 16,048 more. The names that the layout flow gives in the final netlists
+account for most of them: in the slice, 5,254 hold cells, 4,040 repair
+buffers, 1,056 clock tree buffers and 385 port buffers, and in the top,
+8,006 repair buffers, 6,013 hold cells, 893 clock tree buffers, 882 port
+buffers and 316 slew buffers.
 
 RTL freeze
 ----------
