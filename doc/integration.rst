@@ -1,12 +1,477 @@
-Slice integration notes
-=======================
+Integration notes
+=================
+
+Tomtit-FSR goes into the chip as one hard block, ``fsr_top``, which holds
+eight copies of the hardened slice ``fsr_slice``. You place, power, clock and
+test the top alone. The notes on the slice further down serve the top's own
+flow and anyone who rebuilds it.
+
+The figures come from the two whole sign-off runs, *Top whole sign-off run on
+the evened clock tree* (``runs/top_signoff_4.rst``, results in
+``build/signoff/fsr_top_full/``) and *Slice without supply vias beside the
+SRAM signal pins* (``runs/slice_signoff_5.rst``,
+``build/signoff/fsr_slice_full/``), and from the files named with them. Every
+figure that passes through an SRAM rests on the macros' typical-only views
+and is an estimate.
+
+Top
+---
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The top is 943.056 um wide and 301.320 um high (284,162 um2) and is built in
+R0, with its clock, reset and TAP pins on the bottom edge. The core is inset
+by 0.216 um at the sides and 0.27 um at the top and bottom. The block uses
+every metal layer of the kit up to M9 (signals on M1 to M7, the grid on M8
+and M9), so no chip wire can cross it.
+
+.. list-table:: Signal pins (``build/top_flow/results/6_final.def``)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - left
+     - ``desc0_valid``, ``desc0_ready``, ``desc0_data[319:0]``
+     - 322
+     - M4, M6
+     - y = 116.752 to 300.492
+   * - left
+     - ``rpt_tvalid``, ``rpt_tready``, ``rpt_tdata[255:0]``, ``rpt_tlast``
+     - 259
+     - M4, M6
+     - y = 134.416 to 156.304
+   * - right
+     - ``desc1_valid``, ``desc1_ready``, ``desc1_data[319:0]``
+     - 322
+     - M4, M6
+     - y = 154.572 to 299.820
+   * - bottom
+     - ``tms``, ``trst_n``, ``tdo``, ``tck``, ``tdi``, ``clk``, ``rst_n``
+     - 7
+     - M3
+     - x = 465.705 to 466.137
+   * - top
+     - ``scan_en``, ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 66
+     - M3
+     - x = 465.705 to 477.297
+
+The bottom pins stand in the order of the table from left to right, 72 nm
+apart, within the central channel between ``u_slice1`` and ``u_slice2``.
+Elsewhere the pin placer of the floorplan stage (``flow/top/floorplan.tcl``)
+puts each pin of an edge where its wire to the port register is shortest.
+The bit order along those edges is therefore not the bit index, the M4 and
+M6 pins alternate, and the ``desc0_*`` and ``rpt_*`` pins interleave. Take
+the place of each pin from the top's LEF or its final DEF. The supply pins
+are the M9 straps described under Power.
+
+Port timing
+~~~~~~~~~~~
+
+Every data port has a register of the top next to its pin, with nothing
+combinational between two ports. The budget of a port is the share of the
+period that lies outside the block. The constraints are
+``constraints/fsr_top_func.sdc``, ``fsr_top_shift.sdc`` and
+``fsr_top_mbist.sdc``, and every ``-min`` delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, ``func`` and ``mbist``
+     - Outside, ``shift``
+   * - ``desc0_valid``, ``desc0_data``, ``desc1_valid``, ``desc1_data``
+       (in), ``desc0_ready``, ``desc1_ready`` (out)
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``rpt_tready`` (in), ``rpt_tvalid``, ``rpt_tdata``, ``rpt_tlast``
+       (out)
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``tms``, ``tdi`` (in), ``tdo`` (out)
+     - ``tck``
+     - 16,000 ps (40%)
+     - 16,000 ps
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - ``clk``
+     - 400 ps, for the hold of ``scan_in`` only, since ``scan_en`` is 0
+     - 4,000 ps (40% of 10 ns)
+   * - ``rst_n``
+     - none
+     - reaches every synchronizer within 1,000 ps, hold not timed
+     - 10,000 ps
+   * - ``trst_n``
+     - none
+     - reaches the TAP within 16,000 ps, hold not timed
+     - 16,000 ps
+
+The budgets count from the mean arrival of the clock at the top's own port
+registers, not from the clock pin. Once the clock tree is built, the
+constraints take the port register whose clock pin lies nearest that mean as
+the reference of every port delay. Sign-off measured these arrivals and
+chose these references:
+
+.. list-table:: Reference clock arrival (``build/signoff/fsr_top_full/timing/func/*/effective.sdc``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival after the pin
+     - Reference pin
+     - Port skew (limit)
+   * - ``clk``
+     - SS
+     - 616.8 ps
+     - ``u_report.g_buffer[4].entry[13]/CLK``
+     - 46.7 ps (50 ps)
+   * - ``clk``
+     - TT
+     - 468.1 ps
+     - ``u_report.g_buffer[0].entry[9]/CLK``
+     - 34.5 ps (50 ps)
+   * - ``clk``
+     - FF
+     - 383.2 ps
+     - ``u_report.g_buffer[4].entry[29]/CLK``
+     - 28.5 ps (50 ps)
+   * - ``tck``
+     - SS
+     - 395.5 ps
+     - ``u_tap.idcode_shift[1]/CLK``
+     - 1.0 ps (2,000 ps)
+   * - ``tck``
+     - FF
+     - 251.4 ps
+     - ``u_tap.idcode_shift[0]/CLK``
+     - 12.8 ps (2,000 ps)
+
+The block's ports thus behave like registers clocked 616.8 ps after the
+``clk`` pin at SS. Balance the chip's clock so that the registers outside
+get their clock at that time, or count the difference into the budget. The
+829 port registers of ``clk`` (859 in ``shift``, with the scan ports) lie
+within 46.7 ps of the mean at SS, 3.3 ps inside the limit. The earliest
+is ``u_ingress0.input_data[210]`` at 570 ps.
+
+Every input, the clocks included, is timed as driven by a
+``BUFx4_ASAP7_75t_L``, and every output into a load of 10 fF. A weaker
+driver or a larger load in the chip takes its delay out of the budget.
+
+With these budgets the sign-off run leaves, at SS, +23.1 ps on the worst
+input path (``desc0_valid`` to the clock gate of ``u_ingress0``, also the
+worst path of the block), +169.6 ps on the worst output (``desc1_ready``)
+and +96.7 ps of output hold (``rpt_tdata[134]``, +48.2 ps at FF). In
+``shift``, ``scan_out[30]`` keeps +270.2 ps.
+
+Clocks, modes and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - ``mbist``
+   * - ``clk``
+     - 1.0 ns
+     - 10.0 ns
+     - 1.0 ns
+   * - ``tck``
+     - 40 ns
+     - 40 ns
+     - 40 ns
+
+``tck`` is asynchronous to ``clk``. The top has no path between them, and
+every crossing lies inside a slice, behind a synchronizer. ``scan_en`` and
+``test_mode`` are static: both 1 in ``shift``, both 0 in ``func`` and
+``mbist``. ``mbist`` is not chosen by a pin. Each slice enters it when its
+wrapper instruction is WS_MBIST (see Test access).
+
+Each reset acts on its own clock domain alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While it is low
+     - After it rises
+   * - ``rst_n``
+     - The ``clk`` domain is reset: configuration registers, counters,
+       queues, credits and pipelines, but not the SRAM contents. The
+       ``desc0_ready``, ``desc1_ready`` and ``rpt_tvalid`` registers are
+       cleared as the pin falls, by the synchronizer of their end, so no
+       port accepts or offers a transfer. The TAP, the wrappers and ``tdo``
+       go on.
+     - Every slice clears its SRAM levels. ``desc0_ready`` and
+       ``desc1_ready`` rise 256 cycles after ``rst_n`` (255 in the bench's
+       reset run, ``reset_to_ready_cycles`` of the top's sign-off), and a
+       descriptor offered in that cycle is accepted. A slice whose wrapper
+       still holds WS_MBIST goes back to ``mbist`` after its clear, with no
+       result.
+   * - ``trst_n``, or five ``tck`` cycles with ``tms`` high
+     - The TAP is in Test-Logic-Reset with IDCODE selected, ``tdo`` is 0,
+       and every wrapper returns to WS_BYPASS. Descriptors and reports go
+       on. A slice that was in ``mbist`` stops its run, clears and takes
+       descriptors again, so the inputs can stall for its clear. Its result
+       is lost.
+     - Nothing more happens.
+
+The bench holds each of these cases (``+test=reset``: a core reset with
+every heap full and traffic running, an access in the first ready cycle, a
+TAP reset with traffic running and one in mid-BIST).
+
+Test access
+~~~~~~~~~~~
+
+The TAP (IEEE 1149.1, ``tck`` at 25 MHz) reaches the IEEE 1500 wrappers of
+the eight slices through one serial chain, slice 0's register nearest
+``tdo``. ``tdo`` changes on the falling edge of ``tck``, so you sample it on
+the next rising edge. The instruction register has 4 bits and captures
+4'b0001. Under WIR_ACCESS and WDR_ACCESS, bit L * i + j of the chain is bit j
+of slice i when every slice selects a register of L bits, and bit 0 is
+shifted first. The bit-level rules are in the interface's Test access
+section.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - IR
+     - Instruction
+     - Register
+     - Length
+   * - 4'b0001
+     - IDCODE
+     - Identification, 32'h1F5A_0001
+     - 32
+   * - 4'b0010
+     - WIR_ACCESS
+     - The eight WIRs, 3 bits each
+     - 24
+   * - 4'b0011
+     - WDR_ACCESS
+     - The register that each WIR selects
+     - 8 with every slice in WS_BYPASS, 32 in WS_MBIST, 2,776 in WS_SAMPLE
+   * - 4'b1111 and every other code
+     - BYPASS
+     - Bypass
+     - 1
+
+.. list-table:: Wrapper instructions
+   :header-rows: 1
+
+   * - WIR
+     - Instruction
+     - Register of the slice
+     - Length
+   * - 3'b000
+     - WS_BYPASS
+     - WBY
+     - 1
+   * - 3'b001
+     - WS_SAMPLE
+     - WBR, one observe-only cell per functional port bit
+     - 347
+   * - 3'b010
+     - WS_MBIST
+     - MBIST register: start (bit 0), done, fail, running (bit 3)
+     - 4
+   * - every other code
+     - WS_BYPASS
+     - WBY
+     - 1
+
+Memory BIST runs March C- over the ten macros of a slice at ``clk`` speed,
+2,560 operations over addresses 0 to 255. With ``clk`` at 1.0 GHz, ``tck``
+at 25 MHz and ``scan_en`` and ``test_mode`` at 0, you run it on every slice
+at once as follows:
+
+1. Load IR 4'b0010, shift 24'h492492 (WS_MBIST in each slice) and pass
+   Update-DR. 3 or 4 ``clk`` cycles after the falling ``tck`` edge in
+   Update-DR each slice stops taking descriptors, and once its pipelines are
+   idle it hands its macros to its BIST controller. Descriptors wait in the
+   slices' queues meanwhile, and the inputs can stall.
+2. Load IR 4'b0011, shift 32'h1111_1111 (start in each slice) and pass
+   Update-DR. The start reaches each controller 3 or 4 ``clk`` cycles after
+   the falling edge, and done rises 2,565 ``clk`` cycles after that.
+3. Capture and shift 32 bits again, shifting in zeros. The capture sees done
+   when the rising edge that leaves Capture-DR is the 67th or a later rising
+   ``tck`` edge after the falling edge of step 2, 2.66 us later. A passing
+   run reads 32'h2222_2222 (done, without fail, in every slice), and a run
+   still going reads 32'h8888_8888. Chain bit 4i + 2 is the fail bit of
+   slice i.
+4. Load IR 4'b0010, shift 24'h000000 (WS_BYPASS) and pass Update-DR. 4 or 5
+   ``clk`` cycles after the falling edge each slice takes its macros back
+   and runs its clear (128 cycles for the heap's SRAM levels), and then it
+   takes descriptors again.
+
+The bench runs this procedure (``+test=tap`` and ``+test=mbist``), and
+sign-off runs the same bench on the synthesized and the final netlists of
+the top with the slices in place (18 of 18 gate-level runs pass in
+``runs/top_signoff_4.rst``).
+
+In ``shift`` the top has 32 scan chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chain i runs through 378 or 379 of the top's flops and a
+lock-up latch (``scan_top_lockup_i``), and then through four chains of one
+slice, each of 804 or 805 flops and each ending in a lock-up latch. The last
+latch is open while ``clk`` is low, so ``scan_out[i]`` changes after the
+falling edge. 78 of the top's 12,199 flops are on no chain: those of the
+TAP, the reset synchronizers' own stages and the three port registers that
+the synchronizers clear.
+
+.. list-table:: Scan chains (``build/test_netlist/final/make_scan-shift-top.log``)
+   :header-rows: 1
+
+   * - Chains
+     - Slice
+     - Top flops
+     - Flops in the chain
+     - Inverted at ``scan_out``
+   * - 4s to 4s + 3, for s = 0 to 6
+     - slice s (``u_slice0`` to ``u_slice6``), its chains 0 to 3, 4 to 7,
+       8 to 11 and 12 to 15 in turn
+     - 378, 379, 379, 379
+     - 3,595, 3,596, 3,595, 3,596
+     - 4s and 4s + 2
+   * - 28 to 31
+     - ``u_slice7``, in the same way
+     - 379, 379, 379, 379
+     - 3,596, 3,596, 3,595, 3,596
+     - 30
+
+An inverted chain gives out the complement of the bits shifted in. The
+longest chain takes 3,596 shift cycles, 35.96 us at 100 MHz. The chains were
+traced and shifted through the final netlists (``make test-netlist-final``),
+and their order is in ``build/top_flow/results/scan_chains.txt``.
+
+Power
+~~~~~
+
+The top is fed from a checkerboard of bumps at a pitch of 50 um over the
+whole die, 19 columns by 6 rows, VDD where column plus row is even: 57 bumps
+of each net with pads of 16 um, the first at (21.53, 25.66) um. Under them
+run the supply pins, 94 M9 straps of each net, 2.0 um wide and the die's
+full height, each net every 10 um, so every pad lies on two straps of its
+own net. Below M9 the grid has M8 straps over the whole die, M7 strap pairs
+over the slices, which land on the slices' M6 straps every 4.8 um, and M5
+straps and M1 and M2 rails in the top's own rows. The bump file ``flow/top/bumps.csv``, the grid of both levels
+and the drop maps are given in *Power grid and bumps*.
+
+The static drop is held to 3% per rail at 1.25 times the peak workload's
+power, the top's drop at a slice plus the slice's own. Each level's run was
+made at 1.0 times the power, at TT and 0.70 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Top's drop at 1.0 times peak
+     - 1.536%, 10.8 mV, at ``u_slice7``
+     - 1.558%, 10.9 mV, at ``u_slice0``
+     - 2.0%
+     - top sign-off
+   * - Slice's own drop at 1.0 times peak
+     - 0.375%
+     - 0.349%
+     - 0.4%
+     - slice sign-off
+   * - Top plus slice at 1.25 times peak, worst instance
+     - 2.389% at ``u_slice7``
+     - 2.383% at ``u_slice0``
+     - 3.0%
+     - ``make check-ir``
+
+All 16 instance rails pass. Their table is part of *Power grid and bumps*.
+The top's run feeds the grid at 570 points of each net under the bumps and
+counts each slice at the power of its own run. The slice's run is fed at the
+top's landing points (see Power landing below).
+
+.. list-table:: Power on the full-churn run (``+test=workload``, 15,033.5 ns, TT)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - Eight slices at 56.95 mW each
+     - 455.6
+   * - Of one slice: SRAM macros, with the specification's 9.6 mW of access power
+     - 43.4
+   * - Of one slice: standard cells, of which 3.95 mW clock
+     - 13.5
+   * - Top's own cells, of which 4.35 mW clock
+     - 21.8
+   * - Die
+     - 477.4
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out, and the macros' share rests on their typical-only views.
+
+Views and targets
+~~~~~~~~~~~~~~~~~
+
+Each target rebuilds what it needs first. The results lie in
+``build/top_flow/results/``, apart from the bump file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make route-top``
+     - ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
+   * - ``make gds-top``
+     - ``6_final.gds``, with the slice's GDS merged into each instance
+   * - ``make scan-top``
+     - ``scan_chains.txt``, the order of every chain
+   * - ``make pdn-top``
+     - ``slice_landing.toml``, the feed points of the slice's IR run
+   * - ``make bumps``
+     - ``flow/top/bumps.toml`` and ``flow/top/bumps.csv``
+   * - ``make signoff-top``
+     - the whole sign-off run, into ``build/signoff/fsr_top_full/``
+
+The set handed to chip integration is listed under Hand-off views.
+
+Limits of the figures
+~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM macros have only a typical view and no layout of their own. Their
+  arcs are derated by 10%, and every slack, clock figure and power figure
+  through them is an estimate.
+- Sign-off's DRC deck checks a fifth of the die's 10 um windows: 589 of
+  2,945 on the top and 66 of 330 on the slice. A second draw of windows
+  passed at both levels (``runs/top_signoff_3.rst``,
+  ``runs/top_signoff_4.rst``). The draws may share windows, so some of the
+  die was never checked. Markers of the 16 rules that stock blocks also
+  break (958,545 on the top) are not judged.
+- ASAP7 has no antenna rules, so no antenna check was made.
+- ASAP7 has no LVS deck. The metal of the GDS was traced to the cells' pins,
+  no device was extracted, and the top traced the slices to their pins only.
+- The top's sign-off times each slice through its Liberty view. Paths across
+  the slice pins are timed by ``make flat-timing``, which passes in every
+  mode and corner (+23.2 ps setup at SS, +5.8 ps hold at FF).
+- The clock tree of the top and the whole tree from ``clk`` through the
+  slices have no derived bound yet (``signoff/pending``, ``top_clock``), so
+  the design is not signed off as a whole.
+
+Slice
+-----
 
 The slice ``fsr_slice`` is a hardened block placed eight times in the top.
-These notes give what you need to place, power, clock and time it, with the
+This part gives what you need to place, power, clock and time it, with the
 views that the slice flow hands over.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +494,7 @@ Views
      - Final netlist and parasitics for flat timing
 
 Outline and pins
-----------------
+~~~~~~~~~~~~~~~~
 
 The slice is 212.112 um wide and 144.224 um high (3:2). Every signal pin is on
 M5 on the upper long edge, between x = 36.0 um and x = 183.2 um, which faces
@@ -39,7 +504,7 @@ grid: x on the M5 track pitch and y on a multiple of 0.064 um, so that the
 slice's M6 tracks fall on the top's.
 
 M6 and the reserved tracks
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside the slice every third M6 track is left free of slice metal, power
 included: tracks with n mod 3 = 0, counting from y = 0.016 um. The abstract
@@ -49,7 +514,7 @@ n mod 15 = 1 (VDD) and n mod 15 = 2 (VSS), a pitch of 0.96 um for each net.
 Mirrored copies keep the same pattern.
 
 Power landing
--------------
+~~~~~~~~~~~~~
 
 The slice's supply pins are its M6 straps. The top reaches them from its
 M8/M9 mesh through pairs of M7 straps with via stacks that land on every
@@ -60,7 +525,7 @@ in the slice's share of 0.4%. The top's flow writes the pattern to
 ``build/top_flow/results/slice_landing.toml``.
 
 Clocks, resets and ports
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` and ``wrck`` enter on the pin edge. The top balances its own clock
 tree against the insertion delay that the slice's Liberty gives for each
@@ -80,7 +545,7 @@ The wrapper serial port is daisy-chained by the top: the TAP drives slice 7's
 register, so the top keeps 40% of the ``wrck`` period outside on these pins.
 
 Scan
-----
+~~~~
 
 The slice has 16 scan chains of 804 or 805 flops, each ending in a lock-up
 latch before ``scan_out``. The top joins four slice chains into each of its 32
