@@ -189,7 +189,7 @@ Clocks, modes and resets
      - 40 ns
 
 ``tck`` is asynchronous to ``clk``. The top has no path between them, and
-every crossing lies inside a slice, behind a synchronizer. ``scan_en`` and
+every crossing lies inside a slice. ``scan_en`` and
 ``test_mode`` are static: both 1 in ``shift``, both 0 in ``func`` and
 ``mbist``. ``mbist`` is not chosen by a pin. Each slice enters it when its
 wrapper instruction is WS_MBIST (see Test access).
@@ -223,7 +223,7 @@ Each reset acts on its own clock domain alone:
        is lost.
      - Nothing more happens.
 
-The bench holds each of these cases (``+test=reset``: a core reset with
+The bench's reset run covers these cases (``+test=reset``: a core reset with
 every heap full and traffic running, an access in the first ready cycle, a
 TAP reset with traffic running and one in mid-BIST).
 
@@ -302,7 +302,7 @@ at once as follows:
    the falling edge, and done rises 2,565 ``clk`` cycles after that.
 3. Capture and shift 32 bits again, shifting in zeros. The capture sees done
    when the rising edge that leaves Capture-DR is the 67th or a later rising
-   ``tck`` edge after the falling edge of step 2, 2.66 us later. A passing
+   ``tck`` edge after the falling edge of step 2, 2.66 us after it. A passing
    run reads 32'h2222_2222 (done, without fail, in every slice), and a run
    still going reads 32'h8888_8888. Chain bit 4i + 2 is the fail bit of
    slice i.
@@ -360,8 +360,9 @@ run the supply pins, 94 M9 straps of each net, 2.0 um wide and the die's
 full height, each net every 10 um, so every pad lies on two straps of its
 own net. Below M9 the grid has M8 straps over the whole die, M7 strap pairs
 over the slices, which land on the slices' M6 straps every 4.8 um, and M5
-straps and M1 and M2 rails in the top's own rows. The bump file ``flow/top/bumps.csv``, the grid of both levels
-and the drop maps are given in *Power grid and bumps*.
+straps and M1 and M2 rails in the top's own rows. The bump file
+``flow/top/bumps.csv``, the grid of both levels and the drop maps are given
+in *Power grid and bumps*.
 
 The static drop is held to 3% per rail at 1.25 times the peak workload's
 power, the top's drop at a slice plus the slice's own. Each level's run was
@@ -394,7 +395,9 @@ made at 1.0 times the power, at TT and 0.70 V:
 All 16 instance rails pass. Their table is part of *Power grid and bumps*.
 The top's run feeds the grid at 570 points of each net under the bumps and
 counts each slice at the power of its own run. The slice's run is fed at the
-top's landing points (see Power landing below).
+top's landing points (see Power landing below). Most of the current is the
+macros' power, which rests on their typical-only views, so the drops are
+estimates.
 
 .. list-table:: Power on the full-churn run (``+test=workload``, 15,033.5 ns, TT)
    :header-rows: 1
