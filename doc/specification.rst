@@ -256,10 +256,10 @@ leaves ``build/synth/`` alone.
 The flops of each unit equal those of the flat synthesis
 (``build/synth/*/registers.tsv``) at both levels. The slice comes to the
 same 46,759 cells as its flat synthesis. The top comes to 28,401, which is
-271 more than its flat synthesis (28,130), all of them inverters. Logic at
-a module border is given to one side by the synthesis tool, so the split of
-such logic between two units (a wrapper's BIST multiplexer, for example) is
-approximate.
+271 more than its flat synthesis (28,130): 279 more inverters and 8 fewer
+other gates. Logic at a module border is given to one side by the synthesis
+tool, so the split of such logic between two units (a wrapper's BIST
+multiplexer, for example) is approximate.
 
 Cells are standard cells, without the SRAM macros and the slices. Inverters
 are counted apart because the kit's scan flops have only a QN output, so
@@ -401,7 +401,7 @@ of its level's estimate.
      - 38
      - 25
      - 0.4%
-   * - Wiring between units
+   * - Buffers and inverters between units
      - ``fsr_top`` itself
      - 1,405
      - 0
@@ -416,7 +416,8 @@ of its level's estimate.
 
 Both levels exceed their estimate by the flops that the function holds and
 the inverters behind them. Flops and inverters alone make 20,683 cells of
-the slice and 18,881 of the top. The largest stores are these:
+the slice, 80% of its estimate, and 18,881 of the top, more than its whole
+estimate. The largest stores are these:
 
 - the rank unit's divider pipeline, 18 stages, which carries the 79-bit
   operation beside its own stages (1,422 flops of payload);
@@ -436,7 +437,9 @@ without supply vias beside the SRAM signal pins* (``runs/top_signoff_4.rst``,
 ``runs/slice_signoff_5.rst``). They count standard cells without taps and
 fillers, as sign-off does. The SRAMs as placed are the ten macros in the
 final DEF of the slice, in each of the eight slice instances of the top's
-final DEF.
+final DEF. The synthesized counts are those of ``build/synth/``, from which
+both layouts were built. The top's is 28,130, against 28,372 at the RTL
+freeze, because the constraint change of commit ``c080081`` came after it.
 
 .. list-table::
    :header-rows: 1
