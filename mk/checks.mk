@@ -124,16 +124,56 @@ check-clock-top:
 	  CHECK_SDC=constraints/fsr_top_func.sdc \
 	  CHECK_RC=$(CHECK_KIT)/setRC.tcl CHECK_LIBS="$(CHECK_SS_LIBS) $(CHECK_SLICE_SS_LIB)")
 
-# Drop maps of both levels at 1.25 times peak power, from their sign-off runs
-# Colour runs from blue at no drop to red at the level's share of the 3% limit at 1.25 times:
-# 0.5% for the slice and 2.5% for the top. Sign-off gives each slice's current at one point of the
-# top, drawn as a square at the slice's centre.
+# Drop maps of both levels and the table of the 16 instance rails at 1.25 times peak power, from the
+# sign-off runs named by their records. Each map's colour runs to its level's share of the 3% at
+# 1.25 times: 2.5% for the top and 0.5% for the slice.
 IR_MAP_DIR := doc/images
-.PHONY: ir-maps
+IR_TABLE := doc/ir_instances.rst
+IR_TOP_RUN ?= top_signoff_4
+IR_SLICE_RUN ?= slice_signoff_5
+IR_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_128x64,$(CHECK_KIT)/lef/$(macro).lef)
+IR_TOP_MAP_ARGS = --level top --run $(IR_TOP_RUN) --full-scale-pct 2.5 --tick-pct 0.5 --axis-tick-um 100 --bin-um 0.8 \
+  --lef $(SLICE_LEF) --bumps $(BUMPS_CSV) --slice-report $(CHECK_SLICE_SIGNOFF)/report.json
+IR_SLICE_MAP_ARGS = --level slice --run $(IR_SLICE_RUN) --full-scale-pct 0.5 --tick-pct 0.1 --axis-tick-um 25 --bin-um 0.75 \
+  --zoom 3 --lef $(IR_MACRO_LEFS)
+IR_TABLE_ARGS = $(CHECK_IR_ARGS) --top-from-signoff --top-report $(CHECK_TOP_SIGNOFF)/report.json \
+  --top-run $(IR_TOP_RUN) --slice-run $(IR_SLICE_RUN)
+.PHONY: ir-maps ir-maps-negative
 ir-maps:
 	@for rail in VDD VSS; do \
-	  python3 scripts/ir_map.py $(CHECK_SLICE_SIGNOFF)/ir/$$rail.voltage.csv $(IR_MAP_DIR)/ir_slice_$$rail.png \
-	    --rail $$rail --die 212.112 144.224 --full-scale-pct 0.5 --pixel-um 1.0 --zoom 4 || exit 1; \
-	  python3 scripts/ir_map.py $(CHECK_TOP_SIGNOFF)/ir/$$rail.voltage.csv $(IR_MAP_DIR)/ir_top_$$rail.png \
-	    --rail $$rail --die 943.056 301.320 --full-scale-pct 2.5 --pixel-um 1.0 --zoom 1 --mark u_slice || exit 1; \
+	  python3 scripts/ir_map.py $(CHECK_TOP_SIGNOFF) $(IR_MAP_DIR)/ir_top_$$rail.png --rail $$rail $(IR_TOP_MAP_ARGS) || exit 1; \
+	  python3 scripts/ir_map.py $(CHECK_SLICE_SIGNOFF) $(IR_MAP_DIR)/ir_slice_$$rail.png --rail $$rail $(IR_SLICE_MAP_ARGS) || exit 1; \
 	done
+	python3 scripts/check_ir.py $(IR_TABLE_ARGS) --rst $(IR_TABLE) \
+	  --top-csv VDD=$(CHECK_TOP_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_TOP_SIGNOFF)/ir/VSS.voltage.csv \
+	  --slice-csv VDD=$(CHECK_SLICE_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_SLICE_SIGNOFF)/ir/VSS.voltage.csv
+
+# Draw the top's VDD map and make the table from a copy of the top's run whose VDD map is cut,
+# first in mid-line, then at a line end, then taken away; every one must fail.
+IR_MAP_CASE ?= $(CHECKS_DIR)/ir_map_case
+IR_CASE_RUN = $(IR_MAP_CASE)/run
+ir-maps-negative:
+	@rm -rf $(IR_MAP_CASE) && mkdir -p $(IR_CASE_RUN)/ir
+	@ln -s $(abspath $(CHECK_TOP_SIGNOFF))/layout $(abspath $(CHECK_TOP_SIGNOFF))/report.json $(IR_CASE_RUN)/
+	@for file in VDD.log VDD.tcl VSS.log VSS.tcl VSS.voltage.csv; do \
+	  ln -s $(abspath $(CHECK_TOP_SIGNOFF))/ir/$$file $(IR_CASE_RUN)/ir/; \
+	done
+	@for cut in "mid-line:head -c 4000000" "line end:head -n 100000" "missing:"; do \
+	  name=$${cut%%:*}; command=$${cut#*:}; \
+	  rm -f $(IR_CASE_RUN)/ir/VDD.voltage.csv; \
+	  if [ -n "$$command" ]; then $$command $(CHECK_TOP_SIGNOFF)/ir/VDD.voltage.csv > $(IR_CASE_RUN)/ir/VDD.voltage.csv; fi; \
+	  echo "ir-maps-negative: top VDD map cut ($$name), which must fail"; \
+	  if python3 scripts/ir_map.py $(IR_CASE_RUN) $(IR_MAP_CASE)/ir_top_VDD.png --rail VDD $(IR_TOP_MAP_ARGS) \
+	      > $(IR_MAP_CASE)/map.log 2>&1; then \
+	    cat $(IR_MAP_CASE)/map.log; echo "ir-maps-negative: FAIL, the map was drawn"; exit 1; \
+	  fi; \
+	  tail -1 $(IR_MAP_CASE)/map.log; \
+	  if python3 scripts/check_ir.py $(IR_TABLE_ARGS) --rst $(IR_MAP_CASE)/ir_instances.rst \
+	      --top-csv VDD=$(IR_CASE_RUN)/ir/VDD.voltage.csv VSS=$(IR_CASE_RUN)/ir/VSS.voltage.csv \
+	      --slice-csv VDD=$(CHECK_SLICE_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_SLICE_SIGNOFF)/ir/VSS.voltage.csv \
+	      > $(IR_MAP_CASE)/table.log 2>&1; then \
+	    cat $(IR_MAP_CASE)/table.log; echo "ir-maps-negative: FAIL, the table was made"; exit 1; \
+	  fi; \
+	  tail -1 $(IR_MAP_CASE)/table.log; \
+	done
+	@echo "ir-maps-negative: PASS, the cut and the missing map stopped both the map and the table"
