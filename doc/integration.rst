@@ -553,3 +553,104 @@ Scan
 The slice has 16 scan chains of 804 or 805 flops, each ending in a lock-up
 latch before ``scan_out``. The top joins four slice chains into each of its 32
 chains, after its own flops.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels into ``build/views/fsr_slice/``
+and ``build/views/fsr_top/`` and prints every file with its size. It builds
+the final layouts first where they are missing or out of date. The Liberty
+and SDC files are in ps and fF, the units of the ASAP7 libraries, and the
+SPEF files state their own units (ns, pF and ohm) in their headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - Limits
+   * - Slice abstract
+     - ``fsr_slice.lef``
+     - The slice flow's abstract (``make views-slice``)
+     - M1 to M5 are closed but for a band of M5 along the pin edge, and M6
+       is given by its wires, with every third track open.
+   * - Slice layout
+     - ``fsr_slice.gds``
+     - The slice flow's GDS (``make gds-slice``)
+     - The SRAM macros have no layout and stay empty cells.
+   * - Slice netlist
+     - ``fsr_slice.v``
+     - The final netlist of the slice flow
+     - Fill and tap cells are left out.
+   * - Slice timing models
+     - ``fsr_slice_{ss,tt,ff}.lib``
+     - ``write_timing_model``, one session a corner, from the functional
+       SDC without ``set_driving_cell``
+     - The SRAMs have only a typical view, derated by 10%, so every arc
+       through them is an estimate. Exceptions given with ``-to`` or
+       ``-through`` are left out of the model, so the paths into
+       ``scan_out`` are modelled tighter than they are timed.
+   * - Slice parasitics
+     - ``fsr_slice_{ss,tt,ff}.spef``
+     - Extracted in each corner's session
+     - ASAP7 has one set of extraction rules, so the three files hold the
+       same extraction. No corner has its own RC.
+   * - Slice constraints
+     - ``fsr_slice_{func,shift,mbist}.sdc``
+     - Written and read back as below
+     - See below.
+   * - Top layout
+     - ``fsr_top.gds``
+     - ``make gds-top``, with the slice's GDS merged into each of the eight
+       copies
+     - The SRAMs stay empty cells.
+   * - Top abstract
+     - ``fsr_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - Every layer that the top uses is closed over the whole die, around
+       the signal pins at the edges and the M9 supply straps.
+   * - Top netlist
+     - ``fsr_top.v``
+     - The final netlist of the top flow, with the slices as instances
+     - Fill and tap cells are left out.
+   * - Top timing models
+     - ``fsr_top_{ss,tt,ff}.lib``
+     - As for the slice, each with the slice's model of its corner
+     - Paths inside a slice count only as its model gives them, so flat
+       timing (``make flat-timing``) is still needed. The same limits as for
+       the slice apply to the SRAMs and to the exceptions.
+   * - Top parasitics
+     - ``fsr_top_{ss,tt,ff}.spef``
+     - Extracted in each corner's session, as in the top's finish stage
+     - One set of rules, as for the slice. The slices' own wires are in the
+       slice's files.
+   * - Top constraints
+     - ``fsr_top_{func,shift,mbist}.sdc``
+     - Written and read back as below
+     - See below.
+
+The project's constraints take their port budgets from the sign-off helper
+(see *Constraints*), which you do not have. Each hand-off SDC is
+therefore the mode's constraints as the timer holds them on the final layout,
+written by ``write_sdc``. The layout and its three SPEF files are loaded, the
+mode SDC is read after the clock tree, and the clocks are propagated. Every
+port delay then carries its ``-reference_pin``, so the file sources nothing.
+It begins with its title and a ``set_units`` line.
+
+Before ``make views`` accepts a file, a fresh session on the final layout
+reads it alone. Any ``source`` in it fails, and so does any error or warning
+from the timer, which is how a name that matches nothing or a unit that
+differs shows. The worst setup and hold slack at each corner must then equal
+those of the session that wrote the file, within 0.05 ps. ``make
+check-views-sdc-cases`` shows this read-back refusing three broken SDCs from
+``tests/cases/`` (one sources the helper, one names a reference pin that the
+layout lacks, one lists a port that the slice does not have).
+
+Note that a hand-off SDC has one reference pin for each clock, chosen with
+all three corners loaded on the flow's own extraction. Sign-off chooses one
+pin for each corner on its own extraction (see Port timing), so its budgets
+can differ from those of the hand-off file by a few ps. On the current
+layouts every reference pin of the hand-off files lies within 0.6 ps of the
+mean arrival at every corner. Sign-off's SS pin for ``clk`` lies 5.3 ps
+after that mean at the top and 1.6 ps before it at the slice.
