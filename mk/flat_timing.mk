@@ -99,10 +99,10 @@ $(FLAT_SESSION_TARGETS): $(FLAT_DIR)/%/status:
 	  FLAT_CLOCK=$(if $(filter func_ss,$*),1,0))
 	@grep -h -E '^flat_timing: (PASS|FAIL),' $(FLAT_DIR)/$*/flat_timing.log || echo "flat-timing: $* ended without a verdict"
 
-# Insertion delay and skew of clk over the top and every slice, flat, at SS
+# The top's tree and the whole clk tree, flat, against the bounds across the slice pins at SS
 flat-clock: $(FLAT_DIR)/func_ss/status
 	@grep -h '^flat_clock: ' $(FLAT_DIR)/func_ss/flat_timing.log
-	@grep -q '^flat_clock: PASS' $(FLAT_DIR)/func_ss/flat_timing.log || { echo "flat-clock: FAIL"; exit 1; }
+	@grep -q '^flat_clock: PASS,' $(FLAT_DIR)/func_ss/flat_timing.log || { echo "flat-clock: FAIL"; exit 1; }
 
 # Bad inputs, each of which must fail for its own reason
 FLAT_NEGATIVE := $(FLAT_DIR)/negative
@@ -144,14 +144,30 @@ flat-timing-negative: $(FLAT_DIR)/func_ss/status
 	  test "$$(cat $(FLAT_NEGATIVE)/tight_clock/status)" != 0 && [ $$tight -gt $$plain ] \
 	  && grep -q '^flat_timing: FAIL setup' $(FLAT_NEGATIVE)/tight_clock/flat_timing.log \
 	  || { echo "flat-timing-negative: FAIL, the tightened clock did not fail more setup endpoints"; exit 1; }
-	@echo "flat-timing-negative: clk source delayed by 400 ps, which must fail the insertion bound"
+	@echo "flat-timing-negative: clk source delayed by 400 ps, which must move the insertion by 400 ps and no bound"
 	@$(call flat_run,$(FLAT_NEGATIVE)/late_clock,$(call flat_session_env,func,ss,$(FLAT_NEGATIVE)/late_clock) \
 	  FLAT_SDC=tests/cases/flat_late_clock.sdc FLAT_CLOCK=1)
-	@grep -h '^flat_clock: FAIL clk insertion' $(FLAT_NEGATIVE)/late_clock/flat_timing.log
+	@grep -h '^flat_clock: whole tree insertion' $(FLAT_NEGATIVE)/late_clock/flat_timing.log
 	@plain=$$(awk '$$1 == "all" { print $$5 }' $(FLAT_DIR)/func_ss/clock.rpt); \
 	  late=$$(awk '$$1 == "all" { print $$5 }' $(FLAT_NEGATIVE)/late_clock/clock.rpt); \
 	  echo "flat-timing-negative: latest clock arrival $$plain ps as constrained, $$late ps delayed"; \
 	  awk -v plain=$$plain -v late=$$late 'BEGIN { exit !(late - plain > 399 && late - plain < 401) }' \
-	  && grep -q '^flat_clock: FAIL clk insertion' $(FLAT_NEGATIVE)/late_clock/flat_timing.log \
-	  || { echo "flat-timing-negative: FAIL, the delayed clock was not caught by 400 ps"; exit 1; }
+	  && diff <(grep -E '^flat_clock: (PASS|FAIL) ' $(FLAT_DIR)/func_ss/flat_timing.log | sed 's/ ps, bound.*//') \
+	    <(grep -E '^flat_clock: (PASS|FAIL) ' $(FLAT_NEGATIVE)/late_clock/flat_timing.log | sed 's/ ps, bound.*//') \
+	  || { echo "flat-timing-negative: FAIL, the delayed clock moved a bound or missed 400 ps of insertion"; exit 1; }
+	@echo "flat-timing-negative: u_slice3 clk pin 200 ps late, which must fail its unshared path and pin offset"
+	@$(call flat_run,$(FLAT_NEGATIVE)/late_slice_pin,$(call flat_session_env,func,ss,$(FLAT_NEGATIVE)/late_slice_pin) \
+	  FLAT_SDC=tests/cases/clock_late_slice_pin.sdc FLAT_CLOCK=1)
+	@grep -h -E '^flat_clock: FAIL (unshared path|slice pin offset) u_slice3 ' $(FLAT_NEGATIVE)/late_slice_pin/flat_timing.log
+	@figure() { sed -n "s/^flat_clock: [A-Z]* $$2 \([-+0-9.]*\) ps.*/\1/p" $$1/flat_timing.log; }; failed=0; \
+	  for name in "unshared path u_slice3:190:215" "slice pin offset u_slice3:-215:-190"; do \
+	    bound=$${name%%:*}; range=$${name#*:}; \
+	    plain=$$(figure $(FLAT_DIR)/func_ss "$$bound"); late=$$(figure $(FLAT_NEGATIVE)/late_slice_pin "$$bound"); \
+	    echo "flat-timing-negative: $$bound $$plain ps as constrained, $$late ps with the late pin"; \
+	    grep -q "^flat_clock: FAIL $$bound " $(FLAT_NEGATIVE)/late_slice_pin/flat_timing.log \
+	      && awk -v a="$$plain" -v b="$$late" -v low=$${range%%:*} -v high=$${range#*:} \
+	        'BEGIN { exit !(a != "" && b != "" && b - a >= low && b - a <= high) }' \
+	      || { echo "flat-timing-negative: FAIL, $$bound did not fail or move by $$range ps"; failed=1; }; \
+	  done; \
+	  exit $$failed
 	@echo "flat-timing-negative: PASS, each bad input failed for its own reason"
