@@ -66,27 +66,103 @@ map (which must fail).
 Clock bounds
 ------------
 
-Sign-off judges the port registers. This check reports the whole tree. The
-insertion bound keeps the cost of 5% OCV on each side of the slice boundary
-to 30 ps. The skew bound is a third of the 320 ps that the decision stage
-leaves at SS. Arrivals carry the late derate, and clock gates and latches are
-not counted as sinks. A pin behind a clock inverter is found by its falling
-edge arriving first, and its arrival is taken half a period earlier.
+``make check-clock`` measures the latest rising arrival at every register
+clock pin of each level. Arrivals carry the late derate, and clock gates and
+latches are not counted as sinks of a tree. A pin behind a clock inverter is
+found by its falling edge arriving first, and its arrival is taken half a
+period earlier.
 
-The slice is read at its tree stage with wires estimated from the placement.
+The slice is read at its tree stage with wires estimated from the placement,
+and its own tree must stay within 300 ps of insertion and 100 ps of skew at
+SS. The insertion bound keeps the cost of 5% OCV on each side of the slice
+boundary to 30 ps. The skew bound is a third of the 320 ps that the decision
+stage leaves at SS.
+
 The top is read routed, with the flow's SPEF, because its tree nets run in
 the full spine: on the same tree the placement estimate gave 27 ps of skew
 among the top's registers and the routed layout 236.6 ps. The slices' clock
-pins are listed as ``partitions`` and are not counted as sinks, since the
-registers behind them come later by the slice's own tree, which the top's
-tree allows for. Those registers are measured by ``make flat-clock``.
+pins are not counted as sinks. The top's tree is judged against the bounds
+below instead, which are derived in Top clock distribution. Here a register
+is any cell with a clock pin that is neither a block nor a clock gate. The
+check walks the netlist from each slice pin through logic alone to the top's
+registers of ``clk`` on paths through that slice, and from each data port on
+the left and right die edges to the port registers. It traces every clock pin
+up through buffers, inverters and clock gates to the clock port, which gives
+the last cell that two clock paths share.
 
-The bounds were derived for the slice's own tree. The top's registers are
-balanced against the latest register in each slice (the slice pin's arrival
-plus the maximum clock tree path of its Liberty, about 250 ps at SS), and
-the trunk reaches the slice pins after about 360 ps, so the top's insertion
-cannot come within 300 ps. No bound has been derived for the top's tree or
-the whole tree, and their figures stand in ``signoff/pending``.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Bound
+     - Corners
+   * - Unshared path
+     - for each slice, the worst top register on its pins: the register's
+       arrival and the slice pin's arrival, each less the arrival at their
+       last shared cell, plus the slice's latest internal clock path
+     - 600 ps
+     - SS
+   * - Port skew
+     - latest port register less the mean of all, and the mean less the
+       earliest
+     - 40 ps each
+     - SS and FF
+   * - Slice pin offset
+     - mean arrival of the top's registers on a slice's pins, less the slice
+       pin's arrival and 246 ps
+     - within 50 ps either way
+     - SS
+   * - Register skew
+     - the top's own rising-edge registers of ``clk``, latest less earliest
+     - 100 ps
+     - SS
+   * - ``tck`` insertion
+     - latest of the top's ``tck`` registers
+     - 500 ps
+     - SS
+   * - ``tck`` skew
+     - the top's ``tck`` registers and each slice's ``wrck`` pin at its
+       arrival plus the slice's latest internal ``wrck`` path, latest less
+       earliest
+     - 100 ps
+     - SS
+
+The slice's latest internal clock path is the largest value in the rise
+tables of the ``max_clock_tree_path`` arcs of its ``clk`` or ``wrck`` pin, in
+the slice Liberty view that the check reads. The 246 ps is the mean arrival
+of the slice's own port registers behind its pin, which is the arrival of the
+reference pin of the slice's port budgets in the slice's sign-off run. The FF
+session reads the FF libraries and the slice's FF view with the same SPEF,
+and judges the port skew alone.
+
+Each figure is printed on one line with PASS or FAIL, the figure, its bound
+and where the worst case lies. The check fails when a figure is out of bounds
+or cannot be measured, for example when a clock path breaks, an arrival is
+missing or the Liberty view has no ``max_clock_tree_path`` arc for the pin.
+The logs are ``check-clock-slice.log``, ``check-clock-top-ss.log`` and
+``check-clock-top-ff.log``.
+
+To see the check fail, run ``make check-clock-negative``. It runs the top as
+constrained at SS and FF, then these cases, each of which must fail:
+
+* ``tests/cases/clock_late_port_registers.sdc`` sets 60 ps on the clock wires
+  of the left end's port registers, which must fail the port skew at SS and
+  FF and the register skew.
+* ``tests/cases/clock_late_slice_pin.sdc`` sets 200 ps on the wire into
+  ``u_slice3/clk``, which must fail that slice's unshared path and pin offset
+  and move both by about 200 ps.
+* ``tests/cases/clock_late_tck.sdc`` delays ``tck`` by 100 ps at its source
+  and the wire into ``u_slice5/wrck`` by 150 ps, which must fail the ``tck``
+  insertion, moved by 100 ps, and the ``tck`` skew.
+* A copy of the slice's SS view without its ``max_clock_tree_path`` arcs must
+  leave the unshared paths and the ``tck`` skew unmeasured.
+
+A clock latency set on a register pin is dropped once the clock is
+propagated, so the cases set the wire's delay with ``set_assigned_delay``,
+which takes the place of the wire's routed delay of a few ps. On the
+present layout the register skew fails as constrained too, so its case shows
+the failure but no change.
 
 Flat timing
 -----------
@@ -140,13 +216,19 @@ views, so every slack through an SRAM is an estimate.
 
 The ``func`` session at SS also measures the whole ``clk`` tree: the latest
 rising arrival at every register and SRAM clock pin of the top and of each
-slice, with the arrival at each slice's ``clk`` pin, and the insertion delay
-and skew of the top, of each slice and of the whole tree, against the bounds
-of ``scripts/check_clock.tcl``. These figures do not decide the session's
-timing verdict. ``make flat-clock`` runs that session alone and passes only
-on its ``flat_clock: PASS`` line. The whole tree cannot meet the 300 ps
-insertion bound, for the reason given under clock bounds, and its figures
-stand in ``signoff/pending``.
+slice, with the arrival at each slice's ``clk`` pin. It judges the top's tree
+against the bounds of ``make check-clock`` (see Clock bounds), with the
+slices' real registers in place of their Liberty view. The slice's latest
+internal clock path is then its latest clock pin less the arrival at its
+``clk`` pin. The pin offset compares the mean of the top's registers on a
+slice's pins with the mean arrival of the slice's rising-edge registers, from
+which the slice's port budgets count. Each ``wrck`` pin counts at the slice's
+latest ``wrck`` register. The netlists carry no pin places, so the port skew
+is left to ``make check-clock``. The whole tree's insertion (its latest clock
+pin) and skew (latest less earliest, over the top and every slice) are
+reported without a bound. These figures do not decide the session's timing
+verdict. ``make flat-clock`` runs that session alone and passes only on its
+``flat_clock: PASS`` line.
 
 To see the checks fail, run ``make flat-timing-negative``. It points
 ``flat-timing`` at a missing sign-off report, runs a session without the
@@ -155,4 +237,7 @@ slice netlist, runs one with the slice's SPEF cut after half of its nets
 with ``tests/cases/flat_tight_clock.sdc`` (600 ps of setup uncertainty, which
 must fail more endpoints than the plain session), and runs one with
 ``tests/cases/flat_late_clock.sdc`` (``clk`` 400 ps late at its source, which
-must fail the insertion bound 400 ps later).
+must move the whole tree's insertion by 400 ps and leave every clock bound as
+it was), and runs one with ``tests/cases/clock_late_slice_pin.sdc``, which
+must fail the unshared path and the pin offset of ``u_slice3`` and move both
+by about 200 ps.
