@@ -140,6 +140,7 @@ module fsr_tb;
   // report side
   ready_e ready_mode = READY_ALWAYS;
   int     ready_percent = 100;
+  int     beats_to_release = 0;
   longint beats_received = 0;
   int     trailers_received = 0;
   bit     slice_started [SLICES];
@@ -566,8 +567,11 @@ module fsr_tb;
     case (ready_mode)
       READY_ALWAYS: ready_value = 1'b1;
       READY_RANDOM: ready_value = $urandom_range(99) < ready_percent;
-      default: ready_value = 1'b0;
+      default: ready_value = beats_to_release > 0 && rpt_tvalid === 1'b1;
     endcase
+    if (ready_mode == READY_HOLD && ready_value) begin
+      beats_to_release--;
+    end
     rpt_tready <= ready_value;
     if (rst_n && reset_done && rpt_tvalid === 1'b1 && ready_value) begin
       check_beat(rpt_tdata, rpt_tlast);
@@ -1049,10 +1053,66 @@ module fsr_tb;
     end_interval();
   endtask
 
+  // Hold the report output, so that the status reads of one slice back up
+  // into its queue behind the first whose beat finds no room. The slice gets
+  // a status read and two packets of one flow, over and over, on alternate
+  // lanes. Each beat let through then frees those three entries and the top
+  // refills them, so the head of the full queue steps three slots a beat and
+  // reaches every slot in 32 beats. The wait before the first beat and the
+  // 64 repeats allow for up to 21 status beats held ahead of the stall, and
+  // the beats are 32 cycles apart to leave time for the packets and the
+  // refill.
+  task automatic step_full_queue(int slice);
+    logic [319:0] status_read;
+    logic [319:0] entries [$];
+    flow_t flows [2];
+    flow_t flow;
+    longint accepted_before;
+    status_read = config_desc(OP_READ, 64'(8'h10 + slice));
+    for (int index = 0; index < 2; index++) begin
+      flows[index] = random_flow(slice, 16'd64, 8'h20);
+      push(index, packet_desc(flows[index]));
+    end
+    wait_inputs_idle();
+
+    // queue a status read and two packets, on desc0 and desc1 in turn
+    for (int repeat_index = 0; repeat_index < 64; repeat_index++) begin
+      flow = flows[repeat_index % 2];
+      entries.push_back(status_read);
+      flow.bytes = 16'(100 + 2 * repeat_index);
+      entries.push_back(packet_desc(flow));
+      flow.bytes = 16'(101 + 2 * repeat_index);
+      entries.push_back(packet_desc(flow));
+    end
+    ready_mode = READY_HOLD;
+    beats_to_release = 0;
+    for (int index = 0; index < entries.size(); index += 2) begin
+      push_pair(entries[index], entries[index + 1]);
+    end
+
+    // let the status beats fill the report path, then check that the inputs stall
+    wait_cycles(600);
+    accepted_before = accepted_total;
+    wait_cycles(32);
+    if (accepted_total != accepted_before || queue0.size() == 0) begin
+      fail($sformatf("slice %0d: the inputs did not stall behind the held report output", slice));
+    end
+
+    // let one beat through at a time, each followed by the refill
+    for (int beat = 0; beat < 32; beat++) begin
+      beats_to_release = 1;
+      wait_cycles(32);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_inputs_idle();
+    wait_report_idle();
+    note($sformatf("slice %0d: full queue stepped through every slot", slice));
+  endtask
+
   // throughput of one slice
   task automatic run_slice_rate();
     flow_t flow;
-    cycle_limit = 40000;
+    cycle_limit = 60000;
     start_design();
     push(0, config_desc(OP_WEIGHTS, WEIGHTS_POWERS));
     wait_inputs_idle();
@@ -1106,6 +1166,14 @@ module fsr_tb;
     // end the interval right behind them, while slice 7 still lacks credits
     end_interval();
     note("drain checked");
+
+    // step the full queue of every slice in turn
+    note("every slice stalled behind the report output, its full queue stepped three slots a beat");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      step_full_queue(slice);
+    end
+    end_interval();
+    note("drain after the full queues checked");
   endtask
 
   // configuration writes and reads on both inputs
