@@ -35,7 +35,8 @@ Running the bench
    * - ``signoff run signoff/fsr_top.toml --only lock,design,bench``
      - The runs as sign-off judges them (also for ``fsr_slice.toml``)
    * - ``signoff run signoff/fsr_slice.toml --only mutants``
-     - Mutant check, about 11 minutes for the slice and 25 for the top
+     - Mutant check, about 8 minutes for the slice and 15 for the top, each
+       with ``-j 4``
    * - ``signoff run signoff/fsr_top.toml --only coverage``
      - Line and branch coverage, list in ``coverage/uncovered.txt``
 
@@ -64,7 +65,9 @@ Runs
        into slice 5, and root-beating newcomers into slice 2, each held to
        98% of its goal (1000, 500 and 500 per 1,000 cycles). Then each slice
        in turn is saturated on both lanes, and the interval ends while slice
-       7 still lacks credits.
+       7 still lacks credits. Last, each slice in turn is stalled behind the
+       held report output with both lanes at their 16 credits, and the head
+       of its full queue is stepped through all 32 slots before the drain.
      - R4
    * - ``config``
      - Register reads after reset, configuration writes beside packets in
@@ -111,6 +114,29 @@ Runs
        slice 3 in ``mbist`` holds every credit, a core reset in mid-run, and
        traffic after ``mbist``.
      - R7
+
+Full queues
+~~~~~~~~~~~
+
+A slice that serves one descriptor every two cycles keeps its queue below 32
+entries, because its credits return within about 10 cycles. To fill the
+queue, the ``slice_rate`` run stops one slice at a time with its own status
+reads. The bench holds the report output, the slice's status beats fill the
+report path, and the next status read of the slice then waits with the queue
+behind it. The slice gets a status read and two packets of one flow, over and
+over, on alternate lanes, so the top fills the queue with 16 entries of each
+lane and stalls both inputs. The run fails if the inputs still take
+descriptors after the report path has had 600 cycles to fill.
+
+The bench then lets one report beat through every 32 cycles. Each beat
+releases one status read and the two packets behind it, and the top refills
+the three entries, so the head of the full queue moves three slots a beat and
+stands once at each of the 32 slots within 32 beats. Every packet has its own
+byte count. A lane that sends past its credits, or an entry written out of
+turn, therefore loses or repeats a packet or a status read, and the replies
+or the drain that follows show it. The report path holds 13 status beats of
+one slice ahead of the stall, and the wait and the 64 groups that each slice
+gets allow for up to 21.
 
 Directed flows
 ~~~~~~~~~~~~~~
@@ -167,9 +193,12 @@ Results
 Bench time
 ~~~~~~~~~~
 
-Sign-off measures the nine runs at about 18 s in all for ``fsr_slice`` and
-21 s for ``fsr_top`` on a shared machine. The longest runs are ``tap``
-(72 us of simulated time, about 5 s) and ``mbist`` (55 us, about 4 s).
+Sign-off measures the nine runs at about 12 s in all for ``fsr_top`` and
+15 s for ``fsr_slice``, four runs at a time on a shared machine, and the
+totals move by a few seconds from one run to the next. The longest runs are
+``tap`` (76 us of simulated time) and ``mbist`` (55 us), about 3 s each. The
+full queues take ``slice_rate`` from 15,049 to 33,307 cycles, and from 0.8 s
+to 1.4 s at the top on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -178,32 +207,32 @@ Sign-off measures the nine runs at about 18 s in all for ``fsr_slice`` and
      - Seconds (slice)
      - Seconds (top)
    * - ``workload``
-     - 1.2
-     - 1.5
+     - 1.3
+     - 0.8
    * - ``slice_rate``
-     - 1.5
-     - 1.7
+     - 2.1
+     - 1.4
    * - ``config``
      - 0.6
-     - 0.8
+     - 0.5
    * - ``drain``
-     - 2.3
-     - 1.3
+     - 1.0
+     - 1.0
    * - ``reset``
      - 1.6
-     - 1.6
+     - 1.0
    * - ``tap``
-     - 4.9
-     - 6.1
+     - 3.4
+     - 3.2
    * - ``cases``
-     - 0.8
-     - 0.8
+     - 0.7
+     - 0.3
    * - ``rank``
-     - 1.8
-     - 2.6
+     - 1.9
+     - 1.2
    * - ``mbist``
-     - 3.8
-     - 4.6
+     - 3.0
+     - 2.3
 
 Mutants
 ~~~~~~~
@@ -236,10 +265,21 @@ before it.
      - nine runs
      - 28 of 30 (93.3%)
      - 18 of 20 (90%)
+   * - ``fsr_slice``
+     - nine runs, full queues in ``slice_rate``
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+   * - ``fsr_top``
+     - nine runs, full queues in ``slice_rate``
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
 
-The last ``fsr_top`` figures come from the bench before the root updates of
-way 1 in ``rank`` and the ended interval in ``mbist`` were added, which only
-add checks.
+The last two rows come from the current bench on the frozen RTL. The top's
+draw is the same as in the row before, so its gain is the two mutants that
+the full queues catch. The slice's draw has no mutant of the queue or the
+credits, and its control draw differs from the one before in a single
+mutant, caught in both runs, because the check replaces mutants that it
+proves equivalent.
 
 These survivors of the earlier runs are now caught:
 
@@ -271,9 +311,21 @@ These survivors of the earlier runs are now caught:
    * - Wrapper of slice 6 decodes 110 as WS_MBIST
      - ``tap``
      - chain length with every WIR at 011, 101 and 110
+   * - Column repeater returns a lane-1 credit of slice 6 in every cycle
+     - ``slice_rate``
+     - status replies of slice 6 while its full queue is stepped
+   * - Entry 30 of slice 4's queue also written while lane 1 is idle
+     - ``slice_rate``
+     - flow records of slice 4 in the drain after the full queues
 
-These stay open, because no test can reach them or because the test that
-would reach them does not fit the time budget:
+The last two were checked on a copy of the RTL outside the repository, with
+the RTL assertions taken out as in the mutant check. The bench before the
+full queues passes all nine runs on each copy. With them, ``slice_rate``
+fails on the first with status beats of slice 6 that no read asked for, and
+on the second with a flow record of slice 4 whose byte count differs from
+the model's. The mutant check reports both as caught by ``slice_rate``.
+
+These stay open, because no input makes them change an output:
 
 .. list-table::
    :header-rows: 1
@@ -294,23 +346,10 @@ would reach them does not fit the time budget:
      - No output changes. The extra reads return data that no compare uses,
        and the functional ports ignore the BIST read enable.
    * - top
-     - ``fsr_column``: lane-1 credit of slice 6 stuck at 1
-     - The extra credits matter only when the top offers more than 16
-       descriptors to that lane of a stalled slice. Each such offer blocks
-       the inputs until the slice resumes, so one stall covers one lane of
-       one slice, and the 16 lanes need about 40,000 cycles of ``mbist``
-       entries and exits.
-   * - top
      - ``fsr_clock_gate``: clock of queue entry 29 of slice 3 inverted
      - No output changes. The entry takes the same word on the falling
        edge before the rising edge that would have stored it, and the queue
        counts it only from that rising edge.
-   * - top
-     - ``fsr_slice_queue``: entry 30 of slice 4 written from an idle lane 1
-     - The entry is live only when the queue is full, or holds 31 entries
-       while lane 0 writes alone, with the head at entry 30. The credit
-       round trip keeps a busy queue below 32 entries, so only a stall fills
-       it, and every head position of every slice needs 32 stalls a slice.
    * - top
      - ``fsr_mbist``: table BIST enable not cleared when ``mbist`` ends
      - No output changes. The enable stays high for one cycle after
@@ -330,8 +369,8 @@ Coverage
      - 100% (656 of 656)
      - 99.4% (341 of 343)
    * - ``fsr_top``
-     - 100% (1,206 of 1,206)
-     - 99.7% (603 of 605)
+     - 100% (1,213 of 1,213)
+     - 99.7% (605 of 607)
 
 The two branches left are the saturation of the 24-bit and 40-bit counters in
 ``fsr_table``, which needs 2**24 packets of one slice in one interval, about
