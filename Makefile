@@ -31,6 +31,7 @@ help:
 	@echo "make pdn-top                top power grid from the bumps"
 	@echo "make place-top              top placement, repair and a picture"
 	@echo "make scan-top               top scan chains through the slices"
+	@echo "make trunk-top              top clock trunk and its branch buffers (TOP_CLOCK=builder skips it)"
 	@echo "make cts-top                top clock tree"
 	@echo "make route-top              top global and detailed route, timing ECO, final database"
 	@echo "make gds-top                top GDS with the slice merged"

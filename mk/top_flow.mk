@@ -95,15 +95,34 @@ $(TOP_RESULTS)/3_scan.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SLICE_LIBS) \
 	$(call top_back_run,scan)
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
-# Clock trees against the slices' insertion delay, constraints read again, repair at SS and FF
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_scan.odb $(TOP_SLICE_LIBS) \
-    $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/stage_report.tcl tools/pnr_top_cts.tcl $(TOP_BACK_COMMON))
+# Clock structure: the trunk of fixed buffers with its branches (trunk), or the builder's tree from
+# the clk pin alone (builder), which is the layout of run top_signoff_4
+TOP_CLOCK ?= trunk
+TOP_CLOCK_MODE := $(shell mkdir -p $(STAMP_DIR) && echo $(TOP_CLOCK) > $(STAMP_DIR)/top_clock_mode.new && \
+  (cmp -s $(STAMP_DIR)/top_clock_mode.new $(STAMP_DIR)/top_clock_mode.txt || cp $(STAMP_DIR)/top_clock_mode.new $(STAMP_DIR)/top_clock_mode.txt); \
+  echo $(STAMP_DIR)/top_clock_mode.txt)
+TOP_BACK_ENV += TOP_CLOCK=$(TOP_CLOCK)
+TOP_CLOCK_FILES := flow/top/settings_clock.tcl flow/top/clock_cells.tcl $(TOP_CLOCK_MODE)
+TOP_CTS_INPUT := $(if $(filter trunk,$(TOP_CLOCK)),$(TOP_RESULTS)/3_trunk.odb,$(TOP_RESULTS)/3_scan.odb)
+
+# Trunk from the clk pin up the central channel and along the spine, and the branch buffers
+.PHONY: trunk-top
+trunk-top: $(TOP_RESULTS)/3_trunk.odb
+$(TOP_RESULTS)/3_trunk.odb: $(TOP_RESULTS)/3_scan.odb \
+    $(call content_stamp,top_trunk,flow/top/clock_trunk.tcl $(TOP_CLOCK_FILES) $(TOP_BACK_COMMON))
+	$(call top_back_run,clock_trunk)
+
+# Clock trees: leaf trees below the trunk and the branch balance, or the builder's tree from the pin;
+# constraints read again, repair at SS and FF
+$(TOP_RESULTS)/4_cts.odb: $(TOP_CTS_INPUT) $(TOP_SLICE_LIBS) \
+    $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/stage_report.tcl flow/top/clock_leaves.tcl flow/top/clock_balance.tcl \
+      tools/pnr_top_cts.tcl tools/pnr_top_leaves.tcl $(TOP_CLOCK_FILES) $(TOP_BACK_COMMON))
 	$(call top_back_run,cts)
 route-top: $(TOP_RESULTS)/6_final.odb
 
 # Global route and repair on its wires, stopping on any overflow
 $(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SLICE_LIBS) \
-    $(call content_stamp,top_global_route,flow/top/global_route.tcl flow/top/stage_report.tcl tools/pnr_clock_routes.tcl $(TOP_BACK_COMMON))
+    $(call content_stamp,top_global_route,flow/top/global_route.tcl flow/top/stage_report.tcl tools/pnr_clock_routes.tcl $(TOP_CLOCK_FILES) $(TOP_BACK_COMMON))
 	$(call top_back_run,global_route)
 
 # Fill and detailed route
@@ -113,7 +132,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_global_route.odb \
 
 # Timing ECO on the routed layout: clock trees evened out, repair on extracted wires, changes routed
 $(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_LIBS) \
-    $(call content_stamp,top_eco,flow/top/eco.tcl tools/pnr_routed_tree.tcl tools/pnr_routed_repair.tcl $(TOP_BACK_COMMON))
+    $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/clock_trim.tcl tools/pnr_routed_tree.tcl tools/pnr_routed_repair.tcl $(TOP_CLOCK_FILES) $(TOP_BACK_COMMON))
 	$(call top_back_run,eco)
 
 # Final database, DEF, netlist and extracted timing

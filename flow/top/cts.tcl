@@ -5,8 +5,14 @@ source $::env(FLOW_DIR)/settings_back_end.tcl
 set corners $repair_corners
 source $::env(FLOW_DIR)/corners.tcl
 
-# Read the scan placement and its constraints
-read_db $::env(RESULTS_DIR)/3_scan.odb
+# Read the trunk, or the scan placement for the tree built from clk alone
+set clock_structure $::env(TOP_CLOCK)
+if {$clock_structure eq "trunk"} {
+  source $::env(FLOW_DIR)/settings_clock.tcl
+  read_db $::env(RESULTS_DIR)/3_trunk.odb
+} else {
+  read_db $::env(RESULTS_DIR)/3_scan.odb
+}
 
 # Apply the router's own settings of repair
 run_hook pnr_noise
@@ -20,10 +26,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -outputs
 detailed_placement
 
-# Build the trees of clk and tck
+# Build the leaf trees below the trunk and balance the branches
+if {$clock_structure eq "trunk"} {
+  source $::env(FLOW_DIR)/clock_leaves.tcl
+  if {![run_hook pnr_top_leaves]} {
+    foreach nets [list $gate_nets $leaf_nets] {
+      clock_tree_synthesis -clk_nets $nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+        -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+    }
+  }
+  source $::env(FLOW_DIR)/tree_constraints.tcl
+  set balance_estimate placement
+  source $::env(FLOW_DIR)/clock_balance.tcl
+}
+
+# Build the trees of clk and tck from their pins
 # The slice clock pins are sinks with the insertion delay of their Liberty, so the top's registers
 # are clocked about as late as the registers inside the slices.
-if {![run_hook pnr_top_cts]} {
+if {$clock_structure ne "trunk" && ![run_hook pnr_top_cts]} {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 }
@@ -41,7 +61,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair slew and load, then setup and hold at both corners
-repair_clock_nets
+if {$clock_structure ne "trunk"} {
+  repair_clock_nets
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 with_hold_cells {

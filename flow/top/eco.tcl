@@ -32,6 +32,12 @@ remove_fillers
 extract_parasitics -ext_model_file $rc_rules
 source $::env(FLOW_DIR)/tree_constraints.tcl
 
+# Trim the trunk's branches on the extracted wires
+if {$::env(TOP_CLOCK) eq "trunk"} {
+  source $::env(FLOW_DIR)/settings_clock.tcl
+  source $::env(FLOW_DIR)/clock_trim.tcl
+}
+
 # Even out the routed clock trees
 if {![run_hook pnr_routed_tree]} {
   puts "eco: no routed tree evening without the router's own command"
