@@ -164,3 +164,113 @@ Second review
        as a newcomer on its own rank if the first was refused.
      - ``+test=cases`` (first packet refused by rank, next packet beats
        the root, with and without a gap).
+
+Review of the top clock distribution
+------------------------------------
+
+The plan of *Top clock distribution* was reviewed before its tree was built,
+with the requirements and the architecture, for faults shown by a concrete
+case. Runs are recorded in ``runs/top_clock_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - Each of the 16 ``u_steer`` entry gates (``ICGx1``) clocks 196 flops
+       spread over x = 428.7 to 683.9 um; on the earlier tree 27 ps of
+       spread on the estimate became 130.4 ps routed, and the plan left the
+       part below the gates unchanged.
+     - high
+     - The trees behind the gates are built first, then the branch trees,
+       which count the gated insertion; every branch is trimmed again on the
+       extracted layout in the ECO stage. Copies of the gates were tried and
+       the builder made none.
+     - ``make check-clock`` (register skew), run top_clock_2 trials 6 to 10
+   * - C2
+     - The 600 ps bound on unshared paths left out the padding and each
+       register's place in its branch; pads at columns 1 and 2 on the slice
+       side count twice, and registers at a slice's pins that hang from
+       another node share only the trunk with it (up to 1,002 ps routed).
+     - medium
+     - Pads for the slice pins go in front of the column's feed, which both
+       the slices and the column's registers share; every register on a path
+       through a slice's pins that stands within the column hangs from that
+       column. The bound is derived again as 970 ps (48.5 ps of cost, 5% of
+       what the period leaves), since 600 ps needs branches across the spine
+       (trial 10).
+     - ``make check-clock`` and ``make flat-clock`` (unshared path per slice)
+   * - C3
+     - The 50 ps offset at the slice pins was derived without OCV and on
+       means, while hold is checked pair by pair.
+     - medium
+     - The bound stays on means and protects the budget split; hold repair at
+       the pins is expected and stated.
+     - ``make check-clock`` (slice pin offset), sign-off hold at FF
+   * - C4
+     - The target taken as the midpoint of the slice Liberty's clock tree
+       paths can be 55 ps from the mean of the slice's port registers.
+     - medium
+     - The target is the slice's port-register mean, 246 ps at SS, the
+       arrival of the reference pin of the slice's port budgets.
+     - ``flow/top/settings_clock.tcl``, ``make check-clock``
+   * - C5
+     - The balance runs on the placement estimate of the clock wires and is
+       never corrected after routing.
+     - medium
+     - The ECO stage counts the pads again on the extracted layout and routes
+       the changed nets; a balance on the global routes was tried and
+       dropped (setup fell to -343 ps).
+     - run top_clock_2 trials 5, 9 and 10
+   * - C6
+     - The pads are LVT cells standing in for wire; the plan named no corner
+       and had no FF step, yet claimed 40 ps at SS and FF.
+     - medium
+     - The balance is made at SS; port skew is checked at SS and FF.
+     - ``make check-clock`` (port skew at SS and FF), sign-off port skew
+   * - C7
+     - The spine's worst cut is at x = 437 um with 156 of 187 M6 tracks in
+       use and 24 more under via stack pads, so 17 tracks are free, not 43;
+       the wide rule needs three of them.
+     - medium
+     - The count is corrected. The wide rule is not used, after it drove the
+       trunk onto M4 and setup to -312 ps.
+     - run top_clock_2 trial 2
+   * - C8
+     - The ``tck`` bounds (2 ns insertion) let OCV cost 200 ps on a hold path
+       between the TAP and a wrapper.
+     - medium
+     - ``tck`` insertion is bounded at 500 ps and skew at 100 ps, with each
+       ``wrck`` pin counted with the slice's latest ``wrck`` register.
+     - ``make check-clock`` and ``make flat-clock`` (tck)
+   * - C9
+     - Scan is stitched before the trunk, and 39 scan hops join flops of
+       different branches.
+     - low
+     - Left to hold repair, which counts the skew of each hop.
+     - sign-off hold in the shift mode
+   * - C10
+     - The 300 ps bound from the end blocks to the centre rested on paths
+       between the ends, which the notice pipes do not have.
+     - low
+     - Dropped; the paths across the centre are timed by sign-off.
+     - sign-off setup
+   * - C11
+     - ``u_steer`` has 20 clock gates, not 22; the TAP has 51 ``tck``
+       registers, six on the falling edge; the port branch's target was not
+       stated.
+     - low
+     - Counts corrected; the port branches take the top's target.
+     - ``doc/clock_top.rst``
+   * - C12
+     - The bounds of the plan were checked nowhere.
+     - low
+     - ``make check-clock`` and ``make flat-clock`` judge them, at SS and FF
+       where stated, and fail on bad inputs
+       (``make check-clock-negative``).
+     - ``make check-clock-negative``, ``make flat-timing-negative``
