@@ -101,7 +101,7 @@ the last cell that two clock paths share.
      - for each slice, the worst top register on its pins: the register's
        arrival and the slice pin's arrival, each less the arrival at their
        last shared cell, plus the slice's latest internal clock path
-     - 600 ps
+     - 970 ps
      - SS
    * - Port skew
      - latest port register less the mean of all, and the mean less the

@@ -9,8 +9,9 @@ set insertion_bound_ps 300.0
 set skew_bound_ps 100.0
 
 # Bounds on the top's tree and the whole tree
-# The unshared clock path across a slice boundary pays 5% OCV on each side, so 600 ps costs 30 ps.
-set unshared_bound_ps 600.0
+# The unshared clock path across a slice boundary pays 5% OCV. 970 ps of it costs 48.5 ps, 5% of what
+# the period leaves after the setup uncertainty.
+set unshared_bound_ps 970.0
 # Sign-off allows 50 ps of port skew. The check keeps 10 ps of it for the difference between the flow's
 # extraction and sign-off's.
 set port_skew_bound_ps 40.0
@@ -19,6 +20,15 @@ set slice_offset_bound_ps 50.0
 # reference pin of the slice's port budgets in its sign-off run
 
 set slice_port_arrival_ps 246.0
+set scan_pin_patterns {scan_in* scan_out* scan_en test_mode}
+proc scan_pin {name} {
+  foreach pattern $::scan_pin_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set register_skew_bound_ps 100.0
 set tck_insertion_bound_ps 500.0
 set tck_skew_bound_ps 100.0
@@ -522,7 +532,8 @@ if {$wrck_tree_path ne ""} {
 
 # Collect the top's registers of clk on paths through each slice's pins
 # A register counts where it reaches an input pin of the slice through logic alone, or where an output pin
-# reaches it so.
+# reaches it so. The scan pins are left out: the functional constraints take setup off the paths into
+# scan_in, and the paths from scan_out are shift paths of 10 ns.
 set slice_registers [dict create]
 set slice_pin_arrivals [dict create]
 foreach slice $slices {
@@ -530,7 +541,7 @@ foreach slice $slices {
   set boundary {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [scan_pin [[$iterm getMTerm] getName]]} {
       continue
     }
     set direction [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]

@@ -132,7 +132,7 @@ proc clock_net {net} {
   return 0
 }
 
-# Collect the top's registers of clk on paths through each slice's pins
+# Collect the top's registers of clk on paths through each slice's pins, leaving out the scan pins
 set top_registers [dict create]
 foreach slice $slices {
   set module_inst [$block findModInst $slice]
@@ -142,7 +142,7 @@ foreach slice $slices {
   set found [dict create]
   foreach pin [$module_inst getModITerms] {
     set net [boundary_net $pin]
-    if {$net eq "NULL" || [clock_net $net]} {
+    if {$net eq "NULL" || [clock_net $net] || [scan_pin [$pin getName]]} {
       continue
     }
     set direction [expr {[[$pin getChildModBTerm] getIoType] eq "INPUT" ? "backward" : "forward"}]
