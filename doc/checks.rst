@@ -39,9 +39,12 @@ to ``build/checks/``.
    * - ``make check-clock``
      - the slice's CTS database, and the top's routed database with its
        SPEF once it exists
-     - insertion delay at most 300 ps, skew at most 100 ps, at SS
-     - a clock is out of bounds or has no arrivals, or the top's SPEF is
-       missing
+     - the slice: insertion delay at most 300 ps, skew at most 100 ps, at
+       SS; the top: the bounds of *Top clock distribution* (unshared clock
+       path across the slice pins, port skew at SS and FF, slice pin
+       offset, register skew, ``tck``)
+     - a figure is out of bounds or cannot be measured, or the top's SPEF
+       is missing
 
 IR sum
 ------
