@@ -31,3 +31,6 @@ set pad_routed_delay 21
 # from the clk pin had. The leaf trees of two branches meet only at their node, and the trunk's
 # variation between corners reaches the hold checks between them.
 set eco_hold_margin 11
+
+# Hold margin of the data inputs beyond the ECO's own, for the reference pin that sign-off picks
+set input_hold_margin 15

@@ -34,3 +34,11 @@ unset_path_exceptions -to [get_ports scan_out*]
 set on_clk [at_mean_arrival clk]
 set_output_delay {*}$on_clk -max -500 [get_ports scan_out*]
 set_output_delay {*}$on_clk -min -500 [get_ports scan_out*]
+
+# Repair hold from the data inputs against a reference pin that much earlier, where a stage asks it
+# Sign-off picks the reference pin of each corner on its own extraction. On the trunk's first layout
+# its pin at FF came 10.1 ps later than the flow's, and desc1_data[118] missed hold by 1.7 ps
+# (run top_signoff_5), with the flow's own figure at +12.6 ps.
+if {[info exists ::input_hold_margin] && [info exists ::repair_input_hold] && $::repair_input_hold} {
+  set_input_delay {*}$on_clk -min [expr {-$::input_hold_margin}] [get_ports $deferred_hold_inputs]
+}
