@@ -1,7 +1,7 @@
 Slice floorplan
 ===============
 
-The slice (``fsr_slice``) is a 212.544 um by 144.224 um block with every
+The slice (``fsr_slice``) is a 212.112 um by 144.224 um block with every
 signal pin on its top edge, which faces the spine of the top. The four flow
 table banks stand on the bottom edge, one way pair at each end, and the six
 heap banks form a column in the middle, with level 8 on the bottom edge and
@@ -41,7 +41,7 @@ standard cells and macros, with a 3:2 outline.
      - 209.952 x 139.860 um
      - width to 0.432 um, height to 518 rows of 0.27 um
    * - Die
-     - 212.544 x 144.224 um
+     - 212.112 x 144.224 um
      - margins of 1.296 um left and right, 2.16 um below, at least 2.16 um above
 
 The core width is a multiple of 0.432 um, which is a whole number of sites

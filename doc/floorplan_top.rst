@@ -128,8 +128,10 @@ Power grid
 
 VDD and VSS bumps alternate at 50 um in a checkerboard that is centred on the
 die, with every 16 um pad inside it: 19 columns by 6 rows, 57 bumps of each
-net. Within a bump column the M9 VDD straps run 2.5 um left of the bump
-centres and the VSS straps 2.5 um right of them, each net every 10 um. So the
+net. Within a bump column the M9 VDD straps run 2.284 um left of the bump
+centres and the VSS straps 2.716 um right of them, each net every 10 um (the
+grid's offsets count from the core's corner, 0.216 um by 0.27 um inside the
+die, so the intended 2.5 um lands 0.216 um to the left). So the
 pad of either net covers two straps of its own net. A pad feeds each of them
 over its whole height, so the feed points of the top's IR check are five
 points on each of those straps, 3.5 um apart within the pad: 570 for each
@@ -154,8 +156,9 @@ net (``scripts/bumps.tcl`` writes them to ``flow/top/bumps.toml``).
      - 2.7
      - top's rows, stopping short of the slices
    * - M7
-     - VDD and VSS strap pairs, 0.32 um apart, an odd number of pairs
-       centred on the slice's M6 straps
+     - VDD and VSS strap pairs, 0.32 um apart, on the slice's M6 straps, 44
+       pairs a slice repeated to its edge (the last lands on no slice strap
+       and joins M8 only)
      - 0.288
      - 4.8
      - over the slices only
@@ -337,7 +340,8 @@ Running the flow
    * - ``make floorplan-top``
      - ``results/1_floorplan.odb`` and ``.def``
    * - ``make bumps``
-     - rewrites ``flow/top/bumps.toml`` from the floorplan's die
+     - rewrites ``flow/top/bumps.toml`` and the bump assignment
+       ``flow/top/bumps.csv`` from the floorplan's die
    * - ``make pdn-top``
      - ``results/2_pdn.odb``, ``.def`` and ``slice_landing.toml``
    * - ``make place-top``
