@@ -149,9 +149,11 @@ The logs are ``check-clock-slice.log``, ``check-clock-top-ss.log`` and
 To see the check fail, run ``make check-clock-negative``. It runs the top as
 constrained at SS and FF, then these cases, each of which must fail:
 
-* ``tests/cases/clock_late_port_registers.sdc`` sets 60 ps on the clock wires
-  of the left end's port registers, which must fail the port skew at SS and
-  FF and the register skew.
+* ``tests/cases/clock_late_port_registers.sdc`` sets 100 ps on the clock
+  wires of the left end's port registers, which must fail the port skew at
+  SS and FF and the register skew. (60 ps served on the tree from the
+  ``clk`` pin; on the trunk the left port registers are 509 of the 832, so
+  60 ps moves their side only 23 ps from the mean.)
 * ``tests/cases/clock_late_slice_pin.sdc`` sets 200 ps on the wire into
   ``u_slice3/clk``, which must fail that slice's unshared path and pin offset
   and move both by about 200 ps.

@@ -135,7 +135,7 @@ check-clock-top:
 check-clock-top-ss check-clock-top-ff: check-clock-top-%:
 	$(call check_in_router,check-clock-top-$*,scripts/check_clock.tcl,$(call clock_top_env,$*,constraints/fsr_top_func.sdc))
 
-# Run the top's check as constrained, then on cases that must fail: the left end's port registers 60 ps late
+# Run the top's check as constrained, then on cases that must fail: the left end's port registers 100 ps late
 # (port skew at SS and FF, register skew), u_slice3's clk pin 200 ps late (unshared path and pin offset there),
 # tck 100 ps late with u_slice5's wrck pin 150 ps later still (tck insertion and skew), and a slice Liberty
 # view whose clock tree paths are taken away (unmeasured).
@@ -149,7 +149,7 @@ check-clock-negative:
 	@echo "check-clock-negative: the top as constrained, at SS and FF"
 	@$(call clock_case,plain_ss,ss,constraints/fsr_top_func.sdc)
 	@$(call clock_case,plain_ff,ff,constraints/fsr_top_func.sdc)
-	@echo "check-clock-negative: left port registers 60 ps late, which must fail port skew and register skew"
+	@echo "check-clock-negative: left port registers 100 ps late, which must fail port skew and register skew"
 	@$(call clock_case,ports_ss,ss,tests/cases/clock_late_port_registers.sdc)
 	@$(call clock_case,ports_ff,ff,tests/cases/clock_late_port_registers.sdc)
 	@echo "check-clock-negative: u_slice3 clk pin 200 ps late, which must fail its unshared path and pin offset"

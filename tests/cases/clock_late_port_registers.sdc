@@ -17,11 +17,11 @@ foreach pin $register_pins {
   }
 }
 
-# Give the wire to each of their clock pins 60 ps
+# Give the wire to each of their clock pins 100 ps
 # A clock latency on a register pin is dropped once the clock is propagated, so the wire's delay is set
 # instead. It takes the place of the routed delay of a few ps.
 foreach clock_pin [dict values $clock_pins] {
   set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-  set_assigned_delay -net -from $driver -to $clock_pin 60
+  set_assigned_delay -net -from $driver -to $clock_pin 100
 }
-puts "clock_late_port_registers: 60 ps on the clock wires of [dict size $clock_pins] left port registers"
+puts "clock_late_port_registers: 100 ps on the clock wires of [dict size $clock_pins] left port registers"
