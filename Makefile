@@ -18,6 +18,7 @@ help:
 	@echo "make bench TEST=NAME        one run of the top-level testbench (bench-all: every run, bench-sim: four-state)"
 	@echo "make synth                  synthesis of both levels (synth-slice, synth-top)"
 	@echo "make equiv-slice            equivalence of the synthesized slice with its RTL"
+	@echo "make size-units             cells and flops of both levels by unit, from a synthesis that keeps modules"
 	@echo
 	@echo "make floorplan-slice        slice outline, macros, grid, M6 reservation, pins and scan flops"
 	@echo "make place-slice            slice placement and scan stitch"
@@ -28,6 +29,7 @@ help:
 	@echo "make signoff-slice          slice whole sign-off run"
 	@echo
 	@echo "make floorplan-top          top die, slices around the spine, rows, taps and pins"
+	@echo "make bumps                  bump assignment of the top (flow/top/bumps.csv) from the floorplan"
 	@echo "make pdn-top                top power grid from the bumps"
 	@echo "make place-top              top placement, repair and a picture"
 	@echo "make scan-top               top scan chains through the slices"
