@@ -14,6 +14,7 @@ help:
 	@echo "make test                   unit benches of the heap, the rank unit and the top"
 	@echo "make ci                     the test command: unit benches, function checks, slice placement, equivalence, early sign-off"
 	@echo "make signoff                every level from synthesis to GDS, both whole sign-off runs and the project's checks"
+	@echo "make signoff RELEASE=1      the same with --release passed to both sign-off runs"
 	@echo
 	@echo "make bench TEST=NAME        one run of the top-level testbench (bench-all: every run, bench-sim: four-state)"
 	@echo "make synth                  synthesis of both levels (synth-slice, synth-top)"

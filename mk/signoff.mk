@@ -5,8 +5,9 @@ SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
 # Pass the thread counts to every step, since the layouts depend on them.
 # The sign-off runs are never recorded here, so their record check compares them with runs/signoff.csv.
 # Steps call make by name, not $(MAKE), so that make -n signoff lists them and runs none.
+# RELEASE=1 passes --release to both sign-off runs: the release bars, with nothing left open.
 SIGNOFF_STEP_MAKE = make --no-print-directory THREADS=$(THREADS) TOP_FLOW_THREADS=$(TOP_FLOW_THREADS) \
-  SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS=
+  SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS=$(if $(filter 1,$(RELEASE)),--release)
 
 # $(call signoff_step,TARGET,KEY) runs one target into its log and prints its verdict.
 # KEY is the pending key that can list its miss: NAME:* for a level's sign-off run, whose rows
@@ -17,6 +18,7 @@ signoff_step = scripts/signoff_steps.sh step $(SIGNOFF_ALL_DIR) $(1) '$(or $(2),
 signoff:
 	@rm -rf $(SIGNOFF_ALL_DIR)
 	@mkdir -p $(SIGNOFF_ALL_DIR)
+	@echo "signoff: commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git status --porcelain 2>/dev/null | grep -q . && echo ', with uncommitted changes'), threads $(THREADS)/$(TOP_FLOW_THREADS)/$(SIGNOFF_THREADS)$(if $(filter 1,$(RELEASE)),; release run)"
 	@$(call signoff_step,synth)
 	@$(call signoff_step,floorplan-slice)
 	@$(call signoff_step,place-slice)
