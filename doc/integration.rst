@@ -476,25 +476,10 @@ views that the slice flow hands over.
 Views
 ~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Made by
-     - Use
-   * - ``fsr_slice.lef``
-     - ``make views-slice``
-     - Abstract: outline, pins on M5, M6 supply straps and obstructions
-   * - ``fsr_slice_{ss,tt,ff}.lib``
-     - ``make views-slice``
-     - Timing model for each corner, each written in a session of its own
-       from an SDC without a driving cell on the clock
-   * - ``fsr_slice.gds``
-     - ``make gds-slice``
-     - Layout, merged into the top's GDS
-   * - ``fsr_slice.v``, ``fsr_slice_*.spef``
-     - ``make route-slice``
-     - Final netlist and parasitics for flat timing
+The top's flow reads the slice's abstract and timing models from ``make
+views-slice``, its GDS from ``make gds-slice`` and its final netlist and
+parasitics from ``make route-slice``. The files handed over, how each is made
+and their limits are listed once, under Hand-off views below.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
