@@ -163,3 +163,40 @@ without the slices.
      - 0
      - 44,178
      - ``top_clock_1.rst``, ``top_signoff_4.rst``
+   * - Clock trunk along the spine, branches by column, port and end block
+       (trial 13), data inputs' hold repaired 15 ps beyond the margin
+     - whole sign-off
+     - +29.7 ps (+48.0 ps by sign-off)
+     - 0
+     - +11.5 ps (FF; +10.6 ps by sign-off)
+     - not counted
+     - 0
+     - 43,951
+     - ``top_clock_2.rst``, ``top_signoff_5.rst``, ``signoff_all_1.rst``
+
+The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
+1.7 ps input hold miss before the fix named in its row.
+
+Whole runs
+----------
+
+Each row is one ``make signoff`` from a fresh clone with an empty build
+folder, at eight threads for every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Slice sign-off
+     - Top sign-off
+     - Project checks
+     - Verdict
+     - Record
+   * - First clean run
+     - ``e66c2bd``
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on ``record`` (setup moved by the trunk, not recorded)
+     - all pass
+     - FAIL
+     - ``signoff_all_1.rst``
