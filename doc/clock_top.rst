@@ -192,6 +192,14 @@ at 682 ps on the estimate and 886 ps at global route, and setup fell to
 *Port skew.* The specification limits the skew at the port registers to
 50 ps. The tree is held to 40 ps at SS and at FF, so that 10 ps stay in hand
 for the difference between the flow's extraction and sign-off's.
+That allowance proved too small. On the layout of the clean ``make signoff``
+(``runs/signoff_all_1.rst``), ``make check-clock`` reads 8.7 ps at SS and
+8.6 ps at FF over the same 829 port registers, while sign-off reads 25.8 ps
+at SS, 32.1 ps at TT and 33.1 ps at FF, each at ``u_ingress1.ready_q``
+against a mean 32 ps (SS) and 33 ps (FF) below the check's. Sign-off's figure
+is the one judged; it meets the 40 ps aim with 16.9 ps of margin to the limit
+at FF. The cause of the difference between the two means was not traced,
+so the check's port skew stands in for sign-off's only as a coarse guard.
 
 *Slice pins.* The slice budgets split each boundary cycle into 600 ps for the
 top and 400 ps for the slice, each counted from the mean clock arrival at the
