@@ -200,3 +200,10 @@ folder, at eight threads for every step.
      - all pass
      - FAIL
      - ``signoff_all_1.rst``
+   * - Release 1.0, ``RELEASE=1`` (``--release`` to both runs)
+     - ``8eb9cc9``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass
+     - PASS
+     - ``signoff_all_2.rst``
