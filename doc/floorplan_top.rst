@@ -197,7 +197,7 @@ sum of the top's drop at a slice and the slice's own drop may take 3.0% at
 puts each slice's current, from the slice's own power run (56.95 mW), on its
 M6 straps at its centre. M8 and M9 take 0.4 ohm per square, the value that
 sign-off uses. The figures below are those of the top's whole sign-off run
-(``runs/top_signoff_4.rst``) and of ``make check-ir``.
+(``runs/signoff_all_2.rst``) and of ``make check-ir``.
 
 .. list-table::
    :header-rows: 1

@@ -172,7 +172,7 @@ square on the strap under it.
 
 So two of every five M9 straps of a net are fed by a bump, every 100 um along
 the strap, and the other three take their current from M8. On the full-churn
-workload at 1.25 times its power, 477.4 mW x 1.25 at 0.70 V, a bump carries
+workload at 1.25 times its power, 478.4 mW x 1.25 at 0.70 V, a bump carries
 15.0 mA on average.
 
 When the die changes, run ``make bumps`` and commit both generated files. The
@@ -216,7 +216,7 @@ of the other.
 
 .. figure:: images/ir_top_VDD.png
 
-   Static drop of the top's VDD at 1.25 times peak power (``top_signoff_4``),
+   Static drop of the top's VDD at 1.25 times peak power (``signoff_all_2``),
    the run's map at 1.0 times scaled by 1.25. Each slice's current enters at
    its centre, as sign-off places it. Dots are the feed points under the VDD
    pads.
@@ -228,7 +228,7 @@ of the other.
 .. figure:: images/ir_slice_VDD.png
 
    Static drop of the slice's VDD at 1.25 times peak power
-   (``slice_signoff_5``), fed at its landings (dots). Each SRAM draws its
+   (``signoff_all_2``), fed at its landings (dots). Each SRAM draws its
    current at one pin (circles).
 
 .. figure:: images/ir_slice_VSS.png
