@@ -170,7 +170,13 @@ Review of the top clock distribution
 
 The plan of *Top clock distribution* was reviewed before its tree was built,
 with the requirements and the architecture, for faults shown by a concrete
-case. Runs are recorded in ``runs/top_clock_2.rst``.
+case. Runs are recorded in ``runs/top_clock_2.rst``. Every check named in
+the last column ran again, and passed, in the release run of ``make
+signoff`` (``runs/signoff_all_2.rst``): ``make check-clock``, ``make
+flat-clock`` and the top's sign-off with its port skew, hold in every mode
+and setup. The negative cases (``make check-clock-negative``, ``make
+flat-timing-negative``) are not part of that run; their last runs are those
+recorded in ``doc/checks.rst``.
 
 .. list-table::
    :header-rows: 1

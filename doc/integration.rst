@@ -6,11 +6,10 @@ eight copies of the hardened slice ``fsr_slice``. You place, power, clock and
 test the top alone. The notes on the slice further down serve the top's own
 flow and anyone who rebuilds it.
 
-The figures come from the two whole sign-off runs, *Top whole sign-off run on
-the evened clock tree* (``runs/top_signoff_4.rst``, results in
-``build/signoff/fsr_top_full/``) and *Slice without supply vias beside the
-SRAM signal pins* (``runs/slice_signoff_5.rst``,
-``build/signoff/fsr_slice_full/``), and from the files named with them. Every
+The figures come from the two whole sign-off runs of the release run of
+``make signoff`` (``runs/signoff_all_2.rst``, results in
+``build/signoff/fsr_top_full/`` and ``build/signoff/fsr_slice_full/``), and
+from the files named with them. Every
 figure that passes through an SRAM rests on the macros' typical-only views
 and is an estimate.
 
@@ -128,46 +127,50 @@ chose these references:
      - Port skew (limit)
    * - ``clk``
      - SS
-     - 616.8 ps
-     - ``u_report.g_buffer[4].entry[13]/CLK``
-     - 46.7 ps (50 ps)
+     - 540.7 ps
+     - ``g_column[3].u_column.slice_lane1_data[21]/CLK``
+     - 25.8 ps (50 ps)
    * - ``clk``
      - TT
-     - 468.1 ps
-     - ``u_report.g_buffer[0].entry[9]/CLK``
-     - 34.5 ps (50 ps)
+     - 416.8 ps
+     - ``g_column[2].u_column.slice_lane1_data[75]/CLK``
+     - 32.1 ps (50 ps)
    * - ``clk``
      - FF
-     - 383.2 ps
-     - ``u_report.g_buffer[4].entry[29]/CLK``
-     - 28.5 ps (50 ps)
+     - 346.2 ps
+     - ``g_column[2].u_column.chain_valid_out/CLK``
+     - 33.1 ps (50 ps)
    * - ``tck``
      - SS
-     - 395.5 ps
-     - ``u_tap.idcode_shift[1]/CLK``
-     - 1.0 ps (2,000 ps)
+     - 379.9 ps
+     - ``u_tap.idcode_shift[3]/CLK``
+     - 3.1 ps (2,000 ps)
    * - ``tck``
      - FF
-     - 251.4 ps
-     - ``u_tap.idcode_shift[0]/CLK``
-     - 12.8 ps (2,000 ps)
+     - 234.1 ps
+     - ``u_tap.bypass/CLK``
+     - 5.9 ps (2,000 ps)
 
-The block's ports thus behave like registers clocked 616.8 ps after the
+The block's ports thus behave like registers clocked 540.7 ps after the
 ``clk`` pin at SS. Balance the chip's clock so that the registers outside
 get their clock at that time, or count the difference into the budget. The
 829 port registers of ``clk`` (859 in ``shift``, with the scan ports) lie
-within 46.7 ps of the mean at SS, 3.3 ps inside the limit. The earliest
-is ``u_ingress0.input_data[210]`` at 570 ps.
+within 25.8 ps of the mean at SS and 33.1 ps at FF, 16.9 ps inside the limit
+at worst. The latest is ``u_ingress1.ready_q`` (``desc1_ready``), 566.5 ps
+at SS. The reference register need not be a port register: the constraints
+take the register of the top whose clock lies nearest the mean, which on the
+clock trunk is a register at a slice's pins.
 
 Every input, the clocks included, is timed as driven by a
 ``BUFx4_ASAP7_75t_L``, and every output into a load of 10 fF. A weaker
 driver or a larger load in the chip takes its delay out of the budget.
 
-With these budgets the sign-off run leaves, at SS, +23.1 ps on the worst
-input path (``desc0_valid`` to the clock gate of ``u_ingress0``, also the
-worst path of the block), +169.6 ps on the worst output (``desc1_ready``)
-and +96.7 ps of output hold (``rpt_tdata[134]``, +48.2 ps at FF). In
-``shift``, ``scan_out[30]`` keeps +270.2 ps.
+With these budgets the sign-off run leaves, at SS, +48.0 ps on the worst
+input path (``rpt_tready`` to ``u_report.reply_count[2]``, also the worst
+path of the block), +290.1 ps on the worst output (``desc0_ready``) and
++114.7 ps of output hold (``rpt_tdata[27]``, +73.0 ps at FF on
+``rpt_tdata[29]``). The worst input hold is +10.8 ps at FF
+(``desc1_data[32]``). In ``shift``, ``scan_out[29]`` keeps +274.5 ps.
 
 Clocks, modes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,7 +317,7 @@ at once as follows:
 The bench runs this procedure (``+test=tap`` and ``+test=mbist``), and
 sign-off runs the same bench on the synthesized and the final netlists of
 the top with the slices in place (18 of 18 gate-level runs pass in
-``runs/top_signoff_4.rst``).
+``runs/signoff_all_2.rst``).
 
 In ``shift`` the top has 32 scan chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain i runs through 378 or 379 of the top's flops and a
@@ -410,10 +413,10 @@ estimates.
      - 43.4
    * - Of one slice: standard cells, of which 3.95 mW clock
      - 13.5
-   * - Top's own cells, of which 4.35 mW clock
-     - 21.8
+   * - Top's own cells, of which 5.28 mW clock
+     - 22.8
    * - Die
-     - 477.4
+     - 478.4
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the macros' share rests on their typical-only views.
@@ -461,10 +464,10 @@ Limits of the figures
   no device was extracted, and the top traced the slices to their pins only.
 - The top's sign-off times each slice through its Liberty view. Paths across
   the slice pins are timed by ``make flat-timing``, which passes in every
-  mode and corner (+23.2 ps setup at SS, +5.8 ps hold at FF).
-- The clock tree of the top and the whole tree from ``clk`` through the
-  slices have no derived bound yet (``signoff/pending``, ``top_clock``), so
-  the design is not signed off as a whole.
+  mode and corner (+46.7 ps setup at SS, +5.8 ps hold at FF).
+- The project's clock check reads the port skew 17 to 27 ps lower than
+  sign-off does (see *Top clock distribution*); the figures above are
+  sign-off's.
 
 Slice
 -----

@@ -432,9 +432,8 @@ Whole design
 ~~~~~~~~~~~~
 
 The placed counts are those of the routed layouts judged by the whole
-sign-off runs *Top whole sign-off run on the evened clock tree* and *Slice
-without supply vias beside the SRAM signal pins* (``runs/top_signoff_4.rst``,
-``runs/slice_signoff_5.rst``). They count standard cells without taps and
+sign-off runs of the release run of ``make signoff``
+(``runs/signoff_all_2.rst``). They count standard cells without taps and
 fillers, as sign-off does. The SRAMs as placed are the ten macros in the
 final DEF of the slice, in each of the eight slice instances of the top's
 final DEF. The synthesized counts are those of ``build/synth/``, from which
@@ -451,7 +450,7 @@ freeze, because the constraint change of commit ``c080081`` came after it.
    * - Top's own cells
      - 16,000
      - 28,130
-     - 44,178
+     - 43,951
    * - Cells of one slice
      - 26,000
      - 46,759
@@ -459,7 +458,7 @@ freeze, because the constraint change of commit ``c080081`` came after it.
    * - Whole design, top and eight slices
      - 224,000
      - 402,202 (1.80 times)
-     - 506,058 (2.26 times)
+     - 505,831 (2.26 times)
    * - SRAM macros
      - 80
      - 80
@@ -469,11 +468,12 @@ The taps add 4,496 cells to each slice and 12,635 to the top (48,603 in
 all), which neither column counts.
 
 The routed slice holds 10,976 cells more than its netlist, and the routed
-top 16,048 more. The names that the layout flow gives in the final netlists
+top 15,821 more. The names that the layout flow gives in the final netlists
 account for most of them: in the slice, 5,254 hold cells, 4,040 repair
 buffers, 1,056 clock tree buffers and 385 port buffers, and in the top,
-8,006 repair buffers, 6,013 hold cells, 893 clock tree buffers, 882 port
-buffers and 316 slew buffers.
+7,301 repair buffers, 5,952 hold cells, 1,220 clock cells (59 of them the
+trunk's nodes, branch buffers and pads), 882 port buffers and 560 load
+buffers.
 
 RTL freeze
 ----------
