@@ -1,0 +1,119 @@
+Release 1.0
+===========
+
+Release 1.0 of Tomtit-FSR is the content of commit ``8eb9cc9``. Its figures
+come from one run, ``make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8
+SIGNOFF_THREADS=8`` on a fresh clone of that commit with an empty build
+folder (``runs/signoff_all_2.rst``). The run rebuilt both levels from the
+RTL to GDS, ran the whole sign-off of each with ``--release`` and then every
+project check and ``make views``. Both sign-off runs ended in SIGNOFF PASS,
+every project check passed, and ``signoff/pending`` is empty.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - Specification, interface, microarchitecture
+     - ``doc/specification.rst``, ``doc/interface.rst``,
+       ``doc/microarchitecture.rst``
+   * - RTL of both levels, frozen at ``3e675fd``
+     - ``rtl/``
+   * - Reference model and self-checking testbench
+     - ``model/``, ``tb/``
+   * - Constraints of each level and mode
+     - ``constraints/``, ``doc/constraints.rst``
+   * - Floorplans, grids, bump assignment
+     - ``doc/floorplan_slice.rst``, ``doc/floorplan_top.rst``,
+       ``doc/power_grid.rst``, ``flow/top/bumps.csv``
+   * - The top's clock distribution and its bounds
+     - ``doc/clock_top.rst``
+   * - Layout flows of both levels
+     - ``flow/``, ``mk/``, ``tools/``
+   * - Sign-off configurations and recorded figures
+     - ``signoff/``, ``runs/signoff.csv``
+   * - Integration notes and the hand-off views' description
+     - ``doc/integration.rst``
+   * - Design review, verification and the project's checks
+     - ``doc/design_review.rst``, ``doc/verification.rst``,
+       ``doc/checks.rst``
+
+The hand-off views are not committed: ``make views`` (which ``make
+signoff`` runs last) writes them into ``build/views/fsr_slice/`` and
+``build/views/fsr_top/``. For the slice: LEF abstract, Liberty at SS, TT and
+FF, GDS, netlist, SPEF at each corner and an SDC for each mode. For the top:
+GDS with the slice's GDS merged, LEF abstract, Liberty at SS, TT and FF,
+netlist, SPEF at each corner and an SDC for each mode. The release run wrote
+all 24 files.
+
+Figures
+-------
+
+All from ``runs/signoff_all_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Sign-off verdict (``--release``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup, worst (SS)
+     - +48.2 ps
+     - +48.0 ps
+   * - Hold, worst (FF)
+     - +5.8 ps
+     - +10.6 ps
+   * - Port skew of ``clk`` (limit 50 ps)
+     - 23.1 ps
+     - 25.8 ps SS, 33.1 ps FF
+   * - Static drop at 1.0 times peak
+     - 0.375% (limit 0.4%)
+     - 1.558% (limit 2.0%)
+   * - Power on the full-churn run (TT)
+     - 56.95 mW
+     - 478.4 mW with the eight slices
+   * - Cells placed and routed
+     - 57,735
+     - 43,951 of its own
+   * - Outline
+     - 212.112 x 144.224 um
+     - 943.056 x 301.320 um
+   * - Mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Coverage (lines, branches)
+     - 100%, 99.4%
+     - 100%, 99.7%
+
+Across the hierarchy: flat timing of the top with its routed slices passes
+in every mode and corner (+46.7 ps setup at SS, +5.8 ps hold at FF); the sum
+of the top's and a slice's drop at 1.25 times peak is at most 2.389%
+against 3.0%; the top's clock tree meets its derived bounds (unshared clock
+path to a slice register 881.8 ps against 970 ps, register skew 69.9 ps
+against 100 ps); every scan chain of both routed netlists shifts; and no
+control output is unknown after reset.
+
+Known limits
+------------
+
+- The SRAM macros have only a typical view and no layout. Their arcs are
+  derated by 10%; every figure through them is an estimate.
+- Sign-off's DRC checks a fifth of each die's 10 um windows. ASAP7 has no
+  antenna rules, and its LVS traces metal to the cells' pins without device
+  extraction.
+- ASAP7 has one set of extraction rules, so the three corners' SPEF files
+  hold the same extraction.
+- The timing views leave out exceptions given with ``-to`` or ``-through``,
+  and the hand-off SDCs' reference pins can differ from sign-off's by a few
+  ps (``doc/integration.rst``).
+- The project's clock check reads the top's port skew 17 to 27 ps lower than
+  sign-off does; sign-off's figures are the ones given above.
+- The whole design has 505,831 cells as routed, 2.26 times the requirements'
+  estimate of about 224,000, within the locked ceilings of each level; the
+  specification's Size section gives the count unit by unit.

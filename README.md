@@ -8,14 +8,13 @@ flows with their packet and byte counts in a two-way flow table and a
 nine-level max-heap. At the end of an interval the slices are drained to host
 memory over a 256-bit AXI4-Stream.
 
-The whole `signoff run` of the slice and of the top each end in SIGNOFF
-PASS (`runs/slice_signoff_5.rst`, `runs/top_signoff_4.rst`), and the flat
-timing of the whole design passes in every mode and corner. The design is
-not signed off as a whole yet, because the project's own clock-tree check
-stays open: the top's tree and the whole tree from `clk` through the slices
-exceed the insertion and skew bounds that were derived for a slice's own
-tree (see below). The RTL is frozen at commit
-`3e675fd` (see the specification's RTL freeze section).
+Release 1.0 is signed off: one `make signoff RELEASE=1` from a fresh clone
+with an empty build folder, at commit `8eb9cc9`, rebuilt both levels from the
+RTL to GDS and ended in SIGNOFF PASS at the slice and at the top, with
+`--release` passed to both runs, and every project check passing
+(`runs/signoff_all_2.rst`). `signoff/pending` is empty. The release note is
+`doc/release.rst`. The RTL is frozen at commit `3e675fd` (see the
+specification's RTL freeze section).
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
 
@@ -27,90 +26,94 @@ heap banks in the middle column, pins on the top edge facing the spine.
 The routed top (943 x 301 um), supply nets hidden: two rows of four slices
 around the horizontal spine. The 12 um spine cannot hold all of the top's
 horizontal wires, so they also run over the slices on the free M6 tracks and
-on M7, up to about 40 um on either side.
+on M7, up to about 40 um on either side. The clock enters at the bottom
+centre and runs as a trunk up the central channel and along the spine
+(`doc/clock_top.rst`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`):
-the slice's whole sign-off run on the layout built at commit `44dcab5`, and
-the top's whole sign-off run on the layout built at commit `2a71e79`, both on
-the frozen RTL; the project's checks ran on those two runs' results with the
-scripts of commit `6d58572`. The README itself is at a later commit, which
-changed only documents and a comment in the top's global route script.
+Every figure below comes from the release run `runs/signoff_all_2.rst`
+(`make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8` at
+commit `8eb9cc9`): its two whole sign-off runs and the project checks that
+`make signoff` runs after them. This README is at a later commit, which
+changed documents and the run names that `make ir-maps` prints.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | From |
 |---|---|---|---|
-| Slice: whole sign-off | SIGNOFF PASS | PASS, 28 checks | slice sign-off (`runs/slice_signoff_5.rst`) |
-| Top: whole sign-off | SIGNOFF PASS | PASS, 29 checks | top sign-off (`runs/top_signoff_4.rst`) |
+| Slice: whole sign-off, `--release` | SIGNOFF PASS | PASS, 29 checks | slice sign-off |
+| Top: whole sign-off, `--release` | SIGNOFF PASS | PASS, 30 checks | top sign-off |
 | Slice setup and hold, every mode and corner | >= 0 | +48.2 ps setup (SS), +5.8 ps hold (FF) | slice sign-off |
-| Top setup and hold, every mode and corner | >= 0 | +23.1 ps setup (SS), +10.7 ps hold (FF) | top sign-off |
-| Top port skew (clk) | <= 50 ps | 46.7 ps (SS), 28.5 ps (FF) | top sign-off |
-| Clock slew at registers (TT) | <= 60 ps | slice within, top 42.8 ps | both sign-offs |
+| Top setup and hold, every mode and corner | >= 0 | +48.0 ps setup (SS), +10.6 ps hold (FF) | top sign-off |
+| Flat timing, top with routed slices | >= 0 | +46.7 ps setup (SS), +5.8 ps hold (FF), every mode | `make flat-timing` |
+| Top port skew of clk | <= 50 ps | 25.8 ps (SS), 32.1 ps (TT), 33.1 ps (FF) | top sign-off |
+| Clock slew at registers (TT) | <= 60 ps | slice 31.7 ps, top 35.1 ps | both sign-offs |
+| Slice clk tree, insertion and skew (SS) | 300 ps, 100 ps | 269.9 ps, 92.3 ps | `make check-clock` |
+| Top's clk tree: unshared clock path to a slice register (SS) | <= 970 ps | 881.8 ps routed top; 863.6 ps flat | `make check-clock`, `make flat-clock` |
+| Top's clk tree: register skew (SS) | <= 100 ps | 69.9 ps (541.9 to 611.8 ps); 69.6 ps flat | `make check-clock`, `make flat-clock` |
+| Top's clk tree: offset at the slice pins (SS) | +-50 ps | -14.9 to +0.2 ps; -1.7 to +8.5 ps flat | `make check-clock`, `make flat-clock` |
+| Whole clk tree, top and slices (SS) | no bound | 472.1 to 609.2 ps (137.1 ps) | `make flat-clock` |
+| tck insertion and skew (SS) | 500 ps, 100 ps | 405.3 ps, 67.8 ps | `make check-clock` |
 | Slice static IR at 1.0x peak | <= 0.4% | 0.375% | slice sign-off |
 | Top static IR at 1.0x peak | <= 2.0% | 1.558% VSS, 1.536% VDD | top sign-off |
 | IR, top plus slice at 1.25x peak | <= 3.0% | 2.389% worst (u_slice7 VDD), all 16 instance rails pass | `make check-ir` |
-| DRC and LVS | no error | deck 0 and LVS pass at both levels | both sign-offs |
-| Flat timing, top with routed slices | >= 0 | +23.2 ps setup (SS), +5.8 ps hold (FF), every mode | `make flat-timing` |
-| Slice clk tree, insertion and skew at SS | 300 ps and 100 ps | 269.9 ps and 92.3 ps | `make check-clock` |
-| Top and whole clk tree, insertion and skew at SS | the slice's bounds | top registers 732.1 ps and 130.4 ps routed, whole 728.7 ps and 215.9 ps (open, see below) | `make check-clock`, `make flat-clock` |
+| DRC and LVS | no error | 0 at both levels, LVS pass | both sign-offs |
 | desc_per_kcycle (full churn) | >= 2000 | 2000 | bench `+test=workload` |
 | slice_same_flow_per_kcycle | >= 1000 | 1000 | bench `+test=slice_rate` |
 | slice_spread_per_kcycle | >= 500 | 511.7 | bench `+test=slice_rate` |
 | slice_admit_per_kcycle | >= 500 | 500 | bench `+test=slice_rate` |
-| Slice cells | 52,000 planned (26,000 estimate) | 46,769 synthesized, 57,735 routed | `make synth-slice`, slice sign-off |
-| Top own cells | 32,000 planned (16,000 estimate) | 28,130 synthesized (28,372 at the freeze, before the constraint change of `c080081`), 44,178 routed | top sign-off |
+| Outline goals | slice <= 30,600 um2, top <= 284,200 um2 | 30,591.6 um2, 284,161.6 um2 | both sign-offs (`goals`) |
+| Slice cells | 52,000 ceiling (26,000 estimate) | 46,759 synthesized, 57,735 routed | slice sign-off |
+| Top's own cells | 32,000 ceiling (16,000 estimate) | 28,130 synthesized, 43,951 routed | top sign-off |
+| Whole design, top and eight slices | about 224,000 cells and 80 SRAMs (estimate) | 402,202 synthesized, 505,831 routed; 80 SRAMs | specification, Size |
 | SLVT share | <= 25% per level | 0% at both levels | `make check-slvt` |
 | Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | slice sign-off |
 | M6 reservation over the slice | every third track free | free in the routed slice | `make check-slice-routed` |
 | Top floorplan | channels <= 12 um | 943.056 x 301.320 um, channels 11.664 um, spine 12.0 um | `make check-top-floorplan` |
-| Mutants caught | 26/30, 14/20 | slice 29/30 and 19/20, top 28/30 and 18/20 | both sign-offs |
+| Mutants caught | 85% all, 70% control | slice 29/30 and 19/20, top 29/30 and 19/20 | both sign-offs |
 | Coverage | 90% lines and branches | slice 100% / 99.4%, top 100% / 99.7% | both sign-offs |
 | Scan shift, routed netlists | every chain | 16 slice chains of up to 805 flops, 32 top chains of up to 3,596; all pass | `make test-netlist-final` |
 
-SRAM timing and power rest on the macros' typical-only views and are
-estimates. Power on the full-churn run is 56.95 mW a slice and 477.4 mW for
-the die, most of it macros.
+Power on the full-churn run is 56.95 mW a slice and 478.4 mW for the die, of
+which 455.6 mW is the slices' and most of that their SRAMs'. SRAM timing and
+power rest on the macros' typical-only views and are estimates.
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the reference model and the
 self-checking testbench (9 runs, about 20 s), RTL of both levels at full size
 and frozen, constraints by mode, synthesis, both floorplans and power grids,
-scan, clock trees, routing, a timing ECO on the routed top, GDS and hand-off
-views, a whole sign-off run of each level with SIGNOFF PASS, and the
-project's own checks: scan shift through every chain of the routed netlists,
-four-state reset checks, placed-netlist equivalence, floorplan and flow
-checks, the IR sum across the hierarchy, and flat timing, which passes in
-every mode and corner.
+the bump assignment, scan, the slice's clock tree and the top's clock trunk,
+routing, a timing ECO on the routed top, GDS, the hand-off views, both whole
+sign-off runs with SIGNOFF PASS under `--release`, and the project's checks:
+scan shift through every chain of the routed netlists, four-state reset
+checks, placed-netlist equivalence, floorplan and flow checks, the IR sum
+across the hierarchy, flat timing in every mode and corner, and the clock
+bounds of the slice's tree, the top's tree and the whole tree.
 
-The top's clock tree was reworked after its first sign-off: its nets now
-have no non-default rule, and the nets between tree cells are held to M6
-and M7 and close to their span before global routing. The top's registers
-spread over 130.4 ps routed, against 236.6 ps, and the whole tree's
-insertion fell from 901.7 ps to 728.7 ps (`runs/top_clock_1.rst`).
+Open: nothing is listed in `signoff/pending`. These weaknesses stand:
 
-Open, as listed in `signoff/pending`:
-
-- the clock trees beyond a slice: from `clk` through the slices the whole
-  tree has 728.7 ps of insertion and 215.9 ps of skew at SS (`make
-  flat-clock`), and the top's own registers are clocked from 601.7 to
-  732.1 ps on the routed top (`make check-clock`). The project's bounds of
-  300 ps and 100 ps were derived for a slice's own tree, which passes them
-  (269.9 ps and 92.3 ps). The top's registers are balanced against the
-  latest register of each slice, so their insertion cannot come within
-  300 ps, and no bound has been derived for the top's or the whole tree. The
-  skew between the top's registers and the slices' is timed by sign-off and
-  by the flat run, which pass. An earlier figure for the top's tree (353.7 ps
-  and 262.6 ps) came from a fault in the check, which took half a period off
-  every arrival over 500 ps; it is corrected.
+- The project's clock check reads the top's port skew 17 to 27 ps lower than
+  sign-off does (8.7 ps against 25.8 ps at SS, 8.6 ps against 33.1 ps at FF);
+  its 10 ps allowance for that difference was too small, and the cause of
+  the difference was not traced (`doc/clock_top.rst`). Sign-off's figure is
+  the one judged.
+- The hand-off SDCs' reference pins are chosen with all three corners loaded
+  on the flow's extraction; sign-off picks one a corner, so the budgets can
+  differ by a few ps (`doc/integration.rst`, Hand-off views).
+- The timing views leave out exceptions given with `-to` or `-through`, and
+  ASAP7 has one set of extraction rules, so the SPEF files of the three
+  corners hold the same extraction.
+- Four mutants survive because no input changes an output through them
+  (`doc/verification.rst`).
+- CI runs `make ci` in about 34 minutes at four threads; the negative cases
+  of `make check-clock-negative` and `make ir-maps-negative` are not part of
+  it and were run by hand.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
-at each level (the top's earlier run found a slice fault that the slice's own
-sample had missed, since fixed; a second draw of windows on both final
-layouts also passed, `runs/top_signoff_3.rst` and `runs/top_signoff_4.rst`); ASAP7 has no antenna rules. The top's port skew at SS passes at 46.7 ps against its limit of 50 ps, up
-from 31.7 ps before the tree change, because the ingress registers at the
-left end are clocked earlier than the mean (`runs/top_signoff_4.rst`).
+at each level (a second draw of windows on earlier layouts also passed,
+`runs/top_signoff_3.rst`, `runs/top_signoff_4.rst`); ASAP7 has no antenna
+rules and no LVS deck of its own.
 
 ## Using the repository
 
@@ -124,23 +127,33 @@ result and time, and ends with the count of passed and failed steps.
 `.ci/run` first installs the packages that CI needs, and sets the thread
 count from `CI_THREADS` (8 by default).
 
-`make signoff-slice` and `make signoff-top` build each level to GDS and run
-its whole sign-off; `make check-ir`, `make flat-timing`, `make flat-clock`,
-`make check-clock` and `make test-netlist-final` run the project's checks on
-those results.
+`make signoff` rebuilds every level from synthesis to GDS, runs both whole
+sign-off runs (without `--record`, so their `record` check compares them
+with `runs/signoff.csv`) and then every project check and `make views`,
+with one verdict line a step. `make signoff RELEASE=1` passes `--release` to
+both sign-off runs. Pin the thread counts (`THREADS`, `TOP_FLOW_THREADS`,
+`SIGNOFF_THREADS`), since the layouts depend on them; the recorded figures
+come from eight threads. `make help` lists the other targets.
+
+The hand-off views of both levels (GDS, LEF abstract, Liberty at SS, TT and
+FF, netlist, SPEF at each corner and a stand-alone SDC for each mode) are
+written by `make views` into `build/views/` (`doc/integration.rst`, Hand-off
+views). The bump assignment is `flow/top/bumps.csv` (`make bumps`), and the
+IR maps and instance table in `doc/` come from `make ir-maps`.
 
 The machine's `signoff` command is the project's sign-off and must be
 installed, as must the synthesis, place-and-route, simulation and equivalence
-tools named in `tools/` (see `tools/README.rst`), Verilator, OpenROAD and
-KLayout. `build/` holds every result and is rebuilt by make.
+tools named in `tools/` (see `tools/README.rst`), Verilator, OpenROAD,
+KLayout and ImageMagick (for the IR maps). `build/` holds every result and
+is rebuilt by make.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, microarchitecture, floorplans, constraints, integration notes, design review, verification, checks |
+| `doc/` | specification, interface, microarchitecture, floorplans, clock distribution, power grid, constraints, integration notes, design review, verification, checks, release note |
 | `rtl/` | RTL of the top, the slice and shared units; `rtl/macros/` SRAM models |
 | `tb/`, `model/` | testbench and reference model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and view scripts |
+| `flow/` | floorplan, grid, scan, placement, clock trunk and tree, routing and view scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table and records, and the recorded sign-off figures |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
