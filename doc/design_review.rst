@@ -175,8 +175,8 @@ the last column ran again, and passed, in the release run of ``make
 signoff`` (``runs/signoff_all_2.rst``): ``make check-clock``, ``make
 flat-clock`` and the top's sign-off with its port skew, hold in every mode
 and setup. The negative cases (``make check-clock-negative``, ``make
-flat-timing-negative``) are not part of that run; their last runs are those
-recorded in ``doc/checks.rst``.
+flat-timing-negative``) are not part of that run; they were run on its
+build afterwards, and every bad input failed as it must.
 
 .. list-table::
    :header-rows: 1

@@ -105,9 +105,15 @@ Open: nothing is listed in `signoff/pending`. These weaknesses stand:
   corners hold the same extraction.
 - Four mutants survive because no input changes an output through them
   (`doc/verification.rst`).
-- CI runs `make ci` in about 34 minutes at four threads; the negative cases
-  of `make check-clock-negative` and `make ir-maps-negative` are not part of
-  it and were run by hand.
+- The top's hold is +10.6 ps at FF, 0.07 ps short of the +10.7 ps of the
+  layout before the clock trunk, which the closure work took as the aim; its
+  limit is 0. The worst hold path (`u_feed1.stage[1][9]` to
+  `u_feed1.stage[1][28]`) was repaired to the flow's margin of 11 ps, and
+  sign-off reads it 0.4 ps lower.
+- `make ci` took 30 minutes at four threads in a clean clone here (1,785 s,
+  beside a sign-off run). `make check-clock-negative`, `make
+  flat-timing-negative` and `make ir-maps-negative` need the routed layouts,
+  so they are not part of it; they were run on the release run's build.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
