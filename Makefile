@@ -46,6 +46,7 @@ help:
 	@echo "make check-ir               IR drop of top plus slice at 1.25 times peak, at each slice instance"
 	@echo "make check-clock            clock insertion and skew of each level"
 	@echo "make check-slvt             SLVT share of the cells at each level"
+	@echo "make power-classes          standard-cell power by class (flops, clock, hold, repair) from both sign-off runs"
 	@echo "make check-slice-routed     M6 reservation, layers, pins and chains of the routed slice"
 	@echo "make check-top-floorplan    channels, spine, orientations and pin sides of the placed top"
 	@echo "make flat-timing            flat timing of the top with the routed slices, every mode and corner"

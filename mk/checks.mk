@@ -98,6 +98,19 @@ check-ir-negative:
 check-slvt:
 	python3 scripts/check_slvt.py --level fsr_slice $(CHECK_SLICE_NETLISTS) --level fsr_top $(CHECK_TOP_NETLISTS)
 
+# Standard-cell power by class, from the instance tables of both sign-off runs
+.PHONY: power-classes power-classes-negative
+power-classes:
+	python3 scripts/power_by_class.py --name fsr_slice $(CHECK_SLICE_SIGNOFF)/power/instances.tsv
+	python3 scripts/power_by_class.py --name fsr_top $(CHECK_TOP_SIGNOFF)/power/instances.tsv
+
+# Feed a table with a power value that does not parse, which must fail
+power-classes-negative:
+	@echo "power-classes-negative: unparsed power value, which must fail"
+	@if python3 scripts/power_by_class.py tests/cases/power_table_unparsed.tsv; then \
+	  echo "power-classes-negative: FAIL, the unparsed table passed"; exit 1; fi
+	@echo "power-classes-negative: PASS, the unparsed table failed"
+
 # Reserved M6 tracks, layers, pins, utilization and scan chains on the routed slice
 check-slice-routed:
 	$(call check_in_router,check-slice-routed,scripts/check_slice_routed.tcl,\
