@@ -37,14 +37,14 @@ to ``build/checks/``.
        30 um, a slice whose pins do not face the spine, a pin off its
        interface's edge, or a top cell over a slice
    * - ``make check-clock``
-     - the slice's CTS database, and the top's routed database with its
-       SPEF once it exists
+     - the slice's CTS database, and the top's routed database and DEF once
+       they exist
      - the slice: insertion delay at most 300 ps, skew at most 100 ps, at
        SS; the top: the bounds of *Top clock distribution* (unshared clock
-       path across the slice pins, port skew at SS and FF, slice pin
+       path across the slice pins, port skew at SS, TT and FF, slice pin
        offset, register skew, ``tck``)
-     - a figure is out of bounds or cannot be measured, or the top's SPEF
-       is missing
+     - a figure is out of bounds or cannot be measured, or the top's
+       extraction fails
 
 IR sum
 ------
@@ -81,15 +81,20 @@ SS. The insertion bound keeps the cost of 5% OCV on each side of the slice
 boundary to 30 ps. The skew bound is a third of the 320 ps that the decision
 stage leaves at SS.
 
-The top is read routed, with the flow's SPEF, because its tree nets run in
-the full spine: on the same tree the placement estimate gave 27 ps of skew
-among the top's registers and the routed layout 236.6 ps. The slices' clock
+The top is read routed because its tree nets run in the full spine: on the
+same tree the placement estimate gave 27 ps of skew among the top's
+registers and the routed layout 236.6 ps. Its wires are extracted first
+(``scripts/check_clock_extract.tcl``, into
+``build/checks/fsr_top_routed.spef``) by OpenROAD from the routed DEF, with
+the kit's via resistance on the cut layers, which is how sign-off extracts
+them. The router's own SPEF reads the port registers' clock 18 ps early at
+SS (``runs/port_skew_1.rst``). ``CHECK_TOP_SPEF`` points the check at
+another SPEF. The slices' clock
 pins are not counted as sinks. The top's tree is judged against the bounds
 below instead, which are derived in Top clock distribution. Here a register
 is any cell with a clock pin that is neither a block nor a clock gate. The
 check walks the netlist from each slice pin through logic alone to the top's
-registers of ``clk`` on paths through that slice, and from each data port on
-the left and right die edges to the port registers. It traces every clock pin
+registers of ``clk`` on paths through that slice. It traces every clock pin
 up through buffers, inverters and clock gates to the clock port, which gives
 the last cell that two clock paths share.
 
@@ -107,10 +112,10 @@ the last cell that two clock paths share.
      - 970 ps
      - SS
    * - Port skew
-     - latest port register less the mean of all, and the mean less the
-       earliest
+     - latency of the latest port register less the mean latency of every
+       ``clk`` sink, and that mean less the earliest port register
      - 40 ps each
-     - SS and FF
+     - SS, TT and FF
    * - Slice pin offset
      - mean arrival of the top's registers on a slice's pins, less the slice
        pin's arrival and 246 ps
@@ -135,23 +140,30 @@ The slice's latest internal clock path is the largest value in the rise
 tables of the ``max_clock_tree_path`` arcs of its ``clk`` or ``wrck`` pin, in
 the slice Liberty view that the check reads. The 246 ps is the mean arrival
 of the slice's own port registers behind its pin, which is the arrival of the
-reference pin of the slice's port budgets in the slice's sign-off run. The FF
-session reads the FF libraries and the slice's FF view with the same SPEF,
-and judges the port skew alone.
+reference pin of the slice's port budgets in the slice's sign-off run.
+
+The port skew is measured as sign-off measures it. A sink is a register or
+latch of ``clk`` outside the blocks, at its active edge, and its latency is
+the midpoint of its early and late arrival there, less the time of that
+source edge. A port register is a sink that captures from a data input with
+an input delay, or launches to an output with an output delay, on a timed
+path. The other figures take the latest rising arrival. The TT and FF
+sessions read the libraries and the slice's view of their corner with the
+same SPEF, and judge the port skew alone.
 
 Each figure is printed on one line with PASS or FAIL, the figure, its bound
 and where the worst case lies. The check fails when a figure is out of bounds
 or cannot be measured, for example when a clock path breaks, an arrival is
 missing or the Liberty view has no ``max_clock_tree_path`` arc for the pin.
-The logs are ``check-clock-slice.log``, ``check-clock-top-ss.log`` and
-``check-clock-top-ff.log``.
+The logs are ``check-clock-slice.log``, ``check-clock-extract.log`` and
+``check-clock-top-ss.log`` (``-tt``, ``-ff``).
 
 To see the check fail, run ``make check-clock-negative``. It runs the top as
 constrained at SS and FF, then these cases, each of which must fail:
 
 * ``tests/cases/clock_late_port_registers.sdc`` sets 100 ps on the clock
-  wires of the left end's port registers, which must fail the port skew at
-  SS and FF and the register skew. (60 ps served on the tree from the
+  wires of the left end's port registers, which must fail the late port
+  skew at SS and FF and the register skew. (60 ps served on the tree from the
   ``clk`` pin; on the trunk the left port registers are 509 of the 832, so
   60 ps moves their side only 23 ps from the mean.)
 * ``tests/cases/clock_late_slice_pin.sdc`` sets 200 ps on the wire into
@@ -160,8 +172,12 @@ constrained at SS and FF, then these cases, each of which must fail:
 * ``tests/cases/clock_late_tck.sdc`` delays ``tck`` by 100 ps at its source
   and the wire into ``u_slice5/wrck`` by 150 ps, which must fail the ``tck``
   insertion, moved by 100 ps, and the ``tck`` skew.
+* ``tests/cases/clock_late_other_registers.sdc`` sets 100 ps behind every
+  branch buffer of the trunk that feeds no port register, which lifts the
+  mean by about 90 ps and must fail the early port skew at SS.
 * A copy of the slice's SS view without its ``max_clock_tree_path`` arcs must
   leave the unshared paths and the ``tck`` skew unmeasured.
+* A missing SPEF must fail the check.
 
 A clock latency set on a register pin is dropped once the clock is
 propagated, so the cases set the wire's delay with ``set_assigned_delay``,

@@ -11,7 +11,8 @@ CHECK_SLICE_CTS ?= $(BUILD)/slice_flow/3_cts.odb
 CHECK_SLICE_SIGNOFF ?= $(BUILD)/signoff/fsr_slice_full
 CHECK_TOP_PLACED ?= $(BUILD)/top_flow/results/3_place.odb
 CHECK_TOP_ROUTED ?= $(BUILD)/top_flow/results/6_final.odb
-CHECK_TOP_SPEF ?= $(BUILD)/top_flow/results/6_final.spef
+CHECK_TOP_DEF ?= $(BUILD)/top_flow/results/6_final.def
+CHECK_TOP_SPEF ?= $(CHECKS_DIR)/fsr_top_routed.spef
 CHECK_TOP_IR ?= $(BUILD)/top_flow/reports
 
 # Netlists of each level, latest stage first
@@ -20,11 +21,13 @@ CHECK_SLICE_NETLISTS ?= $(BUILD)/slice_flow/5_final.v $(BUILD)/slice_flow/3_cts.
 CHECK_TOP_NETLISTS ?= $(BUILD)/top_flow/results/6_final.v $(BUILD)/top_flow/results/3_place.def \
   $(BUILD)/synth/fsr_top/fsr_top.v
 
-# SS and FF views for the clock report
+# Views of each corner for the clock report
 CHECK_SS_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(CHECK_KIT_LIBS)/asap7sc7p5t_$(group)_*VT_SS_nldm_2*))
+CHECK_TT_LIBS = $(subst _SS_,_TT_,$(CHECK_SS_LIBS))
 CHECK_FF_LIBS = $(subst _SS_,_FF_,$(CHECK_SS_LIBS))
 CHECK_SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_128x64,$(CHECK_KIT_LIBS)/$(macro).lib)
 CHECK_SLICE_SS_LIB ?= $(BUILD)/slice_flow/views/fsr_slice_ss.lib
+CHECK_SLICE_TT_LIB ?= $(BUILD)/slice_flow/views/fsr_slice_tt.lib
 CHECK_SLICE_FF_LIB ?= $(BUILD)/slice_flow/views/fsr_slice_ff.lib
 
 # Run a check script in the router, keep its log and show its own lines
@@ -109,7 +112,7 @@ check-top-floorplan:
 	  CHECK_LAYOUT=$(CHECK_TOP_PLACED) CHECK_SETTINGS=flow/top/settings.tcl)
 
 # The slice's tree at its tree stage against its insertion and skew bounds at SS; the top's routed and
-# extracted tree against the bounds across the slice pins at SS, and its port skew at SS and FF
+# extracted tree against the bounds across the slice pins at SS, and its port skew at SS, TT and FF
 check-clock:
 	$(call check_in_router,check-clock-slice,scripts/check_clock.tcl,\
 	  CHECK_LEVEL=fsr_slice CHECK_LAYOUT=$(CHECK_SLICE_CTS) CHECK_SDC=constraints/fsr_slice_func.sdc \
@@ -120,38 +123,55 @@ check-clock:
 	  echo "check-clock: fsr_top has no routed layout yet ($(CHECK_TOP_ROUTED)), so only the slice is reported"; \
 	fi
 
+# Extract the routed top as sign-off does, with OpenROAD and the kit's via resistance
+CHECK_TOP_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_SC_LEF) $(SLICE_LEF)
+$(CHECKS_DIR)/fsr_top_routed.spef: $(CHECK_TOP_DEF) scripts/check_clock_extract.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-clock: extracting $(CHECK_TOP_DEF), log in $(CHECKS_DIR)/check-clock-extract.log"
+	@CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LEFS="$(CHECK_TOP_LEFS)" CHECK_RC=$(CHECK_KIT)/setRC.tcl \
+	  CHECK_RULES=$(CHECK_KIT)/rcx_patterns.rules CHECK_OUT=$@.part \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clock_extract.tcl \
+	  > $(CHECKS_DIR)/check-clock-extract.log 2>&1 && grep -q '^check_clock_extract: wrote' $(CHECKS_DIR)/check-clock-extract.log \
+	  || { grep -E '^(check_clock_extract|Error)' $(CHECKS_DIR)/check-clock-extract.log; echo "check-clock: FAIL, no extraction"; exit 1; }
+	@mv $@.part $@
+
 # $(call clock_top_env,CORNER,SDC[,SLICE_LIBERTY]) sets the top's check at one corner
+clock_corner_libs = $(if $(filter ff,$(1)),$(CHECK_FF_LIBS),$(if $(filter tt,$(1)),$(CHECK_TT_LIBS),$(CHECK_SS_LIBS)))
+clock_slice_lib = $(if $(filter ff,$(1)),$(CHECK_SLICE_FF_LIB),$(if $(filter tt,$(1)),$(CHECK_SLICE_TT_LIB),$(CHECK_SLICE_SS_LIB)))
 clock_top_env = CHECK_LEVEL=fsr_top CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_LAYOUT=$(CHECK_TOP_ROUTED) \
   CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_PARTITIONS=fsr_slice CHECK_RC=$(CHECK_KIT)/setRC.tcl \
-  CHECK_LIBS="$(if $(filter ff,$(1)),$(CHECK_FF_LIBS),$(CHECK_SS_LIBS)) \
-    $(or $(3),$(if $(filter ff,$(1)),$(CHECK_SLICE_FF_LIB),$(CHECK_SLICE_SS_LIB)))"
+  CHECK_LIBS="$(call clock_corner_libs,$(1)) $(or $(3),$(call clock_slice_lib,$(1)))"
 
-# Each corner is read in a session of its own, and both run even where the first fails
-.PHONY: check-clock-top check-clock-top-ss check-clock-top-ff
-check-clock-top:
+# Each corner is read in a session of its own, and every one runs even where one fails
+.PHONY: check-clock-top check-clock-top-ss check-clock-top-tt check-clock-top-ff
+check-clock-top: $(CHECK_TOP_SPEF)
 	@status=0; \
-	for corner in ss ff; do $(MAKE) --no-print-directory check-clock-top-$$corner || status=1; done; \
+	for corner in ss tt ff; do $(MAKE) --no-print-directory check-clock-top-$$corner || status=1; done; \
 	exit $$status
-check-clock-top-ss check-clock-top-ff: check-clock-top-%:
+check-clock-top-ss check-clock-top-tt check-clock-top-ff: check-clock-top-%: $(CHECK_TOP_SPEF)
 	$(call check_in_router,check-clock-top-$*,scripts/check_clock.tcl,$(call clock_top_env,$*,constraints/fsr_top_func.sdc))
 
 # Run the top's check as constrained, then on cases that must fail: the left end's port registers 100 ps late
-# (port skew at SS and FF, register skew), u_slice3's clk pin 200 ps late (unshared path and pin offset there),
-# tck 100 ps late with u_slice5's wrck pin 150 ps later still (tck insertion and skew), and a slice Liberty
-# view whose clock tree paths are taken away (unmeasured).
+# (port skew late at SS and FF, register skew), every other register 100 ps late (port skew early), u_slice3's
+# clk pin 200 ps late (unshared path and pin offset there), tck 100 ps late with u_slice5's wrck pin 150 ps later
+# still (tck insertion and skew), a slice Liberty view whose clock tree paths are taken away and a missing
+# extraction (unmeasured).
 CHECK_CLOCK_CASE := $(CHECKS_DIR)/clock_case
 .PHONY: check-clock-negative
-# $(call clock_case,NAME,CORNER,SDC[,SLICE_LIBERTY]) runs one case into CHECK_CLOCK_CASE/NAME.log and NAME.status
-clock_case = $(call clock_top_env,$(2),$(3),$(4)) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit \
+# $(call clock_case,NAME,CORNER,SDC[,SLICE_LIBERTY[,ENVIRONMENT]]) runs one case into CHECK_CLOCK_CASE/NAME.log and
+# NAME.status
+clock_case = $(call clock_top_env,$(2),$(3),$(4)) $(5) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit \
   scripts/check_clock.tcl > $(CHECK_CLOCK_CASE)/$(1).log 2>&1; echo $$? > $(CHECK_CLOCK_CASE)/$(1).status
-check-clock-negative:
+check-clock-negative: $(CHECK_TOP_SPEF)
 	@rm -rf $(CHECK_CLOCK_CASE) && mkdir -p $(CHECK_CLOCK_CASE)
 	@echo "check-clock-negative: the top as constrained, at SS and FF"
 	@$(call clock_case,plain_ss,ss,constraints/fsr_top_func.sdc)
 	@$(call clock_case,plain_ff,ff,constraints/fsr_top_func.sdc)
-	@echo "check-clock-negative: left port registers 100 ps late, which must fail port skew and register skew"
+	@echo "check-clock-negative: left port registers 100 ps late, which must fail port skew late and register skew"
 	@$(call clock_case,ports_ss,ss,tests/cases/clock_late_port_registers.sdc)
 	@$(call clock_case,ports_ff,ff,tests/cases/clock_late_port_registers.sdc)
+	@echo "check-clock-negative: every other register 100 ps late, which must fail port skew early"
+	@$(call clock_case,others_ss,ss,tests/cases/clock_late_other_registers.sdc)
 	@echo "check-clock-negative: u_slice3 clk pin 200 ps late, which must fail its unshared path and pin offset"
 	@$(call clock_case,slice_pin,ss,tests/cases/clock_late_slice_pin.sdc)
 	@echo "check-clock-negative: tck 100 ps late and u_slice5 wrck 150 ps later, which must fail tck insertion and skew"
@@ -159,6 +179,8 @@ check-clock-negative:
 	@echo "check-clock-negative: slice Liberty view without max_clock_tree_path, which must leave the bounds unmeasured"
 	@sed 's/max_clock_tree_path/min_clock_tree_path/' $(CHECK_SLICE_SS_LIB) > $(CHECK_CLOCK_CASE)/fsr_slice_no_tree_path.lib
 	@$(call clock_case,no_tree_path,ss,constraints/fsr_top_func.sdc,$(CHECK_CLOCK_CASE)/fsr_slice_no_tree_path.lib)
+	@echo "check-clock-negative: no extracted wires, which must fail"
+	@$(call clock_case,no_wires,ss,constraints/fsr_top_func.sdc,,CHECK_SPEF=$(CHECK_CLOCK_CASE)/missing.spef)
 	@cd $(CHECK_CLOCK_CASE) && failed=0; \
 	figure() { sed -n "s/^check_clock: [A-Z]* $$2 \([-+0-9.]*\) ps.*/\1/p" $$1.log; }; \
 	expect() { \
@@ -180,12 +202,13 @@ check-clock-negative:
 	done; \
 	grep -h -E '^check_clock: [A-Z]+ (port skew|register skew|unshared path u_slice3|slice pin offset u_slice3|tck)' \
 	  plain_ss.log plain_ff.log | sed 's/^/as constrained: /'; \
-	expect ports_ss "port skew ss late"; expect ports_ss "port skew ss early"; expect ports_ss "register skew"; \
-	expect ports_ff "port skew ff late"; expect ports_ff "port skew ff early"; \
+	expect ports_ss "port skew ss late"; expect ports_ss "register skew"; expect ports_ff "port skew ff late"; \
+	expect others_ss "port skew ss early"; \
 	expect slice_pin "unshared path u_slice3"; expect slice_pin "slice pin offset u_slice3"; \
 	moved slice_pin "unshared path u_slice3" 190 215; moved slice_pin "slice pin offset u_slice3" -215 -190; \
 	expect tck "tck insertion"; expect tck "tck skew"; moved tck "tck insertion" 99 101; \
 	expect no_tree_path "unshared path all not measured"; expect no_tree_path "tck skew not measured"; \
+	expect no_wires "wires not read"; \
 	if [ $$failed -ne 0 ]; then echo "check-clock-negative: FAIL, $$failed cases not caught"; exit 1; fi; \
 	echo "check-clock-negative: PASS, every case failed its bounds"
 

@@ -12,8 +12,8 @@ set skew_bound_ps 100.0
 # The unshared clock path across a slice boundary pays 5% OCV. 970 ps of it costs 48.5 ps, 5% of what
 # the period leaves after the setup uncertainty.
 set unshared_bound_ps 970.0
-# Sign-off allows 50 ps of port skew. The check keeps 10 ps of it for the difference between the flow's
-# extraction and sign-off's.
+# The specification allows 50 ps of port skew. The tree is held to 40 ps at every corner, which keeps
+# 10 ps for what later repair moves.
 set port_skew_bound_ps 40.0
 set slice_offset_bound_ps 50.0
 # Mean arrival of the slice's own port registers behind its clk pin at SS, which is the arrival of the
@@ -291,7 +291,7 @@ set_propagated_clock [all_clocks]
 # a fifth of the routed skew.
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {![file readable $::env(CHECK_SPEF)]} {
-    puts "check_clock: FAIL, no parasitics $::env(CHECK_SPEF)"
+    puts "check_clock: FAIL wires not read, no parasitics $::env(CHECK_SPEF)"
     exit 1
   }
   read_spef $::env(CHECK_SPEF)
@@ -413,51 +413,101 @@ if {[llength $slices] == 0} {
 }
 set clk_period [get_property [get_clocks clk] period]
 
-# Find the data ports on the left and right die edges
-set die [$block getDieArea]
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+# Give the latency of a sink's active edge, midway between its early and late arrival, or ""
+# Behind a clock inverter the fall arrives first, and the edge comes from the other edge of the source,
+# half a period apart, as in the test above.
+proc sink_latency {pin edge period} {
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  foreach value [list $early $late $rise $fall] {
+    if {![string is double -strict $value]} {
+      return ""
+    }
+  }
+  set source_fall [expr {($edge eq "fall") != ($fall < $rise)}]
+  return [expr {($early + $late) / 2.0 - ($source_fall ? $period / 2.0 : 0.0)}]
+}
+
+# Give the clk sinks by instance: every register and latch outside the blocks, at its active edge
+# Clock gates are no sinks: the timer counts no register in them.
+set sink_pins [dict create]
+foreach {edge selection} {rise -rise_clock fall -fall_clock} {
+  foreach pin [all_registers $selection clk -clock_pins] {
+    set name [get_full_name [get_property $pin instance]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set sink_pins $name [list $pin $edge]
+  }
+}
+
+# Measure the latency of every sink and their mean
+set sink_latencies [dict create]
+foreach {name sink} $sink_pins {
+  lassign $sink pin edge
+  set latency [sink_latency $pin $edge $clk_period]
+  if {$latency eq ""} {
+    unmeasured "port skew $corner" "[get_full_name $pin] has no arrival"
     continue
   }
-  set box [$bterm getBBox]
-  if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
-    lappend port_nets $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+  dict set sink_latencies $name $latency
+}
+
+# Find the port registers: those that capture from a clocked data input and those that launch to a
+# clocked output, on timed paths alone
+# A path from an input without an input delay (the resets) is a bound on its delay, not a port budget.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![get_property $port is_clock]} {
+    lappend data_inputs $port
+  }
+}
+set port_register_names [dict create]
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[get_property $path startpoint_clock] eq "" || [get_property $endpoint is_port]} {
+    continue
+  }
+  dict set port_register_names [get_full_name [get_property $endpoint instance]] 1
+}
+set clocked_outputs {}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {[get_property $path endpoint_clock] ne ""} {
+    lappend clocked_outputs [get_property $path endpoint]
+  }
+}
+if {[llength $clocked_outputs]} {
+  foreach pin [get_fanin -to $clocked_outputs -flat -startpoints_only] {
+    if {![get_property $pin is_port]} {
+      dict set port_register_names [get_full_name [get_property $pin instance]] 1
+    }
   }
 }
 
-# Collect the port registers of clk and their arrivals
-set port_arrivals [dict create]
-foreach {net direction} $port_nets {
-  foreach clock [walk_registers [list $net] $direction $level] {
-    set name [iterm_name $clock]
-    if {"clk" ni [pin_clocks $name]} {
-      continue
-    }
-    set arrival [rising_arrival $name $clk_period]
-    if {$arrival eq ""} {
-      unmeasured "port skew $corner" "$name has no arrival"
-      continue
-    }
-    dict set port_arrivals $name $arrival
+# Judge the port skew: each port register's latency against the mean of every sink
+set port_latencies {}
+foreach name [dict keys $port_register_names] {
+  if {[dict exists $sink_latencies $name]} {
+    lappend port_latencies [get_full_name [lindex [dict get $sink_pins $name] 0]] [dict get $sink_latencies $name]
   }
 }
-
-# Judge the port skew on both sides of the mean
-if {[dict size $port_arrivals] == 0} {
+if {[llength $port_latencies] == 0 || [dict size $sink_latencies] == 0} {
   unmeasured "port skew $corner" "no port register of clk found"
 } else {
-  set mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]
-  set sorted [lsort -real -stride 2 -index 1 $port_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $sink_latencies]] / [dict size $sink_latencies]}]
+  set sorted [lsort -real -stride 2 -index 1 $port_latencies]
   lassign [lrange $sorted 0 1] earliest low
   lassign [lrange $sorted end-1 end] latest high
-  set where [format "%d port registers, mean %.1f ps" [dict size $port_arrivals] $mean]
-  judge "port skew $corner late" [expr {$high - $mean}] $port_skew_bound_ps "$where, at $latest"
-  judge "port skew $corner early" [expr {$mean - $low}] $port_skew_bound_ps "$where, at $earliest"
+  set where [format "%d port registers against the mean %.1f ps of %d clk sinks" \
+    [expr {[llength $sorted] / 2}] $mean [dict size $sink_latencies]]
+  judge "port skew $corner late" [expr {$high - $mean}] $port_skew_bound_ps [format "%s, at %s %.1f ps" $where $latest $high]
+  judge "port skew $corner early" [expr {$mean - $low}] $port_skew_bound_ps [format "%s, at %s %.1f ps" $where $earliest $low]
 }
 
-# Only the port skew is bounded at the fast corner
+# Only the port skew is bounded at the typical and fast corners
 if {$corner ne "ss"} {
   if {$clock_failures} {
     puts "check_clock: FAIL, $level at $corner has $clock_failures figures out of bounds or unmeasured"
