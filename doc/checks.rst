@@ -185,6 +185,31 @@ which takes the place of the wire's routed delay of a few ps. On the
 present layout the register skew fails as constrained too, so its case shows
 the failure but no change.
 
+Hold by path class
+------------------
+
+``make check-clock-hold`` times the hold of the routed top at FF twice. The
+first session reads it as the flow's finish stage does: SS and FF in one
+session, the router's SPEF and the flow's constraints after the tree, with
+``scan_en`` and ``test_mode`` free. The second reads FF alone on the check's
+extraction with the committed functional constraints, as sign-off does. The
+endpoints are sorted into slice boundary, port registers, scan hops, SRAM
+inputs and the top's other registers, and the five worst paths of each class
+in the second reading are printed with the first reading's slack beside them
+(``CHECK_HOLD_PATHS`` sets the count). A path's drop from the first reading
+to the second must stay below the margin that the flow repairs it to, which
+is 11 ps, or 26 ps from the data inputs whose hold the routed ECO repairs
+15 ps further. The top holds no SRAM, so that class is empty there. A class
+fails when one of its listed paths drops by its margin or more, and the
+check fails when nothing is timed or the first reading is missing or
+unreadable. The logs are ``check-clock-hold-flow.log`` and
+``check-clock-hold.log``.
+
+On the release layout the check fails on the top's registers, where paths
+from the centre branch to the column branches drop by up to 14.5 ps among
+the listed ones (``runs/port_skew_1.rst``). It is not part of ``make
+checks``.
+
 Flat timing
 -----------
 

@@ -151,6 +151,21 @@ check-clock-top: $(CHECK_TOP_SPEF)
 check-clock-top-ss check-clock-top-tt check-clock-top-ff: check-clock-top-%: $(CHECK_TOP_SPEF)
 	$(call check_in_router,check-clock-top-$*,scripts/check_clock.tcl,$(call clock_top_env,$*,constraints/fsr_top_func.sdc))
 
+# Hold of the routed top by path class, first as the flow's last stage times it, then at FF alone on the
+# check's extraction and the committed constraints, against the flow's margins
+CHECK_TOP_FLOW_SPEF ?= $(BUILD)/top_flow/results/6_final.spef
+CHECK_HOLD_FLOW = $(CHECKS_DIR)/clock_hold_flow.tsv
+clock_hold_env = CHECK_LAYOUT=$(CHECK_TOP_ROUTED) CHECK_PARTITIONS=fsr_slice FLOW_DIR=flow/top PLATFORM_DIR=$(CHECK_KIT) \
+  TOP_CLOCK=$(TOP_CLOCK)
+.PHONY: check-clock-hold
+check-clock-hold: $(CHECK_TOP_SPEF)
+	$(call check_in_router,check-clock-hold-flow,scripts/check_clock_hold.tcl,$(clock_hold_env) CHECK_HOLD_SETUP=flow \
+	  TECH_LEF=$(CHECK_KIT)/lef/asap7_tech_1x_201209.lef SC_LEF="$(TOP_SC_LEF)" ADDITIONAL_LEFS="$(SLICE_LEF)" \
+	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) SDC_FILE=$(TOP_FLOW_SDC) CHECK_SPEF=$(CHECK_TOP_FLOW_SPEF) CHECK_HOLD_OUT=$(CHECK_HOLD_FLOW))
+	$(call check_in_router,check-clock-hold,scripts/check_clock_hold.tcl,$(clock_hold_env) CHECK_HOLD_SETUP=single \
+	  CHECK_LIBS="$(CHECK_FF_LIBS) $(CHECK_SLICE_FF_LIB)" CHECK_SDC=constraints/fsr_top_func.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) \
+	  CHECK_HOLD_REFERENCE=$(CHECK_HOLD_FLOW))
+
 # Run the top's check as constrained, then on cases that must fail: the left end's port registers 100 ps late
 # (port skew late at SS and FF, register skew), every other register 100 ps late (port skew early), u_slice3's
 # clk pin 200 ps late (unshared path and pin offset there), tck 100 ps late with u_slice5's wrck pin 150 ps later
