@@ -190,16 +190,37 @@ at 682 ps on the estimate and 886 ps at global route, and setup fell to
 -307 ps (``runs/top_clock_2.rst``, trial 10).
 
 *Port skew.* The specification limits the skew at the port registers to
-50 ps. The tree is held to 40 ps at SS and at FF, so that 10 ps stay in hand
-for the difference between the flow's extraction and sign-off's.
-That allowance proved too small. On the layout of the clean ``make signoff``
-(``runs/signoff_all_1.rst``), ``make check-clock`` reads 8.7 ps at SS and
-8.6 ps at FF over the same 829 port registers, while sign-off reads 25.8 ps
-at SS, 32.1 ps at TT and 33.1 ps at FF, each at ``u_ingress1.ready_q``
-against a mean 32 ps (SS) and 33 ps (FF) below the check's. Sign-off's figure
-is the one judged; it meets the 40 ps aim with 16.9 ps of margin to the limit
-at FF. The cause of the difference between the two means was not traced,
-so the check's port skew stands in for sign-off's only as a coarse guard.
+50 ps. A register's latency is the midpoint of its early and late clock
+arrival at its active edge, and the port skew is the distance of the
+furthest port register from the mean latency of every ``clk`` sink of the
+top. The sinks are the 12,180 registers and lock-up latches outside the
+slices, without the clock gates. A port register is one that captures from
+a data input with an input delay, or launches to an output with an output
+delay, on a timed path (829 in the functional mode). On the release layout
+the port registers sit later than the mean of the whole tree, by 12 ps at SS
+and 28 ps at FF, and that offset makes up most of the figure. The tree is
+held to 40 ps at SS, TT and FF, which keeps 10 ps for what later repair
+moves.
+
+``make check-clock`` measures the port skew in this way, on its own
+extraction of the routed top. The router's extraction gives the cuts no
+resistance, and on its wires the port registers' clock arrives 18 ps earlier
+at SS than on sign-off's, while the whole tree arrives only 7 ps earlier. The
+check therefore extracts the routed DEF with OpenROAD and the kit's via
+resistance (``scripts/check_clock_extract.tcl``), which gives the same
+parasitics as sign-off's run. On the release layout both read 25.8 ps at SS,
+32.1 ps at TT and 33.1 ps at FF (``runs/port_skew_1.rst``). You can
+therefore judge the 40 ps aim with ``make check-clock`` before a sign-off
+run.
+
+*Hold between branches.* The flow repairs hold to 11 ps on the router's
+extraction, and the data inputs 15 ps further. On sign-off's extraction the
+registers of the centre branch (``u_steer``) are clocked about 6 ps earlier
+than on the router's at SS, and those of columns 2 and 3 about 9 and 15 ps
+later. Hold paths from ``u_steer`` to the column registers then lose up to
+21 ps at FF, while the worst scan hops within one branch lose about 1 ps.
+``make check-clock-hold`` compares the two readings class by class
+(``runs/port_skew_1.rst``).
 
 *Slice pins.* The slice budgets split each boundary cycle into 600 ps for the
 top and 400 ps for the slice, each counted from the mean clock arrival at the

@@ -173,6 +173,16 @@ without the slices.
      - 0
      - 43,951
      - ``top_clock_2.rst``, ``top_signoff_5.rst``, ``signoff_all_1.rst``
+   * - Release 1.0 layout read again by the clock check on sign-off's
+       extraction and by the hold comparison (no new layout)
+     - routed, project checks only
+     - +29.7 ps (+48.0 ps by sign-off)
+     - 0
+     - +11.5 ps (FF; +10.6 ps by sign-off and in its setup)
+     - not counted
+     - 0
+     - 43,951
+     - ``port_skew_1.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.
