@@ -203,13 +203,14 @@ held to 40 ps at SS, TT and FF, which keeps 10 ps for what later repair
 moves.
 
 ``make check-clock`` measures the port skew in this way, on its own
-extraction of the routed top. The router's extraction gives the cuts no
-resistance, and on its wires the port registers' clock arrives 18 ps earlier
-at SS than on sign-off's, while the whole tree arrives only 7 ps earlier. The
+extraction of the routed top. The router's own extractor reads the wires
+differently: on its SPEF the port registers' clock arrives 18 ps earlier at
+SS than on sign-off's, while the whole tree arrives only 7 ps earlier. The
 check therefore extracts the routed DEF with OpenROAD and the kit's via
 resistance (``scripts/check_clock_extract.tcl``), which gives the same
-parasitics as sign-off's run. On the release layout both read 25.8 ps at SS,
-32.1 ps at TT and 33.1 ps at FF (``runs/port_skew_1.rst``). You can
+parasitics as sign-off's run. On the release layout both read 25.8 ps at SS
+and 33.1 ps at FF, and 32.0 ps against 32.1 ps at TT
+(``runs/port_skew_1.rst``). You can
 therefore judge the 40 ps aim with ``make check-clock`` before a sign-off
 run.
 
