@@ -4,7 +4,7 @@ SLICE_FLOW_DIR := $(BUILD)/slice_flow
 SLICE_NETLIST := $(BUILD)/synth/fsr_slice/fsr_slice.v
 SLICE_FLOW_SDC := constraints/fsr_slice_func.sdc
 SLICE_FLOW_ENV = SLICE_OUT=$(SLICE_FLOW_DIR) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_FLOW_SDC)
-SLICE_FLOW_COMMON := flow/slice/settings.tcl flow/common/read_libraries.tcl constraints/fsr_slice.sdc $(SLICE_FLOW_SDC)
+SLICE_FLOW_COMMON := flow/slice/settings.tcl flow/common/read_libraries.tcl flow/common/cut_resistance.tcl constraints/fsr_slice.sdc $(SLICE_FLOW_SDC)
 
 SLICE_FLOORPLAN_TCL := flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/taps.tcl flow/slice/pdn.tcl \
   flow/slice/reserve_m6.tcl flow/slice/pins.tcl flow/common/scan_swap.tcl

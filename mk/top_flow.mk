@@ -40,7 +40,7 @@ top_flow_run = @echo "top $(1): log in $(TOP_LOGS)/$(1).log" && \
   mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) && \
   $(TOP_FLOW_ENV) $(PNR) -threads $(TOP_FLOW_THREADS) -no_splash -log $(TOP_LOGS)/$(1).log -exit flow/top/$(1).tcl
 
-TOP_FLOW_COMMON := flow/top/settings.tcl flow/top/libraries.tcl
+TOP_FLOW_COMMON := flow/top/settings.tcl flow/top/libraries.tcl flow/common/cut_resistance.tcl
 TOP_SDC_FILES := $(TOP_FLOW_SDC) constraints/fsr_top.sdc
 
 .PHONY: floorplan-top bumps pdn-top place-top ir-top

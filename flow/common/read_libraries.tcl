@@ -8,6 +8,7 @@ foreach flavour $cell_flavours {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 
 # Read the slow corner Liberty, cells first because the first file sets the units
 foreach flavour $cell_flavours {

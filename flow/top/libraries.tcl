@@ -7,6 +7,7 @@ foreach lef $::env(SC_LEF) {
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+source [file join [file dirname [file normalize [info script]]] .. common cut_resistance.tcl]
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
