@@ -18,6 +18,8 @@ HEAP_UNIT_FILES := rtl/common/fsr_pkg.sv \
 	tests/unit/heap/heap_tb.sv
 
 RANK_UNIT_FILES := rtl/common/fsr_pkg.sv \
+	rtl/common/fsr_clock_gate.sv \
+	sim/ICGx1_ASAP7_75t_R.sv \
 	rtl/slice/fsr_rank_normalize.sv \
 	rtl/slice/fsr_rank.sv \
 	tests/unit/rank/rank_tb.sv

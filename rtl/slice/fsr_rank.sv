@@ -2,18 +2,22 @@
 module fsr_rank
   import fsr_pkg::*;
 #(
-  parameter int PAYLOAD_WIDTH = 1
+  parameter int PAIR_WIDTH = 1
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     in_valid,
-  input  logic [63:0]              in_fingerprint,
-  input  logic [15:0]              in_bytes,
-  input  logic [7:0]               in_weight,
-  input  logic [PAYLOAD_WIDTH-1:0] in_payload,
-  output logic                     out_valid,
-  output logic [35:0]              out_rank,
-  output logic [PAYLOAD_WIDTH-1:0] out_payload
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  in_valid,
+  input  logic                  in_second,
+  input  logic [63:0]           in_fingerprint,
+  input  logic [15:0]           in_bytes,
+  input  logic [7:0]            in_weight,
+  input  logic [PAIR_WIDTH-1:0] in_pair,
+  output logic                  out_valid,
+  output logic                  out_second,
+  output logic [35:0]           out_rank,
+  output logic [15:0]           out_bytes,
+  output logic [PAIR_WIDTH-1:0] out_pair
 );
 
   // Two quotient bits a stage after the leading one
@@ -41,6 +45,25 @@ module fsr_rank
     return {2'd0, shifted[31:0]};
   endfunction
 
+  // stage valids, cleared by reset
+  logic              norm_valid;
+  logic              mult_valid;
+  logic [DIGITS-1:0] digit_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      norm_valid <= 1'b0;
+      mult_valid <= 1'b0;
+      digit_valid <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      norm_valid <= in_valid;
+      mult_valid <= norm_valid;
+      digit_valid <= {digit_valid[DIGITS-2:0], mult_valid};
+      out_valid <= digit_valid[DIGITS-1];
+    end
+  end
+
   // Stage 1: normalize the byte count and the weight, and shift the hash word
   // by 16 and 8. Its finer shifts wait for stage 2 to keep this stage short
   // behind the input pins.
@@ -51,14 +74,15 @@ module fsr_rank
   logic [7:0]  weight_normal;
   logic [2:0]  weight_zeros;
 
-  logic                     norm_valid;
-  logic [31:0]              norm_dividend;
-  logic [1:0]               norm_dividend_zeros;
-  logic [15:0]              norm_bytes;
-  logic [3:0]               norm_bytes_zeros;
-  logic [7:0]               norm_weight;
-  logic [2:0]               norm_weight_zeros;
-  logic [PAYLOAD_WIDTH-1:0] norm_payload;
+  logic        norm_clk;
+  logic [31:0] norm_dividend;
+  logic [1:0]  norm_dividend_zeros;
+  logic [15:0] norm_bytes;
+  logic [3:0]  norm_bytes_zeros;
+  logic [7:0]  norm_weight;
+  logic [2:0]  norm_weight_zeros;
+  logic        norm_second;
+  logic [15:0] norm_byte_count;
 
   fsr_rank_normalize #(.WIDTH(32), .HIGH(4), .LOW(3)) u_dividend_coarse (
     .value  (in_fingerprint[60:29]),
@@ -78,24 +102,22 @@ module fsr_rank
     .zeros  (weight_zeros)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      norm_valid <= 1'b0;
-    end else begin
-      norm_valid <= in_valid;
-    end
-  end
+  fsr_clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      norm_dividend <= dividend_coarse;
-      norm_dividend_zeros <= dividend_coarse_zeros;
-      norm_bytes <= bytes_normal;
-      norm_bytes_zeros <= bytes_zeros;
-      norm_weight <= weight_normal;
-      norm_weight_zeros <= weight_zeros;
-      norm_payload <= in_payload;
-    end
+  always_ff @(posedge norm_clk) begin
+    norm_dividend <= dividend_coarse;
+    norm_dividend_zeros <= dividend_coarse_zeros;
+    norm_bytes <= bytes_normal;
+    norm_bytes_zeros <= bytes_zeros;
+    norm_weight <= weight_normal;
+    norm_weight_zeros <= weight_zeros;
+    norm_second <= in_second;
+    norm_byte_count <= in_bytes;
   end
 
   // Stage 2: divisor product of two normalized factors, the hash word's fine
@@ -105,11 +127,12 @@ module fsr_rank
   logic [2:0]  dividend_fine_zeros;
   logic [5:0]  exponent;
 
-  logic                     mult_valid;
-  logic [31:0]              mult_dividend;
-  logic [23:0]              mult_product;
-  logic [5:0]               mult_exponent;
-  logic [PAYLOAD_WIDTH-1:0] mult_payload;
+  logic        mult_clk;
+  logic [31:0] mult_dividend;
+  logic [23:0] mult_product;
+  logic [5:0]  mult_exponent;
+  logic        mult_second;
+  logic [15:0] mult_byte_count;
 
   assign product = norm_bytes * norm_weight;
 
@@ -123,21 +146,19 @@ module fsr_rank
   assign exponent = 6'd39 - 6'({norm_dividend_zeros, dividend_fine_zeros}) + 6'(norm_bytes_zeros) +
                     6'(norm_weight_zeros);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mult_valid <= 1'b0;
-    end else begin
-      mult_valid <= norm_valid;
-    end
-  end
+  fsr_clock_gate u_mult_gate (
+    .clk         (clk),
+    .enable      (norm_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mult_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (norm_valid) begin
-      mult_dividend <= dividend_normal;
-      mult_product <= product;
-      mult_exponent <= exponent;
-      mult_payload <= norm_payload;
-    end
+  always_ff @(posedge mult_clk) begin
+    mult_dividend <= dividend_normal;
+    mult_product <= product;
+    mult_exponent <= exponent;
+    mult_second <= norm_second;
+    mult_byte_count <= norm_byte_count;
   end
 
   // Stage 3: leading quotient bit. The product of normalized factors has its
@@ -149,14 +170,8 @@ module fsr_rank
   logic [31:0] double_minus;
   logic        dividend_zero;
   logic        quotient_high;
-
-  logic [DIGITS-1:0]        digit_valid;
-  logic [31:0]              digit_remainder [DIGITS];
-  logic [23:0]              digit_divisor [DIGITS];
-  logic [25:0]              digit_divisor3 [DIGITS];
-  logic [PAYLOAD_WIDTH-1:0] digit_payload [DIGITS];
-  logic [35:0]              digit_code [DIGITS];
-  logic [33:0]              digit_step [DIGITS];
+  logic [31:0] lead_remainder;
+  logic [5:0]  lead_code;
 
   assign divisor = mult_product[23] ? mult_product : {mult_product[22:0], 1'b0};
   assign divisor3 = {2'b00, divisor} + {1'b0, divisor, 1'b0};
@@ -170,93 +185,151 @@ module fsr_rank
   // normalization. Its code and remainder start at 0, so every digit is 0.
   assign dividend_zero = !mult_dividend[31];
 
-  // exponent code, widened by two bits in every digit stage
-  logic [5:0] lead_code;
-
-  always_ff @(posedge clk) begin
-    if (mult_valid) begin
-      if (dividend_zero) begin
-        lead_code <= '0;
-      end else if (quotient_high) begin
-        lead_code <= exponent_base + 6'd1;
-      end else begin
-        lead_code <= exponent_base;
-      end
-    end
-  end
-
-  assign digit_code[0] = 36'(lead_code);
-
-  // Stages 4 to 18: two quotient bits each
-  for (genvar i = 0; i < DIGITS; i++) begin : g_step
-    assign digit_step[i] = divide_step(digit_remainder[i], digit_divisor[i], digit_divisor3[i]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      digit_valid <= '0;
+  always_comb begin
+    if (dividend_zero) begin
+      lead_remainder = '0;
+      lead_code = '0;
+    end else if (quotient_high) begin
+      lead_remainder = single_minus[31:0];
+      lead_code = exponent_base + 6'd1;
     end else begin
-      digit_valid <= {digit_valid[DIGITS-2:0], mult_valid};
+      lead_remainder = double_minus;
+      lead_code = exponent_base;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mult_valid) begin
-      digit_divisor[0] <= divisor;
-      digit_divisor3[0] <= divisor3;
-      digit_payload[0] <= mult_payload;
-      if (dividend_zero) begin
-        digit_remainder[0] <= '0;
-      end else if (quotient_high) begin
-        digit_remainder[0] <= single_minus[31:0];
-      end else begin
-        digit_remainder[0] <= double_minus;
-      end
-    end
-    for (int i = 1; i < DIGITS; i++) begin
-      if (digit_valid[i-1]) begin
-        digit_remainder[i] <= digit_step[i-1][31:0];
-        digit_divisor[i] <= digit_divisor[i-1];
-        digit_divisor3[i] <= digit_divisor3[i-1];
-        digit_payload[i] <= digit_payload[i-1];
-      end
-    end
-  end
+  // Stages 3 to 17: two quotient bits each, the exponent code widened by two
+  // bits a stage
+  logic [31:0] digit_remainder [DIGITS];
+  logic [23:0] digit_divisor [DIGITS];
+  logic [25:0] digit_divisor3 [DIGITS];
+  logic [35:0] digit_code [DIGITS];
+  logic [DIGITS-1:0] digit_load;
+  logic [33:0] digit_step [DIGITS];
+  logic        digit_second [DIGITS];
+  logic [15:0] digit_byte_count [DIGITS];
 
-  for (genvar i = 1; i < DIGITS; i++) begin : g_code
+  assign digit_load = {digit_valid[DIGITS-2:0], mult_valid};
+
+  for (genvar i = 0; i < DIGITS; i++) begin : g_digit
+    // Every step shifts two zeros in below the divisor, so the low remainder
+    // bits of later stages are constant and are not stored.
+    localparam int ZEROS = 2 * i < 8 ? 2 * i : 8;
     localparam int WIDTH = 6 + 2 * i;
 
-    logic [WIDTH-1:0] code;
+    logic              stage_clk;
+    logic [31:ZEROS]   remainder;
+    logic [23:0]       divisor_held;
+    logic [25:0]       divisor3_held;
+    logic [WIDTH-1:0]  code;
+    logic              second;
+    logic [15:0]       byte_count;
 
-    always_ff @(posedge clk) begin
-      if (digit_valid[i-1]) begin
+    fsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (digit_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    if (i == 0) begin : g_lead
+      always_ff @(posedge stage_clk) begin
+        remainder <= lead_remainder;
+        divisor_held <= divisor;
+        divisor3_held <= divisor3;
+        code <= lead_code;
+        second <= mult_second;
+        byte_count <= mult_byte_count;
+      end
+    end else begin : g_step
+      always_ff @(posedge stage_clk) begin
+        remainder <= digit_step[i-1][31:ZEROS];
+        divisor_held <= digit_divisor[i-1];
+        divisor3_held <= digit_divisor3[i-1];
         code <= {digit_code[i-1][WIDTH-3:0], digit_step[i-1][33:32]};
+        second <= digit_second[i-1];
+        byte_count <= digit_byte_count[i-1];
       end
     end
 
+    if (ZEROS > 0) begin : g_low
+      assign digit_remainder[i] = {remainder, ZEROS'(0)};
+    end else begin : g_full
+      assign digit_remainder[i] = remainder;
+    end
+
+    assign digit_divisor[i] = divisor_held;
+    assign digit_divisor3[i] = divisor3_held;
     assign digit_code[i] = 36'(code);
+    assign digit_second[i] = second;
+    assign digit_byte_count[i] = byte_count;
+    assign digit_step[i] = divide_step(digit_remainder[i], divisor_held, divisor3_held);
   end
 
   // All ones is kept for the empty node, so that code leaves as all ones minus 1
+  logic        out_clk;
   logic [35:0] final_code;
   logic        upper_ones;
 
   assign final_code = {digit_code[DIGITS-1][33:0], digit_step[DIGITS-1][33:32]};
   assign upper_ones = &digit_code[DIGITS-1][33:0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= digit_valid[DIGITS-1];
+  fsr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (digit_valid[DIGITS-1]),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_rank <= {final_code[35:1], final_code[0] && !(upper_ones && final_code[1])};
+    out_second <= digit_second[DIGITS-1];
+    out_bytes <= digit_byte_count[DIGITS-1];
+  end
+
+  // Pair line. A first operation never follows another in the next cycle, so
+  // its pair word moves one line stage every second cycle, at the cycles in
+  // which the first sits in the mult stage and in odd digit stages, and
+  // reaches the last stage as the rank leaves.
+  localparam int LINE_STAGES = (RANK_LATENCY + 1) / 2;
+
+  logic [LINE_STAGES-1:0] line_load;
+  logic [PAIR_WIDTH-1:0]  line [LINE_STAGES];
+
+  assign line_load[0] = in_valid && !in_second;
+  assign line_load[1] = mult_valid && !mult_second;
+
+  for (genvar k = 2; k < LINE_STAGES; k++) begin : g_line_load
+    assign line_load[k] = digit_valid[2*k-3] && !digit_second[2*k-3];
+  end
+
+  for (genvar k = 0; k < LINE_STAGES; k++) begin : g_line
+    logic line_clk;
+
+    fsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    if (k == 0) begin : g_head
+      always_ff @(posedge line_clk) begin
+        line[k] <= in_pair;
+      end
+    end else begin : g_shift
+      always_ff @(posedge line_clk) begin
+        line[k] <= line[k-1];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (digit_valid[DIGITS-1]) begin
-      out_rank <= {final_code[35:1], final_code[0] && !(upper_ones && final_code[1])};
-      out_payload <= digit_payload[DIGITS-1];
-    end
-  end
+  assign out_pair = line[LINE_STAGES-1];
+
+  // check the spacing of first operations
+  firsts_apart: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    in_valid && !in_second |-> !(norm_valid && !norm_second)
+  );
 
 endmodule

@@ -30,7 +30,8 @@ module fsr_slice
   output logic [15:0]             scan_out
 );
 
-  localparam int PAYLOAD_WIDTH = 79;
+  // per-pair word of the rank unit: {weight_zero, fingerprint[60:0]}
+  localparam int PAIR_WIDTH = 62;
 
   // Scan chains are stitched in the layout, so the RTL leaves these open.
   assign scan_out = '0;
@@ -133,23 +134,29 @@ module fsr_slice
   );
 
   // rank unit, carrying the table's view of the operation
-  logic                     rank_valid;
-  logic [RANK_WIDTH-1:0]    rank;
-  logic [PAYLOAD_WIDTH-1:0] rank_payload;
+  logic                  rank_valid;
+  logic                  rank_second;
+  logic [RANK_WIDTH-1:0] rank;
+  logic [15:0]           rank_bytes;
+  logic [PAIR_WIDTH-1:0] rank_pair;
 
   fsr_rank #(
-    .PAYLOAD_WIDTH (PAYLOAD_WIDTH)
+    .PAIR_WIDTH (PAIR_WIDTH)
   ) u_rank (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .in_valid       (issue_valid),
+    .in_second      (issue_second),
     .in_fingerprint (issue_fingerprint),
     .in_bytes       (issue_bytes),
     .in_weight      (issue_weight),
-    .in_payload     ({issue_second, issue_weight_zero, issue_bytes, issue_fingerprint[60:0]}),
+    .in_pair        ({issue_weight_zero, issue_fingerprint[60:0]}),
     .out_valid      (rank_valid),
+    .out_second     (rank_second),
     .out_rank       (rank),
-    .out_payload    (rank_payload)
+    .out_bytes      (rank_bytes),
+    .out_pair       (rank_pair)
   );
 
   // table pipeline
@@ -176,10 +183,10 @@ module fsr_slice
     .phase            (phase),
     .in_valid         (rank_valid),
     .in_rank          (rank),
-    .in_fingerprint   (rank_payload[60:0]),
-    .in_bytes         (rank_payload[76:61]),
-    .in_weight_zero   (rank_payload[77]),
-    .in_second        (rank_payload[78]),
+    .in_fingerprint   (rank_pair[60:0]),
+    .in_bytes         (rank_bytes),
+    .in_weight_zero   (rank_pair[61]),
+    .in_second        (rank_second),
     .busy             (table_busy),
     .root             (root),
     .insert_valid     (insert_valid),

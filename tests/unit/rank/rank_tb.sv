@@ -4,30 +4,38 @@
 module rank_tb;
   import fsr_pkg::*;
 
-  localparam int PAYLOAD_WIDTH = 20;
+  localparam int PAIR_WIDTH = 20;
 
-  logic                     clk;
-  logic                     rst_n;
-  logic                     in_valid;
-  logic [63:0]              in_fingerprint;
-  logic [15:0]              in_bytes;
-  logic [7:0]               in_weight;
-  logic [PAYLOAD_WIDTH-1:0] in_payload;
-  logic                     out_valid;
-  logic [35:0]              out_rank;
-  logic [PAYLOAD_WIDTH-1:0] out_payload;
+  logic                  clk;
+  logic                  rst_n;
+  logic                  scan_en;
+  logic                  in_valid;
+  logic                  in_second;
+  logic [63:0]           in_fingerprint;
+  logic [15:0]           in_bytes;
+  logic [7:0]            in_weight;
+  logic [PAIR_WIDTH-1:0] in_pair;
+  logic                  out_valid;
+  logic                  out_second;
+  logic [35:0]           out_rank;
+  logic [15:0]           out_bytes;
+  logic [PAIR_WIDTH-1:0] out_pair;
 
-  fsr_rank #(.PAYLOAD_WIDTH(PAYLOAD_WIDTH)) dut (
+  fsr_rank #(.PAIR_WIDTH(PAIR_WIDTH)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
+    .in_second      (in_second),
     .in_fingerprint (in_fingerprint),
     .in_bytes       (in_bytes),
     .in_weight      (in_weight),
-    .in_payload     (in_payload),
+    .in_pair        (in_pair),
     .out_valid      (out_valid),
+    .out_second     (out_second),
     .out_rank       (out_rank),
-    .out_payload    (out_payload)
+    .out_bytes      (out_bytes),
+    .out_pair       (out_pair)
   );
 
   int unsigned cycle;
@@ -74,11 +82,13 @@ module rank_tb;
   // on the rising edge, half a cycle after the driver, and drops every
   // expectation while reset is low.
   typedef struct {
-    int unsigned              when;
-    logic [35:0]              rank;
-    logic [PAYLOAD_WIDTH-1:0] payload;
-    logic [31:0]              dividend;
-    logic [23:0]              divisor;
+    int unsigned           when;
+    logic [35:0]           rank;
+    logic                  second;
+    logic [15:0]           bytes;
+    logic [PAIR_WIDTH-1:0] pair;
+    logic [31:0]           dividend;
+    logic [23:0]           divisor;
   } result_t;
 
   result_t expected [$];
@@ -90,10 +100,12 @@ module rank_tb;
       if (out_valid !== 1'b1) begin
         $display("ERROR no result for u %h d %0d at cycle %0d", expected[0].dividend, expected[0].divisor, cycle);
         errors++;
-      end else if (out_rank !== expected[0].rank || out_payload !== expected[0].payload) begin
-        $display("ERROR u %h d %0d gives rank %h payload %h, expected %h %h",
-                 expected[0].dividend, expected[0].divisor, out_rank, out_payload,
-                 expected[0].rank, expected[0].payload);
+      end else if (out_rank !== expected[0].rank || out_second !== expected[0].second
+                   || out_bytes !== expected[0].bytes
+                   || (!expected[0].second && out_pair !== expected[0].pair)) begin
+        $display("ERROR u %h d %0d gives rank %h second %b bytes %0d pair %h, expected %h %b %0d %h",
+                 expected[0].dividend, expected[0].divisor, out_rank, out_second, out_bytes, out_pair,
+                 expected[0].rank, expected[0].second, expected[0].bytes, expected[0].pair);
         errors++;
       end
       checked++;
@@ -104,26 +116,50 @@ module rank_tb;
     end
   end
 
-  // Present one input for a cycle
+  // Present one input for a cycle. After a first operation the next input
+  // is its second or waits a cycle, as the scheduler issues them, and a
+  // second carries no pair word.
+  logic last_first;
+
   task automatic apply(input logic [31:0] dividend, input logic [15:0] bytes, input logic [7:0] weight);
     result_t result;
+    logic    second;
+    second = 1'b0;
+    if (last_first) begin
+      if ($urandom % 2 == 0) begin
+        second = 1'b1;
+      end else begin
+        @(negedge clk);
+      end
+    end
     in_valid = 1'b1;
+    in_second = second;
     in_fingerprint = {3'($urandom), dividend, 29'($urandom)};
     in_bytes = bytes;
     in_weight = weight;
-    in_payload = PAYLOAD_WIDTH'($urandom);
+    in_pair = second ? 'x : PAIR_WIDTH'($urandom);
     result.when = cycle + RANK_LATENCY;
     result.rank = reference_rank(dividend, 24'(bytes) * 24'(weight));
-    result.payload = in_payload;
+    result.second = second;
+    result.bytes = bytes;
+    result.pair = in_pair;
     result.dividend = dividend;
     result.divisor = 24'(bytes) * 24'(weight);
     expected.push_back(result);
     @(negedge clk);
+    last_first = !second;
     in_valid = 1'b0;
+    in_second = 'x;
     in_fingerprint = 'x;
     in_bytes = 'x;
     in_weight = 'x;
-    in_payload = 'x;
+    in_pair = 'x;
+  endtask
+
+  // Leave a cycle without input
+  task automatic idle();
+    @(negedge clk);
+    last_first = 1'b0;
   endtask
 
   function automatic logic [15:0] random_bytes();
@@ -161,11 +197,14 @@ module rank_tb;
     $display("rank bench: seed %0d, latency %0d, %0d random inputs", seed, RANK_LATENCY, rounds);
 
     rst_n = 1'b0;
+    scan_en = 1'b0;
+    last_first = 1'b0;
     in_valid = 1'b0;
+    in_second = 1'b0;
     in_fingerprint = '0;
     in_bytes = '0;
     in_weight = '0;
-    in_payload = '0;
+    in_pair = '0;
     cycle = 0;
     errors = 0;
     checked = 0;
@@ -220,7 +259,7 @@ module rank_tb;
     for (int step = 0; step < rounds; step++) begin
       apply(random_dividend(), random_bytes(), random_weight());
       if ($urandom % 8 == 0) begin
-        repeat ($urandom % 4) @(negedge clk);
+        repeat ($urandom % 4) idle();
       end
     end
 
@@ -230,7 +269,7 @@ module rank_tb;
       apply($urandom, random_bytes(), random_weight());
     end
     rst_n = 1'b0;
-    @(negedge clk);
+    idle();
     rst_n = 1'b1;
     apply(32'h1234_5678, 16'd100, 8'd7);
 
