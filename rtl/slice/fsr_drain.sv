@@ -146,16 +146,32 @@ module fsr_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (heap_read_data_valid) begin
-      node_rank <= heap_read_data[NODE_WIDTH-1:SLOT_WIDTH+8];
-      node_slot <= heap_read_data[SLOT_WIDTH-1:0];
-      node_empty <= heap_read_data[NODE_WIDTH-1:SLOT_WIDTH] == RANK_EMPTY;
-    end
-    if (node_valid) begin
-      word_rank <= node_rank;
-      word_set <= node_slot[8:0];
-    end
+  logic node_clk;
+  logic word_clk;
+
+  fsr_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (heap_read_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    node_rank <= heap_read_data[NODE_WIDTH-1:SLOT_WIDTH+8];
+    node_slot <= heap_read_data[SLOT_WIDTH-1:0];
+    node_empty <= heap_read_data[NODE_WIDTH-1:SLOT_WIDTH] == RANK_EMPTY;
+  end
+
+  fsr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (node_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_rank <= node_rank;
+    word_set <= node_slot[8:0];
   end
 
   assign table_read_valid = node_valid && !node_empty;

@@ -111,6 +111,7 @@ module fsr_slice
     .clk               (clk),
     .rst_n             (reset_n),
     .pin_reset_n       (rst_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_lane         (head_lane),

@@ -5,6 +5,7 @@ module fsr_slice_scheduler
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  pin_reset_n,
+  input  logic                  scan_en,
   input  logic                  head_valid,
   input  logic [LANE_WIDTH-1:0] head_data,
   input  logic                  head_lane,
@@ -44,7 +45,7 @@ module fsr_slice_scheduler
   logic                    take_status;
   logic                    take_other;
   logic                    pair_open;
-  logic [63:0]             pair_fingerprint;
+  logic                    issue_clk;
   logic [1:0]              markers_seen;
   logic                    status_pending;
   logic [SETTLE_WIDTH-1:0] settle_count;
@@ -75,7 +76,7 @@ module fsr_slice_scheduler
                       && phase == ISSUE_PHASE;
   assign take_second = !stopped && head_valid && head_kind == KIND_UPDATE
                        && pair_open && head_weight != 8'd0
-                       && head_fingerprint == pair_fingerprint;
+                       && head_fingerprint == issue_fingerprint;
   assign take_marker = !stopped && head_valid && head_kind == KIND_MARKER;
   assign take_status = !stopped && head_valid && head_kind == KIND_STATUS;
   assign take_other = !stopped && head_valid && head_kind == 2'd3;
@@ -93,17 +94,21 @@ module fsr_slice_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_first || take_second) begin
-      issue_fingerprint <= head_fingerprint;
-      issue_bytes <= head_bytes;
-      issue_weight <= head_weight;
-      issue_weight_zero <= head_weight == 8'd0;
-      issue_second <= take_second;
-    end
-    if (take_first) begin
-      pair_fingerprint <= head_fingerprint;
-    end
+  // The issue registers still hold the first while pair_open is high, so
+  // they give the fingerprint that a second must match.
+  fsr_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (take_first || take_second),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_fingerprint <= head_fingerprint;
+    issue_bytes <= head_bytes;
+    issue_weight <= head_weight;
+    issue_weight_zero <= head_weight == 8'd0;
+    issue_second <= take_second;
   end
 
   // count down while an operation is inside the rank unit

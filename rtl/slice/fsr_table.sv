@@ -103,18 +103,40 @@ module fsr_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && !in_second) begin
-      st0_set <= in_fingerprint[8:0];
-      st0_tag <= in_fingerprint[60:9];
-      st0_bytes <= in_bytes;
-      st0_rank <= in_rank;
-      st0_weight_zero <= in_weight_zero;
-    end
-    if (in_valid && in_second) begin
-      second_bytes <= in_bytes;
-      second_rank <= in_rank;
-    end
+  // Stage registers sit behind clock gates that open only for a valid
+  // operation, since an operation enters at most every second cycle.
+  logic st0_clk;
+  logic second_clk;
+  logic st1_clk;
+  logic st2_clk;
+  logic st3_clk;
+  logic counter_clk;
+
+  fsr_clock_gate u_st0_gate (
+    .clk         (clk),
+    .enable      (in_valid && !in_second),
+    .test_enable (scan_en),
+    .gated_clk   (st0_clk)
+  );
+
+  always_ff @(posedge st0_clk) begin
+    st0_set <= in_fingerprint[8:0];
+    st0_tag <= in_fingerprint[60:9];
+    st0_bytes <= in_bytes;
+    st0_rank <= in_rank;
+    st0_weight_zero <= in_weight_zero;
+  end
+
+  fsr_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_bytes <= in_bytes;
+    second_rank <= in_rank;
   end
 
   // drive the four banks: write, then drain read, then lookup
@@ -209,36 +231,46 @@ module fsr_table
 
   // Compare the sets while the operation ahead is still deciding, to take
   // the compare off the stage 1 path.
-  always_ff @(posedge clk) begin
-    if (st0_valid) begin
-      ahead_same_set <= st2_set == st0_set;
-      st1_set <= st0_set;
-      st1_tag <= st0_tag;
-      st1_bytes <= st0_bytes;
-      st1_rank <= st0_rank;
-      st1_weight_zero <= st0_weight_zero;
-    end
+  fsr_clock_gate u_st1_gate (
+    .clk         (clk),
+    .enable      (st0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (st1_clk)
+  );
+
+  always_ff @(posedge st1_clk) begin
+    ahead_same_set <= st2_set == st0_set;
+    st1_set <= st0_set;
+    st1_tag <= st0_tag;
+    st1_bytes <= st0_bytes;
+    st1_rank <= st0_rank;
+    st1_weight_zero <= st0_weight_zero;
   end
 
-  always_ff @(posedge clk) begin
-    if (st1_valid) begin
-      st2_set <= st1_set;
-      st2_tag <= st1_tag;
-      st2_bytes <= st1_bytes;
-      st2_rank <= st1_rank;
-      st2_weight_zero <= st1_weight_zero;
-      st2_second <= second_valid;
-      st2_second_bytes <= second_bytes;
-      st2_second_rank <= second_rank;
-      st2_second_lower <= second_rank < st1_rank;
-      st2_byte_sum <= 17'(st1_bytes) + (second_valid ? 17'(second_bytes) : 17'd0);
-      st2_hit <= hit;
-      st2_full <= valid0 && valid1;
-      st2_free_way <= valid0;
-      st2_select_way <= select_way;
-      st2_signature_match <= word0[127:116] == signature || word1[127:116] == signature;
-      st2_base_word <= select_way ? word1 : word0;
-    end
+  fsr_clock_gate u_st2_gate (
+    .clk         (clk),
+    .enable      (st1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (st2_clk)
+  );
+
+  always_ff @(posedge st2_clk) begin
+    st2_set <= st1_set;
+    st2_tag <= st1_tag;
+    st2_bytes <= st1_bytes;
+    st2_rank <= st1_rank;
+    st2_weight_zero <= st1_weight_zero;
+    st2_second <= second_valid;
+    st2_second_bytes <= second_bytes;
+    st2_second_rank <= second_rank;
+    st2_second_lower <= second_rank < st1_rank;
+    st2_byte_sum <= 17'(st1_bytes) + (second_valid ? 17'(second_bytes) : 17'd0);
+    st2_hit <= hit;
+    st2_full <= valid0 && valid1;
+    st2_free_way <= valid0;
+    st2_select_way <= select_way;
+    st2_signature_match <= word0[127:116] == signature || word1[127:116] == signature;
+    st2_base_word <= select_way ? word1 : word0;
   end
 
   // stage 2: compare both packets with the root
@@ -348,29 +380,34 @@ module fsr_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (st2_valid) begin
-      st3_update <= first_hit;
-      st3_way <= admit ? st2_free_way : st2_select_way;
-      st3_set <= st2_set;
-      st3_word <= write_word;
-      st3_admission <= admit;
-      st3_rank_refusals <= 2'(rank_first) + 2'(rank_second);
-      st3_updates <= 2'(first_hit) + 2'(second_hit);
-      st3_weight_zero <= st2_weight_zero;
-      st3_space_flow <= signature_write;
-      st3_space_packets <= 2'(space_first) + 2'(space_second);
-      st3_threshold_valid <= retire || rank_first || rank_second;
-      st3_threshold_candidate <= threshold_candidate;
-      if (space_first && !space_second) begin
-        st3_byte_increment <= 17'(st2_bytes);
-      end else if (space_second && !space_first) begin
-        st3_byte_increment <= 17'(st2_second_bytes);
-      end else if (st2_weight_zero) begin
-        st3_byte_increment <= 17'(st2_bytes);
-      end else begin
-        st3_byte_increment <= st2_byte_sum;
-      end
+  fsr_clock_gate u_st3_gate (
+    .clk         (clk),
+    .enable      (st2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (st3_clk)
+  );
+
+  always_ff @(posedge st3_clk) begin
+    st3_update <= first_hit;
+    st3_way <= admit ? st2_free_way : st2_select_way;
+    st3_set <= st2_set;
+    st3_word <= write_word;
+    st3_admission <= admit;
+    st3_rank_refusals <= 2'(rank_first) + 2'(rank_second);
+    st3_updates <= 2'(first_hit) + 2'(second_hit);
+    st3_weight_zero <= st2_weight_zero;
+    st3_space_flow <= signature_write;
+    st3_space_packets <= 2'(space_first) + 2'(space_second);
+    st3_threshold_valid <= retire || rank_first || rank_second;
+    st3_threshold_candidate <= threshold_candidate;
+    if (space_first && !space_second) begin
+      st3_byte_increment <= 17'(st2_bytes);
+    end else if (space_second && !space_first) begin
+      st3_byte_increment <= 17'(st2_second_bytes);
+    end else if (st2_weight_zero) begin
+      st3_byte_increment <= 17'(st2_bytes);
+    end else begin
+      st3_byte_increment <= st2_byte_sum;
     end
   end
 
@@ -434,7 +471,14 @@ module fsr_table
     return total[BYTES_WIDTH] ? '1 : total[BYTES_WIDTH-1:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  fsr_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (clear || st3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (clear) begin
       threshold <= RANK_EMPTY;
       admissions <= '0;
@@ -445,7 +489,7 @@ module fsr_table
       space_flows <= '0;
       space_packets <= '0;
       space_bytes <= '0;
-    end else if (st3_valid) begin
+    end else begin
       if (st3_threshold_valid && st3_threshold_candidate < threshold) begin
         threshold <= st3_threshold_candidate;
       end
