@@ -198,7 +198,7 @@ module fsr_rank
     end
   end
 
-  // Stages 3 to 17: two quotient bits each, the exponent code widened by two
+  // Stages 4 to 18: two quotient bits each, the exponent code widened by two
   // bits a stage
   logic [31:0] digit_remainder [DIGITS];
   logic [23:0] digit_divisor [DIGITS];
@@ -288,9 +288,9 @@ module fsr_rank
   end
 
   // Pair line. A first operation never follows another in the next cycle, so
-  // its pair word moves one line stage every second cycle, at the cycles in
-  // which the first sits in the mult stage and in odd digit stages, and
-  // reaches the last stage as the rank leaves.
+  // its pair word moves one line register every second cycle, when the first
+  // sits in the mult registers and in odd digit registers, and reaches the
+  // last line register as the rank leaves.
   localparam int LINE_STAGES = (RANK_LATENCY + 1) / 2;
 
   logic [LINE_STAGES-1:0] line_load;
