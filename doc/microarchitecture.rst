@@ -33,7 +33,8 @@ Data flow
    * - ``fsr_slice_scheduler``
      - Dequeue, same-flow pairing, phase alignment, markers and status reads
    * - ``fsr_rank``
-     - Rank unit: pipelined divider, one result a cycle, payload carried
+     - Rank unit: pipelined divider, one result a cycle, with the operation's
+       byte count and pair word alongside
    * - ``fsr_table``
      - Table pipeline: lookup, tag compare, forwarding, update, admission,
        signatures, valid vector, threshold and counters
@@ -89,19 +90,47 @@ Rank unit
 ~~~~~~~~~
 
 ``fsr_rank`` computes the rank of ``interface.rst`` with one result a cycle
-and the fixed latency ``fsr_pkg::RANK_LATENCY``. It carries an opaque payload
-of a parameter width along, so the scheduler's operation reaches the table
-pipeline with its rank.
+and the fixed latency ``fsr_pkg::RANK_LATENCY`` (18 cycles). Stage 1
+normalizes the byte count and the weight, stage 2 forms their product, stage
+3 gives the leading quotient bit and stages 4 to 18 two quotient bits each.
 
 ::
 
-   module fsr_rank #(parameter int PAYLOAD_WIDTH = 1) (
-     input  logic clk, input logic rst_n,
-     input  logic in_valid, input logic [63:0] in_fingerprint,
-     input  logic [15:0] in_bytes, input logic [7:0] in_weight,
-     input  logic [PAYLOAD_WIDTH-1:0] in_payload,
-     output logic out_valid, output logic [35:0] out_rank,
-     output logic [PAYLOAD_WIDTH-1:0] out_payload);
+   module fsr_rank #(parameter int PAIR_WIDTH = 1) (
+     input  logic clk, input logic rst_n, input logic scan_en,
+     input  logic in_valid, input logic in_second,
+     input  logic [63:0] in_fingerprint, input logic [15:0] in_bytes,
+     input  logic [7:0] in_weight, input logic [PAIR_WIDTH-1:0] in_pair,
+     output logic out_valid, output logic out_second,
+     output logic [35:0] out_rank, output logic [15:0] out_bytes,
+     output logic [PAIR_WIDTH-1:0] out_pair);
+
+The rank unit must take an operation in every cycle, because the scheduler
+issues a pair's first operation on its issue phase and the second in the
+very next cycle. A divider stage therefore cannot serve two cycles, and
+every stage keeps its own remainder, divisor, three times the divisor and
+quotient code. Each operation also carries its byte count and the second
+flag through the stages, since the table needs both for either packet.
+
+What belongs to the pair travels apart from the divider. The table reads the
+fingerprint and the weight-zero flag only from a first operation, and two
+first operations are never in consecutive cycles. These 62 bits
+(``in_pair``) enter a line of nine registers when a first operation is
+issued, and move one register each time that operation reaches the mult
+registers or an odd-numbered digit register (1 to 13), which is every second
+cycle. The last
+register of the line holds the pair word in the cycle that the rank leaves,
+so ``out_pair`` has the timing of the other outputs. A slot buffer written
+at issue and read at table stage 0 would also need nine entries of 62 bits,
+and adds a nine-way read multiplexer and pointers, so the line was chosen.
+``out_pair`` is defined only with a first operation (``out_second`` low).
+
+Every stage register, and every register of the line, sits behind its own
+``fsr_clock_gate``, enabled by the valid bit (or the first-operation bit) of
+the stage before it, with the test enable on ``scan_en``. Only the valid
+bits are reset. A remainder gains two zero bits at the bottom in every step
+until the eight bits below the divisor are zero, so stage i stores only bits
+31 down to min(2i, 8).
 
 Table pipeline
 ~~~~~~~~~~~~~~

@@ -255,7 +255,7 @@ leaves ``build/synth/`` alone.
 
 The flops of each unit equal those of the flat synthesis
 (``build/synth/*/registers.tsv``) at both levels. The slice comes to the
-same 46,759 cells as its flat synthesis. The top comes to 28,401, which is
+same 42,675 cells as its flat synthesis. The top comes to 28,401, which is
 271 more than its flat synthesis (28,130): 279 more inverters and 8 fewer
 other gates. Logic at a module border is given to one side by the synthesis
 tool, so the split of such logic between two units (a wrapper's BIST
@@ -277,58 +277,58 @@ of its level's estimate.
      - Of 26,000
    * - Port registers and boundary logic
      - ``fsr_slice`` itself
-     - 2,626
+     - 2,480
      - 184
-     - 1,013
-     - 10.1%
+     - 925
+     - 9.5%
    * - Input queue
      - ``u_queue``
-     - 6,229
+     - 6,232
      - 2,930
-     - 237
+     - 241
      - 24.0%
    * - Scheduler
      - ``u_scheduler``
-     - 604
-     - 164
-     - 28
-     - 2.3%
+     - 373
+     - 103
+     - 23
+     - 1.4%
    * - Rank unit
      - ``u_rank``
-     - 12,017
-     - 3,121
-     - 2,197
-     - 46.2%
+     - 9,002
+     - 2,475
+     - 2,766
+     - 34.6%
    * - Table pipeline, with 4 SRAM wrappers
      - ``u_table``
-     - 9,381
+     - 8,616
      - 2,092
-     - 1,651
-     - 36.1%
+     - 1,752
+     - 33.1%
    * - Heap, with 6 SRAM wrappers
      - ``u_heap``
-     - 11,077
+     - 11,058
      - 3,584
-     - 1,250
-     - 42.6%
+     - 1,257
+     - 42.5%
    * - Drain and clear
      - ``u_drain``
-     - 2,451
+     - 2,541
      - 736
-     - 513
-     - 9.4%
+     - 685
+     - 9.8%
    * - Wrapper, test control and MBIST
      - ``u_test``
-     - 2,374
+     - 2,373
      - 422
-     - 561
+     - 580
      - 9.1%
    * - Slice
      -
-     - 46,759
-     - 13,233
-     - 7,450
-     - 179.8%
+     - 42,675
+     - 12,526
+     - 8,229
+     - 164.1%
 
 .. list-table:: Top, by unit (``build/size_units/fsr_top/units.tsv``)
    :header-rows: 1
@@ -415,18 +415,85 @@ of its level's estimate.
      - 177.5%
 
 Both levels exceed their estimate by the flops that the function holds and
-the inverters behind them. Flops and inverters alone make 20,683 cells of
+the inverters behind them. Flops and inverters alone make 20,755 cells of
 the slice, 80% of its estimate, and 18,881 of the top, more than its whole
 estimate. The largest stores are these:
 
-- the rank unit's divider pipeline, 18 stages, which carries the 79-bit
-  operation beside its own stages (1,422 flops of payload);
+- the rank unit's divider pipeline, 18 stages (1,611 flops), with the byte
+  count and second flag of each operation (306 flops) and the pair line
+  (558 flops);
 - the heap's levels 0 to 5, 63 nodes of 46 bits (2,898 flops);
 - the input queue, 32 entries of 91 bits (2,912 flops);
 - the table's 1,024-bit valid vector;
 - the top's pair buffer, 16 entries of 196 bits (3,136 flops);
 - the top's report buffer, 8 entries of 163 bits (1,304 flops);
 - each ingress unit's delay line, 5 stages of 150 bits (750 flops).
+
+Slice stores
+~~~~~~~~~~~~
+
+Each store of the slice is sized by a requirement or by the pipeline that
+serves one. The table below gives the reason for each depth and width, and
+what was cut for release 1.1 where the reason did not hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Follows from
+     - Release 1.1
+   * - Input queue
+     - 32 entries of 91 bits
+     - The depth is the 16 credits of each lane (see Credits). The width is
+       the 90-bit lane word and the lane that wrote it, which the credit
+       return needs.
+     - Kept. The credits exceed the round trip of about 10 cycles, and each
+       credit fewer on both lanes would save two entries (182 flops), but the
+       count is the top's, and fewer credits change its stalls.
+   * - Heap levels 0 to 5
+     - 63 nodes of 46 bits
+     - k = 511 in nine levels, of which the memory list places levels 6 to
+       8 in SRAM. A node is a 36-bit rank and a 10-bit slot.
+     - Kept, one clock gate a node.
+   * - Valid vector
+     - 1,024 bits
+     - One bit a slot. The 128-bit table word has no spare bit, and the
+       clear must empty the table in one cycle, within the heap's 128-cycle
+       fill, which a sweep of 256 rows would not.
+     - Kept, 32 groups of 32 bits behind clock gates.
+   * - Rank unit
+     - 18 stages
+     - One operation a cycle (see the microarchitecture's rank unit), so
+       every stage holds its own divider state, byte count and second flag.
+     - The 62-bit pair word (fingerprint and weight-zero flag) moves every
+       second cycle in 9 registers instead of 18 (558 flops saved). The low
+       remainder bits that are always zero are not stored (100 flops).
+   * - Scheduler issue registers
+     - 91 bits
+     - One operation for the rank unit.
+     - The separate pair fingerprint register (64 flops) was cut, because
+       the issue registers hold the first's fingerprint while the second is
+       compared.
+   * - Drain record buffer
+     - 4 entries of 158 bits
+     - The walk counts records in flight against free entries, so that a
+       table word always finds room. Four entries cover the records on the
+       heap and table reads and the registered ``out_ready``. The two top
+       bits of the 160-bit record are zero and are not stored.
+     - Kept.
+   * - Table stage registers
+     - stages 0 to 3
+     - The four-stage pipeline of the table (see the microarchitecture).
+     - Kept, each stage behind a clock gate.
+
+Every wide register that loads at most every second cycle sits behind a
+clock gate: the rank unit's stages, the table's stages and counters, the
+drain's node and word registers and the scheduler's issue registers. The
+synthesized slice has 10,991 of its 12,526 flops (87.7%) behind a clock
+gate, against 7,308 of 13,233 (55.2%) in release 1.0. You can count them
+with ``make clock-gating-share``, which reads the synthesized netlist
+(``CLOCK_GATING_NETLIST`` names another).
 
 Whole design
 ~~~~~~~~~~~~

@@ -68,6 +68,15 @@ so every slack here is an estimate.
      - 0, deck 0
      - 16,624 um2, 57%
      - ``slice_ir_grid.rst``, ``slice_signoff_4.rst``
+   * - Gated slice stores, pair line in the rank unit (release 1.1 RTL)
+     - ``--only slack,power``
+     - +29.2 ps (+29.7 ps by sign-off)
+     - 0
+     - +7.4 ps (FF; +6.8 ps by sign-off)
+     - 1,330 tracks
+     - 0, deck not run
+     - 16,016 um2, 58%
+     - ``slice_rtl_gating.rst``
 
 The first routed slice is not a valid layout: its SRAM clock pins were on
 data nets, so its slack left the macros untimed.

@@ -1,0 +1,120 @@
+Slice RTL with gated stores (release 1.1)
+=========================================
+
+The rank unit carried its 79-bit operation through all 18 divider stages, and
+most wide registers of the slice were enabled registers. ASAP7 has no enable
+flop, so each such bit cost a multiplexer and a clock pin that toggled every
+cycle.
+
+Change
+------
+
+The rank unit now carries only the byte count and the second flag of each
+operation beside the divider. The 62-bit pair word (fingerprint and
+weight-zero flag) moves in a line of nine registers that steps every second
+cycle, as described in the microarchitecture. Every divider stage, every line
+register, the table's stage registers and counters, the drain's node and word
+registers and the scheduler's issue registers sit behind ``fsr_clock_gate``.
+The scheduler's pair fingerprint register was dropped, since the issue
+registers hold the same value while a second is compared. Remainder bits that
+are always zero are no longer stored.
+
+The unit benches (rank, slice, heap, test logic), every run of the testbench
+(``make bench-all``), ``make equiv-slice`` and sign-off's function groups
+passed at commit ``074b822``:
+
+::
+
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  coverage     5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+
+Coverage is 100% of lines and 99.3% of branches, and 29 of 30 mutants (17 of
+20 on control) were caught. The control draw now picks three mutants that no
+input can see: a clock gate enable of the valid vector held high, a table
+bank lookup for a weight-zero operation, and the level-7 read enable of the
+MBIST held high during a write. Each leaves every output as it was.
+
+The layout was rebuilt by make from the new netlist (``make place-slice``,
+``make route-slice THREADS=4``), and the floorplan check, the scan shift
+through all 16 chains (760 flops each) and the four-state reset check passed
+on the placed netlist. Timing and power come from
+``signoff run signoff/fsr_slice.toml --only slack,power``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Synthesized cells (without macros)
+     - 46,759
+     - 42,675
+   * - Flops
+     - 13,233
+     - 12,526
+   * - Inverters
+     - 7,450
+     - 8,229
+   * - Clock gates
+     - 130
+     - 166
+   * - Flops behind a clock gate (``make clock-gating-share``)
+     - 7,308 (55.2%)
+     - 10,991 (87.7%)
+   * - Routed cells
+     - 57,735
+     - 53,880
+   * - Hold cells in the routed netlist
+     - 5,254
+     - 6,478
+   * - Setup at SS, flow and sign-off
+     - +38.1 ps, +48.2 ps
+     - +29.2 ps, +29.7 ps
+   * - Hold at FF, flow and sign-off
+     - +6.0 ps, +5.8 ps
+     - +7.4 ps, +6.8 ps
+   * - Slice power on the full-churn run
+     - 56.95 mW
+     - 49.78 mW
+   * - Standard cells of that power
+     - 13.5 mW
+     - 6.4 mW
+
+Of the 6.4 mW, the flops take 2.63 mW, the clock tree buffers 2.02 mW and the
+clock gates 0.14 mW.
+
+What failed
+-----------
+
+Setup at SS is below the aim of +40 ps. Sign-off's worst path is a port path
+to the wrapper's boundary register:
+
+::
+
+   Startpoint: lane0_data[13] (input port clocked by clk)
+   Endpoint: u_test.u_wrapper.wbr[14]$_DFFE_PP_
+   0.2563 ^ u_queue.g_entry[13].stored[88]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   0.6000    0.8563 v input external delay
+                                        0.0297   slack (MET)
+
+Port budgets count from the mean clock arrival at the registers, and 87.7% of
+the flops are now behind a clock gate, whose leaves arrive later than the
+ungated ones. The reference pin moved to a queue entry at 256 ps, and every
+input path lost that difference. The worst register path is the table's
+36-bit rank compare into ``st2_second_lower`` (+37.4 ps), whose launch
+register's gated leaf arrives 28 ps after its capture register's. The flow's
+own worst path is a level-6 heap bank read into level 5 (+29.2 ps), which the
+RTL change did not touch. The clock tree builder puts each gate's leaves
+below the gate, so a balance of gated and ungated leaves has to come from the
+tree settings, which this run left as they were.
+
+The extra hold cells come from the registers that copy their neighbour with
+no logic between them (the pair line, the divisor and byte count of each
+divider stage), now clocked from different gates. No whole sign-off run was
+made, so IR drop, DRC and LVS of this layout are unchecked.
