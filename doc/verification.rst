@@ -273,8 +273,13 @@ before it.
      - nine runs, full queues in ``slice_rate``
      - 29 of 30 (96.7%)
      - 19 of 20 (95%)
+   * - ``fsr_slice``
+     - nine runs, release 1.1 RTL with gated stores
+     - 29 of 30 (96.7%)
+     - 17 of 20 (85%)
 
-The last two rows come from the current bench on the frozen RTL. The top's
+The two rows before the last come from the current bench on the frozen RTL
+of release 1.0. The top's
 draw is the same as in the row before, so its gain is the two mutants that
 the full queues catch. The slice's draw has no mutant of the queue or the
 credits, and its control draw differs from the one before in a single
@@ -345,6 +350,15 @@ These stay open, because no input makes them change an output:
      - ``fsr_mbist``: level-7 read enable also high in write cycles
      - No output changes. The extra reads return data that no compare uses,
        and the functional ports ignore the BIST read enable.
+   * - slice
+     - ``fsr_table``: clock gate of valid group 7 always enabled
+     - No output changes. Each bit of the group keeps its own set, retire
+       and clear conditions, so the extra clock edges store the same value.
+   * - slice
+     - ``fsr_table``: bank lookup also for a weight-0 operation
+     - No output changes. The decision ignores the words read for a weight-0
+       operation, and the read never meets a bank write, which falls on the
+       other phase.
    * - top
      - ``fsr_clock_gate``: clock of queue entry 29 of slice 3 inverted
      - No output changes. The entry takes the same word on the falling
@@ -366,8 +380,8 @@ Coverage
      - Lines
      - Branches
    * - ``fsr_slice``
-     - 100% (656 of 656)
-     - 99.4% (341 of 343)
+     - 100% (640 of 640)
+     - 99.3% (299 of 301)
    * - ``fsr_top``
      - 100% (1,213 of 1,213)
      - 99.7% (605 of 607)
