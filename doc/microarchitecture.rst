@@ -109,7 +109,9 @@ The rank unit must take an operation in every cycle, because the scheduler
 issues a pair's first operation on its issue phase and the second in the
 very next cycle. A divider stage therefore cannot serve two cycles, and
 every stage keeps its own remainder, divisor, three times the divisor and
-quotient code. Each operation also carries its byte count and the second
+quotient code. Three times the divisor is stored rather than added again in
+each stage, because the step from the divisor register has only 47 ps of
+slack at SS (``runs/slice_rtl_gating.rst``). Each operation also carries its byte count and the second
 flag through the stages, since the table needs both for either packet.
 
 What belongs to the pair travels apart from the divider. The table reads the

@@ -87,7 +87,9 @@ Results
      - 6.4 mW
 
 Of the 6.4 mW, the flops take 2.63 mW, the clock tree buffers 2.02 mW and the
-clock gates 0.14 mW.
+clock gates 0.14 mW. The rank unit's worst path at SS runs from a divisor
+register through one divider step into the next remainder register, with
++46.9 ps.
 
 What failed
 -----------
