@@ -116,6 +116,24 @@ RTL change did not touch. The clock tree builder puts each gate's leaves
 below the gate, so a balance of gated and ungated leaves has to come from the
 tree settings, which this run left as they were.
 
+The project's clock check (``make check-clock``) fails on this layout:
+
+::
+
+   fsr_slice clk    registers  12160     239.3     279.3      40.0
+   fsr_slice clk    macros        12     208.9     314.7     105.8
+   check_clock: FAIL clk insertion 314.7 ps over 300 ps
+   check_clock: FAIL clk skew 105.8 ps over 100 ps
+
+The registers are within the bounds, and the SRAM clock pins are not. The
+clock tree stage gives each SRAM a copy of the nearest leaf buffer of an
+ungated register. Most registers are now behind clock gates, so the nearest
+such leaf can be far from a macro, and the copy drives a long wire. Leaf
+buffers that feed clock gates carry the same ungated clock and lie among the
+gated registers, so counting them as candidates should bring the macros back
+within the bounds. That is a change of the clock tree stage, which this run
+did not make. The miss stands in ``signoff/pending`` as ``slice_clock``.
+
 The extra hold cells come from the registers that copy their neighbour with
 no logic between them (the pair line, the divisor and byte count of each
 divider stage), now clocked from different gates. No whole sign-off run was
