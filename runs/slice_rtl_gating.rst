@@ -127,12 +127,14 @@ The project's clock check (``make check-clock``) fails on this layout:
 
 The registers are within the bounds, and the SRAM clock pins are not. The
 clock tree stage gives each SRAM a copy of the nearest leaf buffer of an
-ungated register. Most registers are now behind clock gates, so the nearest
-such leaf can be far from a macro, and the copy drives a long wire. Leaf
-buffers that feed clock gates carry the same ungated clock and lie among the
-gated registers, so counting them as candidates should bring the macros back
-within the bounds. That is a change of the clock tree stage, which this run
-did not make. The miss stands in ``signoff/pending`` as ``slice_clock``.
+ungated register (or clock gate). Most registers are now behind clock gates,
+so those leaves drive few pins and are small cells, and so are their copies.
+In the flow's report, ``clkbuf_macro_8`` (a BUFx4, copied from
+``clkbuf_leaf_124_clk``) takes 74 ps with an 86 ps slew to the level-6 bank
+at 291.7 ps. Sizing each macro's buffer for its own load, rather than copying
+the leaf's cell, is the likely fix. That is a change of the clock tree
+stage, which this run did not make, so the cause is not confirmed. The miss
+stands in ``signoff/pending`` as ``slice_clock``.
 
 The extra hold cells come from the registers that copy their neighbour with
 no logic between them (the pair line, the divisor and byte count of each
