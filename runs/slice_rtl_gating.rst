@@ -127,7 +127,7 @@ The project's clock check (``make check-clock``) fails on this layout:
 
 The registers are within the bounds, and the SRAM clock pins are not. The
 clock tree stage gives each SRAM a copy of the nearest leaf buffer of an
-ungated register (or clock gate). Most registers are now behind clock gates,
+ungated register. Most registers are now behind clock gates,
 so those leaves drive few pins and are small cells, and so are their copies.
 In the flow's report, ``clkbuf_macro_8`` (a BUFx4, copied from
 ``clkbuf_leaf_124_clk``) takes 74 ps with an 86 ps slew to the level-6 bank
