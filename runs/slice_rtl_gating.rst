@@ -131,10 +131,18 @@ ungated register. Most registers are now behind clock gates,
 so those leaves drive few pins and are small cells, and so are their copies.
 In the flow's report, ``clkbuf_macro_8`` (a BUFx4, copied from
 ``clkbuf_leaf_124_clk``) takes 74 ps with an 86 ps slew to the level-6 bank
-at 291.7 ps. Sizing each macro's buffer for its own load, rather than copying
-the leaf's cell, is the likely fix. That is a change of the clock tree
-stage, which this run did not make, so the cause is not confirmed. The miss
-stands in ``signoff/pending`` as ``slice_clock``.
+at 291.7 ps. On a copy of the clock tree stage outside the repository,
+with BUFx12f in place of the copied cell and the same placement, the check
+passed:
+
+::
+
+   fsr_slice clk    registers  12160     239.3     279.2      39.9
+   fsr_slice clk    macros        12     208.9     262.3      53.4
+   check_clock: PASS, fsr_slice within 300.0 ps insertion and 100.0 ps skew
+
+That change belongs to the clock tree stage and was not routed or timed
+here. The miss stands in ``signoff/pending`` as ``slice_clock``.
 
 The extra hold cells come from the registers that copy their neighbour with
 no logic between them (the pair line, the divisor and byte count of each
