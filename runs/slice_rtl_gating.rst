@@ -141,8 +141,11 @@ passed:
    fsr_slice clk    macros        12     208.9     262.3      53.4
    check_clock: PASS, fsr_slice within 300.0 ps insertion and 100.0 ps skew
 
-That change belongs to the clock tree stage and was not routed or timed
-here. The miss stands in ``signoff/pending`` as ``slice_clock``.
+That change belongs to the clock tree stage. Routed in the same copy, it
+left no router violation, but the flow's setup at SS fell to +16.6 ps, on a
+divider step (``u_rank.g_digit[13].divisor_held[0]`` to
+``u_rank.g_digit[14].remainder[18]``), so it needs closure of its own. The
+miss stands in ``signoff/pending`` as ``slice_clock``.
 
 The extra hold cells come from the registers that copy their neighbour with
 no logic between them (the pair line, the divisor and byte count of each
