@@ -81,8 +81,8 @@ module fsr_rank
   logic [3:0]  norm_bytes_zeros;
   logic [7:0]  norm_weight;
   logic [2:0]  norm_weight_zeros;
-  logic        norm_second;
-  logic [15:0] norm_byte_count;
+  logic        norm_first;
+  logic [15:0] norm_byte_count_n;
 
   fsr_rank_normalize #(.WIDTH(32), .HIGH(4), .LOW(3)) u_dividend_coarse (
     .value  (in_fingerprint[60:29]),
@@ -102,6 +102,9 @@ module fsr_rank
     .zeros  (weight_zeros)
   );
 
+  // Copied fields alternate in polarity from one register to the next, from
+  // the issue registers to out_bytes, because the kit's flops have only a QN
+  // output and a copy of the same polarity needs an inverter for every bit.
   fsr_clock_gate u_norm_gate (
     .clk         (clk),
     .enable      (in_valid),
@@ -116,8 +119,8 @@ module fsr_rank
     norm_bytes_zeros <= bytes_zeros;
     norm_weight <= weight_normal;
     norm_weight_zeros <= weight_zeros;
-    norm_second <= in_second;
-    norm_byte_count <= in_bytes;
+    norm_first <= !in_second;
+    norm_byte_count_n <= ~in_bytes;
   end
 
   // Stage 2: divisor product of two normalized factors, the hash word's fine
@@ -157,8 +160,8 @@ module fsr_rank
     mult_dividend <= dividend_normal;
     mult_product <= product;
     mult_exponent <= exponent;
-    mult_second <= norm_second;
-    mult_byte_count <= norm_byte_count;
+    mult_second <= !norm_first;
+    mult_byte_count <= ~norm_byte_count_n;
   end
 
   // Stage 3: leading quotient bit. The product of normalized factors has its
@@ -216,6 +219,7 @@ module fsr_rank
     // bits of later stages are constant and are not stored.
     localparam int ZEROS = 2 * i < 8 ? 2 * i : 8;
     localparam int WIDTH = 6 + 2 * i;
+    localparam logic INVERT = i % 2 == 0;
 
     logic              stage_clk;
     logic [31:ZEROS]   remainder;
@@ -235,20 +239,20 @@ module fsr_rank
     if (i == 0) begin : g_lead
       always_ff @(posedge stage_clk) begin
         remainder <= lead_remainder;
-        divisor_held <= divisor;
-        divisor3_held <= divisor3;
-        code <= lead_code;
-        second <= mult_second;
-        byte_count <= mult_byte_count;
+        divisor_held <= divisor ^ {24{INVERT}};
+        divisor3_held <= divisor3 ^ {26{INVERT}};
+        code <= lead_code ^ {WIDTH{INVERT}};
+        second <= mult_second ^ INVERT;
+        byte_count <= mult_byte_count ^ {16{INVERT}};
       end
     end else begin : g_step
       always_ff @(posedge stage_clk) begin
         remainder <= digit_step[i-1][31:ZEROS];
-        divisor_held <= digit_divisor[i-1];
-        divisor3_held <= digit_divisor3[i-1];
-        code <= {digit_code[i-1][WIDTH-3:0], digit_step[i-1][33:32]};
-        second <= digit_second[i-1];
-        byte_count <= digit_byte_count[i-1];
+        divisor_held <= digit_divisor[i-1] ^ {24{INVERT}};
+        divisor3_held <= digit_divisor3[i-1] ^ {26{INVERT}};
+        code <= {digit_code[i-1][WIDTH-3:0], digit_step[i-1][33:32]} ^ {WIDTH{INVERT}};
+        second <= digit_second[i-1] ^ INVERT;
+        byte_count <= digit_byte_count[i-1] ^ {16{INVERT}};
       end
     end
 
@@ -258,12 +262,12 @@ module fsr_rank
       assign digit_remainder[i] = remainder;
     end
 
-    assign digit_divisor[i] = divisor_held;
-    assign digit_divisor3[i] = divisor3_held;
-    assign digit_code[i] = 36'(code);
-    assign digit_second[i] = second;
-    assign digit_byte_count[i] = byte_count;
-    assign digit_step[i] = divide_step(digit_remainder[i], divisor_held, divisor3_held);
+    assign digit_divisor[i] = divisor_held ^ {24{INVERT}};
+    assign digit_divisor3[i] = divisor3_held ^ {26{INVERT}};
+    assign digit_code[i] = 36'(code ^ {WIDTH{INVERT}});
+    assign digit_second[i] = second ^ INVERT;
+    assign digit_byte_count[i] = byte_count ^ {16{INVERT}};
+    assign digit_step[i] = divide_step(digit_remainder[i], digit_divisor[i], digit_divisor3[i]);
   end
 
   // All ones is kept for the empty node, so that code leaves as all ones minus 1
@@ -295,6 +299,7 @@ module fsr_rank
 
   logic [LINE_STAGES-1:0] line_load;
   logic [PAIR_WIDTH-1:0]  line [LINE_STAGES];
+  logic [PAIR_WIDTH-1:0]  line_value [LINE_STAGES];
 
   assign line_load[0] = in_valid && !in_second;
   assign line_load[1] = mult_valid && !mult_second;
@@ -303,7 +308,10 @@ module fsr_rank
     assign line_load[k] = digit_valid[2*k-3] && !digit_second[2*k-3];
   end
 
+  // Even line registers hold the pair word inverted, as the digit stages do.
   for (genvar k = 0; k < LINE_STAGES; k++) begin : g_line
+    localparam logic INVERT = k % 2 == 0;
+
     logic line_clk;
 
     fsr_clock_gate u_gate (
@@ -315,21 +323,23 @@ module fsr_rank
 
     if (k == 0) begin : g_head
       always_ff @(posedge line_clk) begin
-        line[k] <= in_pair;
+        line[k] <= in_pair ^ {PAIR_WIDTH{INVERT}};
       end
     end else begin : g_shift
       always_ff @(posedge line_clk) begin
-        line[k] <= line[k-1];
+        line[k] <= line_value[k-1] ^ {PAIR_WIDTH{INVERT}};
       end
     end
+
+    assign line_value[k] = line[k] ^ {PAIR_WIDTH{INVERT}};
   end
 
-  assign out_pair = line[LINE_STAGES-1];
+  assign out_pair = line_value[LINE_STAGES-1];
 
   // check the spacing of first operations
   firsts_apart: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    in_valid && !in_second |-> !(norm_valid && !norm_second)
+    in_valid && !in_second |-> !(norm_valid && norm_first)
   );
 
 endmodule
