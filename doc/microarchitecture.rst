@@ -110,8 +110,8 @@ issues a pair's first operation on its issue phase and the second in the
 very next cycle. A divider stage therefore cannot serve two cycles, and
 every stage keeps its own remainder, divisor, three times the divisor and
 quotient code. Three times the divisor is stored rather than added again in
-each stage, because the step from the divisor register has only 47 ps of
-slack at SS (``runs/slice_rtl_gating.rst``). Each operation also carries its byte count and the second
+each stage, because the step from the divisor register had only 47 ps of
+slack at SS in layout A of ``runs/slice_rtl_gating.rst``. Each operation also carries its byte count and the second
 flag through the stages, since the table needs both for either packet.
 
 What belongs to the pair travels apart from the divider. The table reads the
@@ -133,6 +133,14 @@ the stage before it, with the test enable on ``scan_en``. Only the valid
 bits are reset. A remainder gains two zero bits at the bottom in every step
 until the eight bits below the divisor are zero, so stage i stores only bits
 31 down to min(2i, 8).
+
+A field that a stage copies from the stage before (divisor, three times the
+divisor, quotient code, byte count, second flag and pair word) is stored
+inverted in every other register, from the norm registers on. The kit's
+flops have only a QN output, so a copy of the same polarity would need an
+inverter for every bit. The pair line's even registers and the digit
+registers 0, 2, ... 14 hold inverted values, and ``out_bytes``,
+``out_second`` and ``out_pair`` are true.
 
 Table pipeline
 ~~~~~~~~~~~~~~

@@ -255,7 +255,7 @@ leaves ``build/synth/`` alone.
 
 The flops of each unit equal those of the flat synthesis
 (``build/synth/*/registers.tsv``) at both levels. The slice comes to the
-same 42,675 cells as its flat synthesis. The top comes to 28,401, which is
+same 41,265 cells as its flat synthesis. The top comes to 28,401, which is
 271 more than its flat synthesis (28,130): 279 more inverters and 8 fewer
 other gates. Logic at a module border is given to one side by the synthesis
 tool, so the split of such logic between two units (a wrapper's BIST
@@ -277,58 +277,58 @@ of its level's estimate.
      - Of 26,000
    * - Port registers and boundary logic
      - ``fsr_slice`` itself
-     - 2,480
+     - 2,299
      - 184
-     - 925
-     - 9.5%
+     - 708
+     - 8.8%
    * - Input queue
      - ``u_queue``
-     - 6,232
+     - 6,245
      - 2,930
-     - 241
+     - 248
      - 24.0%
    * - Scheduler
      - ``u_scheduler``
-     - 373
+     - 385
      - 103
-     - 23
-     - 1.4%
+     - 28
+     - 1.5%
    * - Rank unit
      - ``u_rank``
-     - 9,002
+     - 7,684
      - 2,475
-     - 2,766
-     - 34.6%
+     - 1,375
+     - 29.6%
    * - Table pipeline, with 4 SRAM wrappers
      - ``u_table``
-     - 8,616
+     - 8,743
      - 2,092
-     - 1,752
-     - 33.1%
+     - 1,915
+     - 33.6%
    * - Heap, with 6 SRAM wrappers
      - ``u_heap``
-     - 11,058
+     - 11,124
      - 3,584
-     - 1,257
-     - 42.5%
+     - 1,270
+     - 42.8%
    * - Drain and clear
      - ``u_drain``
-     - 2,541
+     - 2,421
      - 736
-     - 685
-     - 9.8%
+     - 560
+     - 9.3%
    * - Wrapper, test control and MBIST
      - ``u_test``
-     - 2,373
+     - 2,364
      - 422
-     - 580
+     - 568
      - 9.1%
    * - Slice
      -
-     - 42,675
+     - 41,265
      - 12,526
-     - 8,229
-     - 164.1%
+     - 6,672
+     - 158.7%
 
 .. list-table:: Top, by unit (``build/size_units/fsr_top/units.tsv``)
    :header-rows: 1
@@ -415,8 +415,8 @@ of its level's estimate.
      - 177.5%
 
 Both levels exceed their estimate by the flops that the function holds and
-the inverters behind them. Flops and inverters alone make 20,755 cells of
-the slice, 80% of its estimate, and 18,881 of the top, more than its whole
+the inverters behind them. Flops and inverters alone make 19,198 cells of
+the slice, 74% of its estimate, and 18,881 of the top, more than its whole
 estimate. The largest stores are these:
 
 - the rank unit's divider pipeline, 18 stages (1,611 flops), with the byte

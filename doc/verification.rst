@@ -276,7 +276,7 @@ before it.
    * - ``fsr_slice``
      - nine runs, release 1.1 RTL with gated stores
      - 29 of 30 (96.7%)
-     - 17 of 20 (85%)
+     - 18 of 20 (90%)
 
 The two rows before the last come from the current bench on the frozen RTL
 of release 1.0. The top's
