@@ -68,7 +68,7 @@ views-slice: $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS_DIR)/f
 
 # Clock tree: SRAM clocks on the register tree, constraints read again, repair at SS and FF
 $(SLICE_FLOW_DIR)/3_cts.odb: $(SLICE_FLOW_DIR)/2_place.odb \
-    $(call content_stamp,slice_cts,$(SLICE_BACK_COMMON) flow/slice/cts.tcl tools/pnr_cts.tcl)
+    $(call content_stamp,slice_cts,$(SLICE_BACK_COMMON) flow/slice/cts.tcl flow/common/scan_restitch.tcl tools/pnr_cts.tcl)
 	$(SLICE_BACK_ENV) $(PNR) -threads $(THREADS) -log $(@D)/3_cts.log -exit flow/slice/cts.tcl
 
 # Global route, repair on its wires, and the check that decides on detailed routing

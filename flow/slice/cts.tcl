@@ -109,6 +109,11 @@ dict for {inst pins} $pins_of {
   puts [format "cts: %s on %s, a copy of %s fed by %s" [$inst getName] [$buffer getName] [$best getName] [$parent getName]]
   incr macro_buffers
 }
+
+# Stitch the chains again leaf by leaf
+# The stitch after the first placement follows location alone, so most neighbours in a chain sat
+# under different leaves, and the tree's skew between them drew about 4,000 hold cells at SI pins.
+source $flow_dir/../common/scan_restitch.tcl
 global_connect
 detailed_placement
 
