@@ -19,8 +19,12 @@ set cts_cluster_diameter 40
 set macro_clock_pins {clk rclk wclk}
 
 # Repair
-set setup_margin 10
-set hold_margin 12
+# Hold is repaired 8 ps beyond the constraints' own 8 ps of hold uncertainty. At 12 ps most hold
+# cells came out of repair with 25 ps to 40 ps of hold at FF. Setup is repaired 20 ps beyond the
+# constraints, because the slice's own sign-off goal is +40 ps at SS and the flow's final timing
+# scattered by up to 20 ps between layouts of the same netlist.
+set setup_margin 20
+set hold_margin 8
 set max_utilization 70
 
 # Routing
