@@ -163,7 +163,7 @@ proc hold_class {iterm} {
   set scan [expr {$pin eq "SI" || ($pin eq "D" && [string match DLL* [$master getName]])}]
 
   # Take the worst early path through the load
-  set path [find_timing_paths -through [get_pins [pin_name $iterm]] -path_delay min -corner ff]
+  set path [lindex [find_timing_paths -through [get_pins [pin_name $iterm]] -path_delay min -corner ff] 0]
   set slack [expr {$path eq "" ? "" : [get_property $path slack]}]
   if {[$master isBlock]} {
     return [list [expr {[is_partition $inst] ? "slice pin" : "SRAM input"}] $slack]
