@@ -56,6 +56,13 @@ source $::env(FLOW_DIR)/tree_constraints.tcl
 # pin nearest the mean arrival, and that pin is chosen when the constraints are read.
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/tree_constraints.tcl
+
+# Order each chain's top flops leaf by leaf, from the latest leaf to the earliest
+# Ordered by clock branch before the tree, 4,241 hops crossed leaves, and those between leaves of
+# different branches drew about 1,700 hold cells at SI pins. Taken from late to early, every hop
+# between leaves is launched no earlier than it is captured.
+source $::env(FLOW_DIR)/../common/scan_reorder.tcl
+detailed_placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -36,6 +36,7 @@ set scan_excluded_clocks {tck}
 set scan_enable_port scan_en
 set scan_lockup_master DLLx1_ASAP7_75t_L
 set scan_strip_width 10.0
+set scan_order_by_arrival 1
 set scan_enable_leaf_master BUFx4f_ASAP7_75t_L
 set scan_enable_trunk_master BUFx12f_ASAP7_75t_L
 set scan_enable_leaf_fanout 40
@@ -54,7 +55,9 @@ set clock_layers M4-M7
 # Repair
 # The slices count as fixed cells, so the core is about 89% full before the first repair cell.
 set setup_margin 10
-set hold_margin 12
+# Hold is repaired 8 ps beyond the constraints' own 8 ps of hold uncertainty. At 12 ps the scan hops
+# and the spine's register-to-register paths came out of repair with about 30 ps of hold at FF.
+set hold_margin 8
 set max_utilization 95
 # The shift paths between scan flops under different leaf buffers need about one hold cell each,
 # over the repair's default cap of 20% of the cells

@@ -27,10 +27,11 @@ set pad_trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
 # Delay of one pad on the routed layout, where the wire between pads adds to the cell
 set pad_routed_delay 21
 
-# Repair hold on the routed layout to 11 ps, so that sign-off at FF keeps the 10 ps that the tree
-# from the clk pin had. The leaf trees of two branches meet only at their node, and the trunk's
-# variation between corners reaches the hold checks between them.
-set eco_hold_margin 11
+# Repair hold on the routed layout to 8 ps, which leaves sign-off at FF some 5 ps above its limit.
+# The leaf trees of two branches meet only at their node, and the trunk's variation between corners
+# reaches the hold checks between them.
+set eco_hold_margin 8
 
-# Hold margin of the data inputs beyond the ECO's own, for the reference pin that sign-off picks
-set input_hold_margin 15
+# Hold margin of the data inputs beyond the ECO's own, for the reference pin that sign-off picks,
+# which came 10.1 ps later at FF than the flow's on the trunk's first layout
+set input_hold_margin 10
