@@ -86,6 +86,7 @@ proc reorder_nearest {items start_x start_y} {
 }
 
 # Trace each chain from its port to its lock-up latch, and wire its flops again leaf by leaf
+set chain_orders {}
 set hops 0
 set leaf_changes_before 0
 set leaf_changes_after 0
@@ -166,6 +167,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     incr hops
     set previous [[$flop findITerm QN] getNet]
   }
+  lappend chain_orders $ordered
   [$latch findITerm D] disconnect
   [$latch findITerm D] connect $previous
   [$latch findITerm CLK] disconnect
@@ -174,6 +176,20 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   $latch setPlacementStatus PLACED
 }
 puts "scan_reorder: $chain chains, $hops flops, hops across clock leaves $leaf_changes_before before and $leaf_changes_after after"
+
+# Write the new order over the stitch record, which the scan shift test compares with the netlist
+if {[info exists scan_chain_record]} {
+  set record [open $scan_chain_record w]
+  set index 0
+  foreach ordered $chain_orders {
+    foreach flop $ordered {
+      puts $record "$index [$flop getName]"
+    }
+    incr index
+  }
+  close $record
+  puts "scan_reorder: wrote $scan_chain_record"
+}
 
 # Remove what fed the old links alone
 foreach name [lsort -unique $old_nets] {

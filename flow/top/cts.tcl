@@ -61,6 +61,7 @@ source $::env(FLOW_DIR)/tree_constraints.tcl
 # Ordered by clock branch before the tree, 4,241 hops crossed leaves, and those between leaves of
 # different branches drew about 1,700 hold cells at SI pins. Taken from late to early, every hop
 # between leaves is launched no earlier than it is captured.
+set scan_chain_record $::env(RESULTS_DIR)/scan_chains.txt
 source $::env(FLOW_DIR)/../common/scan_reorder.tcl
 detailed_placement
 report_clock_skew -digits 1
