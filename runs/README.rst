@@ -68,7 +68,7 @@ so every slack here is an estimate.
      - 0, deck 0
      - 16,624 um2, 57%
      - ``slice_ir_grid.rst``, ``slice_signoff_4.rst``
-   * - Gated slice stores, pair line in the rank unit (release 1.1 RTL)
+   * - Gated slice stores, pair line in the rank unit (release 1.1 RTL, layout A)
      - ``--only slack,power``
      - +29.2 ps (+29.7 ps by sign-off)
      - 0
@@ -76,6 +76,15 @@ so every slack here is an estimate.
      - 1,330 tracks
      - 0, deck not run
      - 16,016 um2, 58%
+     - ``slice_rtl_gating.rst``
+   * - Copied rank fields in alternating polarity (release 1.1 RTL, layout B)
+     - ``--only slack,power``
+     - +35.4 ps (+41.7 ps by sign-off)
+     - 0
+     - +10.4 ps (FF; +9.7 ps by sign-off)
+     - 2,618 tracks
+     - 0, deck not run
+     - 15,986 um2, 58%
      - ``slice_rtl_gating.rst``
 
 The first routed slice is not a valid layout: its SRAM clock pins were on

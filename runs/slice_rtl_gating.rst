@@ -17,30 +17,34 @@ register, the table's stage registers and counters, the drain's node and word
 registers and the scheduler's issue registers sit behind ``fsr_clock_gate``.
 The scheduler's pair fingerprint register was dropped, since the issue
 registers hold the same value while a second is compared. Remainder bits that
-are always zero are no longer stored.
+are always zero are no longer stored. These changes make layout A (commit
+``074b822``).
 
-The unit benches (rank, slice, heap, test logic), every run of the testbench
-(``make bench-all``), ``make equiv-slice`` and sign-off's function groups
-passed at commit ``074b822``:
+Without the enable multiplexers, a register that copies the one before it
+needed an inverter for every bit, because the kit's flops have only a QN
+output. Layout B (commit ``5508f45``) stores the copied fields of the rank
+unit inverted in every other register, which took 1,557 inverters out.
+
+At both commits the unit benches (rank, slice, heap, test logic), every run
+of the testbench (``make bench-all``), ``make equiv-slice`` and sign-off's
+function groups passed. At ``5508f45``:
 
 ::
 
    PASS  lock         3 of 3 items passed
    PASS  design       14 of 14 items passed
-   PASS  bench        13 of 13 items passed
    PASS  coverage     5 of 5 items passed
+   PASS  bench        13 of 13 items passed
    PASS  mutants      2 of 2 items passed
 
-Coverage is 100% of lines and 99.3% of branches, and 29 of 30 mutants (17 of
-20 on control) were caught. The control draw now picks three mutants that no
-input can see: a clock gate enable of the valid vector held high, a table
-bank lookup for a weight-zero operation, and the level-7 read enable of the
-MBIST held high during a write. Each leaves every output as it was.
+Coverage is 100% of lines and 99.3% of branches, and 29 of 30 mutants (18 of
+20 on control) were caught. The survivors change no output (see the
+verification document).
 
-The layout was rebuilt by make from the new netlist (``make place-slice``,
-``make route-slice THREADS=4``), and the floorplan check, the scan shift
-through all 16 chains (760 flops each) and the four-state reset check passed
-on the placed netlist. Timing and power come from
+Each layout was rebuilt by make from its netlist (``make place-slice``,
+``make route-slice THREADS=4``). The floorplan check, the scan shift through
+all 16 chains (760 flops each) and the four-state reset check passed on both
+placed netlists. Timing and power come from
 ``signoff run signoff/fsr_slice.toml --only slack,power``.
 
 Results
@@ -51,51 +55,66 @@ Results
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - Layout A
+     - Layout B
    * - Synthesized cells (without macros)
      - 46,759
      - 42,675
+     - 41,265
    * - Flops
      - 13,233
+     - 12,526
      - 12,526
    * - Inverters
      - 7,450
      - 8,229
+     - 6,672
    * - Clock gates
      - 130
+     - 166
      - 166
    * - Flops behind a clock gate (``make clock-gating-share``)
      - 7,308 (55.2%)
      - 10,991 (87.7%)
+     - 10,991 (87.7%)
    * - Routed cells
      - 57,735
      - 53,880
+     - 52,405
    * - Hold cells in the routed netlist
      - 5,254
      - 6,478
+     - 6,060
    * - Setup at SS, flow and sign-off
      - +38.1 ps, +48.2 ps
      - +29.2 ps, +29.7 ps
+     - +35.4 ps, +41.7 ps
    * - Hold at FF, flow and sign-off
      - +6.0 ps, +5.8 ps
      - +7.4 ps, +6.8 ps
+     - +10.4 ps, +9.7 ps
    * - Slice power on the full-churn run
      - 56.95 mW
      - 49.78 mW
+     - 49.82 mW
    * - Standard cells of that power
      - 13.5 mW
      - 6.4 mW
+     - 6.4 mW
 
-Of the 6.4 mW, the flops take 2.63 mW, the clock tree buffers 2.02 mW and the
-clock gates 0.14 mW. The rank unit's worst path at SS runs from a divisor
-register through one divider step into the next remainder register, with
-+46.9 ps.
+In layout A the rank unit's worst path at SS runs from a divisor register
+through one divider step into the next remainder register, with +46.9 ps by
+sign-off. In layout B the flops take 2.64 mW of the standard cells' power,
+the clock tree buffers 2.04 mW and the clock gates 0.13 mW. Its worst paths
+at SS by sign-off are a port path to the wrapper's boundary register
+(+41.7 ps), a table byte sum from the second's byte count (+44.5 ps) and a
+divider step (+48.1 ps).
 
 What failed
 -----------
 
-Setup at SS is below the aim of +40 ps. Sign-off's worst path is a port path
-to the wrapper's boundary register:
+Setup at SS was below the aim of +40 ps in layout A. Sign-off's worst path
+there is a port path to the wrapper's boundary register:
 
 ::
 
@@ -108,46 +127,40 @@ to the wrapper's boundary register:
 Port budgets count from the mean clock arrival at the registers, and 87.7% of
 the flops are now behind a clock gate, whose leaves arrive later than the
 ungated ones. The reference pin moved to a queue entry at 256 ps, and every
-input path lost that difference. The worst register path is the table's
-36-bit rank compare into ``st2_second_lower`` (+37.4 ps), whose launch
-register's gated leaf arrives 28 ps after its capture register's. The flow's
-own worst path is a level-6 heap bank read into level 5 (+29.2 ps), which the
-RTL change did not touch. The clock tree builder puts each gate's leaves
-below the gate, so a balance of gated and ungated leaves has to come from the
-tree settings, which this run left as they were.
+input path lost that difference. The worst register path of layout A is the
+table's 36-bit rank compare into ``st2_second_lower`` (+37.4 ps), whose
+launch register's gated leaf arrives 28 ps after its capture register's. The
+clock tree builder puts each gate's leaves below the gate, so a balance of
+gated and ungated leaves has to come from the tree settings, which these runs
+left as they were. Layout B has the same kind of port path as its worst,
+with +41.7 ps, which meets the aim but stays below release 1.0's +48.2 ps.
 
-The project's clock check (``make check-clock``) fails on this layout:
+The project's clock check (``make check-clock``) fails on both layouts. On
+layout B:
 
 ::
 
-   fsr_slice clk    registers  12160     239.3     279.3      40.0
-   fsr_slice clk    macros        12     208.9     314.7     105.8
-   check_clock: FAIL clk insertion 314.7 ps over 300 ps
-   check_clock: FAIL clk skew 105.8 ps over 100 ps
+   fsr_slice clk    registers  12160     251.4     285.1      33.7
+   fsr_slice clk    macros        12     180.7     333.7     153.0
+   check_clock: FAIL clk insertion 333.7 ps over 300 ps
+   check_clock: FAIL clk skew 153.0 ps over 100 ps
 
-The registers are within the bounds, and the SRAM clock pins are not. The
-clock tree stage gives each SRAM a copy of the nearest leaf buffer of an
-ungated register. Most registers are now behind clock gates,
-so those leaves drive few pins and are small cells, and so are their copies.
-In the flow's report, ``clkbuf_macro_8`` (a BUFx4, copied from
+The registers are within the bounds, and the SRAM clock pins are not (layout
+A: 208.9 to 314.7 ps). The clock tree stage gives each SRAM a copy of the
+nearest leaf buffer of an ungated register. Most registers are now behind
+clock gates, so those leaves drive few pins and are small cells, and so are
+their copies. In layout A, ``clkbuf_macro_8`` (a BUFx4, copied from
 ``clkbuf_leaf_124_clk``) takes 74 ps with an 86 ps slew to the level-6 bank
-at 291.7 ps. On a copy of the clock tree stage outside the repository,
-with BUFx12f in place of the copied cell and the same placement, the check
-passed:
-
-::
-
-   fsr_slice clk    registers  12160     239.3     279.2      39.9
-   fsr_slice clk    macros        12     208.9     262.3      53.4
-   check_clock: PASS, fsr_slice within 300.0 ps insertion and 100.0 ps skew
-
-That change belongs to the clock tree stage. Routed in the same copy, it
-left no router violation, but the flow's setup at SS fell to +16.6 ps, on a
-divider step (``u_rank.g_digit[13].divisor_held[0]`` to
-``u_rank.g_digit[14].remainder[18]``), so it needs closure of its own. The
-miss stands in ``signoff/pending`` as ``slice_clock``.
+at 291.7 ps. On a copy of the clock tree stage outside the repository, with
+BUFx12f in place of the copied cell, layout A's placement passed the check
+(macros 208.9 to 262.3 ps), but its routed setup fell to +16.6 ps on a
+divider step. Layout B's placement still failed it, with the macros at 180.7
+to 280.9 ps (104.6 ps of skew), because some macro buffers hang on a net
+above the register leaves. The macro clocks need a change of the clock tree
+stage, which these runs did not make. The miss stands in
+``signoff/pending`` as ``slice_clock``.
 
 The extra hold cells come from the registers that copy their neighbour with
 no logic between them (the pair line, the divisor and byte count of each
 divider stage), now clocked from different gates. No whole sign-off run was
-made, so IR drop, DRC and LVS of this layout are unchecked.
+made, so IR drop, DRC and LVS of these layouts are unchecked.
