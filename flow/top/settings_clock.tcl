@@ -32,6 +32,6 @@ set pad_routed_delay 21
 # reaches the hold checks between them.
 set eco_hold_margin 8
 
-# Hold margin of the data inputs beyond the ECO's own, for the reference pin that sign-off picks,
-# which came 10.1 ps later at FF than the flow's on the trunk's first layout
-set input_hold_margin 10
+# Hold margin of the data inputs beyond the ECO's own, for the reference pin that sign-off picks.
+# At 10 ps, sign-off read rpt_tready 18 ps below the flow at FF and failed its hold by 0.1 ps.
+set input_hold_margin 15
