@@ -240,6 +240,17 @@ After a first global placement, 16 chains are stitched by location.
 The chains have 804 or 805 flops. The plan expected about 600, for 9,600
 flops.
 
+The clock tree stage stitches the chains again once the tree stands,
+because neighbours by location mostly sit under different leaf buffers, and
+each such hop drew hold cells at its SI pin (4,079 of the 5,254 hold cells
+of release 1.0, ``runs/hold_cells_1.rst``). The flops are grouped by the
+leaf net on their clock pin, and the leaves are cut from left to right into
+16 chains of equal length. Each chain runs down through the leaves of its
+left half and up through those of its right half, and within a leaf from
+each flop to the nearest one left. The pins, the lock-up latches and the
+rules above stay as they are, and about 880 of the 12,867 hops change leaf.
+The placed layout therefore has other chains than the routed one.
+
 ``scan_en`` is buffered as a tree. Leaf buffers (BUFx4f) drive 40 loads each,
 grouped by place, and trunk buffers (BUFx12f) drive 12 each. On the first
 netlist this gives 325 leaves, 28 trunks and 3 trunks at the port.

@@ -381,6 +381,12 @@ clock pin: the clock itself or a clock gate's output), and within a branch in
 its hold check; ordered by place alone, 261 hops failed hold by up to 82 ps on
 the routed tree. ``scan_en`` gets a buffer tree.
 
+Once the tree stands, the clock tree stage orders each chain's top flops
+again, leaf by leaf, from the leaf with the latest clock arrival to the
+earliest, so that a hop between leaves is never captured later than it is
+launched, and writes the new order over the stitch record. About 1,450 of
+the 12,114 hops still change leaf (``runs/hold_cells_1.rst``).
+
 *Clock tree.* The tree of ``clk`` reaches the top's registers and the eight
 slice clock pins, which count with the slices' insertion delay from their
 Liberty, and is built with a skew bound of 30 ps and a slew bound of 45 ps.
@@ -404,8 +410,10 @@ alone may use the kit's hold delay cells.
 again, evens out the routed trees, and repairs setup, slew and load to a
 15 ps margin on the extracted wires, routing each round's changes and
 extracting again; it then reads the constraints once more and repairs hold
-the same way. Hold from the desc and rpt_tready inputs is repaired only here,
-once, on the extracted layout. The fillers go back in.
+the same way, to 8 ps beyond the constraints' hold uncertainty as in the
+stages before. Hold from the desc and rpt_tready inputs is repaired only here,
+once, on the extracted layout, with 15 ps more for the reference pin that
+sign-off picks. The fillers go back in.
 
 *Finish* checks placement, supplies and the router's rules, writes the final
 database, DEF, netlist and SPEF, and times the layout at both corners.

@@ -68,6 +68,16 @@ so every slack here is an estimate.
      - 0, deck 0
      - 16,624 um2, 57%
      - ``slice_ir_grid.rst``, ``slice_signoff_4.rst``
+   * - Scan chains stitched again by leaf after the tree, hold margin 8 ps,
+       setup margin 20 ps (1,688 hold cells, 53,895 cells)
+     - ``--only slack,electrical``, PASS
+     - +38.2 ps (+48.1 ps by sign-off)
+     - 0
+     - +8.2 ps (FF; +7.8 ps by sign-off)
+     - not counted
+     - not run
+     - 16,520 um2, 56%
+     - ``hold_cells_1.rst``
 
 The first routed slice is not a valid layout: its SRAM clock pins were on
 data nets, so its slack left the macros untimed.
@@ -173,6 +183,16 @@ without the slices.
      - 0
      - 43,951
      - ``top_clock_2.rst``, ``top_signoff_5.rst``, ``signoff_all_1.rst``
+   * - Chains ordered leaf by leaf after the tree, hold margins 8 ps, on the
+       slice whose chains are stitched again by leaf (top 5)
+     - ``--only slack,electrical``, PASS
+     - +18.8 ps (+45.8 ps by sign-off)
+     - 0
+     - +8.0 ps (FF; +4.4 ps by sign-off, ``rpt_tready``)
+     - not counted
+     - not run
+     - 44,288
+     - ``hold_cells_1.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.
