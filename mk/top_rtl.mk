@@ -4,7 +4,7 @@ TOP_UNIT_DIR := $(BUILD)/top_rtl/unit
 TOP_UNIT_THREADS ?= 2
 TOP_UNIT_SEED ?= 1
 
-TOP_RTL := $(addprefix rtl/top/,fsr_spine_pipe.sv fsr_reset_sync.sv fsr_ingress.sv \
+TOP_RTL := $(addprefix rtl/top/,fsr_spine_pipe.sv fsr_valid_pipe.sv fsr_reset_sync.sv fsr_ingress.sv \
   fsr_hash.sv fsr_steer.sv fsr_config.sv fsr_column.sv fsr_report.sv fsr_tap.sv fsr_top.sv)
 
 # The slices are the bench's own model, so only the top's logic is under test.

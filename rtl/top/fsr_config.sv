@@ -6,6 +6,7 @@ module fsr_config #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // issue events from the steer unit
   input  logic [1:0]  packets_issued,
@@ -121,29 +122,70 @@ module fsr_config #(
     end
   end
 
-  // update registers and counters
+  // count accepted packets
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
-      seed <= 64'b0;
-      weights <= WEIGHTS_RESET;
-      interval <= 32'b0;
-      intervals <= 64'b0;
       accepted <= 64'b0;
     end else begin
       accepted <= accepted + 64'(packets_counted);
-      if (config_fire && (config_op == OP_SEED)) begin
-        seed <= config_payload;
-      end
-      if (config_fire && (config_op == OP_WEIGHTS)) begin
-        weights <= config_payload;
-      end
-      if (config_fire && (config_op == OP_INTERVAL)) begin
-        interval <= config_payload[31:0];
-      end
-      if (trailer_done) begin
-        intervals <= intervals + 64'd1;
-      end
     end
+  end
+
+  // load the written registers through their own clock gates
+  logic seed_write;
+  logic weights_write;
+  logic interval_write;
+  logic seed_clk;
+  logic weights_clk;
+  logic interval_clk;
+  logic intervals_clk;
+
+  assign seed_write = config_fire & (config_op == OP_SEED);
+  assign weights_write = config_fire & (config_op == OP_WEIGHTS);
+  assign interval_write = config_fire & (config_op == OP_INTERVAL);
+
+  fsr_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (!local_reset_n | seed_write),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  fsr_clock_gate u_weights_gate (
+    .clk         (clk),
+    .enable      (!local_reset_n | weights_write),
+    .test_enable (scan_en),
+    .gated_clk   (weights_clk)
+  );
+
+  fsr_clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (!local_reset_n | interval_write),
+    .test_enable (scan_en),
+    .gated_clk   (interval_clk)
+  );
+
+  fsr_clock_gate u_intervals_gate (
+    .clk         (clk),
+    .enable      (!local_reset_n | trailer_done),
+    .test_enable (scan_en),
+    .gated_clk   (intervals_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed <= local_reset_n ? config_payload : 64'b0;
+  end
+
+  always_ff @(posedge weights_clk) begin
+    weights <= local_reset_n ? config_payload : WEIGHTS_RESET;
+  end
+
+  always_ff @(posedge interval_clk) begin
+    interval <= local_reset_n ? config_payload[31:0] : 32'b0;
+  end
+
+  always_ff @(posedge intervals_clk) begin
+    intervals <= local_reset_n ? intervals + 64'd1 : 64'b0;
   end
 
   // run the interval sequence
@@ -187,19 +229,40 @@ module fsr_config #(
   end
 
   // send one message per cycle at most
+  logic request_load;
   logic request_valid;
+
+  assign request_load = register_read | status_fire | marker_fire;
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       request_valid <= 1'b0;
       message_valid <= 1'b0;
     end else begin
-      request_valid <= register_read | status_fire | marker_fire;
+      request_valid <= request_load;
       message_valid <= request_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // load the request and the message only with a valid bit
+  logic request_clk;
+  logic message_clk;
+
+  fsr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  fsr_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (message_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (marker_fire) begin
       request_kind <= MESSAGE_DRAIN;
       request_address <= 8'h00;
@@ -212,7 +275,7 @@ module fsr_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     message_kind <= request_kind;
     message_address <= request_address;
     case (request_kind)

@@ -191,11 +191,12 @@ module fsr_ingress #(
     assign foreign_weights = notice_in_weights;
     assign foreign_payload = notice_in_payload;
   end else begin : g_notice_delayed
-    fsr_spine_pipe #(
+    fsr_valid_pipe #(
       .WIDTH  (66),
       .STAGES (NOTICE_DELAY)
     ) u_notice_delay (
       .clk      (clk),
+      .scan_en  (scan_en),
       .data_in  ({notice_in_payload, notice_in_weights, notice_in_valid}),
       .data_out ({foreign_payload, foreign_weights, foreign_valid})
     );
@@ -205,25 +206,49 @@ module fsr_ingress #(
   // it, because the notice always comes later in the sequence.
   logic own_seed;
   logic own_weights;
+  logic foreign_seed;
+  logic foreign_weights_valid;
 
   assign own_seed = line_valid & (line_op == OP_SEED);
   assign own_weights = line_valid & (line_op == OP_WEIGHTS);
+  assign foreign_seed = foreign_valid & !foreign_weights;
+  assign foreign_weights_valid = foreign_valid & foreign_weights;
 
-  always_ff @(posedge clk) begin
+  // load the seed and the weights through their own clock gates
+  logic seed_clk;
+  logic weights_clk;
+
+  fsr_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (!rst_n | foreign_seed | own_seed),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  fsr_clock_gate u_weights_gate (
+    .clk         (clk),
+    .enable      (!rst_n | foreign_weights_valid | own_weights),
+    .test_enable (scan_en),
+    .gated_clk   (weights_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
     if (!rst_n) begin
       seed <= 64'b0;
-      weights <= WEIGHTS_RESET;
+    end else if (foreign_seed) begin
+      seed <= foreign_payload;
     end else begin
-      if (foreign_valid && !foreign_weights) begin
-        seed <= foreign_payload;
-      end else if (own_seed) begin
-        seed <= line_key[63:0];
-      end
-      if (foreign_valid && foreign_weights) begin
-        weights <= foreign_payload;
-      end else if (own_weights) begin
-        weights <= line_key[63:0];
-      end
+      seed <= line_key[63:0];
+    end
+  end
+
+  always_ff @(posedge weights_clk) begin
+    if (!rst_n) begin
+      weights <= WEIGHTS_RESET;
+    end else if (foreign_weights_valid) begin
+      weights <= foreign_payload;
+    end else begin
+      weights <= line_key[63:0];
     end
   end
 

@@ -196,13 +196,33 @@ module fsr_report #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_message) begin
-      interval_number <= message_data;
-      record_count <= 32'd0;
-    end else if (chain_valid && draining && (chain_data[159:156] == BEAT_FLOW)) begin
-      record_count <= record_count + 32'd1;
-    end
+  // keep the trailer's fields behind clock gates
+  logic record_counted;
+  logic interval_clk;
+  logic record_clk;
+
+  assign record_counted = chain_valid & draining & (chain_data[159:156] == BEAT_FLOW);
+
+  fsr_clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (drain_message),
+    .test_enable (scan_en),
+    .gated_clk   (interval_clk)
+  );
+
+  fsr_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (drain_message | record_counted),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge interval_clk) begin
+    interval_number <= message_data;
+  end
+
+  always_ff @(posedge record_clk) begin
+    record_count <= drain_message ? 32'd0 : record_count + 32'd1;
   end
 
   // buffer records as {slice, record}
@@ -251,10 +271,23 @@ module fsr_report #(
   logic [REPLY_POINTER-1:0] reply_write;
   logic [REPLY_POINTER-1:0] reply_read;
 
-  always_ff @(posedge clk) begin
-    if (reply_message) begin
-      replies[reply_write] <= {message_address, message_data};
+  // write each reply slot through its own clock gate
+  for (genvar e = 0; e < REPLY_DEPTH; e++) begin : g_reply
+    logic slot_clk;
+    logic [71:0] slot;
+
+    fsr_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (reply_message & (reply_write == REPLY_POINTER'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= {message_address, message_data};
     end
+
+    assign replies[e] = slot;
   end
 
   always_ff @(posedge clk) begin

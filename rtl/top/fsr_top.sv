@@ -209,20 +209,22 @@ module fsr_top (
   );
 
   // carry notices across the die
-  fsr_spine_pipe #(
+  fsr_valid_pipe #(
     .WIDTH      (66),
     .STAGES     (CROSSING_STAGES)
   ) u_notice_rightward (
     .clk      (clk),
+    .scan_en  (scan_en),
     .data_in  (left_notice),
     .data_out (left_notice_far)
   );
 
-  fsr_spine_pipe #(
+  fsr_valid_pipe #(
     .WIDTH      (66),
     .STAGES     (CROSSING_STAGES)
   ) u_notice_leftward (
     .clk      (clk),
+    .scan_en  (scan_en),
     .data_in  (right_notice),
     .data_out (right_notice_far)
   );
@@ -315,6 +317,7 @@ module fsr_top (
   ) u_config (
     .clk             (clk),
     .rst_n           (config_reset_n),
+    .scan_en         (scan_en),
     .packets_issued  (packets_issued),
     .config_fire     (config_fire),
     .config_op       (config_op),
@@ -362,11 +365,12 @@ module fsr_top (
   logic        report_trailer_done;
   logic        report_reply_return;
 
-  fsr_spine_pipe #(
+  fsr_valid_pipe #(
     .WIDTH      (75),
     .STAGES     (FEED_STAGES)
   ) u_message_pipe (
     .clk      (clk),
+    .scan_en  (scan_en),
     .data_in  ({message_data, message_address, message_kind, message_valid}),
     .data_out ({report_message_data, report_message_address, report_message_kind, report_message_valid})
   );
