@@ -32,7 +32,7 @@ module fsr_ingress #(
   output logic [63:0]  weights
 );
 
-  localparam int LINE_STAGES = CROSSING_STAGES + 1;
+  localparam int LINE_STAGES = CROSSING_STAGES;
   localparam int ENTRY_WIDTH = 3 + 128 + 16 + 3;
   localparam logic [2:0] OP_PACKET = 3'd0;
   localparam logic [2:0] OP_SEED = 3'd1;
@@ -129,51 +129,36 @@ module fsr_ingress #(
     end
   end
 
-  // notify the other end
-  logic [2:0] decoded_op;
+  // Notify the other end from the input register, a cycle ahead of the
+  // entry's own decode stage.
+  assign notice_out_valid = input_valid & is_config & ((input_class == 8'(OP_SEED)) | (input_class == 8'(OP_WEIGHTS)));
+  assign notice_out_weights = (input_class[2:0] == OP_WEIGHTS);
+  assign notice_out_payload = input_data[63:0];
 
-  assign decoded_op = decoded[ENTRY_WIDTH-1 -: 3];
-  assign notice_out_valid = decoded_valid & ((decoded_op == OP_SEED) | (decoded_op == OP_WEIGHTS));
-  assign notice_out_weights = (decoded_op == OP_WEIGHTS);
-  assign notice_out_payload = decoded[82:19];
-
-  // Delay the entry one stage longer than the crossing, so a notice from the
-  // other end lands before any later descriptor reaches this end's hash.
+  // Delay the entry as long as the crossing, so with the decode stage a
+  // notice from the other end lands before any later descriptor reaches
+  // this end's hash. The line runs on the free clock, because under load
+  // it moves a descriptor nearly every cycle, and gating each stage cost a
+  // hold buffer on most of its bits.
   logic                   stage_valid [LINE_STAGES];
   logic [ENTRY_WIDTH-1:0] stage_entry [LINE_STAGES];
 
-  for (genvar s = 0; s < LINE_STAGES; s++) begin : g_line
-    logic                   source_valid;
-    logic [ENTRY_WIDTH-1:0] source_entry;
-    logic                   stage_clk;
-    logic [ENTRY_WIDTH-1:0] entry;
-
-    if (s == 0) begin : g_first
-      assign source_valid = decoded_valid;
-      assign source_entry = decoded;
-    end else begin : g_next
-      assign source_valid = stage_valid[s-1];
-      assign source_entry = stage_entry[s-1];
+  always_ff @(posedge clk) begin
+    stage_entry[0] <= decoded;
+    for (int s = 1; s < LINE_STAGES; s++) begin
+      stage_entry[s] <= stage_entry[s-1];
     end
+  end
 
-    fsr_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (source_valid),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk)
-    );
-
-    always_ff @(posedge stage_clk) begin
-      entry <= source_entry;
-    end
-
-    assign stage_entry[s] = entry;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < LINE_STAGES; s++) begin
         stage_valid[s] <= 1'b0;
-      end else begin
-        stage_valid[s] <= source_valid;
+      end
+    end else begin
+      stage_valid[0] <= decoded_valid;
+      for (int s = 1; s < LINE_STAGES; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
       end
     end
   end

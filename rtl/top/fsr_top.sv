@@ -33,9 +33,11 @@ module fsr_top (
   output logic [31:0]  scan_out
 );
 
-  // The notice between the ends takes four spine hops, and each end's
-  // pipeline takes two more to the centre.
+  // The notice between the ends takes four spine hops. Each end's
+  // descriptors take three to the centre, and messages take two between
+  // the centre and the report unit.
   localparam int CROSSING_STAGES = 4;
+  localparam int CENTRE_STAGES = 3;
   localparam int FEED_STAGES = 2;
   localparam int REPLY_POINTER = 2;
 
@@ -237,7 +239,7 @@ module fsr_top (
 
   fsr_spine_pipe #(
     .WIDTH      (92),
-    .STAGES     (FEED_STAGES)
+    .STAGES     (CENTRE_STAGES)
   ) u_feed0 (
     .clk      (clk),
     .data_in  ({left_hash_entry, left_hash_valid}),
@@ -246,7 +248,7 @@ module fsr_top (
 
   fsr_spine_pipe #(
     .WIDTH      (92),
-    .STAGES     (FEED_STAGES)
+    .STAGES     (CENTRE_STAGES)
   ) u_feed1 (
     .clk      (clk),
     .data_in  ({right_hash_entry, right_hash_valid}),
