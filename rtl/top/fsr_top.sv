@@ -367,12 +367,14 @@ module fsr_top (
   logic        report_trailer_done;
   logic        report_reply_return;
 
-  fsr_valid_pipe #(
+  // The message pipe stays on the free clock. Its payload changes only with a
+  // message, but its gated stages, close together and each behind its own
+  // gate, left the worst hold path of the top at +2.7 ps at FF.
+  fsr_spine_pipe #(
     .WIDTH      (75),
     .STAGES     (FEED_STAGES)
   ) u_message_pipe (
     .clk      (clk),
-    .scan_en  (scan_en),
     .data_in  ({message_data, message_address, message_kind, message_valid}),
     .data_out ({report_message_data, report_message_address, report_message_kind, report_message_valid})
   );
