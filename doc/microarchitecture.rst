@@ -246,6 +246,9 @@ Data flow
      - Keyed mix (six rounds in three stages) and weight lookup
    * - ``fsr_spine_pipe``
      - Repeater registers along the spine
+   * - ``fsr_valid_pipe``
+     - Repeater registers along the spine whose payload loads only with its
+       valid bit (configuration notices)
    * - ``fsr_column``
      - Registers of one slice column: lane and credit repeaters, the slices'
        reset and ``out_ready``, and the column's 2:1 report merge
@@ -267,11 +270,11 @@ Configuration at both ends
 
 Each end keeps its own copy of the seed and the weights. A configuration
 descriptor travels down its own end's delay line like any other and updates
-that end's copy when it reaches the hash; it is also sent to the other end
-over the spine, where it arrives before any descriptor accepted after it
-reaches that end's hash. The delay line is one stage longer than that
-crossing, so both ends apply every configuration between the same two
-descriptors of the sequence. A ``desc1`` configuration is applied at the left
+that end's copy when it reaches the hash. It is also sent to the other end
+over the spine, straight from the input register, and arrives before any
+descriptor accepted after it reaches that end's hash. After the decode stage
+the delay line is as long as that crossing, so both ends apply every
+configuration between the same two descriptors of the sequence. A ``desc1`` configuration is applied at the left
 end one cycle later than a ``desc0`` configuration at the right end, because
 a ``desc0`` descriptor of the same cycle comes before it.
 
@@ -377,11 +380,13 @@ Sizes at the top
      - Size
      - Reason
    * - Delay line before the hash
-     - 5 stages
-     - One more than the 4-hop configuration notice between the ends
+     - 4 stages
+     - The 4-hop configuration notice between the ends, which leaves from
+       the input register, one cycle ahead of the decode stage
    * - Pins to centre
      - 12 cycles
-     - Input register, compression, delay line, three hash stages, spine
+     - Input register, decode and compression, delay line (4), three hash
+       stages, spine (3)
    * - Pair buffer
      - 16 entries and the head
      - Holds what is in flight from the pins (12 cycles) plus the 3-cycle

@@ -255,10 +255,9 @@ leaves ``build/synth/`` alone.
 
 The flops of each unit equal those of the flat synthesis
 (``build/synth/*/registers.tsv``) at both levels. The slice comes to the
-same 46,759 cells as its flat synthesis. The top comes to 28,401, which is
-271 more than its flat synthesis (28,130): 279 more inverters and 8 fewer
-other gates. Logic at a module border is given to one side by the synthesis
-tool, so the split of such logic between two units (a wrapper's BIST
+same 46,759 cells as its flat synthesis. The top comes to 27,483, which is
+4 more than its flat synthesis (27,479). Logic at a module border is given
+to one side by the synthesis tool, so the split of such logic between two units (a wrapper's BIST
 multiplexer, for example) is approximate.
 
 Cells are standard cells, without the SRAM macros and the slices. Inverters
@@ -341,59 +340,59 @@ of its level's estimate.
      - Of 16,000
    * - Ingress, MAC 0
      - ``u_ingress0``
-     - 2,816
-     - 1,422
-     - 904
-     - 17.6%
+     - 2,515
+     - 1,271
+     - 839
+     - 15.7%
    * - Ingress, MAC 1
      - ``u_ingress1``
-     - 2,726
-     - 1,356
-     - 837
-     - 17.0%
+     - 2,345
+     - 1,205
+     - 740
+     - 14.7%
    * - Hash (x2)
      - ``u_hash0``, ``u_hash1``
-     - 4,397
+     - 4,313
      - 808
-     - 808
-     - 27.5%
+     - 718
+     - 27.0%
    * - Spine pipes
      - ``u_feed0``, ``u_feed1``, ``u_notice_rightward``,
        ``u_notice_leftward``, ``u_message_pipe``, ``u_return_pipe``,
        ``u_hold_left``, ``u_hold_right``
-     - 1,976
-     - 1,052
-     - 918
-     - 12.4%
+     - 2,354
+     - 1,236
+     - 1,102
+     - 14.7%
    * - Columns (x4)
      - ``g_column[0..3].u_column``
-     - 2,666
+     - 2,667
      - 1,436
-     - 512
+     - 513
      - 16.7%
    * - Steer and pair buffer
      - ``u_steer``
-     - 6,457
+     - 6,504
      - 3,670
-     - 540
-     - 40.4%
+     - 531
+     - 40.6%
    * - Configuration and interval control
      - ``u_config``
-     - 1,800
+     - 1,494
      - 423
-     - 393
-     - 11.3%
+     - 232
+     - 9.3%
    * - Report merge
      - ``u_report``
-     - 3,913
+     - 3,555
      - 1,943
-     - 411
-     - 24.5%
+     - 436
+     - 22.2%
    * - TAP
      - ``u_tap``
-     - 182
+     - 179
      - 51
-     - 58
+     - 55
      - 1.1%
    * - Reset synchronizers (x3)
      - ``u_reset``, ``u_reset_left``, ``u_reset_right``
@@ -403,20 +402,20 @@ of its level's estimate.
      - 0.4%
    * - Buffers and inverters between units
      - ``fsr_top`` itself
-     - 1,405
+     - 1,494
      - 0
-     - 1,276
-     - 8.8%
+     - 1,350
+     - 9.3%
    * - Top
      -
-     - 28,401
-     - 12,199
-     - 6,682
-     - 177.5%
+     - 27,483
+     - 12,081
+     - 6,541
+     - 171.8%
 
 Both levels exceed their estimate by the flops that the function holds and
 the inverters behind them. Flops and inverters alone make 20,683 cells of
-the slice, 80% of its estimate, and 18,881 of the top, more than its whole
+the slice, 80% of its estimate, and 18,622 of the top, more than its whole
 estimate. The largest stores are these:
 
 - the rank unit's divider pipeline, 18 stages, which carries the 79-bit
@@ -426,7 +425,209 @@ estimate. The largest stores are these:
 - the table's 1,024-bit valid vector;
 - the top's pair buffer, 16 entries of 196 bits (3,136 flops);
 - the top's report buffer, 8 entries of 163 bits (1,304 flops);
-- each ingress unit's delay line, 5 stages of 150 bits (750 flops).
+- each ingress unit's delay line, 4 stages of 150 bits (600 flops).
+
+Stores of the top
+~~~~~~~~~~~~~~~~~
+
+Every store of the top is sized by one of four things. The 500 ps input and
+400 ps output budgets leave room for nothing but a register next to each
+data pin. A signal crosses the spine in one register stage per column pitch.
+Both ends deliver a descriptor in every cycle. Credits and report beats come
+back from the slices after a round trip. The table gives each store, what
+fixes its depth and width, and how its clock runs. A store is gated when it
+changes seldom (a write, a message or one entry of several in a cycle). A
+store that takes new data in nearly every cycle of the full-churn run runs on
+the free clock, since a gate would save nothing there and its insertion delay
+cost hold buffers on the paths between neighbouring stages. The input and
+decode registers are the exception. On the free clock (trial layout 3
+below) the data inputs took 2,022 hold cells against 1,779 with their gates
+(layout 4), and the worst input setup in the flow fell to +2.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Depth and width
+     - Flops
+     - Follows from
+     - Clock
+   * - Input and decode registers (``fsr_ingress``)
+     - 1 x 320 and 1 x 150 at each end
+     - 940
+     - input budget
+     - gated by the accept and by valid
+   * - Delay line (``fsr_ingress``)
+     - 4 x 150 at each end
+     - 1,200
+     - configuration crossing
+     - free
+   * - Hash stages (``fsr_hash``)
+     - 2 x 155 and 1 x 91 at each end
+     - 808
+     - two mix rounds a cycle
+     - gated by valid
+   * - Spine pipes (``u_feed0``, ``u_feed1``, ``u_notice_*``,
+       ``u_message_pipe``, ``u_return_pipe``, ``u_hold_*``)
+     - feeds 3 x 92, notices 4 x 66, messages 2 x 75, returns 2 x 2,
+       holds 1 x 1
+     - 1,236
+     - spine hops
+     - payload of the notices gated by valid, the rest free
+   * - Pair buffer (``fsr_steer``)
+     - 16 x 196 and the head
+     - 3,136
+     - hold round trip
+     - one gate an entry
+   * - Credits (``fsr_steer``)
+     - 16 x 5
+     - 80
+     - credit round trip
+     - free
+   * - Column registers (``fsr_column``)
+     - 4 x 359
+     - 1,436
+     - registered slice ports
+     - free
+   * - Report buffer (``fsr_report``)
+     - 8 x 163
+     - 1,304
+     - report round trip
+     - one gate an entry
+   * - Reply queue (``fsr_report``)
+     - 4 x 72
+     - 288
+     - reply credits
+     - one gate an entry
+   * - Configuration (``fsr_config``, both ``fsr_ingress``)
+     - registers of the map and the interval sequence, the seed and the
+       weights at each end
+     - 679
+     - register map
+     - one gate a register, ACCEPTED and the timer free
+
+Delay line. A configuration descriptor updates the seed or the weights at
+both ends, and each end must apply it between the same two descriptors of
+the sequence. The notice crosses the die in ``CROSSING_STAGES`` = 4 spine
+hops and leaves from the input register, so a descriptor must wait 4 cycles
+after its decode stage before it reaches the hash, where the seed is used.
+The line carries the compressed 128-bit key, because the seed is added to
+the whole key before the first mix round, and with it the operation, the
+byte count and the class (150 bits). Up to release 1.0 the notice left from
+the decode stage and the line had 5 stages. The fifth stage has moved into
+the two feed pipes, which carry 92 bits, so the pins-to-centre latency is
+still 12 cycles and the ports see the same cycles as before.
+
+Pair buffer. One pair arrives a cycle at most. After the occupancy (head
+included) reaches the hold level of 3, a pair can still arrive in each of
+the next 14 cycles: 12 from the pins to the centre and 3 for ``hold`` to
+reach ``desc*_ready`` (the hold register, its repeater and the ready
+register), less the cycle in which the level is seen. The buffer and the
+head must therefore hold 3 + 14 = 17 pairs, which is 16 entries and the
+head. The hold level sets how often ``desc*_ready`` falls, so it stays as
+released. An entry holds both descriptors (2 x 91 bits), their valid bits
+and their class bits (2 x 6). The class bits could be worked out from the
+entry, but the head's issue decision starts from them. Classifying the head
+after the read mux instead missed setup by 182.9 ps in the flow's final
+timing at SS (``u_steer.read_select`` to ``u_steer.target1``).
+
+Report buffer. A drain moves 8 x 511 flow records and the status records
+over the 256-bit stream, one record a beat. A slot is granted only for room
+that no beat in flight has claimed, and the round trip to the far column is
+about 13 cycles, so 8 entries drain at about 0.55 beats a cycle. The
+requirements set no drain time, but the inputs stay held through a drain,
+so a smaller buffer would lengthen the hold at every interval end and change
+what the ports see. An entry keeps the slice index beside the 160-bit
+record, because the grant can move to the next slice while records of the
+last one are still buffered.
+
+Spine pipes and columns. Each spine pipe has one stage per hop of its
+route, and each column registers the lanes, credits, grant and report chain
+once, because slice ports are registered on both sides. Their widths are
+those of the lane word, the report record and the notice. The column
+registers stay on the free clock, because they feed slice pins and the clock
+trunk keeps such registers on the column's own branch. Gating them moved
+their clock off that branch, and the report chain between columns 2 and 1
+missed setup by 145.1 ps in the flow's final timing at SS.
+
+Configuration. SEED, WEIGHTS, INTERVAL and INTERVALS, the two ends' copies
+of the seed and the weights, the trailer's interval number and record count,
+the reply slots and the request and message registers each load through
+their own clock gate, whose enable includes the reset. Each of these
+replaced an enable multiplexer on every bit. The notice pipes load their
+payload only with their valid bit, because the input register that feeds
+them changes with every descriptor under full churn. The message pipe stays on
+the free clock. Gated in the same way, its first two stages gave the worst
+hold path of layout 4 in sign-off (+2.7 ps at FF, ``u_message_pipe.stage``),
+against +10.6 ps at the release.
+
+Trial layouts. Each trial below was taken through ``make synth-top`` and
+``make route-top THREADS=4 TOP_FLOW_THREADS=4``, on a slice built at the same
+thread count. The figures are the flow's own (``build/synth/fsr_top/counts.txt``
+and ``build/top_flow/reports/summary.txt``). Hold cells are the instances
+named ``hold*``, counted by the register they lead to. At four threads the
+release RTL gives the same 43,951 routed cells as the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Synthesized cells
+     - Routed cells
+     - Hold cells (at data inputs)
+     - Setup, SS
+     - Hold, FF
+   * - Release 1.0
+     - 28,130
+     - 43,951
+     - 5,952 (768)
+     - +29.7 ps
+     - +11.5 ps
+   * - 1: the gates of this section, the column registers gated, class
+       bits dropped, delay line free
+     - 27,128
+     - 42,532
+     - 5,097 (1,783)
+     - -182.9 ps
+     - +11.2 ps
+   * - 2: the gates of this section, 5-stage delay line free
+     - 27,493
+     - 42,200
+     - 4,996 (1,312)
+     - +15.9 ps
+     - +11.6 ps
+   * - 3: as 5, with the message pipe gated and the input and decode
+       registers free
+     - 27,414
+     - 42,621
+     - 4,819 (2,022)
+     - +2.6 ps
+     - +11.3 ps
+   * - 4: as 5, with the message pipe gated
+     - 27,479
+     - 42,470
+     - 4,931 (1,779)
+     - +8.0 ps
+     - +11.3 ps
+   * - 5: this RTL
+     - 27,397
+     - 42,498
+     - 4,488 (1,906)
+     - +16.3 ps
+     - +11.1 ps
+
+The gates and the free delay line took 1,500 to 2,600 hold cells off the
+registers inside the top (5,184 at the release, 2,582 in layout 5). The hold
+cells at the data inputs moved the other way. Their number depends on the
+clock pin that the port budgets count from, which is the register clock pin
+nearest the mean arrival of all registers, so it moves with every change of
+the register population. In layouts 2 to 5 the worst setup path runs from a
+``desc*_data`` pin to its input register through those hold cells.
+Sign-off's slack group read layout 4 at +16.3 ps setup at SS
+(``desc1_data[319]`` to its input register) and +2.7 ps hold at FF, well
+below the release's +48.0 ps and +10.6 ps.
+Of the top's 12,081 flops in layout 5, 8,256 (68.3%) are behind a clock
+gate, against 8,223 of 12,199 (67.4%) at the release.
 
 Whole design
 ~~~~~~~~~~~~
