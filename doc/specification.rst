@@ -623,11 +623,19 @@ clock pin that the port budgets count from, which is the register clock pin
 nearest the mean arrival of all registers, so it moves with every change of
 the register population. In layouts 2 to 5 the worst setup path runs from a
 ``desc*_data`` pin to its input register through those hold cells.
-Sign-off's slack group read layout 4 at +16.3 ps setup at SS
-(``desc1_data[319]`` to its input register) and +2.7 ps hold at FF, well
-below the release's +48.0 ps and +10.6 ps.
+Sign-off's slack group (``signoff run ... --only slack``) read layout 4 at
++16.3 ps setup at SS (``desc1_data[319]`` to its input register) and +2.7 ps
+hold at FF, and layout 5 at +26.6 ps setup at SS (``desc1_data[62]`` to its
+input register) and +7.2 ps hold at FF (``desc0_data[11]``), against +48.0 ps
+and +10.6 ps at the release. The setup margin of layout 5 is therefore
+smaller than the release's, and the cause is the input hold cells, not a
+path inside the top.
 Of the top's 12,081 flops in layout 5, 8,256 (68.3%) are behind a clock
-gate, against 8,223 of 12,199 (67.4%) at the release.
+gate, against 8,223 of 12,199 (67.4%) at the release. On the full-churn
+run sign-off's power group gives the top's own cells of layout 5 19.2 mW, of
+which 4.55 mW is clock, against 22.8 mW and 5.28 mW at the release (TT). With
+the slices at 56.95 mW each, as their own power run on the same slice layout
+gives, the die comes to 474.8 mW against 478.4 mW.
 
 Whole design
 ~~~~~~~~~~~~
