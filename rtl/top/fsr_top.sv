@@ -33,9 +33,11 @@ module fsr_top (
   output logic [31:0]  scan_out
 );
 
-  // The notice between the ends takes four spine hops, and each end's
-  // pipeline takes two more to the centre.
+  // The notice between the ends takes four spine hops. Each end's
+  // descriptors take three to the centre, and messages take two between
+  // the centre and the report unit.
   localparam int CROSSING_STAGES = 4;
+  localparam int CENTRE_STAGES = 3;
   localparam int FEED_STAGES = 2;
   localparam int REPLY_POINTER = 2;
 
@@ -209,20 +211,22 @@ module fsr_top (
   );
 
   // carry notices across the die
-  fsr_spine_pipe #(
+  fsr_valid_pipe #(
     .WIDTH      (66),
     .STAGES     (CROSSING_STAGES)
   ) u_notice_rightward (
     .clk      (clk),
+    .scan_en  (scan_en),
     .data_in  (left_notice),
     .data_out (left_notice_far)
   );
 
-  fsr_spine_pipe #(
+  fsr_valid_pipe #(
     .WIDTH      (66),
     .STAGES     (CROSSING_STAGES)
   ) u_notice_leftward (
     .clk      (clk),
+    .scan_en  (scan_en),
     .data_in  (right_notice),
     .data_out (right_notice_far)
   );
@@ -235,7 +239,7 @@ module fsr_top (
 
   fsr_spine_pipe #(
     .WIDTH      (92),
-    .STAGES     (FEED_STAGES)
+    .STAGES     (CENTRE_STAGES)
   ) u_feed0 (
     .clk      (clk),
     .data_in  ({left_hash_entry, left_hash_valid}),
@@ -244,7 +248,7 @@ module fsr_top (
 
   fsr_spine_pipe #(
     .WIDTH      (92),
-    .STAGES     (FEED_STAGES)
+    .STAGES     (CENTRE_STAGES)
   ) u_feed1 (
     .clk      (clk),
     .data_in  ({right_hash_entry, right_hash_valid}),
@@ -315,6 +319,7 @@ module fsr_top (
   ) u_config (
     .clk             (clk),
     .rst_n           (config_reset_n),
+    .scan_en         (scan_en),
     .packets_issued  (packets_issued),
     .config_fire     (config_fire),
     .config_op       (config_op),
@@ -362,6 +367,9 @@ module fsr_top (
   logic        report_trailer_done;
   logic        report_reply_return;
 
+  // The message pipe stays on the free clock. Its payload changes only with a
+  // message, but its gated stages, close together and each behind its own
+  // gate, left the worst hold path of the top at +2.7 ps at FF.
   fsr_spine_pipe #(
     .WIDTH      (75),
     .STAGES     (FEED_STAGES)
