@@ -81,8 +81,13 @@ $(SLICE_FLOW_DIR)/4_route.odb: $(SLICE_FLOW_DIR)/4_1_global_route.odb \
     $(call content_stamp,slice_route,$(SLICE_BACK_COMMON) flow/slice/route.tcl)
 	$(SLICE_BACK_ENV) $(PNR) -threads $(THREADS) -log $(@D)/4_route.log -exit flow/slice/route.tcl
 
+# Hold repair on the extracted wires of the routed slice
+$(SLICE_FLOW_DIR)/4_2_eco.odb: $(SLICE_FLOW_DIR)/4_route.odb \
+    $(call content_stamp,slice_eco,$(SLICE_BACK_COMMON) flow/slice/eco.tcl)
+	$(SLICE_BACK_ENV) $(PNR) -threads $(THREADS) -log $(@D)/4_2_eco.log -exit flow/slice/eco.tcl
+
 # Final database, DEF, netlist and extracted timing
-$(SLICE_FLOW_DIR)/5_final.odb: $(SLICE_FLOW_DIR)/4_route.odb \
+$(SLICE_FLOW_DIR)/5_final.odb: $(SLICE_FLOW_DIR)/4_2_eco.odb \
     $(call content_stamp,slice_finish,$(SLICE_BACK_COMMON) flow/slice/finish.tcl)
 	$(SLICE_BACK_ENV) $(PNR) -threads $(THREADS) -log $(@D)/5_finish.log -exit flow/slice/finish.tcl
 

@@ -53,46 +53,81 @@ if {![run_hook pnr_cts]} {
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 }
 
-# Find the leaf buffers of those registers and where they stand
-set leaves {}
-set leaf_nets [lsort -unique [lmap iterm $ungated_pins {$iterm getNet}]]
-foreach net [lsearch -all -inline -not -exact $leaf_nets NULL] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaves [list [$iterm getInst] {*}[lrange [$iterm getAvgXY] 1 2]]
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the mean clock arrival of the registers
+set arrival_sum 0.0
+set arrival_count 0
+foreach iterm [$block getITerms] {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]]} {
+    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival > 0} {
+      set arrival_sum [expr {$arrival_sum + $arrival}]
+      incr arrival_count
     }
   }
 }
-puts "cts: [llength $leaves] leaf buffers clock ungated registers"
+set register_mean [expr {$arrival_sum / $arrival_count}]
+puts [format "cts: %d register clock pins, mean arrival %.1f ps" $arrival_count $register_mean]
 
-# Give each SRAM a leaf buffer of its own beside the nearest register leaf
-# The new buffer copies that leaf's cell and shares its input, so the macro is clocked with the
-# registers around it. Hung on the leaf itself, a macro's pin and wire raised the leaf's slew past
-# the 60 ps limit at TT.
+# Collect the ungated nets of the clk tree with their arrival and place
+# Only buffers and inverters are followed, so no net behind a clock gate is taken.
+set tree_nets {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend tree_nets [list [$output getNet] $arrival {*}[lrange [$output getAvgXY] 1 2]]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "cts: [llength $tree_nets] ungated nets in the clk tree"
+
+# Hang each SRAM on the tree net that brings it nearest the registers' mean
+# A buffer of its own drives the macro's pin, so no register leaf takes the macro's load. The net is
+# chosen by its arrival plus the buffer's delay, then by distance, because the leaves nearest a macro
+# can drive few registers and sit above the register leaves, which spread the macros over 153 ps.
 set pins_of [dict create]
 foreach iterm $macro_pins {
   dict lappend pins_of [$iterm getInst] $iterm
 }
-set macro_buffers 0
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers {}
+proc pick_macro_parent {pin_x pin_y delay} {
+  set best ""
+  set best_cost 0.0
+  foreach entry $::tree_nets {
+    lassign $entry net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set cost [expr {abs($arrival + $delay - $::register_mean) + 0.2 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+set index 0
 dict for {inst pins} $pins_of {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf driver x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$macro_buffers]
-  set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  set parent [pick_macro_parent $pin_x $pin_y $macro_clock_delay]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
@@ -106,8 +141,38 @@ dict for {inst pins} $pins_of {
   foreach iterm $pins {
     $iterm connect $net
   }
-  puts [format "cts: %s on %s, a copy of %s fed by %s" [$inst getName] [$buffer getName] [$best getName] [$parent getName]]
-  incr macro_buffers
+  lappend macro_buffers [list $buffer [lindex $pins 0] $pin_x $pin_y]
+  incr index
+}
+detailed_placement
+
+# Move each buffer to a better net once its own delay is known
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer macro_pin pin_x pin_y
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set macro_name [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
+  set before [get_property [get_pins $macro_name] arrival_max_rise]
+  set parent_arrival [get_property [get_pins [$buffer getName]/[[$input getMTerm] getName]] arrival_max_rise]
+  set delay [expr {$before - $parent_arrival}]
+  set parent [pick_macro_parent $pin_x $pin_y $delay]
+  if {$parent ne [$input getNet]} {
+    $input disconnect
+    $input connect $parent
+  }
+  puts [format "cts: %s on %s, first at %.1f ps, buffer and wire %.1f ps, fed by %s" $macro_name \
+    [$buffer getName] $before $delay [$parent getName]]
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer macro_pin
+  set macro_name [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
+  puts [format "cts: %s clock at %.1f ps, register mean %.1f ps" $macro_name \
+    [get_property [get_pins $macro_name] arrival_max_rise] $register_mean]
 }
 
 # Stitch the chains again leaf by leaf

@@ -10,7 +10,7 @@ set reports $out/reports
 file mkdir $reports
 
 # Read the routed slice and the constraints that follow the tree
-read_db $out/4_route.odb
+read_db $out/4_2_eco.odb
 set mode func
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)

@@ -17,6 +17,8 @@ set cts_max_slew 40
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_delay 30.0
 
 # Repair
 # Hold is repaired 8 ps beyond the constraints' own 8 ps of hold uncertainty. At 12 ps most hold
@@ -25,6 +27,7 @@ set macro_clock_pins {clk rclk wclk}
 # scattered by up to 20 ps between layouts of the same netlist.
 set setup_margin 20
 set hold_margin 8
+set eco_hold_margin 6
 set max_utilization 70
 
 # Routing
