@@ -28,3 +28,12 @@ reason = "the drain state register takes only its six named codes, from its rese
 module = "fsr_mbist"
 text = ["end else if (mismatch != 10'd0) begin"]
 reason = "the macro models return every word as written, so a March compare never mismatches; the fail path needs a faulty macro, which the bench cannot make from the ports"
+
+# Recovery aims of release 1.1
+[[goal]]
+figure = "synth_cells"
+max = 42000
+
+[[goal]]
+figure = "power_mw"
+max = 54.5
