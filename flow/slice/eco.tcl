@@ -31,7 +31,7 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max
 # Repair setup, then hold, and route the changed nets
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental

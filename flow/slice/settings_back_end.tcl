@@ -28,6 +28,7 @@ set macro_clock_delay 30.0
 set setup_margin 20
 set hold_margin 8
 set eco_hold_margin 6
+set eco_setup_margin 45
 set max_utilization 70
 
 # Routing
