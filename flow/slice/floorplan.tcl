@@ -27,14 +27,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: netlist cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core at the starting utilization with a 3:2 outline
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
+# Take the core of the frozen outline
+# The outline was sized at the starting utilization with a 3:2 shape from the netlist of the RTL
+# freeze. The top's floorplan, grid and bumps rest on it, so a smaller netlist keeps it.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 
 # Snap the core to whole sites and to an even number of rows
-set core_width [expr {ceil($core_width / $macro_grid_x) * $macro_grid_x}]
-set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
+set core_width [expr {round($core_width / $macro_grid_x) * $macro_grid_x}]
+set rows [expr {2 * int(round($core_height / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
 
 # Round the die height to 0.032 + 0.192 k um

@@ -12,8 +12,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 
 # Floorplan
-set core_utilization 0.50
-set aspect_ratio 1.5
+# Core of the frozen outline, 3:2 at 50% of the netlist of the RTL freeze
+set frozen_core_width 209.52
+set frozen_core_height 139.86
 set core_margin_x 1.296
 set core_margin_bottom 2.16
 set core_margin_top_min 2.16
