@@ -21,3 +21,9 @@ clock-gating-share-negative:
 	  fi; \
 	done
 	@echo "clock-gating-share-negative: PASS, the count read the gated case and refused the bad ones"
+
+# Count the gated flops of both routed netlists
+.PHONY: clock-gating-routed
+clock-gating-routed:
+	python3 scripts/clock_gating_share.py $(SLICE_FLOW_DIR)/5_final.v
+	python3 scripts/clock_gating_share.py $(TOP_RESULTS)/6_final.v

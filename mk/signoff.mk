@@ -42,6 +42,8 @@ signoff:
 	@$(call signoff_step,test-netlist-final,netlist_final)
 	@$(call signoff_step,check-slvt,slvt)
 	@$(call signoff_step,power-classes)
+	@$(call signoff_step,clock-gating-routed)
+	@$(call signoff_step,classify-repairs)
 	@$(call signoff_step,check-slice-routed,slice_routed)
 	@$(call signoff_step,check-top-floorplan,top_floorplan)
 	@$(call signoff_step,views)
