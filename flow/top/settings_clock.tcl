@@ -33,5 +33,6 @@ set pad_routed_delay 21
 set eco_hold_margin 8
 
 # Hold margin of the data inputs beyond the ECO's own, for the reference pin that sign-off picks.
-# At 10 ps, sign-off read rpt_tready 18 ps below the flow at FF and failed its hold by 0.1 ps.
-set input_hold_margin 15
+# At 10 ps, sign-off read rpt_tready 18 ps below the flow at FF and failed its hold by 0.1 ps; at
+# 15 ps on the gated top, desc0_data[256] failed it by 0.9 ps (runs/release_1_1_1.rst).
+set input_hold_margin 20
