@@ -280,3 +280,73 @@ build afterwards, and every bad input failed as it must.
        where stated, and fail on bad inputs
        (``make check-clock-negative``).
      - ``make check-clock-negative``, ``make flat-timing-negative``
+
+Review of release 1.0 and of the recovery
+-----------------------------------------
+
+Release 1.0 (``runs/signoff_all_2.rst``) was read again for two differences
+between the project's own readings and sign-off's, and the RTL changes of the
+recovery (gated stores, the rank unit's pair line, the top's shorter delay
+line) were reviewed against the specification by working concrete cases
+through them. The RTL review ran release 1.1 against release 1.0 cycle by
+cycle, on the ports of the slice and of the top, in two lockstep benches
+outside the repository (4.2 million slice cycles and 1.0 million top cycles
+over several seeds, with stalls, resets in mid-traffic, markers, status reads
+and every configuration operation). They found no difference, and a planted
+fault (the left end's notice delay set to 0) was found within 1,800 cycles.
+Scan shift through the new gates and MBIST entry with traffic were checked by
+reasoning only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - On one layout the project's clock check read the top's port skew as
+       8.7 ps at SS and 8.6 ps at FF, and sign-off as 25.8 ps and 33.1 ps.
+       The check took the late arrival against the mean of the port
+       registers alone, and read the flow's extraction, whose cuts had no
+       resistance.
+     - medium
+     - The check takes the midpoint of early and late arrival against the
+       mean of every ``clk`` sink, on an extraction with the kit's via
+       resistance, and reads 25.8, 32.0 and 33.1 ps against sign-off's
+       25.8, 32.1 and 33.1 ps. The flow's extraction takes the same via
+       resistance.
+     - ``make check-clock``, ``make check-clock-negative``,
+       ``runs/port_skew_1.rst``
+   * - V2
+     - The top's worst hold path was repaired to the flow's 11 ps margin and
+       sign-off read 0.4 ps less. Paths from the centre branch to columns 2
+       and 3 lost up to 21 ps between the flow's wires and sign-off's, more
+       than the margin.
+     - medium
+     - The difference came from extraction alone (cut resistance). Both
+       levels' flows now extract with the kit's via resistance, so their
+       repair sees sign-off's wires, and the slice repairs hold once more
+       on its extracted routed layout.
+     - ``make check-clock-hold``, ``runs/port_skew_1.rst``,
+       ``runs/release_1_1_1.rst``
+   * - V3
+     - The rank unit's pair line steps every second cycle, while a pair's
+       second enters one cycle after its first and can leave when the line
+       already holds the next first.
+     - none
+     - No fault: the table takes the fingerprint only from a first, and the
+       second's byte count and rank move with the divider. A first without
+       a second, weight-0 firsts and firsts two to four cycles apart were
+       run.
+     - ``make bench-all``, rank and slice unit benches, sign-off mutants
+   * - V4
+     - Registers of two different clock gates copy each other with no logic
+       between them (pair line, divider copies, notice pipes), so a skew
+       between the gates is a hold risk that the RTL cannot show.
+     - low
+     - Left to layout. The slice's hold repair on its extracted routed
+       layout fixed the copies that lost up to 22 ps after routing.
+     - sign-off hold at FF, ``make classify-repairs``

@@ -465,9 +465,9 @@ Limits of the figures
 - The top's sign-off times each slice through its Liberty view. Paths across
   the slice pins are timed by ``make flat-timing``, which passes in every
   mode and corner (+46.7 ps setup at SS, +5.8 ps hold at FF).
-- The project's clock check reads the port skew 17 to 27 ps lower than
-  sign-off does (see *Top clock distribution*); the figures above are
-  sign-off's.
+- The project's clock check measures the port skew as sign-off does, on an
+  extraction with the kit's via resistance, and reads within 0.1 ps of it
+  (``runs/port_skew_1.rst``).
 
 Slice
 -----

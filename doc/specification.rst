@@ -774,3 +774,23 @@ The RTL is frozen at commit ``3e675fd``, the last commit that changed
 From the freeze on, the coverage check runs in CI with the mutants, and an
 RTL change needs a reason from a run report, a design review finding or a
 failing test, named in its commit message.
+
+Release 1.1 changed the RTL once more, to recover cells and power at the
+frozen outlines, pins, grid and bumps. Each commit names the figure that it
+recovers (``9542696``, ``074b822`` and ``5508f45`` in the slice, ``8df2cac``,
+``bb17bdd`` and ``d118a77`` in the top). The outlines stay those of the
+freeze, so the slice's floorplan no longer sizes its core from the netlist.
+At release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flops behind a clock gate
+   * - Slice
+     - 41,265 cells and 10 macros, 12,526 flops
+     - 10,991 (87.7%), from 7,308 (55.2%)
+   * - Top
+     - 27,397 cells and 8 slices, 12,081 flops
+     - 8,256 (68.3%), from 8,223 (67.4%)

@@ -59,7 +59,7 @@ ci-early: $(SLICE_FLOW_DIR)/2_place.def synth-top
 	$(SIGNOFF) run signoff/fsr_top.toml --early $(SYNTH_DIR)/fsr_top/fsr_top.v -j $(THREADS) --out $(CI_DIR)/early_top
 
 # The project's own checks must fail on their bad inputs
-ci-negative: flow-check-negative floorplan-check-negative scan-shift-slice-broken xcheck-slice-broken power-classes-negative
+ci-negative: flow-check-negative floorplan-check-negative scan-shift-slice-broken xcheck-slice-broken power-classes-negative clock-gating-share-negative
 
 # Placed netlist of the slice, written from the database
 SLICE_PLACED_NETLIST_DIR := $(SLICE_FLOW_DIR)/netlist
