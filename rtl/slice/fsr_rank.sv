@@ -298,7 +298,6 @@ module fsr_rank
   localparam int LINE_STAGES = (RANK_LATENCY + 1) / 2;
 
   logic [LINE_STAGES-1:0] line_load;
-  logic [PAIR_WIDTH-1:0]  line [LINE_STAGES];
   logic [PAIR_WIDTH-1:0]  line_value [LINE_STAGES];
 
   assign line_load[0] = in_valid && !in_second;
@@ -312,7 +311,8 @@ module fsr_rank
   for (genvar k = 0; k < LINE_STAGES; k++) begin : g_line
     localparam logic INVERT = k % 2 == 0;
 
-    logic line_clk;
+    logic                  line_clk;
+    logic [PAIR_WIDTH-1:0] stored;
 
     fsr_clock_gate u_gate (
       .clk         (clk),
@@ -323,15 +323,15 @@ module fsr_rank
 
     if (k == 0) begin : g_head
       always_ff @(posedge line_clk) begin
-        line[k] <= in_pair ^ {PAIR_WIDTH{INVERT}};
+        stored <= in_pair ^ {PAIR_WIDTH{INVERT}};
       end
     end else begin : g_shift
       always_ff @(posedge line_clk) begin
-        line[k] <= line_value[k-1] ^ {PAIR_WIDTH{INVERT}};
+        stored <= line_value[k-1] ^ {PAIR_WIDTH{INVERT}};
       end
     end
 
-    assign line_value[k] = line[k] ^ {PAIR_WIDTH{INVERT}};
+    assign line_value[k] = stored ^ {PAIR_WIDTH{INVERT}};
   end
 
   assign out_pair = line_value[LINE_STAGES-1];

@@ -11,18 +11,21 @@ module fsr_valid_pipe #(
 
   // Bit 0 is the valid bit and moves every cycle. The other bits load only
   // with a valid bit and hold otherwise, so their value means nothing while
-  // bit 0 is low. The registers keep the name stage, which the layout's
-  // spine placement looks for.
-  logic [WIDTH-1:0] stage [STAGES];
+  // bit 0 is low. The generate blocks keep the name stage, which the
+  // layout's spine placement looks for, and each holds its own registers
+  // because a register array written on two clocks is read as a memory.
+  logic [WIDTH-1:0] value [STAGES];
 
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+  for (genvar s = 0; s < STAGES; s++) begin : stage
     logic [WIDTH-1:0] source;
     logic             payload_clk;
+    logic             valid;
+    logic [WIDTH-1:1] payload;
 
     if (s == 0) begin : g_first
       assign source = data_in;
     end else begin : g_next
-      assign source = stage[s-1];
+      assign source = value[s-1];
     end
 
     fsr_clock_gate u_payload_gate (
@@ -33,14 +36,16 @@ module fsr_valid_pipe #(
     );
 
     always_ff @(posedge payload_clk) begin
-      stage[s][WIDTH-1:1] <= source[WIDTH-1:1];
+      payload <= source[WIDTH-1:1];
     end
 
     always_ff @(posedge clk) begin
-      stage[s][0] <= source[0];
+      valid <= source[0];
     end
+
+    assign value[s] = {payload, valid};
   end
 
-  assign data_out = stage[STAGES-1];
+  assign data_out = value[STAGES-1];
 
 endmodule
