@@ -1,3 +1,42 @@
+Release 1.1
+===========
+
+Release 1.1 recovers cells and power that the function does not need, at the
+outlines, pins, grid and bumps of release 1.0, so that the top's floorplan,
+``flow/top/bumps.csv`` and the hand-off's physical views stay as released.
+It is not signed off yet: its figures come from sign-off runs with ``--only``
+on its layouts (``runs/release_1_1_1.rst``), and the whole sign-off runs and
+the fresh-clone ``make signoff RELEASE=1`` are still to be made. Release 1.0
+stays buildable: a checkout of commit ``8eb9cc9`` rebuilds it with the
+command of its section below.
+
+What changed
+------------
+
+- The rank unit carries only a pair's fingerprint and weight-zero flag, in a
+  line that steps every second cycle, beside the divider. Its stages, and the
+  wide stage registers of the table, drain and scheduler, sit behind clock
+  gates, and copied fields alternate in polarity from register to register,
+  so no inverter stands between the QN-only flops.
+- The top gates its seldom-changing registers, and its delay line has four
+  stages, one having moved into the feed pipes.
+- The slice's scan chains are stitched again leaf by leaf once its clock
+  tree stands, and the top orders each chain's flops by leaf.
+- Both flows extract with the kit's via resistance, so their timing equals
+  sign-off's. The slice hangs its SRAM clocks on the register tree by
+  arrival, repairs setup and hold once more on its extracted routed layout,
+  and keeps the frozen outline.
+- The project's clock check measures the port skew as sign-off does.
+
+The figures against release 1.0 and the recovery aims are in the README and
+in ``runs/release_1_1_1.rst``. Slice: 41,265 synthesized cells (from 46,759),
+48,556 routed (from 57,735), 2,078 hold cells (from 5,254), 49.81 mW (from
+56.95 mW), setup +42.9 ps and hold +10.8 ps. Top: 41,935 routed cells of its
+own (from 43,951), 4,456 hold cells (from 5,952), setup +36.4 ps and hold
++3.7 ps. Missed aims: slice flops, the top's cells and hold cells, the top's
+setup and hold margins, and the top's port skew at FF (46.5 ps against
+40 ps, within the 50 ps limit).
+
 Release 1.0
 ===========
 

@@ -96,6 +96,16 @@ so every slack here is an estimate.
      - not run
      - 16,520 um2, 56%
      - ``hold_cells_1.rst``
+   * - Release 1.1, joined: gated RTL, chains by leaf, cut resistance, SRAM
+       clocks by arrival, repair on the routed layout, frozen outline
+     - ``--only size,placement,routing,power,slack,...``, PASS
+     - +38.6 ps (+42.9 ps by sign-off)
+     - 0
+     - +11.9 ps (FF; +10.8 ps by sign-off)
+     - not counted
+     - 0 router violations, deck not run
+     - 8,611 um2, 48,556 cells
+     - ``release_1_1_1.rst``
 
 The first routed slice is not a valid layout: its SRAM clock pins were on
 data nets, so its slack left the macros untimed.
@@ -221,6 +231,16 @@ without the slices.
      - not run
      - 44,288
      - ``hold_cells_1.rst``
+   * - Release 1.1, joined: gated top RTL on the release 1.1 slice, data
+       inputs repaired 20 ps beyond the ECO's margin
+     - ``--only size,placement,power,slack``, PASS
+     - +23.3 ps (+36.4 ps by sign-off)
+     - 0
+     - +10.8 ps (FF; +3.7 ps by sign-off)
+     - not counted
+     - not run
+     - 41,935
+     - ``release_1_1_1.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.

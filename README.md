@@ -11,26 +11,66 @@ memory over a 256-bit AXI4-Stream.
 Release 1.0 is signed off: one `make signoff RELEASE=1` from a fresh clone
 with an empty build folder, at commit `8eb9cc9`, rebuilt both levels from the
 RTL to GDS and ended in SIGNOFF PASS at the slice and at the top, with
-`--release` passed to both runs, and every project check passing
-(`runs/signoff_all_2.rst`). `signoff/pending` is empty. The release note is
-`doc/release.rst`. The RTL is frozen at commit `3e675fd` (see the
-specification's RTL freeze section).
+`--release` passed to both runs (`runs/signoff_all_2.rst`). A checkout of
+that commit still rebuilds it with the same command. The release note is
+`doc/release.rst`.
+
+Release 1.1, on this branch, recovers cells and power at the same outlines,
+pins, grid and bumps: clock gates on the slice's and the top's wide stores,
+a rank unit that no longer carries each operation through its divider, scan
+chains stitched by clock leaf, and flows whose extraction equals sign-off's.
+It is not signed off yet. Its figures come from sign-off runs with `--only`
+on its layouts (`runs/release_1_1_1.rst`); the whole sign-off runs of both
+levels and the fresh-clone `make signoff RELEASE=1` are still to be made.
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
 
-The routed slice (212 x 144 um): four table banks along the bottom edge, the
+The routed slice of release 1.1 (212 x 144 um): four table banks along the bottom edge, the
 heap banks in the middle column, pins on the top edge facing the spine.
 
 ![Routed top](doc/images/fsr_top_routed.png)
 
-The routed top (943 x 301 um), supply nets hidden: two rows of four slices
+The routed top of release 1.1 (943 x 301 um), supply nets hidden: two rows of four slices
 around the horizontal spine. The 12 um spine cannot hold all of the top's
 horizontal wires, so they also run over the slices on the free M6 tracks and
 on M7, up to about 40 um on either side. The clock enters at the bottom
 centre and runs as a trunk up the central channel and along the spine
 (`doc/clock_top.rst`).
 
-## Targets and results
+## Release 1.1 recovery
+
+Figures of release 1.1 come from `signoff run ... --only size,placement,
+routing,power,slack,constrained,exceptions,clocks,electrical` on the layouts
+built by make at eight threads from commit `d8876e1` (slice) and `25fde20`
+(top), and from the project's scripts on the same layouts
+(`runs/release_1_1_1.rst`). Commit `08af0d9` renamed the registers of two
+pipelines without changing a cell of the slice; the top's layout at that
+commit has 43,037 cells of its own and 4,956 hold cells and was not measured
+by sign-off before this README.
+
+| Figure | Release 1.0 | Release 1.1 | Aim |
+|---|---|---|---|
+| Slice synthesized cells | 46,759 | 41,265 | at most 42,000, met |
+| Slice flops | 13,233 | 12,526 | at most 11,800, missed |
+| Slice flops behind a clock gate | 7,308 (55.2%) | 10,991 (87.7%) | |
+| Slice cells routed | 57,735 | 48,556 | at most 50,000, met |
+| Slice hold cells | 5,254 | 2,078 | at most 2,600, met |
+| Slice standard-cell power (`make power-classes`) | 13.5 mW | 6.4 mW | at most 11.0 mW, met |
+| Slice power (`power_mw`) | 56.95 mW | 49.81 mW | at most 54.5 mW, met |
+| Slice setup (SS) and hold (FF) | +48.2 ps, +5.8 ps | +42.9 ps, +10.8 ps | at least +40 ps and +5 ps, met |
+| Top synthesized cells | 28,130 | 27,397 | |
+| Top flops behind a clock gate | 8,223 of 12,199 (67.4%) | 8,256 of 12,081 (68.3%) | |
+| Top's own cells routed | 43,951 | 41,935 | at most 39,000, missed |
+| Top hold cells | 5,952 | 4,456 | at most 3,000, missed |
+| Top setup (SS) and hold (FF) | +48.0 ps, +10.6 ps | +36.4 ps, +3.7 ps | at least +40 ps and +5 ps, missed |
+| Top port skew at FF (`make check-clock`) | 33.1 ps | 46.5 ps | at most 40 ps, missed (limit 50 ps) |
+| Die power (`power_mw` of the top) | 478.4 mW | about 418 mW (19.7 mW of the top's own cells and 8 x 49.81 mW) | at most 458 mW, met by that sum |
+
+The die power of release 1.1 is the sum of the two levels' own runs: the
+top's sign-off counts the slices' power only beside a whole slice run that
+passed, and none had been made on these layouts.
+
+## Release 1.0 targets and results
 
 Every figure below comes from the release run `runs/signoff_all_2.rst`
 (`make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8` at
@@ -79,7 +119,7 @@ power rest on the macros' typical-only views and are estimates.
 
 ## Closed and open
 
-Closed: the specification and interface (`doc/`), the reference model and the
+Closed in release 1.0: the specification and interface (`doc/`), the reference model and the
 self-checking testbench (9 runs, about 20 s), RTL of both levels at full size
 and frozen, constraints by mode, synthesis, both floorplans and power grids,
 the bump assignment, scan, the slice's clock tree and the top's clock trunk,
@@ -90,13 +130,17 @@ checks, placed-netlist equivalence, floorplan and flow checks, the IR sum
 across the hierarchy, flat timing in every mode and corner, and the clock
 bounds of the slice's tree, the top's tree and the whole tree.
 
-Open: nothing is listed in `signoff/pending`. These weaknesses stand:
+Open: release 1.1 has no whole sign-off run yet, so its IR drop, DRC, LVS,
+equivalence of the routed netlists, flat timing and the IR sum across the
+hierarchy are unmeasured; `make ci` passed 7 of 7 steps on commit
+`17ac116` in a clean clone with an empty HOME (four threads).
+`signoff/pending` lists the top's port skew at FF (46.5 ps against the 40 ps
+aim of `make check-clock`). Release 1.1 misses four recovery aims (table
+above); the causes are in `runs/release_1_1_1.rst`. These weaknesses stand:
 
-- The project's clock check reads the top's port skew 17 to 27 ps lower than
-  sign-off does (8.7 ps against 25.8 ps at SS, 8.6 ps against 33.1 ps at FF);
-  its 10 ps allowance for that difference was too small, and the cause of
-  the difference was not traced (`doc/clock_top.rst`). Sign-off's figure is
-  the one judged.
+- `make check-clock-hold` fails on the release 1.1 top: its five worst scan
+  hops keep 0.21 ps less than their 8 ps margin between the flow's reading
+  and the check's own extraction.
 - The hand-off SDCs' reference pins are chosen with all three corners loaded
   on the flow's extraction; sign-off picks one a corner, so the budgets can
   differ by a few ps (`doc/integration.rst`, Hand-off views).
@@ -105,15 +149,10 @@ Open: nothing is listed in `signoff/pending`. These weaknesses stand:
   corners hold the same extraction.
 - Four mutants survive because no input changes an output through them
   (`doc/verification.rst`).
-- The top's hold is +10.6 ps at FF, 0.07 ps short of the +10.7 ps of the
-  layout before the clock trunk, which the closure work took as the aim; its
-  limit is 0. The worst hold path (`u_feed1.stage[1][9]` to
-  `u_feed1.stage[1][28]`) was repaired to the flow's margin of 11 ps, and
-  sign-off reads it 0.4 ps lower.
-- `make ci` took 30 minutes at four threads in a clean clone here (1,785 s,
-  beside a sign-off run). `make check-clock-negative`, `make
-  flat-timing-negative` and `make ir-maps-negative` need the routed layouts,
-  so they are not part of it; they were run on the release run's build.
+- `make ci` took 29 minutes at four threads in a clean clone here (1,755 s,
+  beside a sign-off run), against the aim of 20. `make check-clock-negative`,
+  `make flat-timing-negative` and `make ir-maps-negative` need the routed
+  layouts, so they are not part of it; they were run on release 1.0's build.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
