@@ -167,3 +167,31 @@ registers, whose branch is balanced at SS (26.0 ps there); it is listed in
 ``signoff/pending``. ``make check-clock-hold`` fails on the joined top: its five worst scan hops
 keep 0.21 ps less than their 8 ps margin between the flow's reading and the
 check's own extraction. Sign-off's hold passes on them.
+
+Whole runs at commit 08af0d9
+----------------------------
+
+The first whole slice run of the joined RTL failed ``rtl``: the rank unit's
+pair line was one register array written on nine gated clocks, which the
+check's reader took for a memory it could not map (``$mem_v2
+u_rank.line``); the top's valid pipes were written the same way. Commit
+``08af0d9`` gives each stage its own registers, with the same cells and
+flops. On the layouts rebuilt from it, at eight threads:
+
+::
+
+   SIGNOFF PASS fsr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice run passed ``record`` (23 of 23 figures) and ``goals`` (6 of 6),
+with setup +42.9 ps, hold +10.8 ps, 49.81 mW, static drop 0.375%, port skew
+17.9 ps, 0 DRC violations, mutants 29 of 30 and 19 of 20, coverage 100% of
+lines and 99.3% of branches. The top's whole run was started beside it, so
+its ``power`` and ``ir`` stopped on the missing slice report (``ERROR run:
+macro.report: there is no file build/signoff/fsr_slice_full/report.json``);
+of its other checks, lock, size, structure, placement, design, crossings,
+equiv, grid, bench, macros, rtl, parasitics, electrical, corners, slack,
+coverage, gatesim, lvs, exceptions, clocks, constrained, sdc, mutants and
+routing passed, and DRC had not ended when this record was written. The
+top's whole run beside a passing slice run, the renewal of the top's
+recorded power, and the fresh-clone ``make signoff RELEASE=1`` are still to
+be made.

@@ -19,9 +19,11 @@ Release 1.1, on this branch, recovers cells and power at the same outlines,
 pins, grid and bumps: clock gates on the slice's and the top's wide stores,
 a rank unit that no longer carries each operation through its divider, scan
 chains stitched by clock leaf, and flows whose extraction equals sign-off's.
-It is not signed off yet. Its figures come from sign-off runs with `--only`
-on its layouts (`runs/release_1_1_1.rst`); the whole sign-off runs of both
-levels and the fresh-clone `make signoff RELEASE=1` are still to be made.
+It is not signed off yet. At commit `08af0d9` the slice's whole sign-off run
+ended in SIGNOFF PASS (29 checks, with `record` and `goals`); the top's whole
+run beside it passed its timing, layout and function checks but stopped on
+power and IR, which need the slice's report, and the fresh-clone `make
+signoff RELEASE=1` is still to be made (`runs/release_1_1_1.rst`).
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
 
@@ -130,9 +132,10 @@ checks, placed-netlist equivalence, floorplan and flow checks, the IR sum
 across the hierarchy, flat timing in every mode and corner, and the clock
 bounds of the slice's tree, the top's tree and the whole tree.
 
-Open: release 1.1 has no whole sign-off run yet, so its IR drop, DRC, LVS,
-equivalence of the routed netlists, flat timing and the IR sum across the
-hierarchy are unmeasured; `make ci` passed 7 of 7 steps on commit
+Open: release 1.1 has a passing whole sign-off run of the slice only; the
+top's power, IR and DRC, flat timing and the IR sum across the hierarchy are
+unmeasured on its layouts, and the top's recorded power (19.7 mW, recorded
+without the slices) must be renewed beside a passing slice run; `make ci` passed 7 of 7 steps on commit
 `17ac116` in a clean clone with an empty HOME (four threads).
 `signoff/pending` lists the top's port skew at FF (46.5 ps against the 40 ps
 aim of `make check-clock`). Release 1.1 misses four recovery aims (table
