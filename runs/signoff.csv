@@ -28,16 +28,16 @@ fsr_top,bench_slice_same_flow_per_kcycle,1000
 fsr_top,bench_slice_spread_per_kcycle,511.7
 fsr_top,bench_workload_from_ns,1899
 fsr_top,bench_workload_to_ns,6499
-fsr_top,cell_area_um2,7064.74
+fsr_top,cell_area_um2,7156.59
 fsr_top,core_area_um2,283522
 fsr_top,die_area_um2,284162
 fsr_top,excepted_endpoints,678
 fsr_top,exceptions,8
-fsr_top,hold_slack_ns,0.003705
+fsr_top,hold_slack_ns,0.006381
 fsr_top,max_delays_ns,27
 fsr_top,period_ns,1
-fsr_top,power_mw,19.6734
-fsr_top,setup_slack_ns,0.036352
+fsr_top,power_mw,418.138
+fsr_top,setup_slack_ns,0.043525
 fsr_top,synth_cells,27397
 fsr_top,timed_endpoints,77838
-fsr_top,wire_length_um,1.01495e+06
+fsr_top,wire_length_um,1.04769e+06
