@@ -350,3 +350,16 @@ reasoning only.
      - Left to layout. The slice's hold repair on its extracted routed
        layout fixed the copies that lost up to 22 ps after routing.
      - sign-off hold at FF, ``make classify-repairs``
+   * - V5
+     - Gating the top's report buffer and steer entries puts each entry's
+       registers on a tree of its own below its branch, and the branch
+       balance evens out only the branch's mean, so the spread among the
+       top's registers can grow past the 100 ps bound of
+       ``doc/clock_top.rst``.
+     - medium
+     - Open. On the release 1.1 layout the skew is 113.3 ps (report unit's
+       entry gates late, steer entries early); two attempts on the trees and
+       the routed trim did not meet it with the port skew aim. Listed in
+       ``signoff/pending``; timing passes at every corner.
+     - ``make check-clock``, ``make flat-clock``,
+       ``runs/release_1_1_2.rst``

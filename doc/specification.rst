@@ -709,48 +709,64 @@ Whole design
 ~~~~~~~~~~~~
 
 The placed counts are those of the routed layouts judged by the whole
-sign-off runs of the release run of ``make signoff``
-(``runs/signoff_all_2.rst``). They count standard cells without taps and
-fillers, as sign-off does. The SRAMs as placed are the ten macros in the
-final DEF of the slice, in each of the eight slice instances of the top's
-final DEF. The synthesized counts are those of ``build/synth/``, from which
-both layouts were built. The top's is 28,130, against 28,372 at the RTL
-freeze, because the constraint change of commit ``c080081`` came after it.
+sign-off runs of a release run of ``make signoff``: ``runs/signoff_all_2.rst``
+for release 1.0 and ``runs/signoff_all_3.rst`` for release 1.1. They count
+standard cells without taps and fillers, as sign-off does. The SRAMs as
+placed are the ten macros in the final DEF of the slice, in each of the
+eight slice instances of the top's final DEF. The synthesized counts are
+those of ``build/synth/``, from which both layouts were built. The top's
+count of release 1.0 is 28,130, against 28,372 at the RTL freeze, because
+the constraint change of commit ``c080081`` came after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Synthesized
-     - Placed and routed
+     - Release 1.0, synthesized
+     - Release 1.0, routed
+     - Release 1.1, synthesized
+     - Release 1.1, routed
    * - Top's own cells
      - 16,000
      - 28,130
      - 43,951
+     - 27,397
+     - 43,037
    * - Cells of one slice
      - 26,000
      - 46,759
      - 57,735
+     - 41,265
+     - 48,556
    * - Whole design, top and eight slices
      - 224,000
      - 402,202 (1.80 times)
      - 505,831 (2.26 times)
+     - 357,517 (1.60 times)
+     - 431,485 (1.93 times)
    * - SRAM macros
      - 80
      - 80
      - 80
+     - 80
+     - 80
 
-The taps add 4,496 cells to each slice and 12,635 to the top (48,603 in
-all), which neither column counts.
+In release 1.0 the taps added 4,496 cells to each slice and 12,635 to the
+top (48,603 in all), which neither column counts; release 1.1 keeps both
+outlines and their rows.
 
-The routed slice holds 10,976 cells more than its netlist, and the routed
-top 15,821 more. The names that the layout flow gives in the final netlists
-account for most of them: in the slice, 5,254 hold cells, 4,040 repair
-buffers, 1,056 clock tree buffers and 385 port buffers, and in the top,
-7,301 repair buffers, 5,952 hold cells, 1,220 clock cells (59 of them the
-trunk's nodes, branch buffers and pads), 882 port buffers and 560 load
-buffers.
+In release 1.0 the routed slice held 10,976 cells more than its netlist,
+and the routed top 15,821 more. The names that the layout flow gives in the
+final netlists account for most of them: in the slice, 5,254 hold cells,
+4,040 repair buffers, 1,056 clock tree buffers and 385 port buffers, and in
+the top, 7,301 repair buffers, 5,952 hold cells, 1,220 clock cells (59 of
+them the trunk's nodes, branch buffers and pads), 882 port buffers and 560
+load buffers. In release 1.1 the routed slice holds 7,291 cells more than
+its netlist (2,078 hold cells, 3,162 repair buffers and 1,078 clock
+buffers among them) and the routed top 15,640 more (4,956 hold cells, 5,359
+repair buffers and 1,129 clock buffers among them), as ``make
+classify-repairs`` and ``make power-classes`` count them.
 
 RTL freeze
 ----------

@@ -241,6 +241,36 @@ without the slices.
      - not run
      - 41,935
      - ``release_1_1_1.rst``
+   * - Release 1.1 at ``08af0d9`` (registers of two pipelines renamed),
+       rebuilt from an empty build folder
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +23.6 ps (+43.5 ps by sign-off)
+     - 0
+     - +8.0 ps (FF; +6.4 ps by sign-off)
+     - not counted
+     - 0
+     - 43,037
+     - ``release_1_1_2.rst``
+   * - Attempt 1 on the register skew: gate trees with a buffer at least
+       every 60 um (six flow threads)
+     - routed, ``make check-clock``
+     - +2.4 ps
+     - 0
+     - +9.5 ps (FF)
+     - not counted
+     - not run
+     - 42,135
+     - ``release_1_1_2.rst``
+   * - Attempt 2: as attempt 1, and a 40 ps reserve on every branch for the
+       routed trim (six flow threads)
+     - routed, ``make check-clock``
+     - +5.4 ps
+     - 0
+     - +8.8 ps (FF)
+     - not counted
+     - not run
+     - 42,738
+     - ``release_1_1_2.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.
@@ -275,3 +305,11 @@ folder, at eight threads for every step.
      - all pass
      - PASS
      - ``signoff_all_2.rst``
+   * - Release 1.1, ``RELEASE=1`` (``--release`` to both runs)
+     - ``fecd4d6``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass but ``check-clock`` and ``flat-clock`` (top register skew,
+       listed)
+     - OPEN
+     - ``signoff_all_3.rst``

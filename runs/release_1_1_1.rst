@@ -195,3 +195,7 @@ routing passed, and DRC had not ended when this record was written. The
 top's whole run beside a passing slice run, the renewal of the top's
 recorded power, and the fresh-clone ``make signoff RELEASE=1`` are still to
 be made.
+
+The top's whole run and the renewal of its record are in
+``runs/release_1_1_2.rst``, the fresh-clone release run in
+``runs/signoff_all_3.rst``.

@@ -8,22 +8,23 @@ flows with their packet and byte counts in a two-way flow table and a
 nine-level max-heap. At the end of an interval the slices are drained to host
 memory over a 256-bit AXI4-Stream.
 
-Release 1.0 is signed off: one `make signoff RELEASE=1` from a fresh clone
-with an empty build folder, at commit `8eb9cc9`, rebuilt both levels from the
-RTL to GDS and ended in SIGNOFF PASS at the slice and at the top, with
-`--release` passed to both runs (`runs/signoff_all_2.rst`). A checkout of
-that commit still rebuilds it with the same command. The release note is
-`doc/release.rst`.
+Release 1.1 is signed off: one `make signoff RELEASE=1 THREADS=8
+TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8` from a fresh clone with an empty build
+folder, at commit `fecd4d6`, rebuilt both levels from the RTL to GDS and
+ended in SIGNOFF PASS at the slice and at the top, with `--release` passed to
+both runs (`runs/signoff_all_3.rst`). Of the project's checks that follow
+them, one bound fails and is listed in `signoff/pending`: the skew among the
+top's own registers, 113.3 ps against the 100 ps of `doc/clock_top.rst`
+(`make check-clock`, `make flat-clock`), so `make signoff` ends in OPEN. The
+release note is `doc/release.rst`.
 
-Release 1.1, on this branch, recovers cells and power at the same outlines,
-pins, grid and bumps: clock gates on the slice's and the top's wide stores,
-a rank unit that no longer carries each operation through its divider, scan
-chains stitched by clock leaf, and flows whose extraction equals sign-off's.
-It is not signed off yet. At commit `08af0d9` the slice's whole sign-off run
-ended in SIGNOFF PASS (29 checks, with `record` and `goals`); the top's whole
-run beside it passed its timing, layout and function checks but stopped on
-power and IR, which need the slice's report, and the fresh-clone `make
-signoff RELEASE=1` is still to be made (`runs/release_1_1_1.rst`).
+Release 1.1 recovers cells and power at the outlines, pins, grid and bumps of
+release 1.0: clock gates on the slice's and the top's wide stores, a rank
+unit that no longer carries each operation through its divider, scan chains
+stitched by clock leaf, and flows whose extraction equals sign-off's.
+
+Release 1.0 stays signed off at commit `8eb9cc9` (`runs/signoff_all_2.rst`);
+a checkout of that commit still rebuilds it with the same command.
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
 
@@ -41,14 +42,13 @@ centre and runs as a trunk up the central channel and along the spine
 
 ## Release 1.1 recovery
 
-Figures of release 1.1 come from `signoff run ... --only size,placement,
-routing,power,slack,constrained,exceptions,clocks,electrical` on the layouts
-built by make at eight threads from commit `d8876e1` (slice) and `25fde20`
-(top), and from the project's scripts on the same layouts
-(`runs/release_1_1_1.rst`). Commit `08af0d9` renamed the registers of two
-pipelines without changing a cell of the slice; the top's layout at that
-commit has 43,037 cells of its own and 4,956 hold cells and was not measured
-by sign-off before this README.
+Release 1.1's figures come from its release run (`runs/signoff_all_3.rst`,
+commit `fecd4d6`): its two whole sign-off runs and the project's checks that
+`make signoff` runs after them (`make power-classes`, `make
+clock-gating-routed`, `make classify-repairs`, `make check-clock`). Release
+1.0's come from `runs/signoff_all_2.rst` (commit `8eb9cc9`). The hold cells
+and repair buffers by class and the attempts on the missed aims are in
+`runs/release_1_1_1.rst` and `runs/release_1_1_2.rst`.
 
 | Figure | Release 1.0 | Release 1.1 | Aim |
 |---|---|---|---|
@@ -62,62 +62,85 @@ by sign-off before this README.
 | Slice setup (SS) and hold (FF) | +48.2 ps, +5.8 ps | +42.9 ps, +10.8 ps | at least +40 ps and +5 ps, met |
 | Top synthesized cells | 28,130 | 27,397 | |
 | Top flops behind a clock gate | 8,223 of 12,199 (67.4%) | 8,256 of 12,081 (68.3%) | |
-| Top's own cells routed | 43,951 | 41,935 | at most 39,000, missed |
-| Top hold cells | 5,952 | 4,456 | at most 3,000, missed |
-| Top setup (SS) and hold (FF) | +48.0 ps, +10.6 ps | +36.4 ps, +3.7 ps | at least +40 ps and +5 ps, missed |
-| Top port skew at FF (`make check-clock`) | 33.1 ps | 46.5 ps | at most 40 ps, missed (limit 50 ps) |
-| Die power (`power_mw` of the top) | 478.4 mW | about 418 mW (19.7 mW of the top's own cells and 8 x 49.81 mW) | at most 458 mW, met by that sum |
+| Top's own cells routed | 43,951 | 43,037 | at most 39,000, missed |
+| Top hold cells | 5,952 | 4,956 | at most 3,000, missed |
+| Top standard-cell power (`make power-classes`) | 22.8 mW | 19.7 mW | |
+| Top setup (SS) and hold (FF) | +48.0 ps, +10.6 ps | +43.5 ps, +6.4 ps | at least +40 ps and +5 ps, met |
+| Flat timing, setup (SS) and hold (FF) | +46.7 ps, +5.8 ps | +43.6 ps, +6.4 ps | at least +40 ps and +5 ps, met |
+| Top port skew, SS / TT / FF | 25.8 / 32.1 / 33.1 ps | 17.3 / 18.1 / 26.4 ps | at most 40 ps, met |
+| Top register skew (SS), routed and flat | 69.9 ps, 69.6 ps | 113.3 ps, 112.2 ps | at most 100 ps (`doc/clock_top.rst`), missed |
+| IR sum, top and slice at 1.25 times peak | 2.389% | 2.148% | at most 2.389%, met |
+| Die power (`power_mw` of the top) | 478.4 mW | 418.1 mW | at most 458 mW, met |
 
-The die power of release 1.1 is the sum of the two levels' own runs: the
-top's sign-off counts the slices' power only beside a whole slice run that
-passed, and none had been made on these layouts.
+What limits the missed aims (`runs/release_1_1_1.rst`,
+`runs/release_1_1_2.rst`, `runs/slice_rtl_gating.rst`,
+`runs/hold_cells_1.rst`):
 
-## Release 1.0 targets and results
+- Slice flops: the divisor stays in every divider stage three times over,
+  since the step from the divisor register has 47 ps of slack, and the
+  queue's depth follows from the top's credits.
+- Top cells and hold cells: 1,838 hold cells serve the data inputs, whose
+  minimum input delay of 0 at the mean clock arrival needs about 30 ps on
+  every bit, and 3,863 repair buffers drive the spine's long wires. Gating
+  the columns and dropping the pair buffer's class bits missed setup by
+  145 ps and 183 ps; turning off the placer's timing-driven repair left the
+  buffers in place.
+- Top register skew: the report unit lies in the 12 um spine, and the trees
+  of its entry gates, built on placement estimates, arrive 40 to 55 ps
+  after the other branches once routed; the trim on the routed layout can
+  only add delay. Two attempts (gate trees buffered every 60 um; a 40 ps
+  reserve on every branch for the trim) reached 85.3 ps with the port skew
+  at FF over its aim (45.2 ps), and 115.8 ps; neither went into the
+  release.
 
-Every figure below comes from the release run `runs/signoff_all_2.rst`
-(`make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8` at
-commit `8eb9cc9`): its two whole sign-off runs and the project checks that
-`make signoff` runs after them. This README is at a later commit, which
-changed documents and the run names that `make ir-maps` prints.
+## Targets and results
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Slice: whole sign-off, `--release` | SIGNOFF PASS | PASS, 29 checks | slice sign-off |
-| Top: whole sign-off, `--release` | SIGNOFF PASS | PASS, 30 checks | top sign-off |
-| Slice setup and hold, every mode and corner | >= 0 | +48.2 ps setup (SS), +5.8 ps hold (FF) | slice sign-off |
-| Top setup and hold, every mode and corner | >= 0 | +48.0 ps setup (SS), +10.6 ps hold (FF) | top sign-off |
-| Flat timing, top with routed slices | >= 0 | +46.7 ps setup (SS), +5.8 ps hold (FF), every mode | `make flat-timing` |
-| Top port skew of clk | <= 50 ps | 25.8 ps (SS), 32.1 ps (TT), 33.1 ps (FF) | top sign-off |
-| Clock slew at registers (TT) | <= 60 ps | slice 31.7 ps, top 35.1 ps | both sign-offs |
-| Slice clk tree, insertion and skew (SS) | 300 ps, 100 ps | 269.9 ps, 92.3 ps | `make check-clock` |
-| Top's clk tree: unshared clock path to a slice register (SS) | <= 970 ps | 881.8 ps routed top; 863.6 ps flat | `make check-clock`, `make flat-clock` |
-| Top's clk tree: register skew (SS) | <= 100 ps | 69.9 ps (541.9 to 611.8 ps); 69.6 ps flat | `make check-clock`, `make flat-clock` |
-| Top's clk tree: offset at the slice pins (SS) | +-50 ps | -14.9 to +0.2 ps; -1.7 to +8.5 ps flat | `make check-clock`, `make flat-clock` |
-| Whole clk tree, top and slices (SS) | no bound | 472.1 to 609.2 ps (137.1 ps) | `make flat-clock` |
-| tck insertion and skew (SS) | 500 ps, 100 ps | 405.3 ps, 67.8 ps | `make check-clock` |
-| Slice static IR at 1.0x peak | <= 0.4% | 0.375% | slice sign-off |
-| Top static IR at 1.0x peak | <= 2.0% | 1.558% VSS, 1.536% VDD | top sign-off |
-| IR, top plus slice at 1.25x peak | <= 3.0% | 2.389% worst (u_slice7 VDD), all 16 instance rails pass | `make check-ir` |
-| DRC and LVS | no error | 0 at both levels, LVS pass | both sign-offs |
-| desc_per_kcycle (full churn) | >= 2000 | 2000 | bench `+test=workload` |
-| slice_same_flow_per_kcycle | >= 1000 | 1000 | bench `+test=slice_rate` |
-| slice_spread_per_kcycle | >= 500 | 511.7 | bench `+test=slice_rate` |
-| slice_admit_per_kcycle | >= 500 | 500 | bench `+test=slice_rate` |
-| Outline goals | slice <= 30,600 um2, top <= 284,200 um2 | 30,591.6 um2, 284,161.6 um2 | both sign-offs (`goals`) |
-| Slice cells | 52,000 ceiling (26,000 estimate) | 46,759 synthesized, 57,735 routed | slice sign-off |
-| Top's own cells | 32,000 ceiling (16,000 estimate) | 28,130 synthesized, 43,951 routed | top sign-off |
-| Whole design, top and eight slices | about 224,000 cells and 80 SRAMs (estimate) | 402,202 synthesized, 505,831 routed; 80 SRAMs | specification, Size |
-| SLVT share | <= 25% per level | 0% at both levels | `make check-slvt` |
-| Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | slice sign-off |
-| M6 reservation over the slice | every third track free | free in the routed slice | `make check-slice-routed` |
-| Top floorplan | channels <= 12 um | 943.056 x 301.320 um, channels 11.664 um, spine 12.0 um | `make check-top-floorplan` |
-| Mutants caught | 85% all, 70% control | slice 29/30 and 19/20, top 29/30 and 19/20 | both sign-offs |
-| Coverage | 90% lines and branches | slice 100% / 99.4%, top 100% / 99.7% | both sign-offs |
-| Scan shift, routed netlists | every chain | 16 slice chains of up to 805 flops, 32 top chains of up to 3,596; all pass | `make test-netlist-final` |
+Each figure comes from a release run: `runs/signoff_all_2.rst` for release
+1.0 (commit `8eb9cc9`) and `runs/signoff_all_3.rst` for release 1.1 (commit
+`fecd4d6`), both `make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8
+SIGNOFF_THREADS=8` from a fresh clone: their two whole sign-off runs and the
+project checks that `make signoff` runs after them. This README is at a
+later commit, which changed documents only.
 
-Power on the full-churn run is 56.95 mW a slice and 478.4 mW for the die, of
-which 455.6 mW is the slices' and most of that their SRAMs'. SRAM timing and
-power rest on the macros' typical-only views and are estimates.
+| Target | Limit | Release 1.0 | Release 1.1 | From |
+|---|---|---|---|---|
+| Slice: whole sign-off, `--release` | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | slice sign-off |
+| Top: whole sign-off, `--release` | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | top sign-off |
+| Slice setup and hold, every mode and corner | >= 0 | +48.2 ps (SS), +5.8 ps (FF) | +42.9 ps (SS), +10.8 ps (FF) | slice sign-off |
+| Top setup and hold, every mode and corner | >= 0 | +48.0 ps (SS), +10.6 ps (FF) | +43.5 ps (SS), +6.4 ps (FF) | top sign-off |
+| Flat timing, top with routed slices | >= 0 | +46.7 ps (SS), +5.8 ps (FF) | +43.6 ps (SS), +6.4 ps (FF) | `make flat-timing` |
+| Top port skew of clk | <= 50 ps | 25.8 / 32.1 / 33.1 ps (SS / TT / FF) | 17.3 / 18.1 / 26.4 ps | top sign-off |
+| Clock slew at registers (TT) | <= 60 ps | slice 31.7 ps, top 35.1 ps | slice 31.5 ps, top 34.9 ps | both sign-offs |
+| Slice clk tree, insertion and skew (SS) | 300 ps, 100 ps | 269.9 ps, 92.3 ps | 268.8 ps, 42.3 ps | `make check-clock` |
+| Top's clk tree: unshared clock path to a slice register (SS) | <= 970 ps | 881.8 ps; 863.6 ps flat | 860.1 ps; 831.8 ps flat | `make check-clock`, `make flat-clock` |
+| Top's clk tree: register skew (SS) | <= 100 ps | 69.9 ps; 69.6 ps flat | 113.3 ps (530.4 to 643.6 ps), FAIL; 112.2 ps flat, FAIL | `make check-clock`, `make flat-clock` |
+| Top's clk tree: offset at the slice pins (SS) | +-50 ps | -14.9 to +0.2 ps; -1.7 to +8.5 ps flat | +6.6 to +24.6 ps; +27.6 to +45.1 ps flat | `make check-clock`, `make flat-clock` |
+| Whole clk tree, top and slices (SS) | no bound | 472.1 to 609.2 ps (137.1 ps) | 510.7 to 642.6 ps (131.9 ps) | `make flat-clock` |
+| tck insertion and skew (SS) | 500 ps, 100 ps | 405.3 ps, 67.8 ps | 442.8 ps, 41.1 ps | `make check-clock` |
+| Slice static IR at 1.0x peak | <= 0.4% | 0.375% | 0.375% | slice sign-off |
+| Top static IR at 1.0x peak | <= 2.0% | 1.558% VSS, 1.536% VDD | 1.367% VSS, 1.343% VDD | top sign-off |
+| IR, top plus slice at 1.25x peak | <= 3.0% | 2.389% worst (u_slice7 VDD) | 2.148% worst (u_slice7 VDD); all 16 instance rails pass | `make check-ir` |
+| DRC and LVS | no error | 0 at both levels, LVS pass | 0 at both levels, LVS pass | both sign-offs |
+| desc_per_kcycle (full churn) | >= 2000 | 2000 | 2000 | bench `+test=workload` |
+| slice_same_flow_per_kcycle | >= 1000 | 1000 | 1000 | bench `+test=slice_rate` |
+| slice_spread_per_kcycle | >= 500 | 511.7 | 511.7 | bench `+test=slice_rate` |
+| slice_admit_per_kcycle | >= 500 | 500 | 500 | bench `+test=slice_rate` |
+| Outline goals | slice <= 30,600 um2, top <= 284,200 um2 | 30,591.6 um2, 284,161.6 um2 | the same | both sign-offs (`goals`) |
+| Slice cells | 52,000 ceiling (26,000 estimate) | 46,759 synthesized, 57,735 routed | 41,265 synthesized, 48,556 routed | slice sign-off |
+| Top's own cells | 32,000 ceiling (16,000 estimate) | 28,130 synthesized, 43,951 routed | 27,397 synthesized, 43,037 routed | top sign-off |
+| Whole design, top and eight slices | about 224,000 cells and 80 SRAMs (estimate) | 402,202 synthesized, 505,831 routed | 357,517 synthesized, 431,485 routed; 80 SRAMs | specification, Size |
+| SLVT share | <= 25% per level | 0% at both levels | 0% at both levels | `make check-slvt` |
+| Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | the same outline, 53.5% routed | slice sign-off |
+| M6 reservation over the slice | every third track free | free in the routed slice | free in the routed slice | `make check-slice-routed` |
+| Top floorplan | channels <= 12 um | 943.056 x 301.320 um, channels 11.664 um, spine 12.0 um | the same | `make check-top-floorplan` |
+| Mutants caught | 85% all, 70% control | slice 29/30 and 19/20, top 29/30 and 19/20 | slice 29/30 and 19/20, top 30/30 and 19/20 | both sign-offs |
+| Coverage | 90% lines and branches | slice 100% / 99.4%, top 100% / 99.7% | slice 100% / 99.3%, top 100% / 99.6% | both sign-offs |
+| Scan shift, routed netlists | every chain | 16 slice chains of up to 805 flops, 32 top chains of up to 3,596; all pass | 16 slice chains of 760 flops, 32 top chains; all pass | `make test-netlist-final` |
+
+Power on the full-churn run is 49.81 mW a slice and 418.1 mW for the die in
+release 1.1 (56.95 mW and 478.4 mW in release 1.0), of which 398.5 mW is the
+slices' macros. SRAM timing and power rest on the macros' typical-only views
+and are estimates.
 
 ## Closed and open
 
@@ -132,30 +155,34 @@ checks, placed-netlist equivalence, floorplan and flow checks, the IR sum
 across the hierarchy, flat timing in every mode and corner, and the clock
 bounds of the slice's tree, the top's tree and the whole tree.
 
-Open: release 1.1 has a passing whole sign-off run of the slice only; the
-top's power, IR and DRC, flat timing and the IR sum across the hierarchy are
-unmeasured on its layouts, and the top's recorded power (19.7 mW, recorded
-without the slices) must be renewed beside a passing slice run; `make ci` passed 7 of 7 steps on commit
-`17ac116` in a clean clone with an empty HOME (four threads).
-`signoff/pending` lists the top's port skew at FF (46.5 ps against the 40 ps
-aim of `make check-clock`). Release 1.1 misses four recovery aims (table
-above); the causes are in `runs/release_1_1_1.rst`. These weaknesses stand:
+Closed in release 1.1: the recovery of cells and power at the released
+outlines, pins, grid and bumps, with the testbench and model locked; both
+whole sign-off runs with SIGNOFF PASS under `--release` from a fresh clone;
+the port-skew finding (the project's check measures as sign-off does,
+`runs/port_skew_1.rst`); the hold cells and repair buffers by class; the
+share of flops behind clock gates at both levels.
 
-- `make check-clock-hold` fails on the release 1.1 top: its five worst scan
-  hops keep 0.21 ps less than their 8 ps margin between the flow's reading
-  and the check's own extraction.
+Open: `signoff/pending` lists the top's register skew (113.3 ps routed and
+112.2 ps flat against the 100 ps bound of `doc/clock_top.rst`), the one
+clock bound of release 1.0 that release 1.1 no longer meets. Release 1.1
+misses four recovery aims (table above). These weaknesses stand:
+
 - The hand-off SDCs' reference pins are chosen with all three corners loaded
   on the flow's extraction; sign-off picks one a corner, so the budgets can
   differ by a few ps (`doc/integration.rst`, Hand-off views).
 - The timing views leave out exceptions given with `-to` or `-through`, and
   ASAP7 has one set of extraction rules, so the SPEF files of the three
   corners hold the same extraction.
-- Four mutants survive because no input changes an output through them
-  (`doc/verification.rst`).
-- `make ci` took 29 minutes at four threads in a clean clone here (1,755 s,
-  beside a sign-off run), against the aim of 20. `make check-clock-negative`,
-  `make flat-timing-negative` and `make ir-maps-negative` need the routed
-  layouts, so they are not part of it; they were run on release 1.0's build.
+- Three mutants survive the release 1.1 runs, within the pass marks: in
+  the slice, `u_heap.u_level7_hold.hold_position[0]` stuck at 1 and an
+  MBIST read enable (`u_test.u_mbist.l7_bist_ren`) stuck at 1; in the top,
+  the condition of the MBIST table enable in one slice copy stuck at 0
+  (`mutants/mutants.csv` of each run). No bench was added for them.
+- `make ci` took 29 minutes at four threads in a clean clone (1,755 s,
+  beside a sign-off run, commit `17ac116`), against the aim of 20. `make
+  check-clock-negative`, `make flat-timing-negative` and `make
+  ir-maps-negative` need the routed layouts, so they are not part of it;
+  they were run on release 1.0's build.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
