@@ -178,8 +178,10 @@ misses four recovery aims (table above). These weaknesses stand:
   MBIST read enable (`u_test.u_mbist.l7_bist_ren`) stuck at 1; in the top,
   the condition of the MBIST table enable in one slice copy stuck at 0
   (`mutants/mutants.csv` of each run). No bench was added for them.
-- `make ci` took 29 minutes at four threads in a clean clone (1,755 s,
-  beside a sign-off run, commit `17ac116`), against the aim of 20. `make
+- `make ci` passed 7 of 7 steps in 1,218 s at eight threads in a clean
+  clone with an empty HOME (commit `f456645`), just over the aim of 20
+  minutes; at four threads it took 1,755 s (commit `17ac116`, beside a
+  sign-off run). `make
   check-clock-negative`, `make flat-timing-negative` and `make
   ir-maps-negative` need the routed layouts, so they are not part of it;
   they were run on release 1.0's build.
