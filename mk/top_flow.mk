@@ -115,7 +115,7 @@ $(TOP_RESULTS)/3_trunk.odb: $(TOP_RESULTS)/3_scan.odb \
 # Clock trees: leaf trees below the trunk and the branch balance, or the builder's tree from the pin;
 # constraints read again, repair at SS and FF
 $(TOP_RESULTS)/4_cts.odb: $(TOP_CTS_INPUT) $(TOP_SLICE_LIBS) \
-    $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/stage_report.tcl flow/top/clock_leaves.tcl flow/top/clock_balance.tcl \
+    $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/stage_report.tcl flow/top/clock_gate_places.tcl flow/top/clock_leaves.tcl flow/top/clock_balance.tcl \
       tools/pnr_top_cts.tcl tools/pnr_top_leaves.tcl flow/common/scan_reorder.tcl $(TOP_CLOCK_FILES) $(TOP_BACK_COMMON))
 	$(call top_back_run,cts)
 route-top: $(TOP_RESULTS)/6_final.odb

@@ -28,6 +28,7 @@ detailed_placement
 
 # Build the leaf trees below the trunk and balance the branches
 if {$clock_structure eq "trunk"} {
+  source $::env(FLOW_DIR)/clock_gate_places.tcl
   source $::env(FLOW_DIR)/clock_leaves.tcl
   if {![run_hook pnr_top_leaves]} {
     foreach nets [list $gate_nets $leaf_nets] {

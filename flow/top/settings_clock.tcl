@@ -16,6 +16,9 @@ set end_node_offset 5.8
 # This is the arrival of the reference pin of the slice's port budgets in its sign-off run.
 set slice_port_latency 246
 
+# Clock gates move to the middle of their registers where that is further than this, in um
+set gate_move_minimum 5
+
 # Pads stop when the gap to the target is below this share of one pad's delay
 set pad_delay 15
 set pad_stop_share 0.5
