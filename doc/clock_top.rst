@@ -138,6 +138,17 @@ the gated trees and balances them against the plain registers of the branch.
 Built in one call, the gated registers of a branch came up to 200 ps after
 its plain ones (``runs/top_clock_2.rst``).
 
+Before the trees are built, every clock gate of ``clk`` is moved to the
+middle of the box of the registers that it clocks
+(``flow/top/clock_gate_places.tcl``), and keeps the branch that the trunk
+step gave it. The placer puts a gate next to its enable logic. The entry
+gates of ``u_steer`` then stood at x = 468 um, at one end of registers that
+reach from 428 to 656 um, and those of the report unit at x = 150 um, with
+their registers from 38 to 152 um. Each such tree ran from one end of its
+registers, and once routed the report unit's trees arrived 40 to 55 ps after
+the other branches, which took the top's register skew to 113.3 ps
+(``runs/top_clock_3.rst``).
+
 Balance
 -------
 
@@ -282,6 +293,16 @@ Options
      - no
      - it splits the trunk near the root, so the unshared paths across the
        slice pins reach about 1,350 ps (``runs/top_clock_1.rst``)
+   * - Gate trees with a buffer at least every 60 um
+     - no
+     - the report unit's trees came 24 ps sooner, but the left port branch
+       was slowed by routing with no pads to give, and the port skew at FF
+       reached 45.2 ps (``runs/release_1_1_2.rst``)
+   * - Every branch built 40 ps above its target, for the routed trim
+     - no
+     - the branch means came within 29 ps, but the spread inside the gated
+       groups stayed, and the register skew was 115.8 ps
+       (``runs/release_1_1_2.rst``)
    * - Copies of clock gates
      - no
      - the builder made none when the gated trees are built first

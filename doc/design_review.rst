@@ -357,9 +357,10 @@ reasoning only.
        top's registers can grow past the 100 ps bound of
        ``doc/clock_top.rst``.
      - medium
-     - Open. On the release 1.1 layout the skew is 113.3 ps (report unit's
-       entry gates late, steer entries early); two attempts on the trees and
-       the routed trim did not meet it with the port skew aim. Listed in
-       ``signoff/pending``; timing passes at every corner.
+     - Closed. On the first release 1.1 layout the skew was 113.3 ps,
+       because each entry gate stood at one end of its registers. The tree
+       stage now moves every gate to the middle of its registers before its
+       tree is built, and the skew is 83.2 ps with the port skew within its
+       aim.
      - ``make check-clock``, ``make flat-clock``,
-       ``runs/release_1_1_2.rst``
+       ``runs/release_1_1_2.rst``, ``runs/top_clock_3.rst``

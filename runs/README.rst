@@ -271,6 +271,17 @@ without the slices.
      - not run
      - 42,738
      - ``release_1_1_2.rst``
+   * - Attempt 3: clock gates at the middle of their registers before the
+       trees are built
+     - whole sign-off, 28 checks passed (``levels`` failed on a copied
+       slice run)
+     - +41.1 ps (+54.3 ps by sign-off)
+     - 0
+     - +10.4 ps (FF; +9.2 ps by sign-off)
+     - not counted
+     - 0
+     - 42,807
+     - ``top_clock_3.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.
