@@ -9,10 +9,11 @@ the rest of each end block and the top's registers in the spine. The tree
 builder then makes the leaf trees, first behind every clock gate and then
 below every branch buffer, and a balance step delays the early branches so
 that each one reaches its target arrival. The stage is
-``flow/top/clock_trunk.tcl`` with ``flow/top/clock_leaves.tcl`` and
-``flow/top/clock_balance.tcl``. It finds the clock pin, the slices and their
-clock pins, the data ports, the clock gates and the registers by query, and
-its settings are in ``flow/top/settings_clock.tcl``.
+``flow/top/clock_trunk.tcl`` with ``flow/top/clock_gate_places.tcl``,
+``flow/top/clock_leaves.tcl`` and ``flow/top/clock_balance.tcl``. It finds
+the clock pin, the slices and their clock pins, the data ports, the clock
+gates and the registers by query, and its settings are in
+``flow/top/settings_clock.tcl``.
 
 The ``tck`` tree is left to the builder. It reaches the 51 registers of the
 TAP in the central channel (six of them on the falling edge) and the eight

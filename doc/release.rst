@@ -1,18 +1,20 @@
 Release 1.1
 ===========
 
-Release 1.1 of Tomtit-FSR is the content of commit ``fecd4d6``. It recovers
+Release 1.1 of Tomtit-FSR is the content of commit ``8505667``. It recovers
 cells and power that the function does not need, at the outlines, pins, grid
 and bumps of release 1.0, so that the top's floorplan, ``flow/top/bumps.csv``
 and the hand-off's physical views stay as released. Its figures come from
 one run, ``make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8
 SIGNOFF_THREADS=8`` on a fresh clone of that commit with an empty build
-folder (``runs/signoff_all_3.rst``). Both sign-off runs, with ``--release``,
-ended in SIGNOFF PASS. Of the project's checks after them, ``make
-check-clock`` and ``make flat-clock`` fail one bound, the skew among the
-top's own registers, which ``signoff/pending`` lists, so the run's last
-line is OPEN. Release 1.0 stays buildable: a checkout of commit ``8eb9cc9``
-rebuilds it with the command of its section below.
+folder (``runs/signoff_all_4.rst``). Both sign-off runs, with ``--release``,
+ended in SIGNOFF PASS, every project check after them passed, and
+``signoff/pending`` is empty. A first release run at commit ``fecd4d6``
+(``runs/signoff_all_3.rst``) had found the skew among the top's own
+registers at 113.3 ps against its 100 ps bound, and the tree stage was
+changed for it (``runs/top_clock_3.rst``). Release 1.0 stays buildable: a
+checkout of commit ``8eb9cc9`` rebuilds it with the command of its section
+below.
 
 What changed
 ------------
@@ -30,6 +32,8 @@ What changed
   sign-off's. The slice hangs its SRAM clocks on the register tree by
   arrival, repairs setup and hold once more on its extracted routed layout,
   and keeps the frozen outline.
+- The top's tree stage moves every clock gate to the middle of its
+  registers before the gated trees are built.
 - The project's clock check measures the port skew as sign-off does, and
   ``make signoff`` also counts the gated share of both routed netlists, the
   hold cells and repair buffers by class, and the standard cells' power by
@@ -50,19 +54,19 @@ Figures
      - SIGNOFF PASS
    * - Setup, worst (SS)
      - +42.9 ps (release 1.0: +48.2 ps)
-     - +43.5 ps (+48.0 ps)
+     - +54.3 ps (+48.0 ps)
    * - Hold, worst (FF)
      - +10.8 ps (+5.8 ps)
-     - +6.4 ps (+10.6 ps)
+     - +9.2 ps (+10.6 ps)
    * - Port skew of ``clk`` (limit 50 ps)
      - 17.9 ps
-     - 17.3 ps SS, 26.4 ps FF (25.8 ps, 33.1 ps)
+     - 13.8 ps SS, 28.3 ps FF (25.8 ps, 33.1 ps)
    * - Static drop at 1.0 times peak
      - 0.375% (limit 0.4%)
      - 1.367% (limit 2.0%; 1.558%)
    * - Power on the full-churn run (TT)
      - 49.81 mW (56.95 mW)
-     - 418.1 mW with the eight slices (478.4 mW)
+     - 418.2 mW with the eight slices (478.4 mW)
    * - Synthesized cells, flops
      - 41,265, 12,526 (46,759, 13,233)
      - 27,397, 12,081 (28,130, 12,199)
@@ -71,10 +75,10 @@ Figures
      - 68.3% (67.4%)
    * - Cells placed and routed
      - 48,556 (57,735)
-     - 43,037 of its own (43,951)
+     - 42,807 of its own (43,951)
    * - Hold cells
      - 2,078 (5,254)
-     - 4,956 (5,952)
+     - 4,714 (5,952)
    * - Outline
      - 212.112 x 144.224 um
      - 943.056 x 301.320 um
@@ -85,24 +89,26 @@ Figures
      - 100%, 99.3%
      - 100%, 99.6%
 
-Across the hierarchy: flat timing passes in every mode and corner (+43.6 ps
-setup at SS, +6.4 ps hold at FF); the IR sum at 1.25 times peak is at most
+Across the hierarchy: flat timing passes in every mode and corner (+52.5 ps
+setup at SS, +8.5 ps hold at FF); the IR sum at 1.25 times peak is at most
 2.148% against 3.0%; the top's unshared clock path to a slice register is
-860.1 ps against 970 ps; every scan chain of both routed netlists shifts;
-no control output is unknown after reset.
+847.2 ps against 970 ps and its register skew 83.2 ps against 100 ps; every
+scan chain of both routed netlists shifts; no control output is unknown
+after reset.
 
 Limits
 ------
 
-- The skew among the top's own registers is 113.3 ps routed and 112.2 ps
-  flat at SS, against the 100 ps bound of ``doc/clock_top.rst`` (69.9 ps in
-  release 1.0). The report unit's gated trees in the spine arrive 40 to
-  55 ps after the other branches once routed (``runs/release_1_1_2.rst``).
-  Timing at every corner passes at both levels and flat.
 - Recovery aims missed: slice flops (12,526 against 11,800), the top's own
-  routed cells (43,037 against 39,000) and hold cells (4,956 against 3,000);
-  the causes and the attempts are in ``runs/release_1_1_1.rst`` and
-  ``runs/release_1_1_2.rst``.
+  routed cells (42,807 against 39,000) and hold cells (4,714 against 3,000);
+  the causes and the attempts are in ``runs/release_1_1_1.rst``,
+  ``runs/release_1_1_2.rst`` and ``runs/slice_flops_3.rst``. A third change
+  of the slice's stores reached 11,709 flops, but with its views the top's
+  data inputs kept 23.6 ps of setup by sign-off, so it is not in the
+  release.
+- The top's register skew (83.2 ps) stays above release 1.0's 69.9 ps; the
+  latest registers are now steer entries whose 196 registers spread over
+  220 um of the spine.
 - The known limits of release 1.0 below still hold, but for the port skew
   of the project's clock check, which now reads as sign-off does.
 

@@ -710,7 +710,7 @@ Whole design
 
 The placed counts are those of the routed layouts judged by the whole
 sign-off runs of a release run of ``make signoff``: ``runs/signoff_all_2.rst``
-for release 1.0 and ``runs/signoff_all_3.rst`` for release 1.1. They count
+for release 1.0 and ``runs/signoff_all_4.rst`` for release 1.1. They count
 standard cells without taps and fillers, as sign-off does. The SRAMs as
 placed are the ten macros in the final DEF of the slice, in each of the
 eight slice instances of the top's final DEF. The synthesized counts are
@@ -732,7 +732,7 @@ the constraint change of commit ``c080081`` came after it.
      - 28,130
      - 43,951
      - 27,397
-     - 43,037
+     - 42,807
    * - Cells of one slice
      - 26,000
      - 46,759
@@ -744,7 +744,7 @@ the constraint change of commit ``c080081`` came after it.
      - 402,202 (1.80 times)
      - 505,831 (2.26 times)
      - 357,517 (1.60 times)
-     - 431,485 (1.93 times)
+     - 431,255 (1.93 times)
    * - SRAM macros
      - 80
      - 80

@@ -106,6 +106,15 @@ so every slack here is an estimate.
      - 0 router violations, deck not run
      - 8,611 um2, 48,556 cells
      - ``release_1_1_1.rst``
+   * - Slice stores cut, third flop attempt (11,709 flops; not released)
+     - ``--only`` on 15 groups, PASS
+     - +45.5 ps (+47.3 ps by sign-off)
+     - 0
+     - +11.9 ps (FF; +10.0 ps by sign-off)
+     - not counted
+     - 0 router violations, deck not run
+     - 8,206 um2, 46,437 cells
+     - ``slice_flops_3.rst``
 
 The first routed slice is not a valid layout: its SRAM clock pins were on
 data nets, so its slack left the macros untimed.
@@ -282,6 +291,25 @@ without the slices.
      - 0
      - 42,807
      - ``top_clock_3.rst``
+   * - Attempt 3 on the views of the third slice flop attempt
+     - routed, ``--only slack``
+     - +6.1 ps (+25.3 ps by sign-off)
+     - 0
+     - +11.0 ps (FF)
+     - not counted
+     - not run
+     - 40,337
+     - ``slice_flops_3.rst``
+   * - The same, inputs' hold counted from the fast mean, port branches
+       rounded to fewer pads
+     - routed, ``--only slack``
+     - +7.1 ps (+23.6 ps by sign-off)
+     - 0
+     - +11.0 ps (FF)
+     - not counted
+     - not run
+     - 40,086
+     - ``slice_flops_3.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.
@@ -324,3 +352,10 @@ folder, at eight threads for every step.
        listed)
      - OPEN
      - ``signoff_all_3.rst``
+   * - Release 1.1, second run, gates in the middle of their registers
+     - ``8505667``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass
+     - PASS
+     - ``signoff_all_4.rst``

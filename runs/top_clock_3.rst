@@ -87,8 +87,11 @@ passed, with 6.42 ps of its 8 ps margin left on the top's register paths.
 The sign-off run (``make signoff-top``) passed 28 checks. Its ``levels``
 check failed and its power (19.73 mW) left the slices out, because the
 slice's whole run in that build folder had been copied from the release
-run's folder and so had not judged the slice GDS at its own path. Both are
-judged in the release run that follows the change.
+run's folder and so had not judged the slice GDS at its own path. The
+release run of commit ``8505667`` (``runs/signoff_all_4.rst``) rebuilt the
+same layout from a fresh clone, figure for figure, and passed every check at
+both levels and every project check: ``levels`` passed, the die's power is
+418.2 mW, and ``make flat-clock`` reads the same 83.2 ps of register skew.
 
 Attempts
 --------

@@ -10,13 +10,14 @@ memory over a 256-bit AXI4-Stream.
 
 Release 1.1 is signed off: one `make signoff RELEASE=1 THREADS=8
 TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8` from a fresh clone with an empty build
-folder, at commit `fecd4d6`, rebuilt both levels from the RTL to GDS and
-ended in SIGNOFF PASS at the slice and at the top, with `--release` passed to
-both runs (`runs/signoff_all_3.rst`). Of the project's checks that follow
-them, one bound fails and is listed in `signoff/pending`: the skew among the
-top's own registers, 113.3 ps against the 100 ps of `doc/clock_top.rst`
-(`make check-clock`, `make flat-clock`), so `make signoff` ends in OPEN. The
-release note is `doc/release.rst`.
+folder, at commit `8505667`, rebuilt both levels from the RTL to GDS, ended
+in SIGNOFF PASS at the slice and at the top with `--release` passed to both
+runs, and passed all 28 steps with `signoff/pending` empty
+(`runs/signoff_all_4.rst`). The release note is `doc/release.rst`. A first
+release run at commit `fecd4d6` (`runs/signoff_all_3.rst`) had left the
+skew among the top's own registers at 113.3 ps against the 100 ps bound of
+`doc/clock_top.rst`. The top's tree stage now places each clock gate in the
+middle of its registers, and the skew is 83.2 ps (`runs/top_clock_3.rst`).
 
 Release 1.1 recovers cells and power at the outlines, pins, grid and bumps of
 release 1.0: clock gates on the slice's and the top's wide stores, a rank
@@ -42,13 +43,14 @@ centre and runs as a trunk up the central channel and along the spine
 
 ## Release 1.1 recovery
 
-Release 1.1's figures come from its release run (`runs/signoff_all_3.rst`,
-commit `fecd4d6`): its two whole sign-off runs and the project's checks that
+Release 1.1's figures come from its release run (`runs/signoff_all_4.rst`,
+commit `8505667`): its two whole sign-off runs and the project's checks that
 `make signoff` runs after them (`make power-classes`, `make
 clock-gating-routed`, `make classify-repairs`, `make check-clock`). Release
 1.0's come from `runs/signoff_all_2.rst` (commit `8eb9cc9`). The hold cells
 and repair buffers by class and the attempts on the missed aims are in
-`runs/release_1_1_1.rst` and `runs/release_1_1_2.rst`.
+`runs/release_1_1_1.rst`, `runs/release_1_1_2.rst`, `runs/top_clock_3.rst`
+and `runs/slice_flops_3.rst`.
 
 | Figure | Release 1.0 | Release 1.1 | Aim |
 |---|---|---|---|
@@ -62,42 +64,41 @@ and repair buffers by class and the attempts on the missed aims are in
 | Slice setup (SS) and hold (FF) | +48.2 ps, +5.8 ps | +42.9 ps, +10.8 ps | at least +40 ps and +5 ps, met |
 | Top synthesized cells | 28,130 | 27,397 | |
 | Top flops behind a clock gate | 8,223 of 12,199 (67.4%) | 8,256 of 12,081 (68.3%) | |
-| Top's own cells routed | 43,951 | 43,037 | at most 39,000, missed |
-| Top hold cells | 5,952 | 4,956 | at most 3,000, missed |
+| Top's own cells routed | 43,951 | 42,807 | at most 39,000, missed |
+| Top hold cells | 5,952 | 4,714 | at most 3,000, missed |
 | Top standard-cell power (`make power-classes`) | 22.8 mW | 19.7 mW | |
-| Top setup (SS) and hold (FF) | +48.0 ps, +10.6 ps | +43.5 ps, +6.4 ps | at least +40 ps and +5 ps, met |
-| Flat timing, setup (SS) and hold (FF) | +46.7 ps, +5.8 ps | +43.6 ps, +6.4 ps | at least +40 ps and +5 ps, met |
-| Top port skew, SS / TT / FF | 25.8 / 32.1 / 33.1 ps | 17.3 / 18.1 / 26.4 ps | at most 40 ps, met |
-| Top register skew (SS), routed and flat | 69.9 ps, 69.6 ps | 113.3 ps, 112.2 ps | at most 100 ps (`doc/clock_top.rst`), missed |
+| Top setup (SS) and hold (FF) | +48.0 ps, +10.6 ps | +54.3 ps, +9.2 ps | at least +40 ps and +5 ps, met |
+| Flat timing, setup (SS) and hold (FF) | +46.7 ps, +5.8 ps | +52.5 ps, +8.5 ps | at least +40 ps and +5 ps, met |
+| Top port skew, SS / TT / FF | 25.8 / 32.1 / 33.1 ps | 13.8 / 23.6 / 28.3 ps | at most 40 ps, met |
+| Top register skew (SS), routed and flat | 69.9 ps, 69.6 ps | 83.2 ps, 83.2 ps | at most 100 ps (`doc/clock_top.rst`), met |
 | IR sum, top and slice at 1.25 times peak | 2.389% | 2.148% | at most 2.389%, met |
-| Die power (`power_mw` of the top) | 478.4 mW | 418.1 mW | at most 458 mW, met |
+| Die power (`power_mw` of the top) | 478.4 mW | 418.2 mW | at most 458 mW, met |
 
 What limits the missed aims (`runs/release_1_1_1.rst`,
 `runs/release_1_1_2.rst`, `runs/slice_rtl_gating.rst`,
-`runs/hold_cells_1.rst`):
+`runs/slice_flops_3.rst`, `runs/hold_cells_1.rst`):
 
-- Slice flops: the divisor stays in every divider stage three times over,
-  since the step from the divisor register has 47 ps of slack, and the
-  queue's depth follows from the top's credits.
-- Top cells and hold cells: 1,838 hold cells serve the data inputs, whose
+- Slice flops, after three attempts: the first two kept the divisor in
+  every divider stage three times over, since the step from the divisor
+  register has 47 ps of slack, and the queue's depth, which follows from
+  the top's credits. The third cut stores that the pipeline's timing makes
+  redundant and reached 11,709 flops with the slice's own timing met
+  (+47.3 ps), but with its views the top's setup fell to +23.6 ps by
+  sign-off: the hold repair of the top's data inputs overshoots by up to
+  47 ps at FF, and those delay cells cost about three times as much at SS.
+  That change is not in the release.
+- Top cells and hold cells: 1,976 hold cells serve the data inputs, whose
   minimum input delay of 0 at the mean clock arrival needs about 30 ps on
-  every bit, and 3,863 repair buffers drive the spine's long wires. Gating
+  every bit, and 3,851 repair buffers drive the spine's long wires. Gating
   the columns and dropping the pair buffer's class bits missed setup by
   145 ps and 183 ps; turning off the placer's timing-driven repair left the
   buffers in place.
-- Top register skew: the report unit lies in the 12 um spine, and the trees
-  of its entry gates, built on placement estimates, arrive 40 to 55 ps
-  after the other branches once routed; the trim on the routed layout can
-  only add delay. Two attempts (gate trees buffered every 60 um; a 40 ps
-  reserve on every branch for the trim) reached 85.3 ps with the port skew
-  at FF over its aim (45.2 ps), and 115.8 ps; neither went into the
-  release.
 
 ## Targets and results
 
 Each figure comes from a release run: `runs/signoff_all_2.rst` for release
-1.0 (commit `8eb9cc9`) and `runs/signoff_all_3.rst` for release 1.1 (commit
-`fecd4d6`), both `make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8
+1.0 (commit `8eb9cc9`) and `runs/signoff_all_4.rst` for release 1.1 (commit
+`8505667`), both `make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8
 SIGNOFF_THREADS=8` from a fresh clone: their two whole sign-off runs and the
 project checks that `make signoff` runs after them. This README is at a
 later commit, which changed documents only.
@@ -107,16 +108,16 @@ later commit, which changed documents only.
 | Slice: whole sign-off, `--release` | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | slice sign-off |
 | Top: whole sign-off, `--release` | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | top sign-off |
 | Slice setup and hold, every mode and corner | >= 0 | +48.2 ps (SS), +5.8 ps (FF) | +42.9 ps (SS), +10.8 ps (FF) | slice sign-off |
-| Top setup and hold, every mode and corner | >= 0 | +48.0 ps (SS), +10.6 ps (FF) | +43.5 ps (SS), +6.4 ps (FF) | top sign-off |
-| Flat timing, top with routed slices | >= 0 | +46.7 ps (SS), +5.8 ps (FF) | +43.6 ps (SS), +6.4 ps (FF) | `make flat-timing` |
-| Top port skew of clk | <= 50 ps | 25.8 / 32.1 / 33.1 ps (SS / TT / FF) | 17.3 / 18.1 / 26.4 ps | top sign-off |
-| Clock slew at registers (TT) | <= 60 ps | slice 31.7 ps, top 35.1 ps | slice 31.5 ps, top 34.9 ps | both sign-offs |
+| Top setup and hold, every mode and corner | >= 0 | +48.0 ps (SS), +10.6 ps (FF) | +54.3 ps (SS), +9.2 ps (FF) | top sign-off |
+| Flat timing, top with routed slices | >= 0 | +46.7 ps (SS), +5.8 ps (FF) | +52.5 ps (SS), +8.5 ps (FF) | `make flat-timing` |
+| Top port skew of clk | <= 50 ps | 25.8 / 32.1 / 33.1 ps (SS / TT / FF) | 13.8 / 23.6 / 28.3 ps | top sign-off |
+| Clock slew at registers (TT) | <= 60 ps | slice 31.7 ps, top 35.1 ps | slice 31.5 ps, top 35.2 ps | both sign-offs |
 | Slice clk tree, insertion and skew (SS) | 300 ps, 100 ps | 269.9 ps, 92.3 ps | 268.8 ps, 42.3 ps | `make check-clock` |
-| Top's clk tree: unshared clock path to a slice register (SS) | <= 970 ps | 881.8 ps; 863.6 ps flat | 860.1 ps; 831.8 ps flat | `make check-clock`, `make flat-clock` |
-| Top's clk tree: register skew (SS) | <= 100 ps | 69.9 ps; 69.6 ps flat | 113.3 ps (530.4 to 643.6 ps), FAIL; 112.2 ps flat, FAIL | `make check-clock`, `make flat-clock` |
-| Top's clk tree: offset at the slice pins (SS) | +-50 ps | -14.9 to +0.2 ps; -1.7 to +8.5 ps flat | +6.6 to +24.6 ps; +27.6 to +45.1 ps flat | `make check-clock`, `make flat-clock` |
-| Whole clk tree, top and slices (SS) | no bound | 472.1 to 609.2 ps (137.1 ps) | 510.7 to 642.6 ps (131.9 ps) | `make flat-clock` |
-| tck insertion and skew (SS) | 500 ps, 100 ps | 405.3 ps, 67.8 ps | 442.8 ps, 41.1 ps | `make check-clock` |
+| Top's clk tree: unshared clock path to a slice register (SS) | <= 970 ps | 881.8 ps; 863.6 ps flat | 847.2 ps; 818.6 ps flat | `make check-clock`, `make flat-clock` |
+| Top's clk tree: register skew (SS) | <= 100 ps | 69.9 ps; 69.6 ps flat | 83.2 ps (536.2 to 619.4 ps); 83.2 ps flat | `make check-clock`, `make flat-clock` |
+| Top's clk tree: offset at the slice pins (SS) | +-50 ps | -14.9 to +0.2 ps; -1.7 to +8.5 ps flat | -4.5 to +15.9 ps; +16.7 to +36.1 ps flat | `make check-clock`, `make flat-clock` |
+| Whole clk tree, top and slices (SS) | no bound | 472.1 to 609.2 ps (137.1 ps) | 522.3 to 619.4 ps (97.1 ps) | `make flat-clock` |
+| tck insertion and skew (SS) | 500 ps, 100 ps | 405.3 ps, 67.8 ps | 446.9 ps, 62.4 ps | `make check-clock` |
 | Slice static IR at 1.0x peak | <= 0.4% | 0.375% | 0.375% | slice sign-off |
 | Top static IR at 1.0x peak | <= 2.0% | 1.558% VSS, 1.536% VDD | 1.367% VSS, 1.343% VDD | top sign-off |
 | IR, top plus slice at 1.25x peak | <= 3.0% | 2.389% worst (u_slice7 VDD) | 2.148% worst (u_slice7 VDD); all 16 instance rails pass | `make check-ir` |
@@ -127,8 +128,8 @@ later commit, which changed documents only.
 | slice_admit_per_kcycle | >= 500 | 500 | 500 | bench `+test=slice_rate` |
 | Outline goals | slice <= 30,600 um2, top <= 284,200 um2 | 30,591.6 um2, 284,161.6 um2 | the same | both sign-offs (`goals`) |
 | Slice cells | 52,000 ceiling (26,000 estimate) | 46,759 synthesized, 57,735 routed | 41,265 synthesized, 48,556 routed | slice sign-off |
-| Top's own cells | 32,000 ceiling (16,000 estimate) | 28,130 synthesized, 43,951 routed | 27,397 synthesized, 43,037 routed | top sign-off |
-| Whole design, top and eight slices | about 224,000 cells and 80 SRAMs (estimate) | 402,202 synthesized, 505,831 routed | 357,517 synthesized, 431,485 routed; 80 SRAMs | specification, Size |
+| Top's own cells | 32,000 ceiling (16,000 estimate) | 28,130 synthesized, 43,951 routed | 27,397 synthesized, 42,807 routed | top sign-off |
+| Whole design, top and eight slices | about 224,000 cells and 80 SRAMs (estimate) | 402,202 synthesized, 505,831 routed | 357,517 synthesized, 431,255 routed; 80 SRAMs | specification, Size |
 | SLVT share | <= 25% per level | 0% at both levels | 0% at both levels | `make check-slvt` |
 | Slice outline and utilization | 3:2, 50% at start | 212.112 x 144.224 um, 57.2% routed | the same outline, 53.5% routed | slice sign-off |
 | M6 reservation over the slice | every third track free | free in the routed slice | free in the routed slice | `make check-slice-routed` |
@@ -137,7 +138,7 @@ later commit, which changed documents only.
 | Coverage | 90% lines and branches | slice 100% / 99.4%, top 100% / 99.7% | slice 100% / 99.3%, top 100% / 99.6% | both sign-offs |
 | Scan shift, routed netlists | every chain | 16 slice chains of up to 805 flops, 32 top chains of up to 3,596; all pass | 16 slice chains of 760 flops, 32 top chains; all pass | `make test-netlist-final` |
 
-Power on the full-churn run is 49.81 mW a slice and 418.1 mW for the die in
+Power on the full-churn run is 49.81 mW a slice and 418.2 mW for the die in
 release 1.1 (56.95 mW and 478.4 mW in release 1.0), of which 398.5 mW is the
 slices' macros. SRAM timing and power rest on the macros' typical-only views
 and are estimates.
@@ -160,12 +161,17 @@ outlines, pins, grid and bumps, with the testbench and model locked; both
 whole sign-off runs with SIGNOFF PASS under `--release` from a fresh clone;
 the port-skew finding (the project's check measures as sign-off does,
 `runs/port_skew_1.rst`); the hold cells and repair buffers by class; the
-share of flops behind clock gates at both levels.
+share of flops behind clock gates at both levels; every clock bound of
+`doc/clock_top.rst`, the top's register skew included (`runs/top_clock_3.rst`).
+`signoff/pending` is empty.
 
-Open: `signoff/pending` lists the top's register skew (113.3 ps routed and
-112.2 ps flat against the 100 ps bound of `doc/clock_top.rst`), the one
-clock bound of release 1.0 that release 1.1 no longer meets. Release 1.1
-misses four recovery aims (table above). These weaknesses stand:
+Open: release 1.1 misses three recovery aims (table above): the slice's
+flops, after three attempts, and the top's own routed cells and hold cells,
+whose causes and attempts are in `runs/release_1_1_1.rst` and
+`runs/hold_cells_1.rst`. The third attempt on the slice's flops met the count but cost the
+top's data inputs their setup margin, and is kept out of the release
+(`runs/slice_flops_3.rst`); bounding the hold repair's overshoot on those
+inputs is the next step. These weaknesses stand:
 
 - The hand-off SDCs' reference pins are chosen with all three corners loaded
   on the flow's extraction; sign-off picks one a corner, so the budgets can
@@ -180,8 +186,8 @@ misses four recovery aims (table above). These weaknesses stand:
   (`mutants/mutants.csv` of each run). No bench was added for them.
 - `make ci` passed 7 of 7 steps in 1,218 s at eight threads in a clean
   clone with an empty HOME (commit `f456645`), just over the aim of 20
-  minutes; at four threads it took 1,755 s (commit `17ac116`, beside a
-  sign-off run). `make
+  minutes; at six threads, beside the release run, it passed 7 of 7 in
+  1,421 s (commit `8505667`). `make
   check-clock-negative`, `make flat-timing-negative` and `make
   ir-maps-negative` need the routed layouts, so they are not part of it;
   they were run on release 1.0's build.
