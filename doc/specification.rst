@@ -764,8 +764,8 @@ the top, 7,301 repair buffers, 5,952 hold cells, 1,220 clock cells (59 of
 them the trunk's nodes, branch buffers and pads), 882 port buffers and 560
 load buffers. In release 1.1 the routed slice holds 7,291 cells more than
 its netlist (2,078 hold cells, 3,162 repair buffers and 1,078 clock
-buffers among them) and the routed top 15,640 more (4,956 hold cells, 5,359
-repair buffers and 1,129 clock buffers among them), as ``make
+buffers among them) and the routed top 15,410 more (4,714 hold cells, 5,357
+repair buffers and 1,107 clock buffers among them), as ``make
 classify-repairs`` and ``make power-classes`` count them.
 
 RTL freeze
