@@ -148,13 +148,26 @@ Second review
    * - S2
      - A refused flow counts as a new flow with every packet, so the
        admitted share of flows, and the scale factor, is far off.
+
+       A signature of f[60:50] holds the top bits of the rank's dividend,
+       which are nearly always 0 for a flow refused for space, so distinct
+       refused flows alias. In the model (one slice, uniform fingerprints,
+       one packet a flow, constant byte count and weight), 1,636 flows were
+       counted where 1,765 distinct flows were refused at 2 million flows per
+       slice per interval (7% low), and 1,754 of 1,983 at 6 million (12% low).
      - medium
      - Each word keeps a 12-bit signature of a flow refused for space in its
        spare bits; a newcomer whose signature matches is counted as a packet
        only. The remaining error (signature aliasing, signatures replaced by
        later refusals in the same set) is given by the model.
+
+       The signature is taken from f[28:18] and written into way f[18], bits
+       outside the dividend f[60:29] and the set f[8:0]. The same model runs
+       then count 1,764 and 1,982 flows.
      - ``+test=cases`` (one refused flow sending many packets counts as
-       one flow).
+       one flow; three newcomers with equal f[60:50] and distinct f[28:18]
+       in one full set of every slice, two of them sent again, give exactly
+       3 flows and 5 packets refused for space).
    * - S3
      - A packet that joins a newcomer in flight is lost when that newcomer is
        refused, so the sample depends on the gap between packets.

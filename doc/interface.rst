@@ -364,10 +364,17 @@ is processed in sequence order:
    rank if that is lower. The root is replaced by the new node {rank, slot},
    where slot = {way, set}, and sifted down. Admissions + 1.
 5. Miss, rank below the root's, both ways valid: refused for space. Its
-   signature ``g = {f[60:50], 1'b1}`` is compared with the signature fields of
+   signature ``g = {f[28:18], 1'b1}`` is compared with the signature fields of
    both words of the set. On a match the descriptor counts as a packet and its
    bytes. Otherwise it also counts as a flow, and ``g`` is written into the
-   signature field of the word of way ``f[50]``.
+   signature field of the word of way ``f[18]``.
+
+The signature bits lie outside the rank's dividend ``u = f[60:29]`` and
+outside the set ``f[8:0]``. A newcomer is refused for space only when it
+ranks below the root. Once the heap is full the root's rank is low, so the
+top bits of such a newcomer's dividend are nearly always 0, and signatures
+taken from them would count distinct refused flows as one. The set bits are
+the same for every flow of the set.
 
 Sift-down of a replaced root: the moving node v starts at node 0. At node i,
 with children 2i+1 and 2i+2 on the next level, take the child of larger rank

@@ -99,8 +99,10 @@ Runs
        and their signatures, a root flow updated while a newcomer evicts it,
        back-to-back replace-root operations sharing the path down to levels
        6, 7 and 8, and a packet refused by rank followed at gaps 0 to 6 by one
-       that beats the root, also into a full set.
-     - R1, R2, R5
+       that beats the root, also into a full set. Then, in a new interval,
+       distinct newcomers refused for space in one full set of every slice
+       (see `Space signatures`_).
+     - R1, R2, R5, S2
    * - ``rank``
      - Ranks at the edges of truncation, each refused and read back in full
        through the threshold of status record 0. Then every slot but the two
@@ -154,6 +156,43 @@ below a step when everything below the pair falls short of carrying into it
 by 1/d (even pair) or 2/d (odd pair), with d odd and between 2**18 and 2**21.
 The run makes 36 cases below a step and 8 exact ones, and sends them in
 falling rank, each with a read of status record 0 of slice 0.
+
+Space signatures
+~~~~~~~~~~~~~~~~
+
+The last case of the ``cases`` run starts in a new interval and fills both
+ways of one random set in every slice with two admitted flows. The heaps then
+hold two flows each, so every root is empty and every newcomer ranks below
+it. Three newcomers to the set share f[60:50] = 0, as nearly every flow
+refused under a full heap does, and differ in the signature bits f[28:18]
+(11'h2A4, 11'h153 and 11'h5C8), which send their signatures to ways 0, 1
+and 0. Their keys are built from the wanted fingerprints as described above.
+Each slice gets, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor
+     - Bytes
+     - Outcome
+   * - first newcomer
+     - 1,000
+     - new flow, signature into way 0
+   * - second newcomer
+     - 1,100
+     - new flow, signature into way 1
+   * - first and second again, in one cycle
+     - 1,200 and 1,300
+     - packets only
+   * - third newcomer
+     - 1,400
+     - new flow, signature into way 0
+
+The bench then reads status records 0 and 1 of every slice and holds each
+reply to fixed values, besides the model: threshold empty, 2 admissions, no
+refusal by rank, no update and no weight-0 traffic, and 3 flows, 5 packets
+and 6,000 bytes refused for space. With signatures taken from f[60:50], every
+slice would count 1 flow, and the run fails.
 
 MBIST timing
 ~~~~~~~~~~~~
