@@ -221,8 +221,10 @@ Register map
      - Contents (reply data [63:0])
    * - 8'h00
      - ID
-     - 64'h5446_5352_0001_0009
-     - Constant: design code and ``HEAP_LEVELS``.
+     - 64'h5446_5352_0002_0009
+     - Constant: design code [63:32], revision [19:16] and ``HEAP_LEVELS``
+       [15:0]. The revision is 4'h1 in releases 1.0 and 1.1 and 4'h2 in
+       release 1.2.
    * - 8'h01
      - SEED
      - 0
@@ -444,7 +446,8 @@ Test-Logic-Reset selects IDCODE.
      - Length
    * - 4'b0001
      - IDCODE
-     - Identification, captures 32'h1F5A_0001
+     - Identification, captures 32'h2F5A_0001. The version [31:28] is the
+       revision, 4'h1 in releases 1.0 and 1.1 and 4'h2 in release 1.2.
      - 32
    * - 4'b0010
      - WIR_ACCESS
