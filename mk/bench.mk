@@ -9,7 +9,7 @@ BENCH_RTL := rtl/common/fsr_pkg.sv rtl/common/fsr_clock_gate.sv rtl/common/fsr_s
 	$(sort $(wildcard rtl/common/fsr_sram_*.sv)) \
 	$(sort $(wildcard rtl/slice/*.sv)) \
 	$(sort $(wildcard rtl/top/*.sv))
-BENCH_MODELS := $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/*.sv))
+BENCH_MODELS := $(sort $(wildcard rtl/macros/*.sv)) sim/ICGx1_ASAP7_75t_R.sv
 BENCH_SOURCES := model/fsr_model.sv tb/fsr_tb.sv
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS)

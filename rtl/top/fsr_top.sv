@@ -313,13 +313,6 @@ module fsr_top (
   logic        trailer_done;
   logic        reply_return;
 
-  // revision of the ID register and IDCODE
-  logic [3:0] revision;
-
-  fsr_revision u_revision (
-    .revision (revision)
-  );
-
   // keep configuration and intervals
   fsr_config #(
     .REPLY_SLOTS (1 << REPLY_POINTER)
@@ -344,8 +337,7 @@ module fsr_top (
     .message_address (message_address),
     .message_data    (message_data),
     .trailer_done    (trailer_done),
-    .reply_return    (reply_return),
-    .revision        (revision)
+    .reply_return    (reply_return)
   );
 
   // return the hold to both ends
@@ -511,8 +503,7 @@ module fsr_top (
     .capturewr (capturewr),
     .updatewr  (updatewr),
     .chain_in  (wrapper_chain[8]),
-    .chain_out (wrapper_chain[0]),
-    .revision  (revision)
+    .chain_out (wrapper_chain[0])
   );
 
   // Top chain j enters slice j/4 at chain 4*(j%4), runs through four slice
