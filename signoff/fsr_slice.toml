@@ -1,6 +1,12 @@
 include = ["signoff/fsr_slice.limits.toml", "signoff/fsr_slice_layout.toml"]
 design = "designs/fsr_slice.json"
 
+# Release 1.1 layout, which make rebuilds from the tree
+[files]
+synth = "build/synth/fsr_slice/fsr_slice.v"
+def = "build/slice_flow/5_final.def"
+gds = "build/slice_flow/5_final.gds"
+
 # SRAM simulation models
 [[macro]]
 name = "fakeram_256x128"

@@ -4,11 +4,6 @@
 # make landing-slice writes this file from the routed slice.
 include = ["flow/slice/landing.toml"]
 
-[files]
-synth = "build/synth/fsr_slice/fsr_slice.v"
-def = "build/slice_flow/5_final.def"
-gds = "build/slice_flow/5_final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/fsr_slice_func.sdc"]

@@ -1,9 +1,7 @@
-# Frozen start of the top's functional ECO
-# Include it beside signoff/fsr_top.limits.toml and the top's other settings, with [files] naming
-# 7_final.def and 7_final.gds from make eco-top and the new synthesis.
+# Release 1.2 top, for the function and early runs
+# make signoff-top-eco joins signoff/fsr_top_eco_common.toml with signoff/fsr_top_eco_slice.toml instead.
 
-[frozen]
-start = "build/top_flow/results/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["eco1_spare*_SDFHx1_*"]
-reason = "the 32 spare flops are added with their clock pins tied low and join no clock tree"
+include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_eco_common.toml"]
+
+[[macro]]
+name = "fsr_slice"

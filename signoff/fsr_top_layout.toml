@@ -1,10 +1,5 @@
 # Top implementation settings
 
-[files]
-synth = "build/synth/fsr_top/fsr_top.v"
-def = "build/top_flow/results/6_final.def"
-gds = "build/top_flow/results/6_final.gds"
-
 # Modes, each with its case analysis
 [[mode]]
 name = "func"
