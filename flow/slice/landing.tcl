@@ -13,7 +13,11 @@ foreach flavour $cell_flavours {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_db $out/5_final.odb
+set final_db $out/5_final.odb
+if {[info exists ::env(SLICE_FINAL_DB)]} {
+  set final_db $::env(SLICE_FINAL_DB)
+}
+read_db $final_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -13,7 +13,11 @@ file mkdir $views
 # hold misses at the top.
 set corners [list $corner]
 source $flow_dir/corners.tcl
-read_db $out/5_final.odb
+set final_db $out/5_final.odb
+if {[info exists ::env(SLICE_FINAL_DB)]} {
+  set final_db $::env(SLICE_FINAL_DB)
+}
+read_db $final_db
 
 # Copy the constraints without the driving cell of the inputs
 # A view written with it counts the driver into every arc of the model.
