@@ -35,14 +35,20 @@ $(SLICE_ECO_DIR)/6_final.gds: $(SLICE_ECO_DIR)/6_final.def flow/slice/gds.py
 	  -rd cell_gds="$(SLICE_CELL_GDS)" -rd allow_empty="fake*"
 
 # Abstract and timing views of the ECO layout, each corner in a session of its own
-$(SLICE_ECO_LEF): $(SLICE_ECO_DIR)/6_final.odb $(call content_stamp,slice_abstract,$(SLICE_BACK_COMMON) flow/slice/abstract.tcl)
-	SLICE_OUT=$(SLICE_FLOW_DIR) SLICE_FINAL_DB=$< SLICE_LEF=$@ $(PNR) -log $(SLICE_ECO_DIR)/abstract.log -exit flow/slice/abstract.tcl
+# The scripts of release 1.1 read 5_final.odb of their folder, so the ECO database is linked there.
+SLICE_ECO_SOURCE := $(SLICE_ECO_DIR)/view_source
+$(SLICE_ECO_SOURCE)/5_final.odb: $(SLICE_ECO_DIR)/6_final.odb
+	mkdir -p $(@D)
+	ln -sfn ../6_final.odb $@
 
-$(SLICE_ECO_VIEWS)/fsr_slice_%.lib: $(SLICE_ECO_DIR)/6_final.odb \
+$(SLICE_ECO_LEF): $(SLICE_ECO_SOURCE)/5_final.odb $(call content_stamp,slice_abstract,$(SLICE_BACK_COMMON) flow/slice/abstract.tcl)
+	SLICE_OUT=$(SLICE_ECO_SOURCE) SLICE_LEF=$@ $(PNR) -log $(SLICE_ECO_DIR)/abstract.log -exit flow/slice/abstract.tcl
+
+$(SLICE_ECO_VIEWS)/fsr_slice_%.lib: $(SLICE_ECO_SOURCE)/5_final.odb \
     $(call content_stamp,slice_views,$(SLICE_BACK_COMMON) flow/slice/views.tcl)
 	mkdir -p $(@D)
-	$(SLICE_FLOW_ENV) SLICE_FINAL_DB=$< SLICE_VIEWS=$(@D) VIEW_CORNER=$* $(PNR) -threads 2 -log $(@D)/views_$*.log \
-	  -exit flow/slice/views.tcl
+	$(SLICE_FLOW_ENV) SLICE_OUT=$(SLICE_ECO_SOURCE) SLICE_VIEWS=$(@D) VIEW_CORNER=$* $(PNR) -threads 2 \
+	  -log $(@D)/views_$*.log -exit flow/slice/views.tcl
 
 $(SLICE_ECO_VIEWS)/fsr_slice.v: $(SLICE_ECO_DIR)/6_final.v
 	mkdir -p $(@D)

@@ -13,11 +13,7 @@ foreach flavour $cell_flavours {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-set final_db $out/5_final.odb
-if {[info exists ::env(SLICE_FINAL_DB)]} {
-  set final_db $::env(SLICE_FINAL_DB)
-}
-read_db $final_db
+read_db $out/5_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

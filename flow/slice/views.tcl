@@ -13,11 +13,7 @@ file mkdir $views
 # hold misses at the top.
 set corners [list $corner]
 source $flow_dir/corners.tcl
-set final_db $out/5_final.odb
-if {[info exists ::env(SLICE_FINAL_DB)]} {
-  set final_db $::env(SLICE_FINAL_DB)
-}
-read_db $final_db
+read_db $out/5_final.odb
 
 # Copy the constraints without the driving cell of the inputs
 # A view written with it counts the driver into every arc of the model.
