@@ -26,7 +26,6 @@ signoff:
 	@$(call signoff_step,route-slice)
 	@$(call signoff_step,gds-slice)
 	@$(call signoff_step,views-slice)
-	@$(call signoff_step,signoff-slice,fsr_slice:*)
 	@$(call signoff_step,floorplan-top)
 	@$(call signoff_step,pdn-top)
 	@$(call signoff_step,place-top)
@@ -34,7 +33,14 @@ signoff:
 	@$(call signoff_step,cts-top)
 	@$(call signoff_step,route-top)
 	@$(call signoff_step,gds-top)
-	@$(call signoff_step,signoff-top,fsr_top:*)
+	@$(call signoff_step,check-base,base)
+	@$(call signoff_step,eco-synth)
+	@$(call signoff_step,eco-slice)
+	@$(call signoff_step,gds-slice-eco)
+	@$(call signoff_step,views-slice-eco)
+	@$(call signoff_step,signoff-slice-eco,fsr_slice_eco:*)
+	@$(call signoff_step,eco-top)
+	@$(call signoff_step,signoff-top-eco,fsr_top_eco:*)
 	@$(call signoff_step,check-ir,ir_sum)
 	@$(call signoff_step,flat-timing,flat_timing)
 	@$(call signoff_step,flat-clock,top_clock)
@@ -48,3 +54,19 @@ signoff:
 	@$(call signoff_step,check-top-floorplan,top_floorplan)
 	@$(call signoff_step,views)
 	@scripts/signoff_steps.sh summary $(SIGNOFF_ALL_DIR)
+
+# The ECO's base against the recorded release 1.1
+# Both levels are rebuilt from the tree, and their sign-off figures must equal the record of release 1.1.
+BASE_CHECKS := size,placement,routing,slack
+BASE_SIGNOFF := $(BUILD)/signoff/base
+.PHONY: check-base
+# The layouts' variables come from fragments read after this one.
+.SECONDEXPANSION:
+check-base: $$(SLICE_FLOW_DIR)/5_final.def $$(SLICE_FLOW_DIR)/5_final.gds $$(TOP_RESULTS)/6_final.def $$(TOP_RESULTS)/6_final.gds
+	mkdir -p $(BASE_SIGNOFF)
+	printf 'include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_common.toml", "signoff/fsr_top_slice.toml"]\nname = "fsr_top"\n' \
+	  > $(BASE_SIGNOFF)/fsr_top_full.toml
+	signoff run signoff/fsr_slice.toml --only $(BASE_CHECKS) -j $(SIGNOFF_THREADS) --out $(BASE_SIGNOFF)/fsr_slice
+	signoff run $(BASE_SIGNOFF)/fsr_top_full.toml --only $(BASE_CHECKS) -j $(SIGNOFF_THREADS) --out $(BASE_SIGNOFF)/fsr_top
+	python3 scripts/check_base.py runs/signoff.csv fsr_slice=$(BASE_SIGNOFF)/fsr_slice/report.json \
+	  fsr_top=$(BASE_SIGNOFF)/fsr_top/report.json
