@@ -59,6 +59,8 @@ signoff:
 # Both levels are rebuilt from the tree, and their sign-off figures must equal the record of release 1.1.
 BASE_CHECKS := size,placement,routing,slack
 BASE_SIGNOFF := $(BUILD)/signoff/base
+# The two levels run side by side, each with half of the sign-off threads
+BASE_THREADS = $(shell echo $$(( $(SIGNOFF_THREADS) > 1 ? $(SIGNOFF_THREADS) / 2 : 1 )))
 .PHONY: check-base
 # The layouts' variables come from fragments read after this one.
 .SECONDEXPANSION:
@@ -66,7 +68,12 @@ check-base: $$(SLICE_FLOW_DIR)/5_final.def $$(SLICE_FLOW_DIR)/5_final.gds $$(TOP
 	mkdir -p $(BASE_SIGNOFF)
 	printf 'include = ["signoff/fsr_top.limits.toml", "signoff/fsr_top_common.toml", "signoff/fsr_top_slice.toml"]\nname = "fsr_top"\n' \
 	  > $(BASE_SIGNOFF)/fsr_top_full.toml
-	signoff run signoff/fsr_slice.toml --only $(BASE_CHECKS) -j $(SIGNOFF_THREADS) --out $(BASE_SIGNOFF)/fsr_slice
-	signoff run $(BASE_SIGNOFF)/fsr_top_full.toml --only $(BASE_CHECKS) -j $(SIGNOFF_THREADS) --out $(BASE_SIGNOFF)/fsr_top
+	signoff run signoff/fsr_slice.toml --only $(BASE_CHECKS) -j $(BASE_THREADS) --out $(BASE_SIGNOFF)/fsr_slice \
+	  > $(BASE_SIGNOFF)/fsr_slice.log 2>&1 & slice=$$!; \
+	signoff run $(BASE_SIGNOFF)/fsr_top_full.toml --only $(BASE_CHECKS) -j $(BASE_THREADS) --out $(BASE_SIGNOFF)/fsr_top \
+	  > $(BASE_SIGNOFF)/fsr_top.log 2>&1 & top=$$!; \
+	wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
+	tail -n 3 $(BASE_SIGNOFF)/fsr_slice.log $(BASE_SIGNOFF)/fsr_top.log; \
+	[ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
 	python3 scripts/check_base.py runs/signoff.csv fsr_slice=$(BASE_SIGNOFF)/fsr_slice/report.json \
 	  fsr_top=$(BASE_SIGNOFF)/fsr_top/report.json
