@@ -359,3 +359,26 @@ folder, at eight threads for every step.
      - all pass
      - PASS
      - ``signoff_all_4.rst``
+
+Function checks
+---------------
+
+Each row is a pair of ``--only lock,design,bench,mutants,coverage`` runs, the
+slice's and then the top's, at four threads. Mutants are caught out of 30
+drawn over all modules and out of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Slice mutants
+     - Top mutants
+     - Coverage, lines and branches
+     - Record
+   * - Survivors of release 1.1 followed, bench unchanged
+     - ``a63709c``
+     - 29 of 30, 19 of 20
+     - @TOP_ROW@
+     - slice 100% and 99.3%, top @TOP_COV@
+     - ``mutants_2.rst``

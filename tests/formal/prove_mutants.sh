@@ -1,0 +1,40 @@
+#!/bin/sh
+# Formal runs behind runs/mutants_2.rst
+set -e
+root=$(pwd)
+out=$(realpath -m "${FORMAL_DIR:-build/formal}")
+mkdir -p "$out"
+
+# copy of the MBIST controller whose table enable has lost its reset
+echo "formal: mutant copy of fsr_mbist, table_enable without its reset"
+sed -e 's/^module fsr_mbist (/module fsr_mbist_mutant (/' \
+    -e "s/^      table_enable <= 1'b0;/      table_enable <= sequencing;/" \
+    rtl/slice/fsr_mbist.sv > "$out/fsr_mbist_mutant.sv"
+if cmp -s rtl/slice/fsr_mbist.sv "$out/fsr_mbist_mutant.sv"; then
+  echo "formal: the mutant copy equals the RTL" >&2
+  exit 1
+fi
+
+# fill in the paths of the job file
+sed -e "s|@ROOT@|$root|g" -e "s|@OUT@|$out|g" tests/formal/mbist_reset.sby > "$out/mbist_reset.sby"
+
+# a one-cycle pulse of mbist_select must show the mutant, and longer ones must not
+echo "formal: mbist_select free, a difference is expected"
+if sby -f -d "$out/mbist_reset_glitch" "$out/mbist_reset.sby" glitch > "$out/mbist_reset_glitch.log" 2>&1; then
+  echo "formal: no difference found with mbist_select free" >&2
+  exit 1
+fi
+grep -q "Assert failed" "$out/mbist_reset_glitch/logfile.txt"
+echo "formal: difference found, trace in $out/mbist_reset_glitch/engine_0/trace.vcd"
+
+echo "formal: mbist_select held two cycles or more, no difference expected"
+sby -f -d "$out/mbist_reset_held" "$out/mbist_reset.sby" held > "$out/mbist_reset_held.log" 2>&1
+grep -q "DONE (PASS" "$out/mbist_reset_held/logfile.txt"
+echo "formal: no difference, proved"
+
+# the drain can still be walking the heap when the macros go to the BIST controller
+echo "formal: drain walk while in mbist mode, a cover trace is expected"
+sed -e "s|@ROOT@|$root|g" tests/formal/bist_entry.sby > "$out/bist_entry.sby"
+sby -f -d "$out/bist_entry" "$out/bist_entry.sby" > "$out/bist_entry.log" 2>&1
+grep -q "DONE (PASS" "$out/bist_entry/logfile.txt"
+echo "formal: reached, trace in $out/bist_entry/engine_0/trace0.vcd"

@@ -183,7 +183,15 @@ inputs is the next step. These weaknesses stand:
   the slice, `u_heap.u_level7_hold.hold_position[0]` stuck at 1 and an
   MBIST read enable (`u_test.u_mbist.l7_bist_ren`) stuck at 1; in the top,
   the condition of the MBIST table enable in one slice copy stuck at 0
-  (`mutants/mutants.csv` of each run). No bench was added for them.
+  (`mutants/mutants.csv` of each run). No bench can catch them: the first
+  two change no output, and the third only under a one-cycle pulse of a
+  wrapper's MBIST select, which `wrck` at 25 MHz cannot make
+  (`runs/mutants_2.rst`, `make formal-mutants`).
+- A slice can enter `mbist` with its drain still walking the heap, when
+  both end markers have been taken and its pipelines empty in the cycle
+  after the MBIST hold rises. The drain then sends wrong records. A formal
+  cover reaches the case on the scheduler, test control and drain
+  (`runs/mutants_2.rst`); the RTL is not changed yet.
 - `make ci` passed 7 of 7 steps in 1,218 s at eight threads in a clean
   clone with an empty HOME (commit `f456645`), just over the aim of 20
   minutes; at six threads, beside the release run, it passed 7 of 7 in
