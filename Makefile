@@ -20,7 +20,7 @@ help:
 	@echo "make synth                  synthesis of both levels (synth-slice, synth-top)"
 	@echo "make equiv-slice            equivalence of the synthesized slice with its RTL"
 	@echo "make size-units             cells and flops of both levels by unit, from a synthesis that keeps modules"
-	@echo "make formal-mutants         formal runs on the MBIST controller and the slice's BIST entry (runs/mutants_2.rst)"
+	@echo "make formal-mutants         formal runs behind runs/mutants_2.rst (holding register, MBIST)"
 	@echo
 	@echo "make floorplan-slice        slice outline, macros, grid, M6 reservation, pins and scan flops"
 	@echo "make place-slice            slice placement and scan stitch"

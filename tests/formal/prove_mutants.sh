@@ -38,3 +38,40 @@ sed -e "s|@ROOT@|$root|g" tests/formal/bist_entry.sby > "$out/bist_entry.sby"
 sby -f -d "$out/bist_entry" "$out/bist_entry.sby" > "$out/bist_entry.log" 2>&1
 grep -q "DONE (PASS" "$out/bist_entry/logfile.txt"
 echo "formal: reached, trace in $out/bist_entry/engine_0/trace0.vcd"
+
+# copy of the level-7 holding register whose position bit 0 is set in every cycle without a write
+echo "formal: mutant copy of fsr_heap_hold, hold_position[0] set without a write"
+sed -e 's/^module fsr_heap_hold #(/module fsr_heap_hold_mutant #(/' \
+    -e "/^      hold_node <= write_node;/{n;s/^    end\$/    end else begin\n      hold_position[0] <= 1'b1;\n    end/}" \
+    rtl/slice/fsr_heap_hold.sv > "$out/fsr_heap_hold_mutant.sv"
+if ! grep -q "hold_position\[0\] <= 1'b1" "$out/fsr_heap_hold_mutant.sv"; then
+  echo "formal: the hold mutant copy equals the RTL" >&2
+  exit 1
+fi
+sed -e "s|@ROOT@|$root|g" -e "s|@OUT@|$out|g" tests/formal/heap_hold.sby > "$out/heap_hold.sby"
+
+# run one task and hold it to the expected result
+heap_task() {
+  task=$1
+  expected=$2
+  echo "formal: heap_hold $task, $expected expected"
+  sby -f -d "$out/heap_hold_$task" "$out/heap_hold.sby" "$task" > "$out/heap_hold_$task.log" 2>&1 || true
+  if ! grep -q "DONE ($expected" "$out/heap_hold_$task/logfile.txt"; then
+    echo "formal: heap_hold $task did not end in $expected, see $out/heap_hold_$task/logfile.txt" >&2
+    exit 1
+  fi
+  grep "summary: " "$out/heap_hold_$task/logfile.txt" | grep -v "Elapsed\|engine_0 did not" | sed 's/^.*summary: */formal:   /'
+}
+
+# insertions reach the heap on phase 0 only
+heap_task insert_reach PASS
+heap_task insert_phase PASS
+
+# so no heap write waits behind a bank read, which it does if insertions may come on either phase
+heap_task parity_reach PASS
+heap_task parity PASS
+heap_task any_phase FAIL
+
+# and without a wait the mutant register changes nothing that the heap reads
+heap_task miter PASS
+heap_task wait_allowed FAIL
