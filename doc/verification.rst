@@ -114,7 +114,9 @@ Runs
      - The edge at which done appears, a start during a run, descriptors
        waiting while every slice is in ``mbist``, an interval ended while
        slice 3 in ``mbist`` holds every credit, a core reset in mid-run, and
-       traffic after ``mbist``.
+       traffic after ``mbist``. In release 1.2 the run also passes
+       ``+mbist_coverage``, and every word of every macro must take a whole
+       March C- run.
      - R7
 
 Full queues
@@ -226,6 +228,33 @@ The stretch lengthens one low phase of ``tck``, which the TAP allows. It
 places a sampling edge within a cycle of the time that ``interface.rst``
 gives, so a run that ends even one cycle early or late fails.
 
+MBIST coverage of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot look at the macros, because sign-off's bench rules keep it
+outside ``dut``. In release 1.2 (``eco/3_mbist_coverage.patch``) the SRAM
+simulation models in ``rtl/macros/`` check it instead, when the run gives
+``+mbist_coverage``. Each model follows every word, and a word counts once
+it has taken the ten accesses of March C- back to back:
+
+  w0 r0 w1 r1 w0 r0 w1 r1 w0 r0
+
+A read counts as the background that the word holds, all zeros or all ones.
+Any other access to the word starts its count again, so a missing address,
+a wrong background and an extra access all show. On the two-port level-7
+macros a read in the cycle of a write counts as an access before the write.
+At the end of the run a final block raises ``$error`` for each model with a
+word that never completed, with the instance, the number of such words, the
+first address and the accesses that it never took there::
+
+  fsr_tb.dut.u_slice0.u_table.g_bank[0].u_bank.u_macro: 1 of 256 words had no
+  whole March C- run, first at address 55, accesses missing there: w1 w0 r1 r0
+
+The two-state build stops at the first such error, and the four-state
+simulator lists every one. The ``mbist`` run gives the plusarg in both design
+files and in ``make bench``, so all 80 macros must pass in it. Because the
+models are sign-off's ``[[macro]]`` models, the mutant check runs it too.
+
 Results
 -------
 
@@ -234,7 +263,10 @@ Bench time
 
 Sign-off measures the nine runs at about 12 s in all for ``fsr_top`` and
 15 s for ``fsr_slice``, four runs at a time on a shared machine, and the
-totals move by a few seconds from one run to the next. The longest runs are
+totals move by a few seconds from one run to the next. The release 1.2
+function runs, with the March check in ``mbist``, took 29.5 s for the slice
+and 31.4 s for the top on a more loaded machine, ``mbist`` 5.8 s and 10.0 s
+of them. The longest runs are
 ``tap`` (76 us of simulated time) and ``mbist`` (55 us), about 3 s each. The
 full queues take ``slice_rate`` from 15,049 to 33,307 cycles, and from 0.8 s
 to 1.4 s at the top on the same machine.
@@ -317,8 +349,19 @@ before it.
      - 29 of 30 (96.7%)
      - 18 of 20 (90%)
 
-The two rows before the last come from the current bench on the frozen RTL
-of release 1.0. The top's
+   * - ``fsr_slice``
+     - release 1.2, March check in ``mbist`` (``fn_slice_eco``)
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+   * - ``fsr_top``
+     - release 1.2, March check in ``mbist`` (``fn_top_eco``)
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+
+The two release 1.2 rows are ``signoff run signoff/fsr_slice_eco.toml`` and
+``signoff/fsr_top_eco.toml`` with ``--only lock,design,bench,mutants,coverage``
+on the patched copy (``runs/mutants_2.rst``). The rows before them that name
+full queues come from the current bench on the frozen RTL of release 1.0. The top's
 draw is the same as in the row before, so its gain is the two mutants that
 the full queues catch. The slice's draw has no mutant of the queue or the
 credits, and its control draw differs from the one before in a single
@@ -358,6 +401,9 @@ These survivors of the earlier runs are now caught:
    * - Column repeater returns a lane-1 credit of slice 6 in every cycle
      - ``slice_rate``
      - status replies of slice 6 while its full queue is stepped
+   * - MBIST level-7 read enable also high in write cycles (release 1.2)
+     - ``mbist``
+     - March order of every level-7 word in the SRAM models
    * - Entry 30 of slice 4's queue also written while lane 1 is idle
      - ``slice_rate``
      - flow records of slice 4 in the drain after the full queues
@@ -381,14 +427,12 @@ These stay open, because no input makes them change an output:
    * - slice
      - ``fsr_heap_hold``: level-7 ``hold_position[0]`` stuck at 1 while a
        held write waits
-     - Unreachable. The table pipeline issues only on even phase (asserted
-       in ``fsr_table``), so heap operations are an even number of cycles
-       apart. A held write then never meets a level-7 read and never waits,
-       and the register differs only while it is not valid.
-   * - slice
-     - ``fsr_mbist``: level-7 read enable also high in write cycles
-     - No output changes. The extra reads return data that no compare uses,
-       and the functional ports ignore the BIST read enable.
+     - Unreachable. Heap insertions come on phase 0 only, so heap operations
+       are an even number of cycles apart. A held write then never meets a
+       level-7 read and never waits, and the register differs only while it
+       is not valid. ``make formal-mutants`` proves the three steps on the
+       scheduler, rank unit and table, on the heap, and on the holding
+       register against the mutant.
    * - slice
      - ``fsr_table``: clock gate of valid group 7 always enabled
      - No output changes. Each bit of the group keeps its own set, retire
@@ -407,7 +451,9 @@ These stay open, because no input makes them change an output:
      - ``fsr_mbist``: table BIST enable not cleared when ``mbist`` ends
      - No output changes. The enable stays high for one cycle after
        ``bist_mode`` falls, while the wrappers already select the
-       functional ports.
+       functional ports. It reaches the macros only if ``mbist_select``
+       pulses for one ``clk`` cycle, which no wrapper update can make
+       (``make formal-mutants``). The March check sees the same accesses.
 
 Coverage
 ~~~~~~~~
@@ -419,11 +465,14 @@ Coverage
      - Lines
      - Branches
    * - ``fsr_slice``
-     - 100% (640 of 640)
+     - 100% (639 of 639)
      - 99.3% (299 of 301)
    * - ``fsr_top``
-     - 100% (1,213 of 1,213)
-     - 99.7% (605 of 607)
+     - 100% (1,198 of 1,198)
+     - 99.6% (558 of 560)
+
+These totals come from the release 1.2 function runs ``fn_slice_eco`` and
+``fn_top_eco`` (``runs/mutants_2.rst``), on the patched copy.
 
 The two branches left are the saturation of the 24-bit and 40-bit counters in
 ``fsr_table``, which needs 2**24 packets of one slice in one interval, about

@@ -371,14 +371,13 @@ drawn over all modules and out of 20 in control logic.
    :header-rows: 1
 
    * - Run
-     - Commit
      - Slice mutants
      - Top mutants
      - Coverage, lines and branches
      - Record
-   * - Survivors of release 1.1 followed, bench unchanged
-     - ``a63709c``
-     - 29 of 30, 19 of 20
-     - @TOP_ROW@
-     - slice 100% and 99.3%, top @TOP_COV@
+   * - Release 1.2 on the patched copy, March check in ``mbist``
+       (``fn_slice_eco``, ``fn_top_eco``)
+     - 29 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+     - slice 100% and 99.3%, top 100% and 99.6%
      - ``mutants_2.rst``

@@ -182,16 +182,20 @@ inputs is the next step. These weaknesses stand:
 - Three mutants survive the release 1.1 runs, within the pass marks: in
   the slice, `u_heap.u_level7_hold.hold_position[0]` stuck at 1 and an
   MBIST read enable (`u_test.u_mbist.l7_bist_ren`) stuck at 1; in the top,
-  the condition of the MBIST table enable in one slice copy stuck at 0
-  (`mutants/mutants.csv` of each run). No bench can catch them: the first
-  two change no output, and the third only under a one-cycle pulse of a
-  wrapper's MBIST select, which `wrck` at 25 MHz cannot make
+  the condition of the MBIST table enable in one slice copy stuck at 0.
+  In release 1.2 the SRAM models check that memory BIST took a whole March
+  at every word of every macro (`eco/3_mbist_coverage.patch`), which catches
+  the read enable. Formal runs prove that the holding register changes no
+  output, and that the table enable changes none unless a wrapper's MBIST
+  select pulses for one `clk` cycle, which `wrck` at 25 MHz cannot make.
+  Sign-off still counts these two as survivors, one at each level
   (`runs/mutants_2.rst`, `make formal-mutants`).
 - A slice can enter `mbist` with its drain still walking the heap, when
   both end markers have been taken and its pipelines empty in the cycle
   after the MBIST hold rises. The drain then sends wrong records. A formal
   cover reaches the case on the scheduler, test control and drain
-  (`runs/mutants_2.rst`); the RTL is not changed yet.
+  (`runs/mutants_2.rst`). It stays open in release 1.2, whose RTL outside
+  the table is frozen.
 - `make ci` passed 7 of 7 steps in 1,218 s at eight threads in a clean
   clone with an empty HOME (commit `f456645`), just over the aim of 20
   minutes; at six threads, beside the release run, it passed 7 of 7 in
