@@ -195,8 +195,9 @@ two-state build stops at the first error::
 
 The four-state simulator (``make bench-sim TEST=mbist``) reports all 32 table
 macros, ``u_slice0.u_table.g_bank[0]`` to ``u_slice7.u_table.g_bank[3]``, and
-exits 1. The unchanged copy passes, so all 80 macros of the eight slices took
-a whole March at every word.
+exits 1, and ``make bench-all`` ends with ``failed: mbist``. The unchanged
+copy passes in both simulators and in both sign-off runs, so all 80 macros of
+the eight slices took a whole March at every word.
 
 The run takes longer with the check. In the top's run it took 10.0 s of the
 31.4 s that the nine runs took together, against 2.3 s and about 12 s in
