@@ -100,7 +100,9 @@ held write ever waits and the mutant changes no output. The runs assume scan
 off (``scan_en`` low), which is the functional mode.
 
 Sign-off still counts the mutant as a survivor, because its proof takes the
-whole slice without the split.
+whole slice without the split. The March check does not catch it: it
+survived ``fn_slice_eco``, whose ``mbist`` run has the check on, since BIST
+writes go to the macros past the holding registers.
 
 Level-7 read enable in BIST
 ---------------------------
