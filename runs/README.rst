@@ -359,3 +359,25 @@ folder, at eight threads for every step.
      - all pass
      - PASS
      - ``signoff_all_4.rst``
+
+Function checks
+---------------
+
+Each row is a pair of ``--only lock,design,bench,mutants,coverage`` runs, the
+slice's and then the top's, at four threads. Mutants are caught out of 30
+drawn over all modules and out of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice mutants
+     - Top mutants
+     - Coverage, lines and branches
+     - Record
+   * - Release 1.2 on the patched copy, March check in ``mbist``
+       (``fn_slice_eco``, ``fn_top_eco``)
+     - 29 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+     - slice 100% and 99.3%, top 100% and 99.6%
+     - ``mutants_2.rst``
