@@ -105,7 +105,7 @@ floorplan-check-negative: $(SLICE_FLOW_DIR)/2_place.def
 # Compare a report whose setup slack is 1 ps below release 1.1's with the record; it must fail
 .PHONY: check-base-negative
 check-base-negative:
-	@if python3 scripts/check_base.py runs/signoff.csv fsr_slice=tests/cases/base_report_changed.json; then \
+	@if python3 scripts/check_base.py runs/release_1_1_figures.csv fsr_slice=tests/cases/base_report_changed.json; then \
 	  echo "check-base-negative: the base check passed a changed slack"; exit 1; \
 	else \
 	  echo "check-base-negative: the base check caught the changed slack"; \

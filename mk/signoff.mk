@@ -75,5 +75,5 @@ check-base: $$(SLICE_FLOW_DIR)/5_final.def $$(SLICE_FLOW_DIR)/5_final.gds $$(TOP
 	wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
 	tail -n 3 $(BASE_SIGNOFF)/fsr_slice.log $(BASE_SIGNOFF)/fsr_top.log; \
 	[ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
-	python3 scripts/check_base.py runs/signoff.csv fsr_slice=$(BASE_SIGNOFF)/fsr_slice/report.json \
+	python3 scripts/check_base.py runs/release_1_1_figures.csv fsr_slice=$(BASE_SIGNOFF)/fsr_slice/report.json \
 	  fsr_top=$(BASE_SIGNOFF)/fsr_top/report.json
