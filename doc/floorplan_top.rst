@@ -428,9 +428,12 @@ Functional ECO
 
 Release 1.2 changes the top's function only in its revision field, so its
 top is an ECO on the routed top of release 1.1 and not a new layout.
-``make eco-top`` reads ``6_final.odb`` with the slice views of
-``TOP_ECO_SLICE_VIEWS`` and writes ``7_final.odb``, ``.def``, ``.v``,
-``.spef`` and ``.gds`` beside it. Every start cell keeps its place.
+``make eco-top`` reads the top flow's ``6_final.odb``, the synthesis of the
+patched copy (``make eco-synth``) and the views of the slice's own ECO
+(``build/slice_eco``, or the folders that ``TOP_ECO_SLICE_VIEWS``,
+``TOP_ECO_SLICE_LEF`` and ``TOP_ECO_SLICE_GDS`` name), and writes
+``7_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` beside it. Every
+start cell keeps its place.
 
 The patch is derived by ``scripts/eco_patch.py``. It reads the routed
 netlist (``6_final.v``) and the new synthesis, gives every register output,
@@ -461,7 +464,13 @@ proves the result against the new synthesis.
      - Same value, but the logic reads a revision tie
 
 The patch adds 58 cells (54 gates and the four revision ties) and moves the
-data pins of these eight registers. Eight old cells (four gates and four hold
+data pins of these eight registers. A port that the new logic reads is read
+behind its port buffer, as the rest of the layout reads it. Repair then runs
+on the patch's own nets, with every start cell and net held. The nets behind
+a revision tie are constant, which repair passes over, so a patch cell that
+drives more than 40 um of net takes the next stronger size instead (one
+inverter in release 1.2, whose bit runs from the configuration registers to
+the TAP). Eight old cells (four gates and four hold
 cells) are left without a load. They stay where they are, on their input
 nets, with their outputs open. Tying their inputs instead would also reroute
 the live nets that they hang on, for cells that the spares below already

@@ -67,9 +67,13 @@ foreach instance [$block getInsts] {
     odb::dbInst_destroy $instance
   } else {
     dict set start_status [$instance getName] [$instance getPlacementStatus]
+    set start_held([$instance getName]) [$instance isDoNotTouch]
   }
 }
 puts "eco: [dict size $start_status] start cells, [llength $removed_fillers] fillers taken out"
+foreach net [$block getNets] {
+  set start_nets([$net getName]) [$net isDoNotTouch]
+}
 
 global_route -start_incremental
 
@@ -98,6 +102,18 @@ foreach leaf $patch_leaves {
       error "eco: no port $reference"
     }
     set net [$bterm getNet]
+
+    # Read an input behind its port buffer, as the rest of the layout does
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set net [$output getNet]
+          }
+        }
+        break
+      }
+    }
   } else {
     set net [pin_net [find_instance $reference] $pin]
   }
@@ -217,8 +233,88 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# Give the drivers of long patch nets the next stronger size
+# The nets behind a revision tie carry a constant, which repair passes over, while sign-off still
+# holds their slew to the limit. A revision bit runs from the configuration registers to the TAP.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set units [$::block getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+}
+set upsized 0
+foreach instance $patch_instances {
+  if {![regexp {^(.*)x(\d+)(_ASAP7_75t_\w+)$} [[$instance getMaster] getName] -> stem size ending]} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [net_span [$iterm getNet]] <= $eco_upsize_length} {
+      continue
+    }
+    for {set next [expr {$size + 1}]} {$next <= $size + 3} {incr next} {
+      set stronger [$db findMaster ${stem}x$next$ending]
+      if {$stronger ne "NULL"} {
+        $instance swapMaster $stronger
+        incr upsized
+        break
+      }
+    }
+  }
+}
+puts "eco: $upsized patch cells on nets over $eco_upsize_length um upsized"
+
 # Add the spare groups
 source $::env(FLOW_DIR)/spares.tcl
+
+# Repair slew and load on the patch's own nets
+# Every start cell and net is held, so that repair reaches only the new logic: a patch net can run
+# across the spine, from the configuration registers to the TAP.
+foreach instance [$block getInsts] {
+  if {[dict exists $start_status [$instance getName]]} {
+    $instance setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[info exists start_nets([$net getName])]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach net [$block getNets] {
+  if {[info exists start_nets([$net getName])]} {
+    $net setDoNotTouch $start_nets([$net getName])
+  }
+}
+foreach instance [$block getInsts] {
+  if {[dict exists $start_status [$instance getName]]} {
+    $instance setDoNotTouch $start_held([$instance getName])
+  }
+}
+
+# Name repair's cells and nets as the ECO's own
+set new_instances {}
+foreach instance [$block getInsts] {
+  if {![dict exists $start_status [$instance getName]]} {
+    if {![string match $eco_prefix* [$instance getName]] && ![string match $revision_cells [$instance getName]]} {
+      $instance rename $eco_prefix[$instance getName]
+    }
+    lappend new_instances $instance
+  }
+}
+foreach net [$block getNets] {
+  if {![string match $eco_prefix* [$net getName]] && ![info exists start_nets([$net getName])]} {
+    $net rename $eco_prefix[$net getName]
+    lappend touched_nets $net
+  }
+}
+puts "eco: [llength $new_instances] new cells after repair"
 
 # Place the new cells with every start cell held
 foreach name [dict keys $start_status] {
@@ -234,7 +330,7 @@ dict for {name status} $start_status {
 
 # Put back the fillers that no new cell overlaps
 set new_boxes {}
-foreach instance [concat $patch_instances $spare_instances] {
+foreach instance $new_instances {
   set box [$instance getBBox]
   lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

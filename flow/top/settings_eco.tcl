@@ -22,5 +22,8 @@ set spare_cells {
 set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 
+# Patch nets longer than this, in um, get a stronger driver
+set eco_upsize_length 40.0
+
 # Legalization reach of the new cells, in sites and rows
 set eco_max_displacement {200 20}
