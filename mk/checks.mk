@@ -1,34 +1,34 @@
 # Project checks of targets that sign-off does not measure
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks$(ROUTED_TAG)
 CHECK_THREADS ?= 2
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_KIT_LIBS := $(CHECK_KIT)/lib/NLDM
 
-# Inputs, read as they stand: run the flow stages and sign-off first
-CHECK_SLICE_ROUTED ?= $(BUILD)/slice_flow/5_final.odb
+# Inputs, read as they stand: run the flow stages and sign-off first (ECO=1 for release 1.2, mk/00_routed.mk)
+CHECK_SLICE_ROUTED ?= $(ROUTED_SLICE).odb
 CHECK_SLICE_CTS ?= $(BUILD)/slice_flow/3_cts.odb
-CHECK_SLICE_SIGNOFF ?= $(BUILD)/signoff/fsr_slice_full
-CHECK_TOP_PLACED ?= $(BUILD)/top_flow/results/3_place.odb
-CHECK_TOP_ROUTED ?= $(BUILD)/top_flow/results/6_final.odb
-CHECK_TOP_DEF ?= $(BUILD)/top_flow/results/6_final.def
+CHECK_SLICE_SIGNOFF ?= $(ROUTED_SLICE_SIGNOFF)
+CHECK_TOP_PLACED ?= $(ROUTED_TOP_PLACED)
+CHECK_TOP_ROUTED ?= $(ROUTED_TOP).odb
+CHECK_TOP_DEF ?= $(ROUTED_TOP).def
 CHECK_TOP_SPEF ?= $(CHECKS_DIR)/fsr_top_routed.spef
 CHECK_TOP_IR ?= $(BUILD)/top_flow/reports
 
 # Netlists of each level, latest stage first
-CHECK_SLICE_NETLISTS ?= $(BUILD)/slice_flow/5_final.v $(BUILD)/slice_flow/3_cts.def $(BUILD)/slice_flow/2_place.def \
-  $(BUILD)/synth/fsr_slice/fsr_slice.v
-CHECK_TOP_NETLISTS ?= $(BUILD)/top_flow/results/6_final.v $(BUILD)/top_flow/results/3_place.def \
-  $(BUILD)/synth/fsr_top/fsr_top.v
+CHECK_SLICE_NETLISTS ?= $(ROUTED_SLICE).v $(BUILD)/slice_flow/3_cts.def $(BUILD)/slice_flow/2_place.def \
+  $(ROUTED_SLICE_SYNTH)
+CHECK_TOP_NETLISTS ?= $(ROUTED_TOP).v $(BUILD)/top_flow/results/3_place.def \
+  $(ROUTED_TOP_SYNTH)
 
 # Views of each corner for the clock report
 CHECK_SS_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(CHECK_KIT_LIBS)/asap7sc7p5t_$(group)_*VT_SS_nldm_2*))
 CHECK_TT_LIBS = $(subst _SS_,_TT_,$(CHECK_SS_LIBS))
 CHECK_FF_LIBS = $(subst _SS_,_FF_,$(CHECK_SS_LIBS))
 CHECK_SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_128x64,$(CHECK_KIT_LIBS)/$(macro).lib)
-CHECK_SLICE_SS_LIB ?= $(BUILD)/slice_flow/views/fsr_slice_ss.lib
-CHECK_SLICE_TT_LIB ?= $(BUILD)/slice_flow/views/fsr_slice_tt.lib
-CHECK_SLICE_FF_LIB ?= $(BUILD)/slice_flow/views/fsr_slice_ff.lib
+CHECK_SLICE_SS_LIB ?= $(ROUTED_SLICE_VIEWS)/fsr_slice_ss.lib
+CHECK_SLICE_TT_LIB ?= $(ROUTED_SLICE_VIEWS)/fsr_slice_tt.lib
+CHECK_SLICE_FF_LIB ?= $(ROUTED_SLICE_VIEWS)/fsr_slice_ff.lib
 
 # Run a check script in the router, keep its log and show its own lines
 # $(call check_in_router,NAME,SCRIPT,ENVIRONMENT)
@@ -46,7 +46,7 @@ CHECK_IR_ARGS = --top-settings flow/top/settings.tcl --slice-report $(CHECK_SLIC
 checks: check-ir check-slvt check-slice-routed check-top-floorplan check-clock
 
 # Top drop at each slice plus the slice's own, at 1.25 times peak power, from the sign-off runs of both levels
-CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/fsr_top_full
+CHECK_TOP_SIGNOFF ?= $(ROUTED_TOP_SIGNOFF)
 check-ir:
 	python3 scripts/check_ir.py $(CHECK_IR_ARGS) --top-from-signoff \
 	  --top-csv VDD=$(CHECK_TOP_SIGNOFF)/ir/VDD.voltage.csv VSS=$(CHECK_TOP_SIGNOFF)/ir/VSS.voltage.csv \
@@ -137,7 +137,7 @@ check-clock:
 	fi
 
 # Extract the routed top as sign-off does, with OpenROAD and the kit's via resistance
-CHECK_TOP_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_SC_LEF) $(SLICE_LEF)
+CHECK_TOP_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_SC_LEF) $(ROUTED_SLICE_LEF)
 $(CHECKS_DIR)/fsr_top_routed.spef: $(CHECK_TOP_DEF) scripts/check_clock_extract.tcl
 	@mkdir -p $(CHECKS_DIR)
 	@echo "check-clock: extracting $(CHECK_TOP_DEF), log in $(CHECKS_DIR)/check-clock-extract.log"
@@ -166,15 +166,15 @@ check-clock-top-ss check-clock-top-tt check-clock-top-ff: check-clock-top-%: $(C
 
 # Hold of the routed top by path class, first as the flow's last stage times it, then at FF alone on the
 # check's extraction and the committed constraints, against the flow's margins
-CHECK_TOP_FLOW_SPEF ?= $(BUILD)/top_flow/results/6_final.spef
+CHECK_TOP_FLOW_SPEF ?= $(ROUTED_TOP).spef
 CHECK_HOLD_FLOW = $(CHECKS_DIR)/clock_hold_flow.tsv
 clock_hold_env = CHECK_LAYOUT=$(CHECK_TOP_ROUTED) CHECK_PARTITIONS=fsr_slice FLOW_DIR=flow/top PLATFORM_DIR=$(CHECK_KIT) \
   TOP_CLOCK=$(TOP_CLOCK)
 .PHONY: check-clock-hold
 check-clock-hold: $(CHECK_TOP_SPEF)
 	$(call check_in_router,check-clock-hold-flow,scripts/check_clock_hold.tcl,$(clock_hold_env) CHECK_HOLD_SETUP=flow \
-	  TECH_LEF=$(CHECK_KIT)/lef/asap7_tech_1x_201209.lef SC_LEF="$(TOP_SC_LEF)" ADDITIONAL_LEFS="$(SLICE_LEF)" \
-	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) SDC_FILE=$(TOP_FLOW_SDC) CHECK_SPEF=$(CHECK_TOP_FLOW_SPEF) CHECK_HOLD_OUT=$(CHECK_HOLD_FLOW))
+	  TECH_LEF=$(CHECK_KIT)/lef/asap7_tech_1x_201209.lef SC_LEF="$(TOP_SC_LEF)" ADDITIONAL_LEFS="$(ROUTED_SLICE_LEF)" \
+	  SLICE_VIEWS=$(ROUTED_SLICE_VIEWS) SDC_FILE=$(TOP_FLOW_SDC) CHECK_SPEF=$(CHECK_TOP_FLOW_SPEF) CHECK_HOLD_OUT=$(CHECK_HOLD_FLOW))
 	$(call check_in_router,check-clock-hold,scripts/check_clock_hold.tcl,$(clock_hold_env) CHECK_HOLD_SETUP=single \
 	  CHECK_LIBS="$(CHECK_FF_LIBS) $(CHECK_SLICE_FF_LIB)" CHECK_SDC=constraints/fsr_top_func.sdc CHECK_SPEF=$(CHECK_TOP_SPEF) \
 	  CHECK_HOLD_REFERENCE=$(CHECK_HOLD_FLOW))
@@ -249,7 +249,7 @@ IR_TOP_RUN ?= signoff_all_2
 IR_SLICE_RUN ?= signoff_all_2
 IR_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_128x64,$(CHECK_KIT)/lef/$(macro).lef)
 IR_TOP_MAP_ARGS = --level top --run $(IR_TOP_RUN) --full-scale-pct 2.5 --tick-pct 0.5 --axis-tick-um 100 --bin-um 0.8 \
-  --lef $(SLICE_LEF) --bumps $(BUMPS_CSV) --slice-report $(CHECK_SLICE_SIGNOFF)/report.json
+  --lef $(ROUTED_SLICE_LEF) --bumps $(BUMPS_CSV) --slice-report $(CHECK_SLICE_SIGNOFF)/report.json
 IR_SLICE_MAP_ARGS = --level slice --run $(IR_SLICE_RUN) --full-scale-pct 0.5 --tick-pct 0.1 --axis-tick-um 25 --bin-um 0.75 \
   --zoom 3 --lef $(IR_MACRO_LEFS)
 IR_TABLE_ARGS = $(CHECK_IR_ARGS) --top-from-signoff --top-report $(CHECK_TOP_SIGNOFF)/report.json \

@@ -25,5 +25,5 @@ clock-gating-share-negative:
 # Count the gated flops of both routed netlists
 .PHONY: clock-gating-routed
 clock-gating-routed:
-	python3 scripts/clock_gating_share.py $(SLICE_FLOW_DIR)/5_final.v
-	python3 scripts/clock_gating_share.py $(TOP_RESULTS)/6_final.v
+	python3 scripts/clock_gating_share.py $(ROUTED_SLICE).v
+	python3 scripts/clock_gating_share.py $(ROUTED_TOP).v

@@ -87,7 +87,7 @@ xcheck-slice-broken: $(XCHECK_DIR)/slice_broken/fsr_slice.v
 	@echo "xcheck-slice-broken: the check caught the tied reset, as expected"
 
 # Scan shift and reset X check of the routed netlists
-FINAL_DIR := $(TEST_NETLIST_DIR)/final
+FINAL_DIR := $(TEST_NETLIST_DIR)/final$(ROUTED_TAG)
 FINAL_TOP_RESULTS := $(BUILD)/top_flow/results
 SCAN_TOP_CHAINS := 32
 
@@ -99,13 +99,13 @@ TOP_SLICE_VIEWS ?= $(SLICE_VIEWS_DIR)
 test-netlist-final: scan-shift-slice-final scan-shift-top scan-shift-top-broken xcheck-slice-final xcheck-top-final
 
 # Copy the routed netlists and the top's stitch record, since the flows may rewrite them
-$(FINAL_DIR)/slice/fsr_slice.v: $(SLICE_FLOW_DIR)/5_final.v
+$(FINAL_DIR)/slice/fsr_slice.v: $(ROUTED_SLICE).v
 	$(rvt_copy)
 
-$(FINAL_DIR)/top/fsr_top.v: $(FINAL_TOP_RESULTS)/6_final.v
+$(FINAL_DIR)/top/fsr_top.v: $(ROUTED_TOP).v
 	$(rvt_copy)
 
-$(FINAL_DIR)/top/fsr_slice.v: $(TOP_SLICE_VIEWS)/fsr_slice.v
+$(FINAL_DIR)/top/fsr_slice.v: $(ROUTED_SLICE_NETLIST)
 	$(rvt_copy)
 
 $(FINAL_DIR)/top/flow_chains.txt: $(FINAL_TOP_RESULTS)/scan_chains.txt

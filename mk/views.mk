@@ -1,9 +1,9 @@
 # Hand-off views of both levels
 
-HANDOFF_DIR := $(BUILD)/views
+HANDOFF_DIR := $(BUILD)/views$(ROUTED_TAG)
 HANDOFF_SLICE := $(HANDOFF_DIR)/fsr_slice
 HANDOFF_TOP := $(HANDOFF_DIR)/fsr_top
-HANDOFF_WORK := $(BUILD)/views_work
+HANDOFF_WORK := $(BUILD)/views_work$(ROUTED_TAG)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift mbist
 HANDOFF_THREADS ?= 3
@@ -20,39 +20,39 @@ views: $(HANDOFF_FILES)
 copy_view = mkdir -p $(@D) && cp $< $@
 
 # Slice abstract, layout, netlist, timing models and parasitics, as the top was built and signed off with them
-$(HANDOFF_SLICE)/fsr_slice.lef: $(SLICE_LEF)
+$(HANDOFF_SLICE)/fsr_slice.lef: $(ROUTED_SLICE_LEF)
 	$(copy_view)
-$(HANDOFF_SLICE)/fsr_slice.gds: $(SLICE_VIEWS_DIR)/fsr_slice.gds
+$(HANDOFF_SLICE)/fsr_slice.gds: $(ROUTED_SLICE_GDS)
 	$(copy_view)
-$(HANDOFF_SLICE)/fsr_slice.v: $(SLICE_FLOW_DIR)/5_final.v
+$(HANDOFF_SLICE)/fsr_slice.v: $(ROUTED_SLICE).v
 	$(copy_view)
-$(HANDOFF_SLICE)/fsr_slice_%.lib: $(SLICE_VIEWS_DIR)/fsr_slice_%.lib
+$(HANDOFF_SLICE)/fsr_slice_%.lib: $(ROUTED_SLICE_VIEWS)/fsr_slice_%.lib
 	$(copy_view)
-$(HANDOFF_SLICE)/fsr_slice_%.spef: $(SLICE_VIEWS_DIR)/fsr_slice_%.spef
+$(HANDOFF_SLICE)/fsr_slice_%.spef: $(ROUTED_SLICE_VIEWS)/fsr_slice_%.spef
 	$(copy_view)
 # Name the slice flow's parasitics in full, so that make never takes them for intermediate files
 SLICE_VIEW_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/fsr_slice_$(corner).spef)
 $(SLICE_VIEW_SPEFS): $(SLICE_VIEWS_DIR)/fsr_slice_%.spef: $(SLICE_VIEWS_DIR)/fsr_slice_%.lib ;
 
 # Top layout with the slice merged, and its netlist
-$(HANDOFF_TOP)/fsr_top.gds: $(TOP_RESULTS)/6_final.gds
+$(HANDOFF_TOP)/fsr_top.gds: $(ROUTED_TOP).gds
 	$(copy_view)
-$(HANDOFF_TOP)/fsr_top.v: $(TOP_RESULTS)/6_final.v
+$(HANDOFF_TOP)/fsr_top.v: $(ROUTED_TOP).v
 	$(copy_view)
 
 # Top abstract
-$(HANDOFF_TOP)/fsr_top.lef: $(TOP_RESULTS)/6_final.odb flow/common/abstract_lef.tcl
+$(HANDOFF_TOP)/fsr_top.lef: $(ROUTED_TOP).odb flow/common/abstract_lef.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "views: fsr_top abstract, log in $(HANDOFF_WORK)/fsr_top_lef.log"
 	@VIEW_DB=$< VIEW_LEF=$@ $(PNR) -threads $(HANDOFF_THREADS) -log $(HANDOFF_WORK)/fsr_top_lef.log \
 	  -exit flow/common/abstract_lef.tcl > /dev/null
 
 # Top timing model and parasitics of each corner, each in a session of its own
-$(HANDOFF_TOP)/fsr_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_VIEWS)/fsr_slice_%.lib \
+$(HANDOFF_TOP)/fsr_top_%.lib: $(ROUTED_TOP).odb $(ROUTED_SLICE_VIEWS)/fsr_slice_%.lib \
     $(call content_stamp,views_top_lib,flow/top/views.tcl $(TOP_BACK_COMMON))
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "views: fsr_top $* timing model, log in $(HANDOFF_WORK)/fsr_top_$*_lib.log"
-	@$(TOP_BACK_ENV) VIEW_DB=$< VIEW_OUT=$(@D) VIEW_CORNER=$* VIEW_WORK=$(HANDOFF_WORK)/fsr_top_$* \
+	@$(TOP_BACK_ENV) SLICE_VIEWS=$(ROUTED_SLICE_VIEWS) ADDITIONAL_LEFS="$(ROUTED_SLICE_LEF)" VIEW_DB=$< VIEW_OUT=$(@D) VIEW_CORNER=$* VIEW_WORK=$(HANDOFF_WORK)/fsr_top_$* \
 	  $(PNR) -threads $(HANDOFF_THREADS) -log $(HANDOFF_WORK)/fsr_top_$*_lib.log -exit flow/top/views.tcl > /dev/null
 	@grep '^views:' $(HANDOFF_WORK)/fsr_top_$*_lib.log
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/fsr_top_$(corner).spef): $(HANDOFF_TOP)/fsr_top_%.spef: $(HANDOFF_TOP)/fsr_top_%.lib ;
@@ -73,15 +73,15 @@ define handoff_sdc
 endef
 
 HANDOFF_SDC_SCRIPTS := flow/common/mode_sdc.tcl flow/common/check_sdc.tcl
-SLICE_SDC_ENV = FLOW_DIR=flow/slice VIEW_DB=$(SLICE_FLOW_DIR)/5_final.odb VIEW_PARASITICS=$(HANDOFF_SLICE)
-TOP_SDC_ENV = $(TOP_BACK_ENV) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_PARASITICS=$(HANDOFF_TOP)
+SLICE_SDC_ENV = FLOW_DIR=flow/slice VIEW_DB=$(ROUTED_SLICE).odb VIEW_PARASITICS=$(HANDOFF_SLICE)
+TOP_SDC_ENV = $(TOP_BACK_ENV) SLICE_VIEWS=$(ROUTED_SLICE_VIEWS) ADDITIONAL_LEFS="$(ROUTED_SLICE_LEF)" VIEW_DB=$(ROUTED_TOP).odb VIEW_PARASITICS=$(HANDOFF_TOP)
 
-$(HANDOFF_SLICE)/fsr_slice_%.sdc: $(SLICE_FLOW_DIR)/5_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/fsr_slice_$(corner).spef) \
+$(HANDOFF_SLICE)/fsr_slice_%.sdc: $(ROUTED_SLICE).odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/fsr_slice_$(corner).spef) \
     $(call content_stamp,views_slice_sdc,$(HANDOFF_SDC_SCRIPTS) $(SLICE_BACK_COMMON) constraints/fsr_slice_shift.sdc constraints/fsr_slice_mbist.sdc)
 	$(call handoff_sdc,fsr_slice,$*,$(SLICE_SDC_ENV))
 
-$(HANDOFF_TOP)/fsr_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/fsr_top_$(corner).spef \
-    $(TOP_SLICE_VIEWS)/fsr_slice_$(corner).lib) \
+$(HANDOFF_TOP)/fsr_top_%.sdc: $(ROUTED_TOP).odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/fsr_top_$(corner).spef \
+    $(ROUTED_SLICE_VIEWS)/fsr_slice_$(corner).lib) \
     $(call content_stamp,views_top_sdc,$(HANDOFF_SDC_SCRIPTS) $(TOP_BACK_COMMON) constraints/fsr_top_shift.sdc constraints/fsr_top_mbist.sdc)
 	$(call handoff_sdc,fsr_top,$*,$(TOP_SDC_ENV))
 
