@@ -354,21 +354,48 @@ for {set index 0} {$index < $chain_count} {incr index} {
 close $expect
 close $listing
 
+# Tell whether a flop's clock pin is held by a tie cell
+proc clock_tied {name} {
+  set pins $::pins_of($name)
+  if {![dict exists $pins CLK]} {
+    return 0
+  }
+  set net [dict get $pins CLK]
+  if {[regexp {^\d+'[bh]} $net]} {
+    return 1
+  }
+  if {![info exists ::driver($net)]} {
+    return 0
+  }
+  set source [lindex $::driver($net) 0]
+  return [expr {[info exists ::cell_of($source)] && [string match TIE* [base_cell $::cell_of($source)]]}]
+}
+
 # Check that every top scan flop and every slice chain sits on exactly one chain
+# A scan flop off the chains passes only as an unused spare, whose clock pin is tied. Once put to use
+# it has a clock, and must then be on a chain.
 set scan_flops 0
 set off_chain {}
+set spares {}
 foreach name [array names cell_of] {
   if {[string match SDF* [base_cell $cell_of($name)]]} {
     incr scan_flops
     if {![dict exists $on_chain $name]} {
-      lappend off_chain $name
+      if {[clock_tied $name]} {
+        lappend spares $name
+      } else {
+        lappend off_chain $name
+      }
     } elseif {[dict get $on_chain $name] > 1} {
       puts "trace: FAIL flop $name is on [dict get $on_chain $name] chains"
       incr faults
     }
   }
 }
-puts "trace: $scan_flops top scan flops, [expr {$scan_flops - [llength $off_chain]}] of them on the chains"
+puts "trace: $scan_flops top scan flops, [expr {$scan_flops - [llength $off_chain] - [llength $spares]}] of them on the chains"
+if {[llength $spares]} {
+  puts "trace: [llength $spares] unused spare scan flops with a tied clock, for example [lrange [lsort $spares] 0 1]"
+}
 if {[llength $off_chain]} {
   puts "trace: FAIL [llength $off_chain] top scan flops on no chain, for example [lrange [lsort $off_chain] 0 4]"
   incr faults
