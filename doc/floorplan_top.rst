@@ -480,9 +480,14 @@ The fillers are taken out, every start cell is locked, and the new cells are
 legalized within 200 sites and 20 rows of where their connections are. The
 fillers that no new cell overlaps go back under their own names and places,
 the gaps are filled again before routing, and only the nets whose pins
-changed are routed again. Sign-off's frozen check then compares the result
-with ``6_final.def``. ``signoff/fsr_top_eco.toml`` holds its ``[frozen]``
-table.
+changed are routed again. The router also moves the wires of neighbouring
+nets where it needs room, so about 690 nets come out rerouted, 30 clock nets
+among them. The clock cells and their places do not change, but the clock
+figures must be read again on the ECO layout (``make ECO=1 check-clock``).
+Sign-off's frozen check then compares the result with ``6_final.def``, and
+``signoff/fsr_top_eco_common.toml`` holds its ``[frozen]`` table. It keeps
+every start cell in place, the pins, ports and outline, the clock trees, and
+the wires and vias of the grid above the signal layers (V7 to M9).
 
 Spare cells
 -----------

@@ -310,6 +310,16 @@ without the slices.
      - not run
      - 40,086
      - ``slice_flops_3.rst``
+   * - Release 1.2 functional ECO on the rebuilt release 1.1 top, release
+       1.1 slice views
+     - ECO routed, ``--only slack,electrical,clocks``, ``frozen``, ``equiv``
+     - +43.7 ps (+55.8 ps by sign-off)
+     - 0
+     - +10.2 ps (FF; +9.7 ps by sign-off)
+     - not counted
+     - 0
+     - 43,089
+     - ``top_eco_1.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.

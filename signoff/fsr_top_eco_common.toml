@@ -9,10 +9,12 @@ synth = "build/eco/synth/fsr_top/fsr_top.v"
 def = "build/top_flow/results/7_final.def"
 gds = "build/top_flow/results/7_final.gds"
 
-# No start cell moves or goes, and pins, outline and clock trees stay
+# No start cell moves or goes, pins, outline and clock trees stay, and the grid above the signal layers
+# is untouched
 [frozen]
 start = "build/top_flow/results/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["eco1_spare*_SDFHx1_*"]
 reason = "the 32 spare flops are added with their clock pins tied low and join no clock tree"
 
