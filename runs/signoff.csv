@@ -20,23 +20,6 @@ fsr_slice,setup_slack_ns,0.042912
 fsr_slice,synth_cells,41265
 fsr_slice,timed_endpoints,77917
 fsr_slice,wire_length_um,435307
-fsr_slice_eco,bench_cycles,15033
-fsr_slice_eco,bench_desc_per_kcycle,2000
-fsr_slice_eco,bench_reset_to_ready_cycles,255
-fsr_slice_eco,bench_slice_admit_per_kcycle,500
-fsr_slice_eco,bench_slice_same_flow_per_kcycle,1000
-fsr_slice_eco,bench_slice_spread_per_kcycle,511.7
-fsr_slice_eco,bench_workload_from_ns,1899
-fsr_slice_eco,bench_workload_to_ns,6499
-fsr_slice_eco,cell_area_um2,8611.01
-fsr_slice_eco,core_area_um2,29303.5
-fsr_slice_eco,die_area_um2,30591.6
-fsr_slice_eco,hold_slack_ns,0.010841
-fsr_slice_eco,period_ns,1
-fsr_slice_eco,power_mw,49.8068
-fsr_slice_eco,setup_slack_ns,0.043618
-fsr_slice_eco,synth_cells,41457
-fsr_slice_eco,wire_length_um,435598
 fsr_top,bench_cycles,15033
 fsr_top,bench_desc_per_kcycle,2000
 fsr_top,bench_reset_to_ready_cycles,255

@@ -1,6 +1,7 @@
 # Release 1.2 slice: the metal-only ECO of the release 1.1 layout
 
 include = ["signoff/fsr_slice.limits.toml", "signoff/fsr_slice_layout.toml"]
+name = "fsr_slice"
 design = "build/eco/designs/fsr_slice.json"
 
 # The patched RTL's synthesis and the layout after the ECO stage
