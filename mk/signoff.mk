@@ -6,7 +6,7 @@ SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
 # The sign-off runs are never recorded here, so their record check compares them with runs/signoff.csv.
 # Steps call make by name, not $(MAKE), so that make -n signoff lists them and runs none.
 # RELEASE=1 passes --release to both sign-off runs: the release bars, with nothing left open.
-SIGNOFF_STEP_MAKE = make --no-print-directory THREADS=$(THREADS) TOP_FLOW_THREADS=$(TOP_FLOW_THREADS) \
+SIGNOFF_STEP_MAKE = make --no-print-directory ECO=1 THREADS=$(THREADS) TOP_FLOW_THREADS=$(TOP_FLOW_THREADS) \
   SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS=$(if $(filter 1,$(RELEASE)),--release)
 
 # $(call signoff_step,TARGET,KEY) runs one target into its log and prints its verdict.
