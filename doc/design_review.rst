@@ -377,3 +377,70 @@ reasoning only.
        aim.
      - ``make check-clock``, ``make flat-clock``,
        ``runs/release_1_1_2.rst``, ``runs/top_clock_3.rst``
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 is carried as an ECO on the routed layouts of release 1.1. The
+change and the way it is carried were reviewed for faults shown by a
+concrete case, beside row S2 above. Every check in the last column runs in
+``make signoff`` unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The ECO's base is not the released layout: a flow or tool change
+       since release 1.1 gives another database, and the patch lands on it.
+     - high
+     - Both levels are rebuilt from the tree, which holds release 1.1, and
+       their sign-off figures are held to those of the release run.
+     - ``make check-base`` (10 figures), ``check-base-negative``
+   * - E2
+     - A patch found by random simulation passes every endpoint while a
+       compare still reads the old bits. The table's signature compare of
+       12 bits came true in about one pattern in 4,000, so the first patch
+       left it on ``st1_tag[51:41]``.
+     - high
+     - The patch script reads the macros' buses bit by bit and sets half
+       of its patterns sparse, so field compares come true often. The
+       routed ECO netlist is proved equal to the new synthesis.
+     - slice sign-off ``equiv`` and ``frozen`` (``runs/slice_eco_1.rst``)
+   * - E3
+     - A metal-only change of the slice moves a cell or a fill cell, so the
+       base layers change.
+     - medium
+     - The ECO stage only moves pins and reroutes, and stops if the cell
+       count changes. Sign-off keeps ``base_layers`` and ``placement``.
+     - slice sign-off ``frozen`` (0 cells added, removed, resized or moved)
+   * - E4
+     - The bench passes while the table macros of one slice are never
+       tested, as with the table enable of one slice held.
+     - medium
+     - With ``+mbist_coverage`` the macro models count a whole March C-
+       sequence at every word and fail the run where one is missing.
+     - bench ``+test=mbist`` at both levels, ``runs/mutants_2.rst``
+   * - E5
+     - A slice can enter ``mbist`` with its drain still walking the heap,
+       when both end markers have been taken and the pipelines empty in the
+       cycle after the MBIST hold rises. The drain then reads the macros
+       through the BIST port and sends wrong records.
+     - medium
+     - Open. The RTL outside the table is frozen for release 1.2. Holding
+       ``drain_request`` off while ``mbist_hold`` is high would close it.
+     - formal cover ``tests/formal/bist_entry.sby`` (``make
+       formal-mutants``), not in ``make signoff``
+   * - E6
+     - The slice has no spare gates, so a later change that needs a gate
+       cannot be metal-only.
+     - low
+     - Open by design of release 1.1. The slice's floorplan document lists
+       what a metal-only change can use; a change of the base layers must
+       add spares by the top's plan.
+     - ``doc/floorplan_slice.rst``, Metal-only changes
