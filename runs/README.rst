@@ -310,9 +310,10 @@ without the slices.
      - not run
      - 40,086
      - ``slice_flops_3.rst``
-   * - Release 1.2 functional ECO on the rebuilt release 1.1 top, release
-       1.1 slice views
-     - ECO routed, ``--only slack,electrical,clocks``, ``frozen``, ``equiv``
+   * - Release 1.2 functional ECO on the rebuilt release 1.1 top, slice ECO
+       views
+     - ECO routed, ``--only`` slack, electrical, clocks, routing, power, ir,
+       frozen and equiv
      - +43.7 ps (+55.8 ps by sign-off)
      - 0
      - +10.2 ps (FF; +9.7 ps by sign-off)

@@ -18,13 +18,13 @@ run's top did (``top_clock_3.rst``: 42,807 cells, 1,037,100 um). Its
 register skew at SS, read by ``make check-clock-top-ss``, is 83.2 ps, the
 release figure.
 
-The slice's own ECO was not ready, so this run used the release 1.1 slice
-views (``build/slice_flow/views``, ``fsr_slice.lef``) by overriding
-``TOP_ECO_SLICE_VIEWS``, ``TOP_ECO_SLICE_LEF``, ``TOP_ECO_SLICE_GDS`` and,
-for the checks, ``TOP_ECO_SLICE_FINAL=build/slice_flow/5_final``. The
-slice's change is metal-only with the same pins and outline, so the top's
-layout does not depend on it, but its timing figures must be read again on
-the new views.
+The first run used the release 1.1 slice views (``build/slice_flow/views``,
+``fsr_slice.lef``), given by ``TOP_ECO_SLICE_VIEWS``, ``TOP_ECO_SLICE_LEF``,
+``TOP_ECO_SLICE_GDS`` and, for the checks, ``TOP_ECO_SLICE_FINAL``. The
+second used the slice's own ECO (``make eco-slice gds-slice-eco
+views-slice-eco`` in the same build), which the defaults name. The slice's
+change is metal-only, with the same pins and outline, and the two ECO runs
+wrote the same DEF.
 
 Cause and fix
 -------------
@@ -49,14 +49,17 @@ stay where they were. The register skew moved from 83.2 ps to 81.1 ps.
 Results
 -------
 
-The timing, port skew and electrical figures come from
-``signoff run --only slack,electrical,clocks`` on a configuration that joins
-``signoff/fsr_top.limits.toml``, ``signoff/fsr_top_eco_common.toml`` and the
-release 1.1 slice views (``signoff/fsr_top_slice.toml``); ``frozen`` and
-``equiv`` ran alone on the same configuration. The clock figures come from
-``make ECO=1 check-clock``, the flat figures from ``make ECO=1 flat-timing
-flat-clock`` on that timing run and the slice's 5_final netlist and
-extraction.
+The timing and electrical figures come from ``signoff run --only
+slack,electrical,routing`` on the release 1.2 configuration
+(``signoff/fsr_top.limits.toml``, ``signoff/fsr_top_eco_common.toml`` and
+``signoff/fsr_top_eco_slice.toml``), and the sign-off port skew from
+``--only slack,electrical,clocks`` on the release 1.1 slice views, which gave
+the same slacks. ``frozen`` and ``equiv`` ran alone. The clock figures come
+from ``make ECO=1 check-clock``, the flat figures from ``make ECO=1
+flat-timing flat-clock`` on the timing run and the slice ECO's ``6_final``
+netlist and extraction. Both gave the same figures on the release 1.1 slice
+views. The routing check, with the slice ECO's abstract, found no short, open
+or rule violation.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +94,20 @@ extraction.
    * - Flat timing, setup at SS and hold at FF
      - +52.5 ps, +8.5 ps (release run)
      - +46.7 ps, +9.6 ps
+   * - IR sum at 1.25 times peak, worst instance rail (bar 2.389%)
+     - 2.148% (release run)
+     - 2.148% (``u_slice7`` VDD)
+   * - Die power, and the top's standard cells
+     - 418.2 mW, 19.7 mW (release run)
+     - 418.2 mW, 19.7 mW
    * - Router violations
      - 0
      - 0
 
 The worst flat setup path lies inside every slice (``u_heap`` level 4, from
 ``g_path[4].position[3]`` to ``g_flop_level[4].g_node[5].value[0]``). It
-reads the flow's extraction of the slice (``5_final.spef``), where the
-release run read the slice's sign-off extraction.
+reads the flow's extraction of the slice, where the release run read the
+slice's sign-off extraction.
 
 Sign-off's ``frozen`` check (``keep`` placement, pins, pin order, outline,
 ports and clock trees, with the layers V7 to M9) passed with these figures:
@@ -129,10 +138,17 @@ reset X check of the top passed. ``make ECO=1 check-slvt`` (0% SLVT),
 ``clock-gating-routed`` (8,256 of 12,113 flops gated, the 32 spares not),
 ``classify-repairs``, ``check-top-floorplan`` and ``views`` passed.
 
+The IR sum and the power come from ``signoff run --only power,ir`` on the
+top with the slice ECO's views and 49.807 mW for each slice
+(``power.macro_mw``), which the slice's own ``--only power,ir`` run gave on
+its release 1.1 layout, and from ``make ECO=1 check-ir power-classes`` on
+these two runs. The slice's change moves pins of 45 nets and adds no cell,
+so its power and drop are taken as the release 1.1 slice's.
+
 Not run
 -------
 
-No whole sign-off ran on the ECO. The figures above rest on the release 1.1
-slice views and must be read again on those of the slice's ECO. The 30
-rerouted clock nets were not held; a routing step that keeps them would
-need the held nets made special in a session of their own.
+No whole sign-off ran on the ECO, and the slice ECO's own sign-off run was
+not there to read. The 30 rerouted clock nets were not held; a routing step
+that keeps them would need the held nets made special in a session of their
+own.
