@@ -168,6 +168,6 @@ signoff-top: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(SLICE_LEF) 
 
 # Picture of the routed top for the documents, drawn by OpenROAD
 .PHONY: image-top-routed
-image-top-routed: $(TOP_RESULTS)/6_final.def flow/top/image.tcl
-	@$(TOP_FLOW_ENV) IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_FILE=doc/images/fsr_top_routed.png IMAGE_PIXELS=1600 QT_QPA_PLATFORM=offscreen \
+image-top-routed: $(ROUTED_TOP).def flow/top/image.tcl
+	@$(TOP_FLOW_ENV) IMAGE_DEF=$(ROUTED_TOP).def IMAGE_FILE=doc/images/fsr_top_routed.png IMAGE_PIXELS=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/top/image.tcl > $(TOP_LOGS)/image_routed.log 2>&1
