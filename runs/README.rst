@@ -370,6 +370,14 @@ folder, at eight threads for every step.
      - all pass
      - PASS
      - ``signoff_all_4.rst``
+   * - Release 1.2, ``RELEASE=1``: release 1.1 rebuilt and checked, ECOs at
+       both levels, ``--release`` to both ECO runs
+     - ``0fcb310``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass, ``check-base`` 10 of 10 figures equal
+     - PASS
+     - ``signoff_all_5.rst``
 
 Function checks
 ---------------
