@@ -401,7 +401,8 @@ concrete case, beside row S2 above. Every check in the last column runs in
      - high
      - Both levels are rebuilt from the tree, which holds release 1.1, and
        their sign-off figures are held to those of the release run.
-     - ``make check-base`` (10 figures), ``check-base-negative``
+     - ``make check-base`` (10 of 10 figures equal in the release run,
+       ``runs/signoff_all_5.rst``), ``check-base-negative``
    * - E2
      - A patch found by random simulation passes every endpoint while a
        compare still reads the old bits. The table's signature compare of
@@ -411,14 +412,16 @@ concrete case, beside row S2 above. Every check in the last column runs in
      - The patch script reads the macros' buses bit by bit and sets half
        of its patterns sparse, so field compares come true often. The
        routed ECO netlist is proved equal to the new synthesis.
-     - slice sign-off ``equiv`` and ``frozen`` (``runs/slice_eco_1.rst``)
+     - slice sign-off ``equiv`` and ``frozen`` (``runs/slice_eco_1.rst``;
+       passed in the release run, ``runs/signoff_all_5.rst``)
    * - E3
      - A metal-only change of the slice moves a cell or a fill cell, so the
        base layers change.
      - medium
      - The ECO stage only moves pins and reroutes, and stops if the cell
        count changes. Sign-off keeps ``base_layers`` and ``placement``.
-     - slice sign-off ``frozen`` (0 cells added, removed, resized or moved)
+     - slice sign-off ``frozen`` (0 cells added, removed, resized or moved
+       in the release run, ``runs/signoff_all_5.rst``)
    * - E4
      - The bench passes while the table macros of one slice are never
        tested, as with the table enable of one slice held.

@@ -1,3 +1,195 @@
+Release 1.2
+===========
+
+Release 1.2 of Tomtit-FSR is the content of commit ``0fcb310``; the records of its release run came in later commits. It is
+release 1.1 with one change of function, carried as an ECO on the routed
+layouts of release 1.1 at both levels, and a revision field that tells it
+from release 1.1. Its figures come from one run, ``make signoff RELEASE=1
+THREADS=8 TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8`` on a fresh clone of that
+commit with an empty build folder (``runs/signoff_all_5.rst``). The run rebuilt release 1.1 at both levels
+from the tree and found its sign-off figures equal to those of release 1.1,
+carried the change on both routed layouts, and ran the whole sign-off of
+each ECO with ``--release`` and every project check after them. Both runs
+ended in SIGNOFF PASS, all 34 steps passed, and ``signoff/pending`` is
+empty. Releases 1.0 and 1.1 keep the commands that built them at their
+commits; this tree rebuilt release 1.1's databases in the run
+(``make check-base``), and release 1.0 was not rebuilt again.
+
+The fault
+---------
+
+A newcomer that the table refuses for space (``doc/interface.rst``, Slice
+behaviour, step 5) is counted as a new refused flow unless its signature is
+found in one of the two words of its set. Up to release 1.1 the signature was
+``{f[60:50], 1'b1}``, written into the word of way ``f[50]``. Those bits are
+the top bits of the rank's dividend ``u = f[60:29]``, and a newcomer is
+refused for space only when its rank is below the root's, so for nearly every
+refused newcomer they are 0 and distinct refused flows share a signature. The
+count of flows refused for space was therefore low, and the more so the more
+flows an interval has. Review row S2 counts on the signature telling distinct
+refused flows apart.
+
+The change
+----------
+
+- The signature is ``{f[28:18], 1'b1}`` and the way is ``f[18]``: bits
+  outside the rank's dividend and outside the set index. In the table's RTL
+  that is ``st1_tag[19:9]`` in place of ``st1_tag[51:41]`` at the stage-1
+  compare and way select, and ``st2_tag[19:9]`` in the word written in stage
+  3 (``eco/1_table_signature.patch``). The reference model, the slice's unit
+  model and the specification change with it, and the bench has a directed
+  case (``run_space_signatures``): distinct newcomers refused for space in
+  one full set, with equal ``f[60:50]`` and different ``f[28:18]``, count as
+  distinct flows, and a repeated one counts as packets.
+- The ID register's revision field [19:16] and the IDCODE's version [31:28]
+  read 4'h2, from tie cells of their own (``u_revision``,
+  ``eco/2_revision.patch``) that a later metal-only change can reconnect.
+- The bench's memory BIST run checks that March C- wrote and read every
+  word of every macro of every slice, and names a macro that it missed
+  (``eco/3_mbist_coverage.patch``).
+- The RTL, testbench and flows of the tree stay those of release 1.1; the
+  release 1.2 changes are the patches of ``eco/``, applied to a copy of the
+  tree by ``make eco-tree``. ``make check-base`` rebuilds release 1.1 from
+  the tree and holds its figures to those of ``runs/signoff_all_4.rst``.
+
+The ECOs
+--------
+
+The slice's ECO is metal-only: 35 input pins move between existing nets
+(``runs/slice_eco_1.rst``), derived by ``flow/slice/eco_patch.py`` from a
+simulation of the routed netlist against the synthesis of the patched RTL,
+and the 45 touched nets are routed again on the routed base. No cell is
+added, removed, resized or moved, and the slice has no spare cells.
+Sign-off's ``frozen`` check keeps the base layers, placement, pins, pin order
+and outline of release 1.1's ``5_final.def``, and ``equiv`` proves the result
+equal to the patched RTL's synthesis.
+
+The top's ECO adds the logic that the patched synthesis gives for the eight
+registers that read the revision ties, and 16 spare groups of 14 cells by the
+plan of ``doc/floorplan_top.rst`` (Spare cells), on the routed top of release
+1.1, and routes the changed nets (``runs/top_eco_1.rst``). Its ``frozen``
+check keeps placement, pins, pin order, outline, ports, clock trees and the
+layers V7 to M9; its exceptions are the 32 spare flops, whose clock pins are
+tied. The 16 free ``TIEHIx1`` of the spare groups connect to nothing, so the
+check does not count them among the top's 282 new cells. At both levels the
+router also redrew nets that the change did not touch (3 at the slice, 616
+at the top, 30 of them clock nets); the clock cells stayed where they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - cells_added
+     - cells_removed
+     - cells_resized
+     - cells_moved
+     - nets_rerouted
+   * - Slice
+     - 0
+     - 0
+     - 0
+     - 0
+     - 48
+   * - Top
+     - 266
+     - 0
+     - 0
+     - 0
+     - 688
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Sign-off verdict (``--release``)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup, worst (SS)
+     - +43.6 ps (release 1.1: +42.9 ps)
+     - +55.8 ps (+54.3 ps)
+   * - Hold, worst (FF)
+     - +10.8 ps
+     - +9.7 ps (+9.2 ps)
+   * - Port skew of ``clk`` (limit 50 ps; top aim 40 ps)
+     - 17.9 ps
+     - 13.0 ps SS, 24.1 ps TT, 28.7 ps FF (13.8, 23.6, 28.3 ps)
+   * - Static drop at 1.0 times peak
+     - 0.375% (limit 0.4%)
+     - 1.367% (limit 2.0%)
+   * - Power on the full-churn run (TT)
+     - 49.81 mW
+     - 418.2 mW with the eight slices
+   * - Synthesized cells (of the patched copy)
+     - 41,457 (41,265)
+     - 27,417 (27,397)
+   * - Cells placed and routed
+     - 48,556
+     - 43,089 of its own (42,807): 58 patch cells, 224 spares
+   * - Signal wire
+     - 435,598 um (435,307 um)
+     - 1,039,116 um (1,037,100 um)
+   * - Flops behind a clock gate
+     - 87.7%
+     - 68.2%, 8,256 of 12,113 with the 32 spare flops (68.3%)
+   * - Hold cells
+     - 2,078
+     - 4,714
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - Mutants caught (all, control)
+     - 29 of 30, 20 of 20 (19 of 20)
+     - 30 of 30, 19 of 20
+   * - Coverage (lines, branches)
+     - 100%, 99.3%
+     - 100%, 99.6%
+   * - Throughput on the bench (descriptors, same flow, spread, admit a
+       kilocycle)
+     - 2000, 1000, 511.7, 500
+     - 2000, 1000, 511.7, 500
+
+Across the hierarchy: flat timing passes in every mode and corner (+46.7 ps
+setup at SS, +9.6 ps hold at FF; release 1.1 +52.5 ps and +8.5 ps); the IR
+sum at 1.25 times peak is at most 2.148% (``u_slice7`` VDD) against 2.389%;
+the top's unshared clock path to a slice register is 847.2 ps against 970
+ps, its register skew 81.1 ps routed and 80.5 ps flat against 100 ps, and
+tck 446.9 ps of insertion and 62.5 ps of skew against 500 and 100 ps; every
+scan chain of both routed netlists shifts, and no control output is unknown
+after reset.
+
+Limits
+------
+
+- The slice's figures other than its wires and the moved pins are those of
+  release 1.1, since the ECO moves no cell; its power and drop were measured
+  again by its own sign-off run.
+- Flat setup is 5.8 ps below release 1.1's. Its worst path lies inside every
+  slice (``u_heap`` level 4) and is read on the slice ECO's own extraction
+  (``6_final.spef``), where release 1.1 read the slice sign-off run's; the
+  two figures are not measured the same way.
+- The top's ECO redrew 616 nets of the base, 30 of them clock nets. The
+  clock bounds still hold, but those wires are not held by the ECO.
+- The slice has no spare cells, so its next change is metal-only only if it
+  needs no new gate (``doc/floorplan_slice.rst``, Metal-only changes). The
+  top's next change can use its 16 spare groups
+  (``doc/floorplan_top.rst``, Spare cells).
+- Two mutants still survive sign-off's draw, within the pass marks: the
+  slice's level-7 holding register bit and the top's MBIST table enable of
+  one slice copy. Formal runs (``make formal-mutants``, ``runs/mutants_2.rst``)
+  prove the first changes no output and the second none unless a wrapper's
+  MBIST select pulses for one ``clk`` cycle, which ``wrck`` cannot make. The
+  slice's MBIST read enable survivor of release 1.1 is killed by the bench's
+  March check.
+- A slice can enter ``mbist`` with its drain still walking the heap (review
+  row E5); the RTL outside the table is frozen for this release, so it stays
+  open.
+- The known limits of releases 1.1 and 1.0 below still hold.
+
 Release 1.1
 ===========
 

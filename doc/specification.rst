@@ -710,7 +710,9 @@ Whole design
 
 The placed counts are those of the routed layouts judged by the whole
 sign-off runs of a release run of ``make signoff``: ``runs/signoff_all_2.rst``
-for release 1.0 and ``runs/signoff_all_4.rst`` for release 1.1. They count
+for release 1.0, ``runs/signoff_all_4.rst`` for release 1.1 and
+``runs/signoff_all_5.rst`` for release 1.2, whose synthesized counts are
+those of the patched copy (``build/eco/synth/``) that its ECOs follow. They count
 standard cells without taps and fillers, as sign-off does. The SRAMs as
 placed are the ten macros in the final DEF of the slice, in each of the
 eight slice instances of the top's final DEF. The synthesized counts are
@@ -727,17 +729,23 @@ the constraint change of commit ``c080081`` came after it.
      - Release 1.0, routed
      - Release 1.1, synthesized
      - Release 1.1, routed
+     - Release 1.2, synthesized
+     - Release 1.2, routed
    * - Top's own cells
      - 16,000
      - 28,130
      - 43,951
      - 27,397
      - 42,807
+     - 27,417
+     - 43,089
    * - Cells of one slice
      - 26,000
      - 46,759
      - 57,735
      - 41,265
+     - 48,556
+     - 41,457
      - 48,556
    * - Whole design, top and eight slices
      - 224,000
@@ -745,7 +753,11 @@ the constraint change of commit ``c080081`` came after it.
      - 505,831 (2.26 times)
      - 357,517 (1.60 times)
      - 431,255 (1.93 times)
+     - 359,073 (1.60 times)
+     - 431,537 (1.93 times)
    * - SRAM macros
+     - 80
+     - 80
      - 80
      - 80
      - 80

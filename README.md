@@ -8,38 +8,81 @@ flows with their packet and byte counts in a two-way flow table and a
 nine-level max-heap. At the end of an interval the slices are drained to host
 memory over a 256-bit AXI4-Stream.
 
-Release 1.1 is signed off: one `make signoff RELEASE=1 THREADS=8
+Release 1.2 is signed off: one `make signoff RELEASE=1 THREADS=8
 TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8` from a fresh clone with an empty build
-folder, at commit `8505667`, rebuilt both levels from the RTL to GDS, ended
-in SIGNOFF PASS at the slice and at the top with `--release` passed to both
-runs, and passed all 28 steps with `signoff/pending` empty
-(`runs/signoff_all_4.rst`). The release note is `doc/release.rst`. A first
-release run at commit `fecd4d6` (`runs/signoff_all_3.rst`) had left the
-skew among the top's own registers at 113.3 ps against the 100 ps bound of
-`doc/clock_top.rst`. The top's tree stage now places each clock gate in the
-middle of its registers, and the skew is 83.2 ps (`runs/top_clock_3.rst`).
+folder, at commit `0fcb310`, rebuilt release 1.1 from the tree, held it to
+the figures of its release run, carried the release 1.2 change on both
+routed layouts as ECOs, and ran the whole sign-off of each ECO with
+`--release` (`runs/signoff_all_5.rst`). Both runs ended in SIGNOFF PASS,
+and all 34 steps passed with `signoff/pending` empty. The release note is
+`doc/release.rst`.
 
-Release 1.1 recovers cells and power at the outlines, pins, grid and bumps of
-release 1.0: clock gates on the slice's and the top's wide stores, a rank
-unit that no longer carries each operation through its divider, scan chains
-stitched by clock leaf, and flows whose extraction equals sign-off's.
+Release 1.2 takes the signature of a flow refused for space from
+`f[28:18]` and its way from `f[18]`, where `f[60:50]` aliased distinct
+refused flows, and adds a revision field to the ID register and the
+IDCODE. The tree keeps release 1.1's RTL, testbench and flows, so `make`
+rebuilds its databases; the release 1.2 changes of RTL and tests are the
+patches of `eco/`, applied to a copy (`make eco-tree`). The slice's change
+is metal-only: 35 input pins move on the routed slice, with every cell and
+fill cell where it was. The top's ECO adds the revision logic and 16 groups
+of spare cells, and moves no start cell.
 
-Release 1.0 stays signed off at commit `8eb9cc9` (`runs/signoff_all_2.rst`);
-a checkout of that commit still rebuilds it with the same command.
+Release 1.1 stays signed off at commit `8505667` (`runs/signoff_all_4.rst`)
+and release 1.0 at commit `8eb9cc9` (`runs/signoff_all_2.rst`); each
+commit holds the command that rebuilt it. The release 1.2 run rebuilt
+release 1.1's databases from this tree and found its figures equal
+(`make check-base`); a checkout of `8eb9cc9` was not rebuilt again for
+release 1.2.
 
 ![Routed slice](doc/images/fsr_slice_routed.png)
 
-The routed slice of release 1.1 (212 x 144 um): four table banks along the bottom edge, the
+The routed slice of release 1.1, which release 1.2 changes only in the wires of 48 nets (212 x 144 um): four table banks along the bottom edge, the
 heap banks in the middle column, pins on the top edge facing the spine.
 
 ![Routed top](doc/images/fsr_top_routed.png)
 
-The routed top of release 1.1 (943 x 301 um), supply nets hidden: two rows of four slices
+The routed top of release 1.2, from the release run (943 x 301 um), supply nets hidden: two rows of four slices
 around the horizontal spine. The 12 um spine cannot hold all of the top's
 horizontal wires, so they also run over the slices on the free M6 tracks and
 on M7, up to about 40 um on either side. The clock enters at the bottom
 centre and runs as a trunk up the central channel and along the spine
 (`doc/clock_top.rst`).
+
+## Release 1.2 ECO
+
+Release 1.2's figures come from its release run (`runs/signoff_all_5.rst`,
+commit `0fcb310`), release 1.1's from `runs/signoff_all_4.rst` (commit
+`8505667`). The aims are those of the specification and of release 1.1:
+setup at least +40 ps at SS and hold at least +5 ps at FF at each level and
+in flat timing, port skew at most 40 ps, the clock bounds of
+`doc/clock_top.rst`, the IR sum at most 2.389%, the released throughput,
+and nothing else worse. The ECOs are recorded in `runs/slice_eco_1.rst` and
+`runs/top_eco_1.rst`.
+
+| Figure | Release 1.1 | Release 1.2 | Aim |
+|---|---|---|---|
+| Base rebuilt from the tree, figures equal to release 1.1's | | 10 of 10 (`make check-base`) | all equal, met |
+| Slice: whole sign-off, `--release` | PASS, 29 checks | PASS, 30 checks (`frozen` now applies) | SIGNOFF PASS, met |
+| Slice ECO: cells added, removed, resized, moved | | 0, 0, 0, 0 | metal-only, met |
+| Slice ECO: nets rerouted | | 48 | |
+| Slice setup (SS) and hold (FF) | +42.9 ps, +10.8 ps | +43.6 ps, +10.8 ps | +40 ps and +5 ps, met |
+| Slice port skew, static drop, power | 17.9 ps, 0.375%, 49.81 mW | 17.9 ps, 0.375%, 49.81 mW | not worse, met |
+| Slice cells routed, wire | 48,556, 435,307 um | 48,556, 435,598 um | |
+| Slice synthesized cells | 41,265 | 41,457, the patched RTL's synthesis that `equiv` compares with | at most 42,000, met |
+| Top: whole sign-off, `--release` | PASS, 30 checks | PASS, 31 checks (`frozen` now applies) | SIGNOFF PASS, met |
+| Top ECO: cells added, removed, resized, moved | | 266, 0, 0, 0 | no start cell moved or removed, met |
+| Top ECO: nets rerouted | | 688 | |
+| Top setup (SS) and hold (FF) | +54.3 ps, +9.2 ps | +55.8 ps, +9.7 ps | +40 ps and +5 ps, met |
+| Top port skew, SS / TT / FF | 13.8 / 23.6 / 28.3 ps | 13.0 / 24.1 / 28.7 ps | at most 40 ps, met |
+| Top register skew (SS), routed and flat | 83.2 ps, 83.2 ps | 81.1 ps, 80.5 ps | at most 100 ps, met |
+| Top's unshared clock path to a slice register (SS) | 847.2 ps | 847.2 ps | at most 970 ps, met |
+| Flat timing, setup (SS) and hold (FF) | +52.5 ps, +8.5 ps | +46.7 ps, +9.6 ps | +40 ps and +5 ps, met; setup 5.8 ps below release 1.1's, read on another extraction of the slice (Open) |
+| IR sum, top and slice at 1.25 times peak | 2.148% | 2.148% | at most 2.389%, met |
+| Die power (`power_mw` of the top) | 418.2 mW | 418.2 mW | at most 458 mW, met |
+| Top's own cells routed | 42,807 | 43,089 (58 patch cells, 224 spares) | |
+| Top synthesized cells | 27,397 | 27,417, the patched RTL's synthesis | at most 32,000, met |
+| Throughput on the bench (desc, same flow, spread, admit a kilocycle) | 2000, 1000, 511.7, 500 | 2000, 1000, 511.7, 500 | not worse, met |
+| Mutants caught, slice and top (all, control) | 29/30 and 19/20, 30/30 and 19/20 | 29/30 and 20/20, 30/30 and 19/20 | 85% and 70%, met |
 
 ## Release 1.1 recovery
 
@@ -165,6 +208,17 @@ share of flops behind clock gates at both levels; every clock bound of
 `doc/clock_top.rst`, the top's register skew included (`runs/top_clock_3.rst`).
 `signoff/pending` is empty.
 
+Closed in release 1.2: the refused-for-space signature from `f[28:18]` in
+the specification, model, testbench (with its directed case) and the
+table's RTL; the revision field of the ID register and IDCODE from tie
+cells; the ECO of both routed layouts, the slice's metal-only with
+sign-off's `frozen` keeping its base layers and `equiv` proving it against
+the new synthesis, the top's with 16 spare groups by a written plan; the
+base rebuilt and held to release 1.1's figures; a bench check that memory
+BIST wrote and read every macro of every slice; a test or a proof for each
+release 1.1 survivor; both whole sign-off runs of the ECOs with
+`--release`, and every project check after them (`runs/signoff_all_5.rst`).
+
 Open: release 1.1 misses three recovery aims (table above): the slice's
 flops, after three attempts, and the top's own routed cells and hold cells,
 whose causes and attempts are in `runs/release_1_1_1.rst` and
@@ -196,10 +250,19 @@ inputs is the next step. These weaknesses stand:
   cover reaches the case on the scheduler, test control and drain
   (`runs/mutants_2.rst`). It stays open in release 1.2, whose RTL outside
   the table is frozen.
-- `make ci` passed 7 of 7 steps in 1,218 s at eight threads in a clean
-  clone with an empty HOME (commit `f456645`), just over the aim of 20
-  minutes; at six threads, beside the release run, it passed 7 of 7 in
-  1,421 s (commit `8505667`). `make
+- The top's ECO rerouted 688 nets, 616 of them nets of the base and 30 of
+  those clock nets; the clock cells stayed, and the clock bounds still
+  hold, but those wires are not held by the ECO (`runs/top_eco_1.rst`).
+- The slice has no spare gates, so its next change is metal-only only if
+  it needs no new gate (`doc/floorplan_slice.rst`, Metal-only changes).
+- Flat timing of release 1.2 reads the slice ECO's own extraction
+  (`6_final.spef`), where release 1.1 read the slice sign-off run's; the
+  figures are therefore not measured the same way.
+- `make ci` passed 7 of 7 steps in 2,346 s at six threads beside the
+  release 1.2 run, in a clean clone with an empty HOME (commit `0fcb310`),
+  over the aim of 20 minutes; its function checks now run on the patched
+  copy of release 1.2. At eight threads alone it passed in 1,218 s at
+  commit `f456645`. `make
   check-clock-negative`, `make flat-timing-negative` and `make
   ir-maps-negative` need the routed layouts, so they are not part of it;
   they were run on release 1.0's build.
