@@ -205,6 +205,16 @@ The routed top's picture (``doc/images/fsr_top_routed.png``), drawn again from
 this run's ``7_final.def``, came out byte for byte the same as the one drawn
 from the cut-off run at ``fd4a254``.
 
-Not run here: ``make check-clock-negative``, ``make flat-timing-negative``
-and ``make ir-maps-negative`` (bad cases that need the routed layouts) were
-not run on this build; they were last run on release 1.0's build.
+After the run, ``make ECO=1 flat-timing-negative`` (7 min 40 s) and ``make
+ECO=1 ir-maps-negative`` ran on this build and passed: every bad input
+failed for its own reason (a missing sign-off report, a missing slice
+netlist, slice parasitics cut in half, clk tightened by 570 ps, the clk
+source delayed by 400 ps, one slice's clk pin 200 ps late; the top's VDD map
+cut mid-line, at a line end, and missing)::
+
+   flat-timing-negative: PASS, each bad input failed for its own reason
+   ir-maps-negative: PASS, the cut and the missing map stopped both the map and the table
+
+Not run here: ``make check-clock-negative``, whose prerequisites would have
+rebuilt the ECO stages in this build; it was last run on release 1.0's
+build.

@@ -265,7 +265,9 @@ inputs is the next step. These weaknesses stand:
   commit `f456645`. `make
   check-clock-negative`, `make flat-timing-negative` and `make
   ir-maps-negative` need the routed layouts, so they are not part of it;
-  they were run on release 1.0's build.
+  the last two passed with `ECO=1` on the release 1.2 run's build
+  (`runs/signoff_all_5.rst`), and `check-clock-negative` was last run on
+  release 1.0's build.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
