@@ -168,10 +168,12 @@ Limits
 - The slice's figures other than its wires and the moved pins are those of
   release 1.1, since the ECO moves no cell; its power and drop were measured
   again by its own sign-off run.
-- Flat setup is 5.8 ps below release 1.1's. Its worst path lies inside every
-  slice (``u_heap`` level 4) and is read on the slice ECO's own extraction
-  (``6_final.spef``), where release 1.1 read the slice sign-off run's; the
-  two figures are not measured the same way.
+- Flat setup in the run is 5.8 ps below release 1.1's. Its worst path lies
+  inside every slice (``u_heap`` level 4) and is read on the slice ECO's own
+  extraction (``6_final.spef``), where release 1.1 read the slice sign-off
+  run's. On the sign-off run's extraction, flat timing of the release build
+  gives +52.5 ps of setup at SS and +9.6 ps of hold at FF, release 1.1's
+  setup (``runs/signoff_all_5.rst``).
 - The top's ECO redrew 616 nets of the base, 30 of them clock nets. The
   clock bounds still hold, but those wires are not held by the ECO.
 - The slice has no spare cells, so its next change is metal-only only if it

@@ -215,6 +215,16 @@ cut mid-line, at a line end, and missing)::
    flat-timing-negative: PASS, each bad input failed for its own reason
    ir-maps-negative: PASS, the cut and the missing map stopped both the map and the table
 
+Flat timing reads the slice ECO's flow extraction (``6_final.spef``) with
+``ECO=1``, where release 1.1 read the slice sign-off run's. Run again on this
+build with the sign-off run's extraction, ``make ECO=1
+FLAT_DIR=build/flat_timing_eco_signoff_spef
+FLAT_SLICE_SPEF='build/signoff/fsr_slice_eco/parasitics/{CORNER}.spef'
+FLAT_JOBS=6 flat-timing`` (1 min 32 s) passed with release 1.1's setup::
+
+   func   ss            52.5        21.2         0         0             43.6             33.7             55.8             21.4
+   func   ff           292.1         9.6         0         0            194.0             10.8            292.1              9.7
+
 Not run here: ``make check-clock-negative``, whose prerequisites would have
 rebuilt the ECO stages in this build; it was last run on release 1.0's
 build.

@@ -76,7 +76,7 @@ and nothing else worse. The ECOs are recorded in `runs/slice_eco_1.rst` and
 | Top port skew, SS / TT / FF | 13.8 / 23.6 / 28.3 ps | 13.0 / 24.1 / 28.7 ps | at most 40 ps, met |
 | Top register skew (SS), routed and flat | 83.2 ps, 83.2 ps | 81.1 ps, 80.5 ps | at most 100 ps, met |
 | Top's unshared clock path to a slice register (SS) | 847.2 ps | 847.2 ps | at most 970 ps, met |
-| Flat timing, setup (SS) and hold (FF) | +52.5 ps, +8.5 ps | +46.7 ps, +9.6 ps | +40 ps and +5 ps, met; setup 5.8 ps below release 1.1's, read on another extraction of the slice (Open) |
+| Flat timing, setup (SS) and hold (FF) | +52.5 ps, +8.5 ps | +46.7 ps, +9.6 ps on the slice ECO's flow extraction; +52.5 ps, +9.6 ps on its sign-off extraction, as release 1.1 read it | +40 ps and +5 ps, met; not worse on the same extraction |
 | IR sum, top and slice at 1.25 times peak | 2.148% | 2.148% | at most 2.389%, met |
 | Die power (`power_mw` of the top) | 418.2 mW | 418.2 mW | at most 458 mW, met |
 | Top's own cells routed | 42,807 | 43,089 (58 patch cells, 224 spares) | |
@@ -255,10 +255,14 @@ inputs is the next step. These weaknesses stand:
   hold, but those wires are not held by the ECO (`runs/top_eco_1.rst`).
 - The slice has no spare gates, so its next change is metal-only only if
   it needs no new gate (`doc/floorplan_slice.rst`, Metal-only changes).
-- Flat timing of release 1.2 reads the slice ECO's own extraction
-  (`6_final.spef`), where release 1.1 read the slice sign-off run's; the
-  figures are therefore not measured the same way.
-- `make ci` passed 7 of 7 steps in 2,346 s at six threads beside the
+- `make ECO=1 flat-timing` reads the slice ECO's own extraction
+  (`6_final.spef`), where release 1.1 read the slice sign-off run's, and
+  gives +46.7 ps of setup at SS. Run again on the release build with the
+  slice sign-off run's extraction (`FLAT_SLICE_SPEF`), it gave +52.5 ps and
+  +9.6 ps, release 1.1's setup (`runs/signoff_all_5.rst`); the default of
+  `ECO=1` still points at the flow's extraction.
+- `make ci` passed 7 of 7 steps in 1,657 s at 14 threads alone in a clean
+  clone with an empty HOME (commit `e147e70`), and in 2,346 s at six threads beside the
   release 1.2 run, in a clean clone with an empty HOME (commit `0fcb310`),
   over the aim of 20 minutes; its function checks now run on the patched
   copy of release 1.2. At eight threads alone it passed in 1,218 s at
