@@ -51,7 +51,7 @@
       "+test=tap",
       "+test=cases",
       "+test=rank",
-      "+test=mbist"
+      "+test=mbist +mbist_coverage"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,11 +5,14 @@ BENCH_THREADS := 3
 BENCH_RUNS := workload slice_rate config drain reset tap cases rank mbist
 TEST ?= workload
 
+# The mbist run also has every macro model check that each of its words took a whole March.
+BENCH_ARGS_mbist := +mbist_coverage
+
 BENCH_RTL := rtl/common/fsr_pkg.sv rtl/common/fsr_clock_gate.sv rtl/common/fsr_sync.sv \
 	$(sort $(wildcard rtl/common/fsr_sram_*.sv)) \
 	$(sort $(wildcard rtl/slice/*.sv)) \
 	$(sort $(wildcard rtl/top/*.sv))
-BENCH_MODELS := $(sort $(wildcard rtl/macros/*.sv)) sim/ICGx1_ASAP7_75t_R.sv
+BENCH_MODELS := $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/*.sv))
 BENCH_SOURCES := model/fsr_model.sv tb/fsr_tb.sv
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS)
@@ -23,7 +26,8 @@ $(BENCH_DIR)/obj/fsr_tb: $(call content_stamp,bench,$(BENCH_RTL) $(BENCH_MODELS)
 
 # one run in Verilator: make bench TEST=reset
 bench: $(BENCH_DIR)/obj/fsr_tb
-	$< +test=$(TEST) +period_ns=1.0 | tee $(BENCH_DIR)/$(TEST).log
+	$< +test=$(TEST) $(BENCH_ARGS_$(TEST)) +period_ns=1.0 2>&1 | tee $(BENCH_DIR)/$(TEST).log
+	@! grep -q '%Error' $(BENCH_DIR)/$(TEST).log
 	@grep -q '^BENCH PASS' $(BENCH_DIR)/$(TEST).log
 
 # every run, then a summary
@@ -31,9 +35,13 @@ bench-all: $(BENCH_DIR)/obj/fsr_tb
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
 		echo "bench: $$run"; \
-		$< +test=$$run +period_ns=1.0 > $(BENCH_DIR)/$$run.log 2>&1; \
+		extra=""; \
+		if [ $$run = mbist ]; then extra="$(BENCH_ARGS_mbist)"; fi; \
+		$< +test=$$run $$extra +period_ns=1.0 > $(BENCH_DIR)/$$run.log 2>&1; \
 		grep '^FIGURE' $(BENCH_DIR)/$$run.log; \
 		grep -m 1 -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log || echo "BENCH FAIL: no verdict"; \
+		grep '%Error' $(BENCH_DIR)/$$run.log; \
+		grep -q '%Error' $(BENCH_DIR)/$$run.log && failed="$$failed $$run"; \
 		grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
@@ -45,7 +53,7 @@ bench-sim: .SHELLFLAGS := -o pipefail -c
 bench-sim:
 	@mkdir -p $(BENCH_DIR)
 	$(SIM) --top fsr_tb --timescale 1ns/1ps --threads 1 \
-		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) +test=$(TEST) +period_ns=1.0 | tee $(BENCH_DIR)/$(TEST).sim.log
+		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) +test=$(TEST) $(BENCH_ARGS_$(TEST)) +period_ns=1.0 | tee $(BENCH_DIR)/$(TEST).sim.log
 	@grep -q '^BENCH PASS' $(BENCH_DIR)/$(TEST).sim.log
 
 # share of root-beating newcomers refused for space under full churn

@@ -17,6 +17,9 @@ TEST_LOGIC_FILES := \
 	rtl/slice/fsr_test_control.sv \
 	rtl/slice/fsr_mbist.sv \
 	rtl/slice/fsr_slice_test.sv \
+	sim/TIEHIx1_ASAP7_75t_L.sv \
+	sim/TIELOx1_ASAP7_75t_L.sv \
+	rtl/top/fsr_revision.sv \
 	rtl/top/fsr_tap.sv \
 	tests/unit/test_logic/test_logic_slice.sv \
 	tests/unit/test_logic/test_logic_tb.sv

@@ -5,11 +5,11 @@ TOP_UNIT_THREADS ?= 2
 TOP_UNIT_SEED ?= 1
 
 TOP_RTL := $(addprefix rtl/top/,fsr_spine_pipe.sv fsr_valid_pipe.sv fsr_reset_sync.sv fsr_ingress.sv \
-  fsr_hash.sv fsr_steer.sv fsr_config.sv fsr_column.sv fsr_report.sv fsr_tap.sv fsr_top.sv)
+  fsr_hash.sv fsr_steer.sv fsr_config.sv fsr_column.sv fsr_report.sv fsr_revision.sv fsr_tap.sv fsr_top.sv)
 
 # The slices are the bench's own model, so only the top's logic is under test.
 TOP_UNIT_FILES := rtl/common/fsr_pkg.sv rtl/common/fsr_clock_gate.sv \
-  sim/ICGx1_ASAP7_75t_R.sv $(TOP_RTL) \
+  sim/ICGx1_ASAP7_75t_R.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv $(TOP_RTL) \
   tests/unit/top/fsr_slice_model.sv tests/unit/top/fsr_top_unit_tb.sv
 
 .PHONY: test test-top-unit test-top-unit-sim test-top-unit-verilator

@@ -6,7 +6,7 @@ package fsr_model_pkg;
   localparam int MOST_NODES = 511;
 
   localparam logic [35:0] RANK_EMPTY = '1;
-  localparam logic [63:0] ID_VALUE = 64'h5446_5352_0001_0009;
+  localparam logic [63:0] ID_VALUE = 64'h5446_5352_0002_0009;
   localparam logic [63:0] WEIGHTS_RESET = 64'h0101_0101_0101_0101;
 
   localparam logic [3:0] BEAT_FLOW = 4'h1;
@@ -387,13 +387,13 @@ package fsr_model_pkg;
 
       // refuse for space, counting each signature once as a flow
       if (set_full(slice, set)) begin
-        signature = {print[60:50], 1'b1};
+        signature = {print[28:18], 1'b1};
         space_packets[slice] = add24(space_packets[slice], 24'd1);
         space_bytes[slice] = add40(space_bytes[slice], 40'(bytes));
         if (table_word[slice][{1'b0, set}][127:116] != signature
             && table_word[slice][{1'b1, set}][127:116] != signature) begin
           space_flows[slice] = add24(space_flows[slice], 24'd1);
-          table_word[slice][{print[50], set}][127:116] = signature;
+          table_word[slice][{print[18], set}][127:116] = signature;
         end
         total_space_refused++;
         last_outcome = OUTCOME_SPACE_REFUSED;

@@ -22,4 +22,97 @@ module fakeram_256x128 (
     end
   end
 
+  // March C- coverage, with +mbist_coverage
+  // A word counts once it has taken w0 r0 w1 r1 w0 r0 w1 r1 w0 r0 in a row,
+  // which is what one whole controller run gives it. Any other access to the
+  // word starts its count again, so an extra or missing access shows.
+  localparam int MARCH_STEPS = 10;
+
+  bit       march_check;
+  int       march_step [256];
+  bit       march_done [256];
+  bit [3:0] march_seen [256];
+
+  initial begin
+    march_check = $test$plusargs("mbist_coverage");
+    for (int word = 0; word < 256; word++) begin
+      march_step[word] = 0;
+      march_done[word] = 1'b0;
+      march_seen[word] = 4'b0000;
+    end
+  end
+
+  // all zeros 0, all ones 1, anything else 2
+  function automatic int background(logic [127:0] value);
+    if (value === '0) begin
+      return 0;
+    end
+    if (value === '1) begin
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  // step the word's March on, or start it again
+  function automatic void march_take(int word, bit write, int value);
+    if (value < 2) begin
+      march_seen[word][{write, value[0]}] = 1'b1;
+    end
+    if (write == (march_step[word] % 2 == 0) && value == (march_step[word] / 2) % 2) begin
+      march_step[word] = march_step[word] + 1;
+    end else if (write && value == 0) begin
+      march_step[word] = 1;
+    end else begin
+      march_step[word] = 0;
+    end
+    if (march_step[word] == MARCH_STEPS) begin
+      march_done[word] = 1'b1;
+      march_step[word] = 0;
+    end
+  endfunction
+
+  // The memory is sampled before this edge's write, so a read sees the word it returns.
+  always @(posedge clk) begin
+    if (march_check && ce_in === 1'b1) begin
+      if (we_in === 1'b1) begin
+        march_take(int'(addr_in), 1'b1, background(wd_in));
+      end else begin
+        march_take(int'(addr_in), 1'b0, background(memory[addr_in]));
+      end
+    end
+  end
+
+  // name the words that no whole March reached
+  int    march_missing;
+  int    march_first;
+  string march_lacks;
+
+  final begin
+    if (march_check) begin
+      march_missing = 0;
+      march_first = -1;
+      for (int word = 0; word < 256; word++) begin
+        if (!march_done[word]) begin
+          march_missing++;
+          if (march_first < 0) begin
+            march_first = word;
+          end
+        end
+      end
+      if (march_missing != 0) begin
+        march_lacks = "";
+        foreach (march_seen[march_first][access]) begin
+          if (!march_seen[march_first][access]) begin
+            march_lacks = {march_lacks, access[1] ? " w" : " r", access[0] ? "1" : "0"};
+          end
+        end
+        if (march_lacks == "") begin
+          march_lacks = " none, but never in March order";
+        end
+        $error("%m: %0d of 256 words had no whole March C- run, first at address %0d, accesses missing there:%s",
+               march_missing, march_first, march_lacks);
+      end
+    end
+  end
+
 endmodule

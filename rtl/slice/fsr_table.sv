@@ -216,8 +216,8 @@ module fsr_table
   assign hit = match0 || match1;
 
   // pick the hit word, or else the word that would take the signature
-  assign signature = {st1_tag[51:41], 1'b1};
-  assign select_way = hit ? !match0 : st1_tag[41];
+  assign signature = {st1_tag[19:9], 1'b1};
+  assign select_way = hit ? !match0 : st1_tag[9];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,7 +344,7 @@ module fsr_table
     end else if (admit_second) begin
       write_word = {12'd0, 24'd0, st2_second_bytes, 23'd0, 1'b1, st2_tag};
     end else if (signature_write) begin
-      write_word = {st2_tag[51:41], 1'b1, st2_base_word[115:0]};
+      write_word = {st2_tag[19:9], 1'b1, st2_base_word[115:0]};
     end else begin
       write_word = {st2_base_word[127:116], hit_bytes, hit_packets, st2_tag};
     end

@@ -30,7 +30,10 @@ module fsr_config #(
   output logic [7:0]  message_address,
   output logic [63:0] message_data,
   input  logic        trailer_done,
-  input  logic        reply_return
+  input  logic        reply_return,
+
+  // revision field of the ID register
+  input  logic [3:0]  revision
 );
 
   localparam logic [2:0] OP_SEED = 3'd1;
@@ -41,7 +44,8 @@ module fsr_config #(
   localparam logic [1:0] MESSAGE_REPLY = 2'd1;
   localparam logic [1:0] MESSAGE_STATUS = 2'd2;
   localparam logic [1:0] MESSAGE_DRAIN = 2'd3;
-  localparam logic [63:0] ID_VALUE = 64'h5446_5352_0001_0009;
+  // The revision field, bits 19 to 16, comes from the revision input
+  localparam logic [63:0] ID_VALUE = 64'h5446_5352_0000_0009;
   localparam logic [63:0] WEIGHTS_RESET = 64'h0101_0101_0101_0101;
 
   // Register the reset next to this unit's own flops. RESET_WAIT is one
@@ -99,7 +103,7 @@ module fsr_config #(
 
   always_comb begin
     case (request_address)
-      8'h00: read_data = ID_VALUE;
+      8'h00: read_data = {ID_VALUE[63:20], revision, ID_VALUE[15:0]};
       8'h01: read_data = seed;
       8'h02: read_data = weights;
       8'h03: read_data = {32'b0, interval};

@@ -11,7 +11,8 @@ module fsr_tap (
   output logic capturewr,
   output logic updatewr,
   output logic chain_in,
-  input  logic chain_out
+  input  logic chain_out,
+  input  logic [3:0] revision
 );
 
   typedef enum logic [3:0] {
@@ -37,7 +38,8 @@ module fsr_tap (
   localparam logic [3:0] IR_WIR_ACCESS = 4'b0010;
   localparam logic [3:0] IR_WDR_ACCESS = 4'b0011;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE = 32'h1F5A_0001;
+  // IDCODE below the version, which comes from the revision input
+  localparam logic [27:0] IDCODE_PART = 28'hF5A_0001;
 
   tap_state_t state;
   tap_state_t next_state;
@@ -116,7 +118,7 @@ module fsr_tap (
   // identification and bypass registers
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
-      idcode_shift <= IDCODE;
+      idcode_shift <= {revision, IDCODE_PART};
     end else if (state == SHIFT_DR) begin
       idcode_shift <= {tdi, idcode_shift[31:1]};
     end

@@ -313,6 +313,13 @@ module fsr_top (
   logic        trailer_done;
   logic        reply_return;
 
+  // revision of the ID register and IDCODE
+  logic [3:0] revision;
+
+  fsr_revision u_revision (
+    .revision (revision)
+  );
+
   // keep configuration and intervals
   fsr_config #(
     .REPLY_SLOTS (1 << REPLY_POINTER)
@@ -337,7 +344,8 @@ module fsr_top (
     .message_address (message_address),
     .message_data    (message_data),
     .trailer_done    (trailer_done),
-    .reply_return    (reply_return)
+    .reply_return    (reply_return),
+    .revision        (revision)
   );
 
   // return the hold to both ends
@@ -503,7 +511,8 @@ module fsr_top (
     .capturewr (capturewr),
     .updatewr  (updatewr),
     .chain_in  (wrapper_chain[8]),
-    .chain_out (wrapper_chain[0])
+    .chain_out (wrapper_chain[0]),
+    .revision  (revision)
   );
 
   // Top chain j enters slice j/4 at chain 4*(j%4), runs through four slice

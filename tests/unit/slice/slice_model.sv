@@ -172,10 +172,10 @@ package slice_model;
       end
 
       if (slot_valid[{1'b0, set}] && slot_valid[{1'b1, set}]) begin
-        signature = {fingerprint[60:50], 1'b1};
+        signature = {fingerprint[28:18], 1'b1};
         if (words[{1'b0, set}][127:116] != signature && words[{1'b1, set}][127:116] != signature) begin
           space_flows = count_up(space_flows, 1);
-          words[{fingerprint[50], set}][127:116] = signature;
+          words[{fingerprint[18], set}][127:116] = signature;
         end
         space_packets = count_up(space_packets, 1);
         space_bytes = add_bytes(space_bytes, 40'(bytes));

@@ -7,7 +7,7 @@ module test_logic_tb;
   localparam logic [3:0] IR_WIR_ACCESS = 4'b0010;
   localparam logic [3:0] IR_WDR_ACCESS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h1F5A_0001;
+  localparam logic [31:0] IDCODE = 32'h2F5A_0001;
   localparam logic [2:0] WS_BYPASS = 3'b000;
   localparam logic [2:0] WS_SAMPLE = 3'b001;
   localparam logic [2:0] WS_MBIST = 3'b010;
@@ -66,6 +66,13 @@ module test_logic_tb;
     forever #20 tck = !tck;
   end
 
+  // revision tie cells
+  logic [3:0] revision;
+
+  fsr_revision u_revision (
+    .revision (revision)
+  );
+
   // TAP and two wrappers, slice 1 first in the chain
   fsr_tap u_tap (
     .tck       (tck),
@@ -79,7 +86,8 @@ module test_logic_tb;
     .capturewr (capturewr),
     .updatewr  (updatewr),
     .chain_in  (chain_in),
-    .chain_out (chain_out)
+    .chain_out (chain_out),
+    .revision  (revision)
   );
 
   test_logic_slice u_slice1 (
