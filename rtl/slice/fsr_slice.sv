@@ -352,4 +352,10 @@ module fsr_slice
     .l8_bist_rdata    (l8_bist_rdata)
   );
 
+  // check that the macros are never handed over during a drain or clear
+  bist_outside_drain: assert property (
+    @(posedge clk) disable iff (reset_n !== 1'b1 || rst_n !== 1'b1)
+    !(bist_mode && drain_busy)
+  );
+
 endmodule

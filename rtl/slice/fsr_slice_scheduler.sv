@@ -157,12 +157,15 @@ module fsr_slice_scheduler
 
   assign status_request = status_pending && pipelines_idle && !drain_busy;
 
-  // report idle to the test block
+  // Report idle to the test block only when no drain starts in the same
+  // cycle. Under the hold, drain_request is the one request that can still
+  // be granted, and the drain's busy flag rises a cycle after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_idle <= 1'b0;
     end else begin
-      core_idle <= mbist_hold && pipelines_idle && !drain_busy && !status_pending;
+      core_idle <= mbist_hold && pipelines_idle && !drain_busy && !drain_request
+                   && !status_pending;
     end
   end
 
