@@ -16,7 +16,8 @@ module fsr_config #(
   input  logic        status_fire,
   input  logic [2:0]  status_slice,
   input  logic        marker_fire,
-  input  logic        head_partial,
+  input  logic [5:0]  waiting,
+  input  logic        entry_done,
 
   // issue control
   output logic        run,
@@ -82,15 +83,40 @@ module fsr_config #(
   logic       register_read;
   logic       ends_interval;
   logic       timer_running;
+  logic       end_waiting;
+  logic [5:0] end_ahead;
   logic       timer_expired;
   logic       restart;
 
   assign read_address = config_payload[7:0];
   assign register_read = config_fire & (config_op == OP_READ) & (read_address[7:4] != 4'h1);
   assign ends_interval = config_fire & ((config_op == OP_SEED) | (config_op == OP_END));
-  assign timer_running = (state == STATE_RUN) & (wait_count == 9'd0) & (interval != 32'd0);
+  assign timer_running = (state == STATE_RUN) & (wait_count == 9'd0) & (interval != 32'd0)
+                         & !end_waiting;
   assign timer_expired = timer_running & (timer_left <= 32'd1);
   assign restart = config_fire & (config_op == OP_INTERVAL);
+
+  // The timer's end falls behind every pair that is in the pair buffer when
+  // it expires, the head among them, so pairs keep their place however long
+  // they wait to issue. An end or a restart issued first takes its place.
+  logic [5:0] ahead_left;
+  logic       timer_end;
+
+  assign ahead_left = (end_waiting ? end_ahead : waiting) - 6'(entry_done);
+  assign timer_end = (timer_expired | end_waiting) & (ahead_left == 6'd0)
+                     & !restart & !ends_interval;
+
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      end_waiting <= 1'b0;
+      end_ahead <= 6'd0;
+    end else if (restart || ends_interval || timer_end) begin
+      end_waiting <= 1'b0;
+    end else if (timer_expired || end_waiting) begin
+      end_waiting <= 1'b1;
+      end_ahead <= ahead_left;
+    end
+  end
 
   // select the reply data
   // The address waits one cycle in a register before the select. Nothing
@@ -206,14 +232,14 @@ module fsr_config #(
         timer_left <= config_payload[31:0];
       end else if (trailer_done) begin
         timer_left <= interval;
-      end else if (timer_expired && !head_partial) begin
+      end else if (timer_expired) begin
         timer_left <= interval;
       end else if (timer_running && !timer_expired) begin
         timer_left <= timer_left - 32'd1;
       end
       case (state)
         STATE_RUN: begin
-          if (ends_interval || (timer_expired && !head_partial && !restart)) begin
+          if (ends_interval || timer_end) begin
             state <= STATE_ENDING;
           end
         end

@@ -27,7 +27,8 @@ module fsr_steer #(
   input  logic        end_pending,
   input  logic        reply_ready,
   input  logic        hold_request,
-  output logic        head_partial,
+  output logic [POINTER_WIDTH+1:0] waiting,
+  output logic        entry_done,
   output logic [1:0]  packets_issued,
   output logic        config_fire,
   output logic [2:0]  config_op,
@@ -72,7 +73,6 @@ module fsr_steer #(
   logic [1:0]            buffered;
 
   logic        head_valid;
-  logic        head_first;
   logic        pending0;
   logic        pending1;
   logic [90:0] head0;
@@ -135,7 +135,6 @@ module fsr_steer #(
   assign config_payload = pending0 ? head0[87:24] : head1[87:24];
   assign status_fire = (fire0 & status0) | (fire1 & status1);
   assign status_slice = pending0 ? target0 : target1;
-  assign head_partial = head_valid & head_first & !pending0;
 
   // advance the buffer
   // Every arrival is written at the write pointer, and a pair that goes
@@ -164,6 +163,11 @@ module fsr_steer #(
   assign bypass = head_free & !buffered[0] & arrival;
   assign to_array = arrival & !bypass;
   assign head_load = from_array | bypass;
+
+  // count the pairs in the buffer, the head among them, and tell when the
+  // head's last half issues
+  assign waiting = (POINTER_WIDTH+2)'(count) + (POINTER_WIDTH+2)'(head_valid);
+  assign entry_done = head_valid & head_free;
 
   // Classify each arrival once, as it is written, so that the class bits
   // of the head do not wait for the read mux.
@@ -258,7 +262,6 @@ module fsr_steer #(
       count <= '0;
       buffered <= 2'b00;
       head_valid <= 1'b0;
-      head_first <= 1'b0;
       pending0 <= 1'b0;
       pending1 <= 1'b0;
     end else begin
@@ -277,7 +280,6 @@ module fsr_steer #(
       buffered <= {2{buffered_next}};
       if (head_load) begin
         head_valid <= 1'b1;
-        head_first <= next_valid[0];
         {pending1, pending0} <= next_valid;
       end else if (head_free) begin
         head_valid <= 1'b0;

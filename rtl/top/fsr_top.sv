@@ -266,7 +266,8 @@ module fsr_top (
   logic        end_pending;
   logic        reply_ready;
   logic        hold_request;
-  logic        head_partial;
+  logic [5:0]  waiting;
+  logic        entry_done;
   logic [1:0]  packets_issued;
   logic        config_fire;
   logic [2:0]  config_op;
@@ -295,7 +296,8 @@ module fsr_top (
     .end_pending    (end_pending),
     .reply_ready    (reply_ready),
     .hold_request   (hold_request),
-    .head_partial   (head_partial),
+    .waiting        (waiting),
+    .entry_done     (entry_done),
     .packets_issued (packets_issued),
     .config_fire    (config_fire),
     .config_op      (config_op),
@@ -334,7 +336,8 @@ module fsr_top (
     .status_fire     (status_fire),
     .status_slice    (status_slice),
     .marker_fire     (marker_fire),
-    .head_partial    (head_partial),
+    .waiting         (waiting),
+    .entry_done      (entry_done),
     .run             (run),
     .end_pending     (end_pending),
     .reply_ready     (reply_ready),
