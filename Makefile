@@ -57,12 +57,8 @@ help:
 	@echo "make image-slice            picture of the placed slice"
 	@echo "make image-slice-routed     picture of the routed slice for the documents"
 	@echo "make image-top-routed       picture of the routed top for the documents"
-	@echo "make eco-top                functional ECO of the routed top, 7_final views"
-	@echo "make signoff-top-eco        top whole sign-off run of release 1.2, with the slice's ECO views"
-	@echo "make ECO=1 CHECK            a check of the routed levels (check-ir, flat-timing, views, ...) on release 1.2"
 	@echo "make ir-maps                IR drop maps of both levels for the documents"
 
-# Stage fragments first, then the top's ECO and the CI targets that use their variables
-include $(sort $(filter-out mk/ci.mk mk/top_eco.mk,$(wildcard mk/*.mk)))
-include mk/top_eco.mk
+# Stage fragments first, then the CI targets that use their variables
+include $(sort $(filter-out mk/ci.mk,$(wildcard mk/*.mk)))
 include mk/ci.mk

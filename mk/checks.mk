@@ -1,11 +1,11 @@
 # Project checks of targets that sign-off does not measure
 
-CHECKS_DIR := $(BUILD)/checks$(ROUTED_TAG)
+CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_KIT_LIBS := $(CHECK_KIT)/lib/NLDM
 
-# Inputs, read as they stand: run the flow stages and sign-off first (ECO=1 for release 1.2, mk/00_routed.mk)
+# Inputs, read as they stand: run the flow stages and sign-off first (mk/00_routed.mk)
 CHECK_SLICE_ROUTED ?= $(ROUTED_SLICE).odb
 CHECK_SLICE_CTS ?= $(BUILD)/slice_flow/3_cts.odb
 CHECK_SLICE_SIGNOFF ?= $(ROUTED_SLICE_SIGNOFF)

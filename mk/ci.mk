@@ -28,16 +28,16 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Unit benches in the four-state simulator, of the tree and of the patched copy
-ci-units: test-heap-unit test-rank-unit test-slice-unit test-top-unit test-testlogic-unit eco-units
+# Unit benches in the four-state simulator
+ci-units: test-heap-unit test-rank-unit test-slice-unit test-top-unit test-testlogic-unit
 
-# Function checks of both levels of release 1.2, the patched copy
+# Function checks of both levels
 # The two levels run side by side, since their mutants take most of the time.
-ci-function: eco-tree
+ci-function:
 	@mkdir -p $(CI_DIR)
-	@$(SIGNOFF) run signoff/fsr_slice_eco.toml --only $(SIGNOFF_FUNCTION) -j $(CI_FUNCTION_THREADS) \
+	@$(SIGNOFF) run signoff/fsr_slice.toml --only $(SIGNOFF_FUNCTION) -j $(CI_FUNCTION_THREADS) \
 	  --out $(CI_DIR)/function_slice > $(CI_DIR)/function_slice.log 2>&1 & slice=$$!; \
-	$(SIGNOFF) run signoff/fsr_top_eco.toml --only $(SIGNOFF_FUNCTION) -j $(CI_FUNCTION_THREADS) \
+	$(SIGNOFF) run signoff/fsr_top.toml --only $(SIGNOFF_FUNCTION) -j $(CI_FUNCTION_THREADS) \
 	  --out $(CI_DIR)/function_top > $(CI_DIR)/function_top.log 2>&1 & top=$$!; \
 	wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
 	cat $(CI_DIR)/function_slice.log $(CI_DIR)/function_top.log; \
@@ -59,7 +59,7 @@ ci-early: $(SLICE_FLOW_DIR)/2_place.def synth-top
 	$(SIGNOFF) run signoff/fsr_top.toml --early $(SYNTH_DIR)/fsr_top/fsr_top.v -j $(THREADS) --out $(CI_DIR)/early_top
 
 # The project's own checks must fail on their bad inputs
-ci-negative: flow-check-negative floorplan-check-negative check-base-negative scan-shift-slice-broken xcheck-slice-broken power-classes-negative clock-gating-share-negative
+ci-negative: flow-check-negative floorplan-check-negative scan-shift-slice-broken xcheck-slice-broken power-classes-negative clock-gating-share-negative
 
 # Placed netlist of the slice, written from the database
 SLICE_PLACED_NETLIST_DIR := $(SLICE_FLOW_DIR)/netlist
@@ -100,13 +100,4 @@ floorplan-check-negative: $(SLICE_FLOW_DIR)/2_place.def
 	else \
 	  tail -3 $(CI_DIR)/floorplan_negative.log; \
 	  echo "floorplan-check-negative: the floorplan check caught the moved pin"; \
-	fi
-
-# Compare a report whose setup slack is 1 ps below release 1.1's with the record; it must fail
-.PHONY: check-base-negative
-check-base-negative:
-	@if python3 scripts/check_base.py runs/release_1_1_figures.csv fsr_slice=tests/cases/base_report_changed.json; then \
-	  echo "check-base-negative: the base check passed a changed slack"; exit 1; \
-	else \
-	  echo "check-base-negative: the base check caught the changed slack"; \
 	fi

@@ -1,6 +1,6 @@
 # Hold cells and repair buffers by class on the routed layouts
 
-CLASSIFY_DIR := $(BUILD)/classify$(ROUTED_TAG)
+CLASSIFY_DIR := $(BUILD)/classify
 CLASSIFY_SLICE_DEF ?= $(ROUTED_SLICE).def
 CLASSIFY_SLICE_SPEF ?= $(ROUTED_SLICE).spef
 CLASSIFY_TOP_DEF ?= $(ROUTED_TOP).def

@@ -1,6 +1,6 @@
 # Flat timing of the top with the slices' final netlists and parasitics
 
-FLAT_DIR := $(BUILD)/flat_timing$(ROUTED_TAG)
+FLAT_DIR := $(BUILD)/flat_timing
 FLAT_MODES := func shift mbist
 FLAT_CORNERS := ss ff
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -9,13 +9,12 @@ FLAT_JOBS ?= 2
 
 # Final netlists and parasitics of each level's whole sign-off run
 # In a SPEF name, {CORNER} stands for the corner's tag (SS, FF) and {corner} for its name (ss, ff).
-# The slice of release 1.2 (ECO=1) is read from its ECO's final layout and extraction.
 FLAT_TOP_RUN ?= $(ROUTED_TOP_SIGNOFF)
 FLAT_SLICE_RUN ?= $(ROUTED_SLICE_SIGNOFF)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/{CORNER}.spef
-FLAT_SLICE_NETLIST ?= $(if $(filter 1,$(ECO)),$(ROUTED_SLICE).v,$(FLAT_SLICE_RUN)/layout/final.v)
-FLAT_SLICE_SPEF ?= $(if $(filter 1,$(ECO)),$(ROUTED_SLICE).spef,$(FLAT_SLICE_RUN)/parasitics/{CORNER}.spef)
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RUN)/layout/final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RUN)/parasitics/{CORNER}.spef
 # Port delays of the top's own run, with the clock pins that it counted them from ({mode} too)
 FLAT_PORT_SDC ?= $(FLAT_TOP_RUN)/timing/{mode}/{CORNER}/effective.sdc
 

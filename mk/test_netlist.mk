@@ -87,7 +87,7 @@ xcheck-slice-broken: $(XCHECK_DIR)/slice_broken/fsr_slice.v
 	@echo "xcheck-slice-broken: the check caught the tied reset, as expected"
 
 # Scan shift and reset X check of the routed netlists
-FINAL_DIR := $(TEST_NETLIST_DIR)/final$(ROUTED_TAG)
+FINAL_DIR := $(TEST_NETLIST_DIR)/final
 FINAL_TOP_RESULTS := $(BUILD)/top_flow/results
 SCAN_TOP_CHAINS := 32
 
@@ -95,11 +95,10 @@ SCAN_TOP_CHAINS := 32
 # This default repeats the top flow's, which make reads after this file.
 TOP_SLICE_VIEWS ?= $(SLICE_VIEWS_DIR)
 
-# Release 1.2 also runs the case of a spare scan flop put to use, since its top has spares
-.PHONY: test-netlist-final scan-shift-slice-final scan-shift-top scan-shift-top-broken scan-shift-top-spare \
+# Scan shift and reset X check of the routed netlists
+.PHONY: test-netlist-final scan-shift-slice-final scan-shift-top scan-shift-top-broken \
   xcheck-slice-final xcheck-top-final
-test-netlist-final: scan-shift-slice-final scan-shift-top scan-shift-top-broken $(if $(filter 1,$(ECO)),scan-shift-top-spare) \
-  xcheck-slice-final xcheck-top-final
+test-netlist-final: scan-shift-slice-final scan-shift-top scan-shift-top-broken xcheck-slice-final xcheck-top-final
 
 # Copy the routed netlists and the top's stitch record, since the flows may rewrite them
 $(FINAL_DIR)/slice/fsr_slice.v: $(ROUTED_SLICE).v
@@ -154,23 +153,6 @@ scan-shift-top-broken: $(FINAL_DIR)/top_broken/fsr_top.v
 	else \
 	  echo "scan-shift-top-broken: FAIL, the simulation did not fail on exactly chains $$broken"; exit 1; \
 	fi
-
-# Clock a spare scan flop of the routed top and leave it off the chains, which the trace must fail
-$(FINAL_DIR)/top_spare/fsr_top.v: $(FINAL_DIR)/top/fsr_top.v tests/cases/scan_spare_clocked.tcl
-	@mkdir -p $(@D)
-	tclsh tests/cases/scan_spare_clocked.tcl $< $@
-
-scan-shift-top-spare: $(FINAL_DIR)/top_spare/fsr_top.v $(FINAL_DIR)/top_broken/fsr_top.v
-	@echo "scan-shift-top-spare: tracing $<, which must fail on the clocked spare"
-	@if tclsh tests/scan/trace_chains_top.tcl $< $(FINAL_DIR)/top_broken/reference/slice/chains.txt \
-	    $(FINAL_DIR)/top/flow_chains.txt $(SCAN_TOP_CHAINS) $(<D) $(NETLIST_MODELS) $(FINAL_DIR)/top/fsr_slice.v \
-	    > $(<D)/trace.log 2>&1; then \
-	  echo "scan-shift-top-spare: FAIL, the trace passed a clocked spare off the chains (log $(<D)/trace.log)"; exit 1; \
-	fi
-	@grep -E '^trace: (FAIL|[0-9]+ (top scan|unused))' $(<D)/trace.log
-	@grep -q '^trace: FAIL 1 top scan flops on no chain' $(<D)/trace.log \
-	  || { echo "scan-shift-top-spare: FAIL, the trace failed for another reason"; exit 1; }
-	@echo "scan-shift-top-spare: the trace caught the clocked spare, as expected"
 
 # Reset X check of the routed slice, and of the routed top with the routed slice in its eight places
 xcheck-slice-final: $(FINAL_DIR)/slice/fsr_slice.v

@@ -1,9 +1,9 @@
 # Hand-off views of both levels
 
-HANDOFF_DIR := $(BUILD)/views$(ROUTED_TAG)
+HANDOFF_DIR := $(BUILD)/views
 HANDOFF_SLICE := $(HANDOFF_DIR)/fsr_slice
 HANDOFF_TOP := $(HANDOFF_DIR)/fsr_top
-HANDOFF_WORK := $(BUILD)/views_work$(ROUTED_TAG)
+HANDOFF_WORK := $(BUILD)/views_work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift mbist
 HANDOFF_THREADS ?= 3

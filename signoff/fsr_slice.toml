@@ -1,7 +1,7 @@
 include = ["signoff/fsr_slice.limits.toml", "signoff/fsr_slice_layout.toml"]
 design = "designs/fsr_slice.json"
 
-# Release 1.1 layout, which make rebuilds from the tree
+# Layout that make builds from the tree
 [files]
 synth = "build/synth/fsr_slice/fsr_slice.v"
 def = "build/slice_flow/5_final.def"

@@ -3,7 +3,7 @@
 include = ["signoff/fsr_top_layout.toml", "flow/top/bumps.toml"]
 design = "designs/fsr_top.json"
 
-# Release 1.1 layout, which make rebuilds from the tree
+# Layout that make builds from the tree
 [files]
 synth = "build/synth/fsr_top/fsr_top.v"
 def = "build/top_flow/results/6_final.def"
