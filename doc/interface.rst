@@ -221,10 +221,10 @@ Register map
      - Contents (reply data [63:0])
    * - 8'h00
      - ID
-     - 64'h5446_5352_0002_0009
+     - 64'h5446_5352_0003_0009
      - Constant: design code [63:32], revision [19:16] and ``HEAP_LEVELS``
-       [15:0]. The revision is 4'h1 in releases 1.0 and 1.1 and 4'h2 in
-       release 1.2.
+       [15:0]. The revision is 4'h1 in releases 1.0 and 1.1, 4'h2 in
+       release 1.2 and 4'h3 in release 1.3.
    * - 8'h01
      - SEED
      - 0
@@ -453,8 +453,9 @@ Test-Logic-Reset selects IDCODE.
      - Length
    * - 4'b0001
      - IDCODE
-     - Identification, captures 32'h2F5A_0001. The version [31:28] is the
-       revision, 4'h1 in releases 1.0 and 1.1 and 4'h2 in release 1.2.
+     - Identification, captures 32'h3F5A_0001. The version [31:28] is the
+       revision, 4'h1 in releases 1.0 and 1.1, 4'h2 in release 1.2 and 4'h3
+       in release 1.3.
      - 32
    * - 4'b0010
      - WIR_ACCESS

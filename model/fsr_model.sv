@@ -6,7 +6,7 @@ package fsr_model_pkg;
   localparam int MOST_NODES = 511;
 
   localparam logic [35:0] RANK_EMPTY = '1;
-  localparam logic [63:0] ID_VALUE = 64'h5446_5352_0002_0009;
+  localparam logic [63:0] ID_VALUE = 64'h5446_5352_0003_0009;
   localparam logic [63:0] WEIGHTS_RESET = 64'h0101_0101_0101_0101;
 
   localparam logic [3:0] BEAT_FLOW = 4'h1;

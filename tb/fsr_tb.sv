@@ -6,7 +6,7 @@ module fsr_tb;
   localparam int TCK_HALF_NS = 20;
   localparam int DR_BITS = 4096;
   localparam int WBR_BITS = 347;
-  localparam logic [31:0] IDCODE_VALUE = 32'h2F5A_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3F5A_0001;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_WIR = 4'b0010;

@@ -7,7 +7,7 @@ module test_logic_tb;
   localparam logic [3:0] IR_WIR_ACCESS = 4'b0010;
   localparam logic [3:0] IR_WDR_ACCESS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h2F5A_0001;
+  localparam logic [31:0] IDCODE = 32'h3F5A_0001;
   localparam logic [2:0] WS_BYPASS = 3'b000;
   localparam logic [2:0] WS_SAMPLE = 3'b001;
   localparam logic [2:0] WS_MBIST = 3'b010;

@@ -132,7 +132,7 @@ module fsr_top_unit_tb;
             expected_status.push_back(16 * explicit_ends.size() + int'(d[3:0]));
           end else begin
             case (d[7:0])
-              8'h00: expected_replies.push_back({8'h00, 64'h5446_5352_0002_0009});
+              8'h00: expected_replies.push_back({8'h00, 64'h5446_5352_0003_0009});
               8'h01: expected_replies.push_back({8'h01, model_seed});
               8'h02: expected_replies.push_back({8'h02, model_weights});
               8'h03: expected_replies.push_back({8'h03, 32'b0, model_interval});
