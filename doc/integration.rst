@@ -251,7 +251,7 @@ section.
      - Length
    * - 4'b0001
      - IDCODE
-     - Identification, 32'h2F5A_0001 (version 4'h2, release 1.2)
+     - Identification, 32'h3F5A_0001 (version 4'h3, release 1.3)
      - 32
    * - 4'b0010
      - WIR_ACCESS
