@@ -131,6 +131,7 @@ module fsr_slice
     .status_select     (status_select),
     .status_done       (status_done),
     .mbist_hold        (mbist_hold),
+    .clear_request     (clear_request),
     .core_idle         (core_idle)
   );
 

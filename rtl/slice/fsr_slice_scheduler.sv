@@ -25,6 +25,7 @@ module fsr_slice_scheduler
   output logic                  status_select,
   input  logic                  status_done,
   input  logic                  mbist_hold,
+  input  logic                  clear_request,
   output logic                  core_idle
 );
 
@@ -157,15 +158,16 @@ module fsr_slice_scheduler
 
   assign status_request = status_pending && pipelines_idle && !drain_busy;
 
-  // Report idle to the test block only when no drain starts in the same
-  // cycle. Under the hold, drain_request is the one request that can still
-  // be granted, and the drain's busy flag rises a cycle after it.
+  // Report idle to the test block only when no drain or clear starts in
+  // the same cycle. Under the hold, drain_request and the test block's
+  // clear_request are the requests that can still be granted, and the
+  // drain's busy flag rises a cycle after either.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_idle <= 1'b0;
     end else begin
       core_idle <= mbist_hold && pipelines_idle && !drain_busy && !drain_request
-                   && !status_pending;
+                   && !clear_request && !status_pending;
     end
   end
 
