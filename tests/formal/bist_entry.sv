@@ -71,6 +71,7 @@ module bist_entry_harness (
     .status_select     (status_select),
     .status_done       (status_done),
     .mbist_hold        (mbist_hold),
+    .clear_request     (clear_request),
     .core_idle         (core_idle)
   );
 
@@ -130,10 +131,36 @@ module bist_entry_harness (
     assume (!test_mode);
   end
 
-  // the drain walks the heap while the macros are in mbist mode
+  // Hold each level of mbist_select for two cycles or more. A wrapper
+  // instruction changes it only at an update, and two updates are a whole
+  // scan apart on wrck.
+  logic       select_last = 1'b0;
+  logic [7:0] select_age = 8'd0;
+
+  always_ff @(posedge clk) begin
+    select_last <= mbist_select;
+    if (mbist_select != select_last) begin
+      select_age <= 8'd0;
+    end else if (select_age != 8'hFF) begin
+      select_age <= select_age + 8'd1;
+    end
+  end
+
+  always_comb begin
+    if (started && select_age == 8'd0) begin
+      assume (mbist_select == select_last);
+    end
+  end
+
+  // The copy without the drain term in core_idle must reach a heap walk in
+  // mbist mode. The RTL must never hand the macros over during a drain.
   always_comb begin
     if (started) begin
+`ifdef WITHOUT_DRAIN_TERM
       cover (bist_mode && heap_read_valid);
+`else
+      assert (!(bist_mode && drain_busy));
+`endif
     end
   end
 

@@ -32,12 +32,23 @@ sby -f -d "$out/mbist_reset_held" "$out/mbist_reset.sby" held > "$out/mbist_rese
 grep -q "DONE (PASS" "$out/mbist_reset_held/logfile.txt"
 echo "formal: no difference, proved"
 
-# the drain can still be walking the heap when the macros go to the BIST controller
-echo "formal: drain walk while in mbist mode, a cover trace is expected"
-sed -e "s|@ROOT@|$root|g" tests/formal/bist_entry.sby > "$out/bist_entry.sby"
-sby -f -d "$out/bist_entry" "$out/bist_entry.sby" > "$out/bist_entry.log" 2>&1
-grep -q "DONE (PASS" "$out/bist_entry/logfile.txt"
-echo "formal: reached, trace in $out/bist_entry/engine_0/trace0.vcd"
+# the copy of the scheduler without the drain term in core_idle hands the macros over during a drain
+echo "formal: scheduler copy without the drain term, a heap walk in mbist mode is expected"
+sed -e 's/ \&\& !drain_request$//' rtl/slice/fsr_slice_scheduler.sv > "$out/fsr_slice_scheduler_without_drain_term.sv"
+if cmp -s rtl/slice/fsr_slice_scheduler.sv "$out/fsr_slice_scheduler_without_drain_term.sv"; then
+  echo "formal: the scheduler copy equals the RTL" >&2
+  exit 1
+fi
+sed -e "s|@ROOT@|$root|g" -e "s|@OUT@|$out|g" tests/formal/bist_entry.sby > "$out/bist_entry.sby"
+sby -f -d "$out/bist_entry_without_drain_term" "$out/bist_entry.sby" without_drain_term > "$out/bist_entry_without_drain_term.log" 2>&1
+grep -q "DONE (PASS" "$out/bist_entry_without_drain_term/logfile.txt"
+echo "formal: reached, trace in $out/bist_entry_without_drain_term/engine_0/trace0.vcd"
+
+# the RTL never has the macros in mbist mode while the drain is busy
+echo "formal: RTL, no drain in mbist mode, a proof is expected"
+sby -f -d "$out/bist_entry_mended" "$out/bist_entry.sby" mended > "$out/bist_entry_mended.log" 2>&1
+grep -q "DONE (PASS" "$out/bist_entry_mended/logfile.txt"
+echo "formal: proved"
 
 # copy of the level-7 holding register whose position bit 0 is set in every cycle without a write
 echo "formal: mutant copy of fsr_heap_hold, hold_position[0] set without a write"
