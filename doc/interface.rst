@@ -2,10 +2,10 @@ Tomtit-FSR interface
 ====================
 
 Tomtit-FSR takes one packet descriptor per cycle from each of two MACs,
-fingerprints the flow, steers it to one of eight slices and keeps, in each
-slice, the 511 flows of lowest rank with their packet and byte counts. At the
-end of an interval every slice is drained to the host over a 256-bit
-AXI4-Stream. This document gives what you see at the ports of ``fsr_top`` and
+fingerprints the flow and steers it to one of eight slices. Each slice keeps
+up to 511 flows of lowest rank among those that its table has room for, with
+their packet and byte counts. At the end of an interval every slice is
+drained to the host over a 256-bit AXI4-Stream. This document gives what you see at the ports of ``fsr_top`` and
 ``fsr_slice``, the register map, the record formats and the outcome wherever
 two requests meet on one resource. Everything here is checked by the testbench
 against the reference model.

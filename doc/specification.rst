@@ -3,15 +3,15 @@ Tomtit-FSR specification
 
 Tomtit-FSR is the priority-sampling flow reporter of a SmartNIC with two
 400 Gb/s MACs. Each MAC hands it one packet descriptor per cycle at 1.0 GHz.
-The block computes a seeded 64-bit fingerprint of each flow key, steers the
-descriptor to one of eight slices by fingerprint, and each slice keeps the
-511 flows of lowest rank seen in the interval with their packet and byte
-counts. The rank of a flow is a hash of its fingerprint divided by its first
-packet's bytes times its class weight, so the sample favours heavy flows and
-heavy classes while every flow has a chance proportional to its weight. At the
-end of an interval the slices are drained to host memory over a 256-bit
-AXI4-Stream, together with the highest evicted rank that software needs to
-scale the counts.
+The block computes a seeded 64-bit fingerprint of each flow key and steers
+the descriptor to one of eight slices by fingerprint. Each slice keeps up to
+511 flows of lowest rank among those that its table has room for, with their
+packet and byte counts over the interval. The rank of a flow is a hash of its
+fingerprint divided by its first packet's bytes times its class weight, so
+the sample favours heavy flows and heavy classes while every flow has a
+chance proportional to its weight. At the end of an interval the slices are
+drained to host memory over a 256-bit AXI4-Stream, together with the highest
+evicted rank that software needs to scale the counts.
 
 The ports, registers and record formats are given in ``interface.rst``, the
 units and their cycle contract in ``microarchitecture.rst``, the floorplans in

@@ -2,11 +2,11 @@
 
 Tomtit-FSR is the priority-sampling flow reporter of a SmartNIC with two
 400 Gb/s MACs, in ASAP7 at 1.0 GHz. It takes one packet descriptor per cycle
-from each MAC, computes a seeded 64-bit fingerprint of the flow, steers it to
-one of eight hardened slices, and each slice keeps the 511 lowest-ranked
-flows with their packet and byte counts in a two-way flow table and a
-nine-level max-heap. At the end of an interval the slices are drained to host
-memory over a 256-bit AXI4-Stream.
+from each MAC, computes a seeded 64-bit fingerprint of the flow and steers it
+to one of eight hardened slices. Each slice keeps up to 511 flows of lowest
+rank among those that its table has room for, with their packet and byte
+counts, in a two-way flow table and a nine-level max-heap. At the end of an
+interval the slices are drained to host memory over a 256-bit AXI4-Stream.
 
 Release 1.2 is signed off: one `make signoff RELEASE=1 THREADS=8
 TOP_FLOW_THREADS=8 SIGNOFF_THREADS=8` from a fresh clone with an empty build
