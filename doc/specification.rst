@@ -10,8 +10,9 @@ packet and byte counts over the interval. The rank of a flow is a hash of its
 fingerprint divided by its first packet's bytes times its class weight, so
 the sample favours heavy flows and heavy classes while every flow has a
 chance proportional to its weight. At the end of an interval the slices are
-drained to host memory over a 256-bit AXI4-Stream, together with the highest
-evicted rank that software needs to scale the counts.
+drained to host memory over a 256-bit AXI4-Stream, together with each
+slice's threshold, the lowest rank that left the sample, which software needs
+to scale the counts.
 
 The ports, registers and record formats are given in ``interface.rst``, the
 units and their cycle contract in ``microarchitecture.rst``, the floorplans in
