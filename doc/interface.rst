@@ -173,6 +173,7 @@ Configuration descriptors
 -------------------------
 
 The opcode is the traffic class field. The payload is descriptor bits [63:0].
+All other bits, and the payload bits that an opcode does not use, are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +191,8 @@ The opcode is the traffic class field. The payload is descriptor bits [63:0].
    * - 8'h03
      - Write interval control
      - Interval length = payload [31:0] cycles, 0 for manual. Restarts the
-       interval timer.
+       interval timer. A write taken before an interval starts makes the
+       timer count from that start.
    * - 8'h04
      - End interval
      - Ends the interval now.
