@@ -387,8 +387,8 @@ i and v continues at the child's place; otherwise v stays at node i. Nodes of
 the last level have no children.
 
 A table word is {signature [127:116], bytes [115:76], packets [75:52], tag
-[51:0]}. An admission writes signature 0. Signature fields are read only when
-both ways of the set are valid.
+[51:0]}. An admission writes signature 0. A hit keeps the signature.
+Signature fields are read only when both ways of the set are valid.
 
 End of interval
 ---------------
