@@ -223,7 +223,9 @@ Each reset acts on its own clock domain alone:
        and every wrapper returns to WS_BYPASS. Descriptors and reports go
        on. A slice that was in ``mbist`` stops its run, clears and takes
        descriptors again, so the inputs can stall for its clear. Its result
-       is lost.
+       is lost. The TAP and the wrappers have no power-up reset of their
+       own, so you must apply this reset at power-up, before the first
+       descriptor (see the interface's Reset section).
      - Nothing more happens.
 
 The bench's reset run covers these cases (``+test=reset``: a core reset with

@@ -77,7 +77,8 @@ Top ports (``fsr_top``)
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``
      - in
      - 1
-     - IEEE 1149.1 test access port.
+     - IEEE 1149.1 test access port. The TAP must be reset at power-up (see
+       Reset).
    * - ``tdo``
      - out
      - 1
@@ -431,6 +432,11 @@ Test-Logic-Reset with IDCODE selected, and every wrapper to bypass in
 functional mode. Traffic continues. A slice that was in ``mbist`` stops its
 BIST controller, clears, and resumes taking descriptors from its queue; its
 BIST result is lost.
+
+Hold ``trst_n`` low at power-up (from the board's power-on reset, for
+example), or give ``tck`` five cycles with ``tms`` high, before the first
+descriptor. The TAP and the wrappers have no other reset, and a wrapper that
+powers up holding WS_MBIST keeps its slice from taking descriptors.
 
 Test access
 -----------
