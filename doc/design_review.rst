@@ -73,7 +73,7 @@ First review
        heap nodes in SRAM, which then hold stale or unknown nodes.
      - high
      - The end of ``rst_n`` starts every slice's clear, and ``desc*_ready``
-       rises 256 cycles after reset.
+       stays low for the first 255 cycles after reset.
      - ``+test=reset`` (core reset mid-traffic with a full heap, access in
        the first ready cycle); the four-state run after reset.
    * - R7

@@ -213,11 +213,12 @@ Each reset acts on its own clock domain alone:
        port accepts or offers a transfer. The TAP, the wrappers and ``tdo``
        go on.
      - Every slice clears its SRAM levels. ``desc0_ready`` and
-       ``desc1_ready`` rise 256 cycles after ``rst_n`` (255 in the bench's
-       reset run, ``reset_to_ready_cycles`` of the top's sign-off), and a
-       descriptor offered in that cycle is accepted. A slice whose wrapper
-       still holds WS_MBIST goes back to ``mbist`` after its clear, with no
-       result.
+       ``desc1_ready`` rise after the 255th rising edge of ``clk``, so a
+       descriptor offered then is accepted on the 256th edge (the rule is
+       in the interface's Reset section, and the bench's reset run reads
+       255 as ``reset_to_ready_cycles`` of the top's sign-off). A slice
+       whose wrapper still holds WS_MBIST goes back to ``mbist`` after its
+       clear, with no result.
    * - ``trst_n``, or five ``tck`` cycles with ``tms`` high
      - The TAP is in Test-Logic-Reset with IDCODE selected, ``tdo`` is 0,
        and every wrapper returns to WS_BYPASS. Descriptors and reports go

@@ -423,9 +423,11 @@ Reset
 ``rst_n`` low resets the ``clk`` domain: configuration registers, counters,
 queues, credits and all pipelines. ``desc*_ready`` and ``rpt_tvalid`` are low
 while it is low. It does not reach SRAM contents, so its end starts every
-slice's clear; ``desc*_ready`` rises 256 cycles after ``rst_n`` rises at the
-top, and a descriptor offered in that first cycle is accepted. The TAP and
-wrappers are not reset.
+slice's clear. ``desc*_ready`` rises after the 255th rising edge of ``clk``
+that follows the rise of ``rst_n`` at the top, so a descriptor offered then
+is accepted on the 256th edge. When ``rst_n`` rises close to an edge of
+``clk``, the reset synchronizer can count from the next edge, and ready rises
+one edge later. The TAP and wrappers are not reset.
 
 ``trst_n`` low, or five ``tck`` cycles with ``tms`` high, resets the TAP to
 Test-Logic-Reset with IDCODE selected, and every wrapper to bypass in

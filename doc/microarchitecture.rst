@@ -355,7 +355,8 @@ synchronizers can release one cycle apart when ``rst_n`` rises close to a
 clock edge. The inputs stay held for more than 240 cycles after a reset, so the
 difference is never seen. The configuration and report units register their
 reset once more next to their own flops. ``RESET_WAIT`` counts that stage,
-and ``desc*_ready`` rises 256 cycles after ``rst_n``.
+so ``desc*_ready`` rises at the edge that the interface's Reset section
+gives.
 
 ``desc*_ready`` and ``rpt_tvalid`` leave flops that the second stage of their
 end's synchronizer clears asynchronously, so they fall as soon as ``rst_n`` is

@@ -102,9 +102,9 @@ for each end block,
 placed halfway to the centre, which clears the port flops of
 ``desc*_ready`` and ``rpt_tvalid`` at once.
 Its end starts every slice's clear, because the heap levels in SRAM keep their
-old contents. The top holds ``desc*_ready`` low for 256 cycles after reset,
-which covers the clear (128 cycles for the level-8 banks) and the reset's
-distribution.
+old contents. The top holds ``desc*_ready`` low for the first 255 cycles
+after reset (the interface gives the exact edge), which covers the clear (128
+cycles for the level-8 banks) and the reset's distribution.
 
 ``trst_n`` resets the ``tck`` domain alone: the TAP and, through ``wrstn``,
 every wrapper. A wrapper that leaves ``WS_MBIST`` this way ends the slice's
