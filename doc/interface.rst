@@ -413,9 +413,13 @@ At the end of an interval:
    again at most 256 cycles after the trailer beat is accepted, and the next
    interval starts.
 
-A register reply beat or slice status beat that a read descriptor before the
-end produces is sent before the trailer. Its place among the drain beats of
-other slices is free; for slice i it comes before slice i's drain beats.
+Replies keep sequence order within each source: the register replies, and
+the status replies of each slice. Replies of different sources can leave in
+any order. A register reply beat or slice status beat that a read descriptor
+before the end produces is sent before the trailer. Its place among the drain
+beats of other slices is free, and for slice i it comes before slice i's
+drain beats. A read after the end is answered after that end's trailer, and
+INTERVALS then counts that end.
 
 Reset
 -----
