@@ -397,18 +397,32 @@ End of interval
 An interval ends by an End interval or Write seed descriptor, at its place in
 the sequence, or when the interval timer expires. The timer counts cycles from
 the start of the interval at the top's spine. Its end falls between two
-cycles of the sequence, which one is not fixed for descriptors accepted within
-64 cycles of the expiry.
+cycles of the sequence, so a timer end never splits a pair. Descriptors
+accepted more than 64 cycles before the expiry belong to the ending interval,
+and descriptors accepted after it to the next. An End interval, Write seed or
+Write interval control descriptor that comes before the timer's end in the
+sequence but takes effect after the expiry cancels the timer's end. The
+interval then ends at that descriptor alone, or the timer restarts.
 
 At the end of an interval:
 
-1. Both inputs stop accepting (ready low) within a few cycles. Descriptors
-   accepted after the end belong to the next interval.
+1. Both inputs stop accepting (ready low). After an End interval or Write
+   seed descriptor they do so at the latest after the 19th rising edge of
+   ``clk`` that follows the edge that accepted it, unless descriptors ahead
+   of it wait for a slice or for room on the report output. Descriptors
+   accepted after the end belong to the next interval. While descriptors
+   accepted before the end still wait in the top, ready can rise again
+   before the drain, and the descriptors accepted then also belong to the
+   next interval. From the first drain beat to the trailer both inputs stay
+   held.
 2. Each slice finishes every descriptor of the ending interval, then is
    drained: one flow record per non-empty heap node in node order 0 to 510,
    then status record 0 and status record 1.
 3. The report output carries slice 0's drain, then slice 1's, and so on to
-   slice 7, then the trailer beat with ``rpt_tlast`` high.
+   slice 7, then the trailer beat with ``rpt_tlast`` high. With
+   ``rpt_tready`` high, the trailer follows its end by at most 7,600 cycles,
+   provided that no slice is in ``mbist`` and every SLICE_STATUS read before
+   the end has been answered.
 4. Each slice clears its table, heap, threshold and counters. Ready rises
    again at most 256 cycles after the trailer beat is accepted, and the next
    interval starts.
