@@ -433,8 +433,8 @@ Sizes at the top
        return of ``hold``, above a hold level of 3
    * - Report buffer
      - 8 entries
-     - Report chain; drains run at about 0.55 beats a cycle because the round
-       trip to the far columns is about 13 cycles
+     - Report chain, whose round trip is 7 + 2c cycles for a slice in
+       column c (the specification's Report buffer gives the drain rate)
    * - Reply queue
      - 4 entries
      - Register replies waiting for the report chain
