@@ -655,6 +655,14 @@ Once its pipelines are idle it hands its ten macros to the BIST controller.
 Descriptors for the slice wait in its queue and then in the top meanwhile, so
 both inputs can stall.
 
+An end of interval reaches each slice as a marker on each of its two lanes,
+behind the descriptors of the ending interval. A slice that has taken both
+end markers when it stops drains first, and the hand-over waits for the
+drain. Otherwise the slice clears first, and its
+drain of that end holds only what it takes from its queue after the clear.
+To keep an interval's records, wait for its trailer before you load
+WS_MBIST.
+
 An update with start at 1 begins a run. The run is March C- over all ten
 macros at once, one operation per ``clk`` cycle, over addresses 0 to 255:
 
