@@ -2,10 +2,10 @@ Tomtit-FSR interface
 ====================
 
 Tomtit-FSR takes one packet descriptor per cycle from each of two MACs,
-fingerprints the flow, steers it to one of eight slices and keeps, in each
-slice, the 511 flows of lowest rank with their packet and byte counts. At the
-end of an interval every slice is drained to the host over a 256-bit
-AXI4-Stream. This document gives what you see at the ports of ``fsr_top`` and
+fingerprints the flow and steers it to one of eight slices. Each slice keeps
+up to 511 flows of lowest rank among those that its table has room for, with
+their packet and byte counts. At the end of an interval every slice is
+drained to the host over a 256-bit AXI4-Stream. This document gives what you see at the ports of ``fsr_top`` and
 ``fsr_slice``, the register map, the record formats and the outcome wherever
 two requests meet on one resource. Everything here is checked by the testbench
 against the reference model.
@@ -77,7 +77,8 @@ Top ports (``fsr_top``)
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``
      - in
      - 1
-     - IEEE 1149.1 test access port.
+     - IEEE 1149.1 test access port. The TAP must be reset at power-up (see
+       Reset).
    * - ``tdo``
      - out
      - 1
@@ -173,6 +174,7 @@ Configuration descriptors
 -------------------------
 
 The opcode is the traffic class field. The payload is descriptor bits [63:0].
+All other bits, and the payload bits that an opcode does not use, are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +192,8 @@ The opcode is the traffic class field. The payload is descriptor bits [63:0].
    * - 8'h03
      - Write interval control
      - Interval length = payload [31:0] cycles, 0 for manual. Restarts the
-       interval timer.
+       interval timer. A write taken before an interval starts makes the
+       timer count from that start.
    * - 8'h04
      - End interval
      - Ends the interval now.
@@ -385,8 +388,8 @@ i and v continues at the child's place; otherwise v stays at node i. Nodes of
 the last level have no children.
 
 A table word is {signature [127:116], bytes [115:76], packets [75:52], tag
-[51:0]}. An admission writes signature 0. Signature fields are read only when
-both ways of the set are valid.
+[51:0]}. An admission writes signature 0. A hit keeps the signature.
+Signature fields are read only when both ways of the set are valid.
 
 End of interval
 ---------------
@@ -394,25 +397,43 @@ End of interval
 An interval ends by an End interval or Write seed descriptor, at its place in
 the sequence, or when the interval timer expires. The timer counts cycles from
 the start of the interval at the top's spine. Its end falls between two
-cycles of the sequence, which one is not fixed for descriptors accepted within
-64 cycles of the expiry.
+cycles of the sequence, so a timer end never splits a pair. Descriptors
+accepted more than 64 cycles before the expiry belong to the ending interval,
+and descriptors accepted after it to the next. An End interval, Write seed or
+Write interval control descriptor that comes before the timer's end in the
+sequence but takes effect after the expiry cancels the timer's end. The
+interval then ends at that descriptor alone, or the timer restarts.
 
 At the end of an interval:
 
-1. Both inputs stop accepting (ready low) within a few cycles. Descriptors
-   accepted after the end belong to the next interval.
+1. Both inputs stop accepting (ready low). After an End interval or Write
+   seed descriptor they do so at the latest after the 19th rising edge of
+   ``clk`` that follows the edge that accepted it, unless descriptors ahead
+   of it wait for a slice or for room on the report output. Descriptors
+   accepted after the end belong to the next interval. While descriptors
+   accepted before the end still wait in the top, ready can rise again
+   before the drain, and the descriptors accepted then also belong to the
+   next interval. From the first drain beat to the trailer both inputs stay
+   held.
 2. Each slice finishes every descriptor of the ending interval, then is
    drained: one flow record per non-empty heap node in node order 0 to 510,
    then status record 0 and status record 1.
 3. The report output carries slice 0's drain, then slice 1's, and so on to
-   slice 7, then the trailer beat with ``rpt_tlast`` high.
+   slice 7, then the trailer beat with ``rpt_tlast`` high. With
+   ``rpt_tready`` high, the trailer follows its end by at most 7,600 cycles,
+   provided that no slice is in ``mbist`` and every SLICE_STATUS read before
+   the end has been answered.
 4. Each slice clears its table, heap, threshold and counters. Ready rises
    again at most 256 cycles after the trailer beat is accepted, and the next
    interval starts.
 
-A register reply beat or slice status beat that a read descriptor before the
-end produces is sent before the trailer. Its place among the drain beats of
-other slices is free; for slice i it comes before slice i's drain beats.
+Replies keep sequence order within each source: the register replies, and
+the status replies of each slice. Replies of different sources can leave in
+any order. A register reply beat or slice status beat that a read descriptor
+before the end produces is sent before the trailer. Its place among the drain
+beats of other slices is free, and for slice i it comes before slice i's
+drain beats. A read after the end is answered after that end's trailer, and
+INTERVALS then counts that end.
 
 Reset
 -----
@@ -420,15 +441,22 @@ Reset
 ``rst_n`` low resets the ``clk`` domain: configuration registers, counters,
 queues, credits and all pipelines. ``desc*_ready`` and ``rpt_tvalid`` are low
 while it is low. It does not reach SRAM contents, so its end starts every
-slice's clear; ``desc*_ready`` rises 256 cycles after ``rst_n`` rises at the
-top, and a descriptor offered in that first cycle is accepted. The TAP and
-wrappers are not reset.
+slice's clear. ``desc*_ready`` rises after the 255th rising edge of ``clk``
+that follows the rise of ``rst_n`` at the top, so a descriptor offered then
+is accepted on the 256th edge. When ``rst_n`` rises close to an edge of
+``clk``, the reset synchronizer can count from the next edge, and ready rises
+one edge later. The TAP and wrappers are not reset.
 
 ``trst_n`` low, or five ``tck`` cycles with ``tms`` high, resets the TAP to
 Test-Logic-Reset with IDCODE selected, and every wrapper to bypass in
 functional mode. Traffic continues. A slice that was in ``mbist`` stops its
 BIST controller, clears, and resumes taking descriptors from its queue; its
 BIST result is lost.
+
+Hold ``trst_n`` low at power-up (from the board's power-on reset, for
+example), or give ``tck`` five cycles with ``tms`` high, before the first
+descriptor. The TAP and the wrappers have no other reset, and a wrapper that
+powers up holding WS_MBIST keeps its slice from taking descriptors.
 
 Test access
 -----------
@@ -627,6 +655,14 @@ queue 3 or 4 ``clk`` cycles after the falling edge of ``wrck`` in Update-DR.
 Once its pipelines are idle it hands its ten macros to the BIST controller.
 Descriptors for the slice wait in its queue and then in the top meanwhile, so
 both inputs can stall.
+
+An end of interval reaches each slice as a marker on each of its two lanes,
+behind the descriptors of the ending interval. A slice that has taken both
+end markers when it stops drains first, and the hand-over waits for the
+drain. Otherwise the slice clears first, and its
+drain of that end holds only what it takes from its queue after the clear.
+To keep an interval's records, wait for its trailer before you load
+WS_MBIST.
 
 An update with start at 1 begins a run. The run is March C- over all ten
 macros at once, one operation per ``clk`` cycle, over addresses 0 to 255:
