@@ -50,7 +50,8 @@ module fsr_config #(
   localparam logic [63:0] WEIGHTS_RESET = 64'h0101_0101_0101_0101;
 
   // Register the reset next to this unit's own flops. RESET_WAIT is one
-  // cycle shorter for this stage, so ready still rises 256 cycles after rst_n.
+  // cycle shorter for this stage, so ready still rises after the 255th edge
+  // that follows the rise of rst_n.
   logic local_reset_n;
 
   always_ff @(posedge clk) begin
