@@ -2,7 +2,7 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS := 3
-BENCH_RUNS := workload slice_rate config drain reset tap cases rank mbist
+BENCH_RUNS := workload slice_rate config drain reset tap cases rank mbist ordering
 TEST ?= workload
 
 # The mbist run also has every macro model check that each of its words took a whole March.

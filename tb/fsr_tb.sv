@@ -149,6 +149,19 @@ module fsr_tb;
   beat_t  unordered_pool [$];
   logic [27:0] drain_ranks [SLICES][$];
 
+  // Report beats wait here while the outcome of an interval end is open,
+  // and are checked once it is settled.
+  bit       holding = 1'b0;
+  logic [255:0] held_data [$];
+  bit       held_last [$];
+  longint   last_held_cycle = 0;
+  realtime  accept_time [2] = '{0.0, 0.0};
+
+  // quiet checks of held beats against a candidate expectation
+  bit       trial = 1'b0;
+  int       trial_errors = 0;
+  string    trial_messages [$];
+
   // messages
 
   function automatic string describe(logic [255:0] beat, bit last);
@@ -173,6 +186,11 @@ module fsr_tb;
   string first_error = "";
 
   function automatic void fail(string message);
+    if (trial) begin
+      trial_errors++;
+      trial_messages.push_back(message);
+      return;
+    end
     errors++;
     if (errors == 1) begin
       first_error = message;
@@ -185,6 +203,9 @@ module fsr_tb;
   endfunction
 
   function automatic void note(string message);
+    if (trial) begin
+      return;
+    end
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
 
@@ -574,7 +595,13 @@ module fsr_tb;
     end
     rpt_tready <= ready_value;
     if (rst_n && reset_done && rpt_tvalid === 1'b1 && ready_value) begin
-      check_beat(rpt_tdata, rpt_tlast);
+      if (holding) begin
+        held_data.push_back(rpt_tdata);
+        held_last.push_back(rpt_tlast);
+        last_held_cycle = cycle;
+      end else begin
+        check_beat(rpt_tdata, rpt_tlast);
+      end
     end
 
     // retire descriptors taken at the last edge
@@ -623,12 +650,14 @@ module fsr_tb;
         taken[0] = 1'b1;
         accepted_total++;
         accept_cycle[0] = cycle;
+        accept_time[0] = $realtime;
       end
       if (desc1_valid && desc1_ready === 1'b1) begin
         model.accept(desc1_data);
         taken[1] = 1'b1;
         accepted_total++;
         accept_cycle[1] = cycle;
+        accept_time[1] = $realtime;
       end
       if (desc0_valid && desc0_ready !== 1'b1 && !stalled) begin
         last_stall_cycle = cycle;
@@ -2445,6 +2474,281 @@ module fsr_tb;
     note("drain after MBIST checked");
   endtask
 
+  // Interval ends against BIST entry
+
+  // Check the held beats against an expectation without a word. Returns
+  // the number of errors, and matched gets the beats taken before the first.
+  function automatic int trial_replay(fsr_model expectation, output int matched);
+    fsr_model    kept_model;
+    longint      kept_beats;
+    int          kept_trailers;
+    bit          kept_started [SLICES];
+    logic [27:0] kept_ranks [SLICES][$];
+    int          kept_unordered;
+    beat_t       kept_pool [$];
+
+    // keep the checker's own state
+    kept_model = model;
+    kept_beats = beats_received;
+    kept_trailers = trailers_received;
+    kept_started = slice_started;
+    kept_ranks = drain_ranks;
+    kept_unordered = unordered_slice;
+    kept_pool = unordered_pool;
+
+    // replay every held beat against a copy
+    model = new expectation;
+    trial = 1'b1;
+    trial_errors = 0;
+    trial_messages.delete();
+    matched = held_data.size();
+    foreach (held_data[index]) begin
+      check_beat(held_data[index], held_last[index]);
+      if (trial_errors > 0 && matched == held_data.size()) begin
+        matched = index;
+      end
+    end
+    if (model.drain_beats.size() != 0 || model.replies.size() != 0) begin
+      fail($sformatf("%0d beats and %0d replies never arrived%s", model.drain_beats.size(), model.replies.size(),
+                     model.drain_beats.size() > 0 ?
+                     $sformatf(", next %s", describe(model.drain_beats[0].data, model.drain_beats[0].last)) : ""));
+    end
+    trial = 1'b0;
+
+    // put the checker back
+    model = kept_model;
+    beats_received = kept_beats;
+    trailers_received = kept_trailers;
+    slice_started = kept_started;
+    drain_ranks = kept_ranks;
+    unordered_slice = kept_unordered;
+    unordered_pool = kept_pool;
+    return trial_errors;
+  endfunction
+
+  // check the held beats for real once the expectation is settled
+  function automatic void release_held();
+    holding = 1'b0;
+    foreach (held_data[index]) begin
+      check_beat(held_data[index], held_last[index]);
+    end
+    held_data.delete();
+    held_last.delete();
+  endfunction
+
+  // flow records of each drain among the held beats
+  function automatic string held_drains();
+    string text;
+    text = "";
+    foreach (held_data[index]) begin
+      if (held_data[index][255:252] == BEAT_TRAILER) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d", held_data[index][95:64])};
+      end
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic void note_trial_messages(string label, string heading);
+    note($sformatf("%s: %s", label, heading));
+    foreach (trial_messages[index]) begin
+      if (index < 4) begin
+        note($sformatf("%s:   %s", label, trial_messages[index]));
+      end
+    end
+  endfunction
+
+  // Wait for idle inputs, then for a report output quiet for a while since
+  // then, behind a trailer.
+  task automatic wait_held_quiet(string label, int quiet = 600, int limit = 30000);
+    longint start;
+    longint idle;
+    start = cycle;
+    wait_inputs_idle(limit);
+    idle = cycle;
+    while (held_last.size() == 0 || !held_last[held_last.size() - 1] || rpt_tvalid === 1'b1
+           || cycle - (last_held_cycle > idle ? last_held_cycle : idle) < quiet) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: the report output found no rest behind a trailer within %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Reset the core between cases, so that a failed case leaves nothing
+  // behind for the next.
+  task automatic begin_case();
+    holding = 1'b0;
+    held_data.delete();
+    held_last.delete();
+    unordered_slice = -1;
+    unordered_pool.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      drain_ranks[slice].delete();
+    end
+    ready_mode = READY_ALWAYS;
+    apply_core_reset(16);
+    wait_ready(400);
+  endtask
+
+  // BIST entry
+
+  // Place an End interval on desc0 so that the port takes it at the last
+  // rising clk edge that is lead cycles or more before edge_ns.
+  task automatic place_end(realtime edge_ns, int lead);
+    realtime accept_ns;
+    accept_ns = edge_ns - real'(lead) * period_ns;
+    while ($realtime + 2.0 * period_ns <= accept_ns) begin
+      @(posedge clk);
+    end
+    push(0, config_desc(OP_END, 64'd0));
+  endtask
+
+  // Load one WIR code in every slice under WIR_ACCESS, with an End interval
+  // taken lead cycles before the falling edge of tck in Update-DR.
+  task automatic scan_wir_behind_end(logic [2:0] instruction, int lead, output realtime update_ns);
+    logic bit_out;
+    realtime edge_ns;
+
+    // shift all but the step into Update-DR
+    tap_moves(8'b0000_0001, 3);
+    for (int index = 0; index < 3 * SLICES; index++) begin
+      tap_step(index == 3 * SLICES - 1, instruction[index % 3], bit_out);
+    end
+
+    // Exit1-DR now; the falling edge in Update-DR is a period and a half on
+    edge_ns = tck_rise_ns + 3 * TCK_HALF_NS;
+    fork
+      place_end(edge_ns, lead);
+      tap_moves(8'b0000_0001, 2);
+    join
+    update_ns = tck_fall_ns;
+    if (update_ns != edge_ns) begin
+      fail($sformatf("bench: Update-DR fell at %.1f ns, not %.1f ns", update_ns, edge_ns));
+    end
+  endtask
+
+  // Take, slice by slice, the full drain or that of a cleared slice,
+  // whichever the held beats show, and check them all against it.
+  task automatic resolve_bist_drain(string label);
+    fsr_model     expectation;
+    beat_t        full [SLICES][$];
+    beat_t        trailer;
+    beat_t        beat;
+    logic [255:0] seen [$];
+    bit           cleared [SLICES];
+    string        choice;
+    int           records;
+    int           matched;
+
+    // split the full drain by slice
+    expectation = new model;
+    expectation.drain_beats.delete();
+    foreach (model.drain_beats[index]) begin
+      if (model.drain_beats[index].last) begin
+        trailer = model.drain_beats[index];
+      end else begin
+        full[model.drain_beats[index].slice].push_back(model.drain_beats[index]);
+      end
+    end
+
+    // choose for each slice
+    records = 0;
+    choice = "";
+    for (int slice = 0; slice < SLICES; slice++) begin
+      seen.delete();
+      foreach (held_data[index]) begin
+        if (held_data[index][255:252] inside {BEAT_FLOW, BEAT_STATUS0, BEAT_STATUS1}
+            && int'(held_data[index][250:248]) == slice) begin
+          seen.push_back(held_data[index]);
+        end
+      end
+      cleared[slice] = seen.size() == 2
+                       && seen[0] === slice_beat(BEAT_STATUS0, slice, model.status0_record(slice))
+                       && seen[1] === slice_beat(BEAT_STATUS1, slice, model.status1_record(slice));
+      if (cleared[slice]) begin
+        beat = trailer;
+        beat.last = 1'b0;
+        beat.slice = slice;
+        beat.first_of_slice = 1'b1;
+        beat.data = slice_beat(BEAT_STATUS0, slice, model.status0_record(slice));
+        expectation.drain_beats.push_back(beat);
+        beat.first_of_slice = 1'b0;
+        beat.data = slice_beat(BEAT_STATUS1, slice, model.status1_record(slice));
+        expectation.drain_beats.push_back(beat);
+        choice = {choice, $sformatf(" %0d:cleared", slice)};
+      end else begin
+        foreach (full[slice][index]) begin
+          expectation.drain_beats.push_back(full[slice][index]);
+          if (full[slice][index].data[255:252] == BEAT_FLOW) begin
+            records++;
+          end
+        end
+        choice = {choice, $sformatf(" %0d:full", slice)};
+      end
+    end
+    trailer.data[95:64] = 32'(records);
+    expectation.drain_beats.push_back(trailer);
+
+    // check, quietly first
+    if (trial_replay(expectation, matched) == 0) begin
+      note($sformatf("%s: drains%s, %0d flow records", label, choice, records));
+      model.drain_beats = expectation.drain_beats;
+      release_held();
+      return;
+    end
+    fail($sformatf("%s: a drain is neither the slice's full drain nor that of a cleared slice; a slice finishes its drain before it hands its macros to the BIST",
+                   label));
+    note_trial_messages(label, $sformatf("drains%s fail after %0d of %0d beats:", choice, matched, held_data.size()));
+  endtask
+
+  // Take every slice into mbist lead cycles behind an End interval. Each
+  // slice must either drain in full before it hands its macros over, or
+  // take the end markers after the clear that follows mbist.
+  task automatic bist_entry_case(int lead);
+    logic [DR_BITS-1:0] chain;
+    realtime update_ns;
+    string   label;
+    label = $sformatf("BIST entry %0d cycles behind End interval", lead);
+    begin_case();
+
+    // new flows into every slice
+    for (int count = 0; count < 60; count++) begin
+      push(count % 2, packet_desc(random_flow(-1, 16'($urandom_range(1500, 64)), 8'h20)));
+    end
+    wait_inputs_idle();
+    wait_cycles(100);
+
+    // End interval, then WS_MBIST in every wrapper
+    holding = 1'b1;
+    scan_wir_behind_end(WS_MBIST, lead, update_ns);
+    note($sformatf("%s: End taken %.1f ns before the falling edge of tck in Update-DR", label,
+                   update_ns - accept_time[0]));
+
+    // back to functional mode, all zeros being WS_BYPASS, then every drain
+    wait_cycles(300);
+    tap_dr('0, 3 * SLICES, chain);
+    wait_held_quiet(label, 100);
+    resolve_bist_drain(label);
+    wait_ready(600);
+  endtask
+
+  // interval ends against BIST entry
+  task automatic run_ordering();
+    cycle_limit = 120000;
+    start_design();
+
+    // move tck off the clk edges
+    tck_stretch_ns = 0.3;
+    tap_reset();
+    tap_ir(IR_WIR);
+
+    note("End interval taken 13 to 19 cycles before the update to WS_MBIST");
+    for (int lead = 13; lead <= 19; lead++) begin
+      bist_entry_case(lead);
+    end
+  endtask
+
   // main
 
   initial begin
@@ -2468,6 +2772,7 @@ module fsr_tb;
       "cases": run_cases();
       "rank": run_rank();
       "mbist": run_mbist();
+      "ordering": run_ordering();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
