@@ -149,8 +149,19 @@ module fsr_tb;
   beat_t  unordered_pool [$];
   logic [27:0] drain_ranks [SLICES][$];
 
-  // Report beats wait here while the outcome of an interval end is open,
-  // and are checked once it is settled.
+  // An interval end whose place in the sequence is free is resolved after
+  // the fact: from the next interval write on, descriptors wait here
+  // instead of going to the model, and report beats wait too.
+  typedef struct {
+    logic [319:0] data;
+    longint       cycle;
+  } taken_t;
+
+  bit       window_armed = 1'b0;
+  bit       deferring = 1'b0;
+  longint   window_start = 0;
+  taken_t   deferred [$];
+  fsr_model snapshot;
   bit       holding = 1'b0;
   logic [255:0] held_data [$];
   bit       held_last [$];
@@ -638,6 +649,25 @@ module fsr_tb;
     desc1_valid <= offered[1];
   end
 
+  // Give an accepted descriptor to the model, or keep it while an interval
+  // end is open. An armed window opens behind the next interval write.
+  function automatic void take_descriptor(logic [319:0] data);
+    taken_t entry;
+    if (deferring) begin
+      entry.data = data;
+      entry.cycle = cycle;
+      deferred.push_back(entry);
+      return;
+    end
+    model.accept(data);
+    if (window_armed && data[311:296] == 16'd0 && data[319:312] == OP_INTERVAL) begin
+      window_armed = 1'b0;
+      deferring = 1'b1;
+      window_start = cycle;
+      snapshot = new model;
+    end
+  endfunction
+
   // descriptors taken at the rising edge go to the model, desc0 first
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -646,14 +676,14 @@ module fsr_tb;
     end
     if (rst_n && reset_done) begin
       if (desc0_valid && desc0_ready === 1'b1) begin
-        model.accept(desc0_data);
+        take_descriptor(desc0_data);
         taken[0] = 1'b1;
         accepted_total++;
         accept_cycle[0] = cycle;
         accept_time[0] = $realtime;
       end
       if (desc1_valid && desc1_ready === 1'b1) begin
-        model.accept(desc1_data);
+        take_descriptor(desc1_data);
         taken[1] = 1'b1;
         accepted_total++;
         accept_cycle[1] = cycle;
@@ -2474,7 +2504,7 @@ module fsr_tb;
     note("drain after MBIST checked");
   endtask
 
-  // Interval ends against BIST entry
+  // Interval ends against BIST entry and pairs
 
   // Check the held beats against an expectation without a word. Returns
   // the number of errors, and matched gets the beats taken before the first.
@@ -2558,15 +2588,33 @@ module fsr_tb;
   endfunction
 
   // Wait for idle inputs, then for a report output quiet for a while since
-  // then, behind a trailer.
+  // then, with a trailer held behind the last End interval taken. A drain
+  // can pause for a whole walk of an empty slice's heap.
   task automatic wait_held_quiet(string label, int quiet = 600, int limit = 30000);
     longint start;
     longint idle;
+    longint last_end;
+    int     trailer_index;
     start = cycle;
     wait_inputs_idle(limit);
     idle = cycle;
-    while (held_last.size() == 0 || !held_last[held_last.size() - 1] || rpt_tvalid === 1'b1
-           || cycle - (last_held_cycle > idle ? last_held_cycle : idle) < quiet) begin
+    last_end = -1;
+    foreach (deferred[index]) begin
+      if (deferred[index].data[311:296] == 16'd0 && deferred[index].data[319:312] == OP_END) begin
+        last_end = deferred[index].cycle;
+      end
+    end
+    forever begin
+      trailer_index = -1;
+      foreach (held_last[index]) begin
+        if (held_last[index]) begin
+          trailer_index = index;
+        end
+      end
+      if (trailer_index >= 0 && (last_end < 0 || trailer_index == held_last.size() - 1 && last_held_cycle > last_end)
+          && rpt_tvalid !== 1'b1 && cycle - (last_held_cycle > idle ? last_held_cycle : idle) >= quiet) begin
+        return;
+      end
       @(posedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("%s: the report output found no rest behind a trailer within %0d cycles", label, limit));
@@ -2579,6 +2627,9 @@ module fsr_tb;
   // behind for the next.
   task automatic begin_case();
     holding = 1'b0;
+    deferring = 1'b0;
+    window_armed = 1'b0;
+    deferred.delete();
     held_data.delete();
     held_last.delete();
     unordered_slice = -1;
@@ -2589,6 +2640,134 @@ module fsr_tb;
     ready_mode = READY_ALWAYS;
     apply_core_reset(16);
     wait_ready(400);
+  endtask
+
+  // Timer end
+
+  function automatic bit restarts_interval(logic [319:0] data);
+    return data[311:296] == 16'd0
+           && (data[319:312] == OP_SEED || data[319:312] == OP_INTERVAL || data[319:312] == OP_END);
+  endfunction
+
+  // feed the held descriptors, with the timer's end before number cut (none if negative)
+  function automatic void feed_with_cut(fsr_model target, int cut);
+    foreach (deferred[index]) begin
+      if (index == cut) begin
+        target.end_interval();
+      end
+      target.accept(deferred[index].data);
+    end
+    if (cut == deferred.size()) begin
+      target.end_interval();
+    end
+  endfunction
+
+  function automatic string cut_text(int cut, int first_restart, longint expiry);
+    if (cut < 0) begin
+      return $sformatf("no timer end, the descriptor at cycle %0d (%0d from the expiry) ended the interval first",
+                       deferred[first_restart].cycle, deferred[first_restart].cycle - expiry);
+    end
+    if (cut == 0) begin
+      return $sformatf("timer end before cycle %0d (%0d from the expiry)", deferred[0].cycle, deferred[0].cycle - expiry);
+    end
+    return $sformatf("timer end after cycle %0d (%0d from the expiry), %0d held descriptors before it",
+                     deferred[cut - 1].cycle, deferred[cut - 1].cycle - expiry, cut);
+  endfunction
+
+  // Only a descriptor accepted within 64 cycles of the expiry may fall on
+  // either side of the timer's end.
+  function automatic bit cut_allowed(int cut, int first_restart, longint expiry);
+    if (cut < 0) begin
+      return deferred[first_restart].cycle <= expiry + 64;
+    end
+    foreach (deferred[index]) begin
+      if (index < cut && deferred[index].cycle > expiry + 64) begin
+        return 1'b0;
+      end
+      if (index >= cut && deferred[index].cycle < expiry - 64) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Try the timer's end at every boundary between two cycles of the held
+  // descriptors, up to the first that ends or restarts the interval, and
+  // not at all if that one comes first. The held beats must match one
+  // place that the 64-cycle rule allows.
+  task automatic resolve_timer_end(string label, longint expiry);
+    fsr_model expectation;
+    string    nearest_messages [$];
+    int       first_restart;
+    int       chosen;
+    int       outside;
+    int       nearest;
+    int       nearest_matched;
+    int       matched;
+    int       errors_seen;
+    bit       some_restart;
+
+    // find the first restart
+    first_restart = deferred.size();
+    foreach (deferred[index]) begin
+      if (first_restart == deferred.size() && restarts_interval(deferred[index].data)) begin
+        first_restart = index;
+      end
+    end
+    some_restart = first_restart < deferred.size();
+
+    // replay the held beats against every place
+    chosen = -2;
+    outside = -2;
+    nearest = -2;
+    nearest_matched = -1;
+    for (int cut = some_restart ? -1 : 0; cut <= first_restart; cut++) begin
+      if (cut > 0 && cut < deferred.size() && deferred[cut - 1].cycle == deferred[cut].cycle) begin
+        continue;
+      end
+      expectation = new snapshot;
+      feed_with_cut(expectation, cut);
+      errors_seen = trial_replay(expectation, matched);
+      if (errors_seen == 0 && cut_allowed(cut, first_restart, expiry)) begin
+        if (chosen == -2) begin
+          chosen = cut;
+        end
+      end else if (errors_seen == 0) begin
+        if (outside == -2) begin
+          outside = cut;
+        end
+      end else if (matched > nearest_matched) begin
+        nearest = cut;
+        nearest_matched = matched;
+        nearest_messages = trial_messages;
+      end
+    end
+    deferring = 1'b0;
+
+    // take the place found, or report the rule broken
+    if (chosen != -2) begin
+      note($sformatf("%s: drains of %s flow records, %s", label, held_drains(),
+                     cut_text(chosen, first_restart, expiry)));
+      feed_with_cut(model, chosen);
+      release_held();
+      deferred.delete();
+      return;
+    end
+    if (outside != -2) begin
+      fail($sformatf("%s: the report shows a %s; a descriptor accepted more than 64 cycles before the expiry belongs to the ending interval, one accepted more than 64 cycles after it to the next",
+                     label, cut_text(outside, first_restart, expiry)));
+      feed_with_cut(model, outside);
+      release_held();
+      deferred.delete();
+      return;
+    end
+    fail($sformatf("%s: no timer end between two cycles of the sequence gives the report (drains of %s flow records); the end never falls between desc0 and desc1 of one cycle, nor behind an End, seed or interval write",
+                   label, held_drains()));
+    trial_messages = nearest_messages;
+    if (nearest != -2) begin
+      note_trial_messages(label, $sformatf("nearest place, %s, fails after %0d of %0d beats:",
+                                           cut_text(nearest, first_restart, expiry), nearest_matched, held_data.size()));
+    end
   endtask
 
   // BIST entry
@@ -2733,7 +2912,89 @@ module fsr_tb;
     wait_ready(600);
   endtask
 
-  // interval ends against BIST entry
+  // Pairs at the timer's end
+
+  // A status read and a packet paired in every cycle from 48 cycles before
+  // the expiry to 8 after it, the read on desc0 or on desc1.
+  task automatic split_pair_case(int length, bit read_first);
+    logic [319:0] read;
+    logic [319:0] packet;
+    longint       expiry;
+    string        label;
+    label = $sformatf("interval of %0d cycles, %s", length,
+                      read_first ? "status reads on desc0" : "status reads on desc1");
+    begin_case();
+
+    // Send traffic with weight-0 packets into every slice first, so that
+    // status record 1 of the ending interval differs from the next one's.
+    push(0, config_desc(OP_WEIGHTS, 64'h0001_0101_0101_0101));
+    for (int count = 0; count < 40; count++) begin
+      push(count % 2, packet_desc(random_flow(count < 16 ? count % SLICES : -1, 16'($urandom_range(1500, 64)),
+                                              count < 16 ? 8'hE0 : 8'h20)));
+    end
+    wait_inputs_idle();
+    window_armed = 1'b1;
+    holding = 1'b1;
+    push(0, config_desc(OP_INTERVAL, 64'(length)));
+    wait_inputs_idle();
+    expiry = window_start + length;
+
+    // pairs around the expiry
+    while (cycle < expiry - 49) begin
+      @(posedge clk);
+    end
+    for (int offset = -48; offset <= 8; offset++) begin
+      read = config_desc(OP_READ, 64'(8'h10 + $urandom_range(15)));
+      packet = packet_desc(random_flow(-1, 16'($urandom_range(1500, 64)), 8'h20));
+      if (read_first) begin
+        push_pair(read, packet);
+      end else begin
+        push_pair(packet, read);
+      end
+    end
+    wait_inputs_idle(8000);
+
+    // stop the timer of the next interval
+    push(0, config_desc(OP_INTERVAL, 64'd0));
+    wait_held_quiet(label);
+    resolve_timer_end(label, expiry);
+    wait_ready(600);
+  endtask
+
+  // An End interval on desc1 beside a packet on desc0, offset cycles from
+  // the expiry, with three packets before and three after.
+  task automatic end_beside_expiry_case(int offset);
+    longint expiry;
+    string  label;
+    label = $sformatf("End interval beside a packet %0d cycles from the expiry", offset);
+    begin_case();
+    window_armed = 1'b1;
+    holding = 1'b1;
+    push(0, config_desc(OP_INTERVAL, 64'd1200));
+    wait_inputs_idle();
+    expiry = window_start + 1200;
+
+    // the packets and the End
+    while (cycle < expiry + offset - 4) begin
+      @(posedge clk);
+    end
+    for (int count = 0; count < 3; count++) begin
+      push(0, packet_desc(random_flow(-1, 16'(400 + count), 8'h20)));
+    end
+    push_pair(packet_desc(random_flow(-1, 16'd500, 8'h20)), config_desc(OP_END, 64'd0));
+    for (int count = 0; count < 3; count++) begin
+      push(0, packet_desc(random_flow(-1, 16'(600 + count), 8'h20)));
+    end
+    wait_inputs_idle(8000);
+
+    // stop the timer of the next interval
+    push(0, config_desc(OP_INTERVAL, 64'd0));
+    wait_held_quiet(label);
+    resolve_timer_end(label, expiry);
+    wait_ready(600);
+  endtask
+
+  // interval ends against BIST entry and pairs at the timer's end
   task automatic run_ordering();
     cycle_limit = 120000;
     start_design();
@@ -2746,6 +3007,15 @@ module fsr_tb;
     note("End interval taken 13 to 19 cycles before the update to WS_MBIST");
     for (int lead = 13; lead <= 19; lead++) begin
       bist_entry_case(lead);
+    end
+
+    note("status reads paired with packets around the timer's expiry");
+    split_pair_case(451, 1'b1);
+    split_pair_case(572, 1'b0);
+
+    note("End interval beside a packet at the timer's expiry");
+    for (int offset = -1; offset <= 1; offset++) begin
+      end_beside_expiry_case(offset);
     end
   endtask
 
