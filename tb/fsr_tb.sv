@@ -2504,7 +2504,7 @@ module fsr_tb;
     note("drain after MBIST checked");
   endtask
 
-  // Interval ends against BIST entry and pairs
+  // Interval ends against BIST entry and the pair buffer
 
   // Check the held beats against an expectation without a word. Returns
   // the number of errors, and matched gets the beats taken before the first.
@@ -2994,7 +2994,88 @@ module fsr_tb;
     wait_ready(600);
   endtask
 
-  // interval ends against BIST entry and pairs at the timer's end
+  // Hold the pair buffer through the timer's expiry: by the report output,
+  // whose held replies fill the reply slots so that a read waits at the
+  // head, or by a slice in mbist that keeps every credit.
+  task automatic waiting_pairs_case(int length, int mbist_slice);
+    logic [DR_BITS-1:0] chain;
+    logic [319:0] descriptors [$];
+    logic [2:0]   instructions [SLICES];
+    longint       expiry;
+    string        label;
+    int           count;
+    int           port;
+    label = mbist_slice < 0 ? $sformatf("interval of %0d cycles, report output held", length)
+                            : $sformatf("interval of %0d cycles, slice %0d in mbist", length, mbist_slice);
+    begin_case();
+
+    // hold the report output, or take one slice into mbist
+    if (mbist_slice < 0) begin
+      ready_mode = READY_HOLD;
+      beats_to_release = 0;
+      count = 40;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        instructions[slice] = slice == mbist_slice ? WS_MBIST : WS_BYPASS;
+      end
+      set_wir(instructions);
+      model.clear_slice(mbist_slice);
+      count = 60;
+    end
+
+    // every third a register read, the rest new flows
+    for (int index = 0; index < count; index++) begin
+      if (index % 3 == 0) begin
+        descriptors.push_back(config_desc(OP_READ, 64'(index / 3 % 6)));
+      end else begin
+        descriptors.push_back(packet_desc(random_flow(mbist_slice, 16'($urandom_range(1500, 64)), 8'h20)));
+      end
+    end
+
+    // the interval write on desc0, beside it and on one a cycle on alternate inputs
+    window_armed = 1'b1;
+    holding = 1'b1;
+    push(0, config_desc(OP_INTERVAL, 64'(length)));
+    for (int index = 0; index < count; index++) begin
+      port = index % 2 == 0 ? 1 : 0;
+      push(port, descriptors[index]);
+      push_gap(port, 1);
+    end
+    while (!deferring) begin
+      @(posedge clk);
+    end
+    expiry = window_start + length;
+    while (cycle < window_start + 300) begin
+      @(posedge clk);
+    end
+    note($sformatf("%s: %0d of %0d descriptors taken 300 cycles after the interval write", label,
+                   deferred.size(), count));
+
+    // Release the buffer about 300 cycles after the expiry. A WIR scan of
+    // all zeros, WS_BYPASS in every wrapper, updates 1,140 cycles after it starts.
+    if (mbist_slice < 0) begin
+      while (cycle < expiry + 300) begin
+        @(posedge clk);
+      end
+      ready_mode = READY_ALWAYS;
+    end else begin
+      while (cycle < expiry + 300 - 1140) begin
+        @(posedge clk);
+      end
+      tap_dr('0, 3 * SLICES, chain);
+      note($sformatf("%s: slice %0d out of mbist %0d cycles after the expiry", label, mbist_slice,
+                     cycle - expiry));
+    end
+    wait_inputs_idle(8000);
+
+    // stop the timer of the next interval
+    push(0, config_desc(OP_INTERVAL, 64'd0));
+    wait_held_quiet(label);
+    resolve_timer_end(label, expiry);
+    wait_ready(600);
+  endtask
+
+  // interval ends against BIST entry, pairs and the pair buffer
   task automatic run_ordering();
     cycle_limit = 120000;
     start_design();
@@ -3017,6 +3098,10 @@ module fsr_tb;
     for (int offset = -1; offset <= 1; offset++) begin
       end_beside_expiry_case(offset);
     end
+
+    note("pairs waiting in the pair buffer through the timer's expiry");
+    waiting_pairs_case(1700, -1);
+    waiting_pairs_case(1500, 3);
   endtask
 
   // main
