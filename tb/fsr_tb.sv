@@ -2578,6 +2578,7 @@ module fsr_tb;
     return text == "" ? "none" : text;
   endfunction
 
+  // show the first messages of a failed replay
   function automatic void note_trial_messages(string label, string heading);
     note($sformatf("%s: %s", label, heading));
     foreach (trial_messages[index]) begin
@@ -2644,6 +2645,7 @@ module fsr_tb;
 
   // Timer end
 
+  // an End interval, seed write or interval write
   function automatic bit restarts_interval(logic [319:0] data);
     return data[311:296] == 16'd0
            && (data[319:312] == OP_SEED || data[319:312] == OP_INTERVAL || data[319:312] == OP_END);
@@ -2668,20 +2670,21 @@ module fsr_tb;
                        deferred[first_restart].cycle, deferred[first_restart].cycle - expiry);
     end
     if (cut == 0) begin
-      return $sformatf("timer end before cycle %0d (%0d from the expiry)", deferred[0].cycle, deferred[0].cycle - expiry);
+      return $sformatf("a timer end before cycle %0d (%0d from the expiry)", deferred[0].cycle, deferred[0].cycle - expiry);
     end
-    return $sformatf("timer end after cycle %0d (%0d from the expiry), %0d held descriptors before it",
+    return $sformatf("a timer end after cycle %0d (%0d from the expiry), %0d held descriptors before it",
                      deferred[cut - 1].cycle, deferred[cut - 1].cycle - expiry, cut);
   endfunction
 
-  // Only a descriptor accepted within 64 cycles of the expiry may fall on
-  // either side of the timer's end.
+  // Only a descriptor accepted in the 64 cycles up to the expiry may fall
+  // on either side of the timer's end. An end or restart cancels the
+  // timer's end only if it was accepted by the expiry.
   function automatic bit cut_allowed(int cut, int first_restart, longint expiry);
     if (cut < 0) begin
-      return deferred[first_restart].cycle <= expiry + 64;
+      return deferred[first_restart].cycle <= expiry;
     end
     foreach (deferred[index]) begin
-      if (index < cut && deferred[index].cycle > expiry + 64) begin
+      if (index < cut && deferred[index].cycle > expiry) begin
         return 1'b0;
       end
       if (index >= cut && deferred[index].cycle < expiry - 64) begin
@@ -2694,7 +2697,10 @@ module fsr_tb;
   // Try the timer's end at every boundary between two cycles of the held
   // descriptors, up to the first that ends or restarts the interval, and
   // not at all if that one comes first. The held beats must match one
-  // place that the 64-cycle rule allows.
+  // place that leaves free only descriptors taken in the 64 cycles up to
+  // the expiry. The expiry is taken as the interval length after the
+  // cycle that accepted the interval write, since the write and every
+  // later descriptor reach the timer at the spine with the same latency.
   task automatic resolve_timer_end(string label, longint expiry);
     fsr_model expectation;
     string    nearest_messages [$];
@@ -2754,7 +2760,7 @@ module fsr_tb;
       return;
     end
     if (outside != -2) begin
-      fail($sformatf("%s: the report shows a %s; a descriptor accepted more than 64 cycles before the expiry belongs to the ending interval, one accepted more than 64 cycles after it to the next",
+      fail($sformatf("%s: the report shows %s; a descriptor accepted more than 64 cycles before the expiry belongs to the ending interval, one accepted after it to the next",
                      label, cut_text(outside, first_restart, expiry)));
       feed_with_cut(model, outside);
       release_held();
@@ -2933,6 +2939,8 @@ module fsr_tb;
                                               count < 16 ? 8'hE0 : 8'h20)));
     end
     wait_inputs_idle();
+
+    // open the window at the interval write
     window_armed = 1'b1;
     holding = 1'b1;
     push(0, config_desc(OP_INTERVAL, 64'(length)));
@@ -2968,6 +2976,8 @@ module fsr_tb;
     string  label;
     label = $sformatf("End interval beside a packet %0d cycles from the expiry", offset);
     begin_case();
+
+    // open the window at the interval write
     window_armed = 1'b1;
     holding = 1'b1;
     push(0, config_desc(OP_INTERVAL, 64'd1200));
@@ -3032,7 +3042,7 @@ module fsr_tb;
       end
     end
 
-    // the interval write on desc0, beside it and on one a cycle on alternate inputs
+    // the interval write on desc0, then one descriptor a cycle on alternate inputs
     window_armed = 1'b1;
     holding = 1'b1;
     push(0, config_desc(OP_INTERVAL, 64'(length)));
