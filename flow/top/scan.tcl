@@ -163,6 +163,54 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_file
 
+# Drive each link between two slice chains from a buffer of the top
+# Sign-off's extraction writes a net that joins only pins of hardened blocks with an empty
+# connection list, which its timer cannot read, so no such net is left in the top.
+set link_master [[ord::get_db] findMaster $scan_link_master]
+set links 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set outside 0
+  foreach iterm $iterms {
+    if {![string match u_slice* [[$iterm getInst] getName]]} {
+      set outside 1
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$outside} {
+    continue
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "scan: [$net getName] joins slice pins only, with no driver or no load"
+  }
+  lassign [pin_point $driver] x y
+  foreach load $loads {
+    lassign [pin_point $load] load_x load_y
+    set x [expr {($x + $load_x) / 2}]
+    set y [expr {($y + $load_y) / 2}]
+  }
+  set buffer [odb::dbInst_create $block $link_master "scan_link_buffer_$links"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set link_net [odb::dbNet_create $block "scan_link_$links"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $link_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $link_net
+  incr links
+}
+puts "scan: $links links between slice pins buffered"
+
 # Drive a group of loads from a new buffer each, grouped by place, and return the buffers' inputs
 proc buffer_loads {loads fanout master prefix strip} {
   global block

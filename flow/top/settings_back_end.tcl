@@ -35,6 +35,7 @@ set slice_chains_per_chain 4
 set scan_excluded_clocks {tck}
 set scan_enable_port scan_en
 set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_link_master BUFx2_ASAP7_75t_L
 set scan_strip_width 10.0
 set scan_order_by_arrival 1
 set scan_enable_leaf_master BUFx4f_ASAP7_75t_L
