@@ -362,13 +362,25 @@ module fsr_tb;
   // report checker
 
   function automatic bit reply_allowed(beat_t reply);
-    if (reply.end_index > trailers_received) begin
-      return 1'b1;
-    end
-    if (reply.end_index < trailers_received) begin
+    if (reply.end_index != trailers_received) begin
       return 1'b0;
     end
     return reply.slice < 0 || !slice_started[reply.slice];
+  endfunction
+
+  // Take a reply, which must not pass an earlier one of its source: the
+  // register replies, or the status replies of one slice.
+  function automatic void take_reply(int index);
+    beat_t reply;
+    reply = model.replies[index];
+    for (int earlier = 0; earlier < index; earlier++) begin
+      if (model.replies[earlier].slice == reply.slice && reply_allowed(model.replies[earlier])) begin
+        fail($sformatf("%s left ahead of %s, whose read came earlier in the sequence; replies of one source keep sequence order",
+                       describe(reply.data, 1'b0), describe(model.replies[earlier].data, 1'b0)));
+        break;
+      end
+    end
+    model.replies.delete(index);
   endfunction
 
   function automatic void check_replies_before(int end_index, int slice);
@@ -441,7 +453,7 @@ module fsr_tb;
     if (!last) begin
       foreach (model.replies[index]) begin
         if (model.replies[index].data === data && reply_allowed(model.replies[index])) begin
-          model.replies.delete(index);
+          take_reply(index);
           return;
         end
       end
@@ -452,6 +464,30 @@ module fsr_tb;
       note("interval timer expired");
       model.end_interval();
       timer_armed = 1'b0;
+    end
+
+    // a read after an end answered before that end's trailer
+    if (!last && (model.drain_beats.size() == 0 || data !== model.drain_beats[0].data)) begin
+      foreach (model.replies[index]) begin
+        if (model.replies[index].data === data && model.replies[index].end_index > trailers_received) begin
+          fail($sformatf("%s before the trailer of interval %0d, whose end came ahead of its read; a read after an end is answered after that end's trailer",
+                         describe(data, 1'b0), trailers_received));
+          take_reply(index);
+          return;
+        end
+      end
+    end
+
+    // INTERVALS counts every end ahead of the read
+    if (!last && data[255:252] == BEAT_REPLY && data[71:64] == 8'h04) begin
+      foreach (model.replies[index]) begin
+        if (model.replies[index].slice < 0 && model.replies[index].data[71:64] == 8'h04) begin
+          fail($sformatf("INTERVALS reads %0d, expected %0d; a read after an end is answered after that end's trailer and counts that end",
+                         data[63:0], model.replies[index].data[63:0]));
+          take_reply(index);
+          return;
+        end
+      end
     end
 
     if (model.drain_beats.size() == 0) begin
@@ -1409,6 +1445,9 @@ module fsr_tb;
       push_pair(packet_desc(flow), packet_desc(churn_flow(8'(1 << step))));
     end
     push_pair(config_desc(OP_END, 64'd0), packet_desc(random_flow(3, 16'd500, 8'h00)));
+
+    // read INTERVALS and a status of slice 3 right behind the End
+    push_pair(config_desc(OP_READ, 64'h04), config_desc(OP_READ, 64'h13));
     ready_mode = READY_RANDOM;
     ready_percent = 60;
     wait_inputs_idle();
