@@ -359,6 +359,76 @@ module fsr_tb;
     queue1.push_back(item);
   endfunction
 
+  // Interval end rules
+
+  localparam int READY_DROP_EDGES = 19;
+
+  // A slice that leaves mbist clears, then takes the descriptors that
+  // waited for it, so the bench counts it as busy for a while longer.
+  localparam int BIST_SETTLE_CYCLES = 400;
+
+  typedef enum int {SPAN_OPEN, SPAN_REPORT_HELD, SPAN_BIST} span_e;
+
+  typedef struct {
+    longint first;
+    longint last;
+  } span_t;
+
+  typedef struct {
+    longint cycle;
+    string  name;
+  } end_taken_t;
+
+  span_t      spans [3][$];
+  end_taken_t drop_watch [$];
+  longint     bist_seen_cycle = -1;
+  int         drops_checked = 0;
+  int         drops_left_out = 0;
+  int         longest_drop = 0;
+
+  // cycles in which a condition held, as spans
+  function automatic void extend_span(span_e kind, longint at);
+    int last;
+    last = spans[kind].size() - 1;
+    if (last >= 0 && spans[kind][last].last >= at - 1) begin
+      spans[kind][last].last = at;
+      return;
+    end
+    spans[kind].push_back('{at, at});
+  endfunction
+
+  // the first cycle from first to last in a span of kind, or -1
+  function automatic longint span_within(span_e kind, longint first, longint last);
+    foreach (spans[kind][index]) begin
+      if (spans[kind][index].last >= first && spans[kind][index].first <= last) begin
+        return spans[kind][index].first > first ? spans[kind][index].first : first;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit ends_interval(logic [319:0] data);
+    return data[311:296] == 16'd0 && (data[319:312] == OP_END || data[319:312] == OP_SEED);
+  endfunction
+
+  // watch ready behind every end, as the port takes them
+  function automatic void watch_accept(int port, logic [319:0] data);
+    end_taken_t taken;
+    if (ends_interval(data)) begin
+      taken.cycle = cycle;
+      taken.name = $sformatf("%s on desc%0d", data[319:312] == OP_END ? "End interval" : "Write seed", port);
+      drop_watch.push_back(taken);
+    end
+  endfunction
+
+  // forget the ends still watched when the core resets
+  function automatic void reset_end_rules();
+    drop_watch.delete();
+    for (int kind = 0; kind < 3; kind++) begin
+      spans[kind].delete();
+    end
+  endfunction
+
   // report checker
 
   function automatic bit reply_allowed(beat_t reply);
@@ -712,6 +782,7 @@ module fsr_tb;
     end
     if (rst_n && reset_done) begin
       if (desc0_valid && desc0_ready === 1'b1) begin
+        watch_accept(0, desc0_data);
         take_descriptor(desc0_data);
         taken[0] = 1'b1;
         accepted_total++;
@@ -719,6 +790,7 @@ module fsr_tb;
         accept_time[0] = $realtime;
       end
       if (desc1_valid && desc1_ready === 1'b1) begin
+        watch_accept(1, desc1_data);
         take_descriptor(desc1_data);
         taken[1] = 1'b1;
         accepted_total++;
@@ -775,6 +847,147 @@ module fsr_tb;
   assert property (@(posedge clk) cycle > 2 && !rst_n && $past(!rst_n)
                    |-> desc0_ready !== 1'b1 && desc1_ready !== 1'b1 && rpt_tvalid !== 1'b1)
     else $error("ready or rpt_tvalid high during rst_n");
+
+  // TAP state as the pins drive it, for the wrappers that hold WS_MBIST
+
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_e;
+
+  tap_state_e  tap_state = TAP_RESET;
+  logic [3:0]  followed_ir = IR_IDCODE;
+  logic [3:0]  ir_shift = '0;
+  logic [23:0] wir_shift = '0;
+  logic [2:0]  followed_wir [SLICES] = '{default: WS_BYPASS};
+
+  function automatic tap_state_e next_tap_state(tap_state_e state, logic tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  function automatic void follow_tap_reset();
+    tap_state = TAP_RESET;
+    followed_ir = IR_IDCODE;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      followed_wir[slice] = WS_BYPASS;
+    end
+  endfunction
+
+  // The update takes effect at the falling edge, half a tck period after
+  // the bench sees it here, which only widens the time counted as mbist.
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      follow_tap_reset();
+    end else begin
+
+      // capture and shift in the state being left
+      case (tap_state)
+        TAP_CAPTURE_IR: ir_shift = 4'b0001;
+        TAP_SHIFT_IR: ir_shift = {tdi, ir_shift[3:1]};
+        TAP_CAPTURE_DR: begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            wir_shift[3 * slice +: 3] = followed_wir[slice];
+          end
+        end
+        TAP_SHIFT_DR: wir_shift = {tdi, wir_shift[23:1]};
+        default: ;
+      endcase
+
+      // update in the state entered
+      tap_state = next_tap_state(tap_state, tms);
+      case (tap_state)
+        TAP_RESET: follow_tap_reset();
+        TAP_UPDATE_IR: followed_ir = ir_shift;
+        TAP_UPDATE_DR: begin
+          if (followed_ir == IR_WIR) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+              followed_wir[slice] = wir_shift[3 * slice +: 3];
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  function automatic bit some_slice_in_mbist();
+    if (test_mode) begin
+      return 1'b0;
+    end
+    foreach (followed_wir[slice]) begin
+      if (followed_wir[slice] == WS_MBIST) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ready behind each End interval and seed write
+  always @(posedge clk) begin
+    end_taken_t taken;
+    bit open;
+    if (some_slice_in_mbist()) begin
+      bist_seen_cycle = cycle;
+    end
+    if (!rst_n || !reset_done) begin
+      drop_watch.delete();
+    end else begin
+
+      // record the conditions of this cycle
+      open = desc0_ready === 1'b1 || desc1_ready === 1'b1;
+      if (open) begin
+        extend_span(SPAN_OPEN, cycle);
+      end
+      if (rpt_tready !== 1'b1) begin
+        extend_span(SPAN_REPORT_HELD, cycle);
+      end
+      if (bist_seen_cycle >= 0 && cycle - bist_seen_cycle <= BIST_SETTLE_CYCLES) begin
+        extend_span(SPAN_BIST, cycle);
+      end
+
+      // The sample n cycles after the accepting edge shows ready as the
+      // (n - 1)th edge after it left it.
+      while (drop_watch.size() > 0 && drop_watch[0].cycle < cycle) begin
+        taken = drop_watch[0];
+        if (!open) begin
+          drops_checked++;
+          if (cycle - taken.cycle - 1 > longest_drop) begin
+            longest_drop = int'(cycle - taken.cycle - 1);
+          end
+          void'(drop_watch.pop_front());
+          continue;
+        end
+        if (cycle - taken.cycle <= READY_DROP_EDGES) begin
+          break;
+        end
+        if (span_within(SPAN_REPORT_HELD, taken.cycle, cycle) >= 0 || span_within(SPAN_BIST, taken.cycle, cycle) >= 0) begin
+          drops_left_out++;
+        end else begin
+          fail($sformatf("desc*_ready not both low after the %0dth rising edge that follows the %s taken at cycle %0d, with rpt_tready high and no slice in mbist since",
+                         READY_DROP_EDGES, taken.name, taken.cycle));
+        end
+        void'(drop_watch.pop_front());
+      end
+    end
+  end
 
   // waits
 
@@ -903,6 +1116,7 @@ module fsr_tb;
     source.restart();
     trailers_received = 0;
     timer_armed = 1'b0;
+    reset_end_rules();
     for (int slice = 0; slice < SLICES; slice++) begin
       slice_started[slice] = 1'b0;
     end
@@ -3184,6 +3398,8 @@ module fsr_tb;
     if (model.drain_beats.size() != 0 || model.replies.size() != 0) begin
       fail($sformatf("%0d beats and %0d replies never arrived", model.drain_beats.size(), model.replies.size()));
     end
+    note($sformatf("desc*_ready low within %0d edges after %0d End interval and seed writes (%0d left out, rpt_tready low or a slice in mbist or out of it under %0d cycles)",
+                   longest_drop, drops_checked, drops_left_out, BIST_SETTLE_CYCLES));
     note($sformatf("%0d descriptors accepted, %0d report beats checked, %0d cycles",
                    accepted_total, beats_received, cycle));
     $display("FIGURE cycles %0d", cycle);
