@@ -155,6 +155,7 @@ module fsr_tb;
   typedef struct {
     logic [319:0] data;
     longint       cycle;
+    bit           status_answered;
   } taken_t;
 
   bit       window_armed = 1'b0;
@@ -165,6 +166,7 @@ module fsr_tb;
   bit       holding = 1'b0;
   logic [255:0] held_data [$];
   bit       held_last [$];
+  longint   held_cycle [$];
   longint   last_held_cycle = 0;
   realtime  accept_time [2] = '{0.0, 0.0};
 
@@ -362,6 +364,7 @@ module fsr_tb;
   // Interval end rules
 
   localparam int READY_DROP_EDGES = 19;
+  localparam int TRAILER_LIMIT_CYCLES = 7600;
 
   // A slice that leaves mbist clears, then takes the descriptors that
   // waited for it, so the bench counts it as busy for a while longer.
@@ -376,15 +379,25 @@ module fsr_tb;
 
   typedef struct {
     longint cycle;
+    bit     status_answered;
     string  name;
   } end_taken_t;
 
   span_t      spans [3][$];
   end_taken_t drop_watch [$];
+  end_taken_t ends_taken [int];
+  longint     drain_first_cycle = -1;
+  longint     beat_cycle = 0;
+  longint     status_reads = 0;
+  longint     status_answers = 0;
   longint     bist_seen_cycle = -1;
   int         drops_checked = 0;
   int         drops_left_out = 0;
   int         longest_drop = 0;
+  int         drains_held = 0;
+  int         trailers_timed = 0;
+  int         trailers_left_out = 0;
+  longint     longest_trailer = -1;
 
   // cycles in which a condition held, as spans
   function automatic void extend_span(span_e kind, longint at);
@@ -411,9 +424,16 @@ module fsr_tb;
     return data[311:296] == 16'd0 && (data[319:312] == OP_END || data[319:312] == OP_SEED);
   endfunction
 
-  // watch ready behind every end, as the port takes them
+  function automatic bit reads_status(logic [319:0] data);
+    return data[311:296] == 16'd0 && data[319:312] == OP_READ && data[7:0] >= 8'h10 && data[7:0] < 8'h20;
+  endfunction
+
+  // count status reads and watch ready behind every end, as the port takes them
   function automatic void watch_accept(int port, logic [319:0] data);
     end_taken_t taken;
+    if (reads_status(data)) begin
+      status_reads++;
+    end
     if (ends_interval(data)) begin
       taken.cycle = cycle;
       taken.name = $sformatf("%s on desc%0d", data[319:312] == OP_END ? "End interval" : "Write seed", port);
@@ -421,9 +441,66 @@ module fsr_tb;
     end
   endfunction
 
-  // forget the ends still watched when the core resets
+  // keep the cycle of an end that the model has just taken
+  function automatic void remember_end(logic [319:0] data, longint at, bit status_answered);
+    end_taken_t taken;
+    if (!ends_interval(data)) begin
+      return;
+    end
+    taken.cycle = at;
+    taken.status_answered = status_answered;
+    taken.name = data[319:312] == OP_END ? "End interval" : "Write seed";
+    ends_taken[model.ends - 1] = taken;
+  endfunction
+
+  // Hold the inputs from an end's first drain beat to its trailer, and time
+  // the trailer from the end where the provisos hold.
+  function automatic void watch_drain(beat_t expected);
+    end_taken_t taken;
+    longint     open;
+    longint     elapsed;
+    if (!expected.last) begin
+      return;
+    end
+
+    // inputs held through the drain
+    drains_held++;
+    open = span_within(SPAN_OPEN, drain_first_cycle, beat_cycle);
+    if (open >= 0) begin
+      fail($sformatf("desc*_ready high at cycle %0d, %0d cycles after the first drain beat and %0d before the trailer of interval %0d; both inputs stay held from the first drain beat to the trailer",
+                     open, open - drain_first_cycle, beat_cycle - open, expected.end_index));
+    end
+    drain_first_cycle = -1;
+
+    // time from the end, for ends taken from a descriptor
+    if (!ends_taken.exists(expected.end_index)) begin
+      return;
+    end
+    taken = ends_taken[expected.end_index];
+    ends_taken.delete(expected.end_index);
+    elapsed = beat_cycle - taken.cycle;
+    if (!taken.status_answered || span_within(SPAN_REPORT_HELD, taken.cycle, beat_cycle) >= 0
+        || span_within(SPAN_BIST, taken.cycle, beat_cycle) >= 0) begin
+      trailers_left_out++;
+      return;
+    end
+    trailers_timed++;
+    if (elapsed > longest_trailer) begin
+      longest_trailer = elapsed;
+    end
+    if (elapsed > TRAILER_LIMIT_CYCLES) begin
+      fail($sformatf("trailer of interval %0d %0d cycles after its %s, over the %0d allowed with rpt_tready high, no slice in mbist and every earlier status read answered",
+                     expected.end_index, elapsed, taken.name, TRAILER_LIMIT_CYCLES));
+    end
+  endfunction
+
+  // forget what an end left open when the core resets
   function automatic void reset_end_rules();
     drop_watch.delete();
+    ends_taken.delete();
+    drain_first_cycle = -1;
+    status_reads = 0;
+    status_answers = 0;
     for (int kind = 0; kind < 3; kind++) begin
       spans[kind].delete();
     end
@@ -449,6 +526,9 @@ module fsr_tb;
                        describe(reply.data, 1'b0), describe(model.replies[earlier].data, 1'b0)));
         break;
       end
+    end
+    if (reply.slice >= 0 && !trial) begin
+      status_answers++;
     end
     model.replies.delete(index);
   endfunction
@@ -565,6 +645,9 @@ module fsr_tb;
       return;
     end
     expected = model.drain_beats[0];
+    if (!trial && drain_first_cycle < 0) begin
+      drain_first_cycle = beat_cycle;
+    end
     if (data !== expected.data || last !== expected.last) begin
       ahead = -1;
       foreach (model.drain_beats[index]) begin
@@ -621,6 +704,9 @@ module fsr_tb;
     end
     if (expected.last) begin
       check_replies_before(expected.end_index, -1);
+      if (!trial) begin
+        watch_drain(expected);
+      end
       trailers_received++;
       for (int slice = 0; slice < SLICES; slice++) begin
         slice_started[slice] = 1'b0;
@@ -715,8 +801,10 @@ module fsr_tb;
       if (holding) begin
         held_data.push_back(rpt_tdata);
         held_last.push_back(rpt_tlast);
+        held_cycle.push_back(cycle);
         last_held_cycle = cycle;
       end else begin
+        beat_cycle = cycle;
         check_beat(rpt_tdata, rpt_tlast);
       end
     end
@@ -762,10 +850,12 @@ module fsr_tb;
     if (deferring) begin
       entry.data = data;
       entry.cycle = cycle;
+      entry.status_answered = status_reads == status_answers;
       deferred.push_back(entry);
       return;
     end
     model.accept(data);
+    remember_end(data, cycle, status_reads == status_answers);
     if (window_armed && data[311:296] == 16'd0 && data[319:312] == OP_INTERVAL) begin
       window_armed = 1'b0;
       deferring = 1'b1;
@@ -2813,10 +2903,12 @@ module fsr_tb;
   function automatic void release_held();
     holding = 1'b0;
     foreach (held_data[index]) begin
+      beat_cycle = held_cycle[index];
       check_beat(held_data[index], held_last[index]);
     end
     held_data.delete();
     held_last.delete();
+    held_cycle.delete();
   endfunction
 
   // flow records of each drain among the held beats
@@ -2886,6 +2978,7 @@ module fsr_tb;
     deferred.delete();
     held_data.delete();
     held_last.delete();
+    held_cycle.delete();
     unordered_slice = -1;
     unordered_pool.delete();
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2911,6 +3004,9 @@ module fsr_tb;
         target.end_interval();
       end
       target.accept(deferred[index].data);
+      if (target == model) begin
+        remember_end(deferred[index].data, deferred[index].cycle, deferred[index].status_answered);
+      end
     end
     if (cut == deferred.size()) begin
       target.end_interval();
@@ -3400,6 +3496,11 @@ module fsr_tb;
     end
     note($sformatf("desc*_ready low within %0d edges after %0d End interval and seed writes (%0d left out, rpt_tready low or a slice in mbist or out of it under %0d cycles)",
                    longest_drop, drops_checked, drops_left_out, BIST_SETTLE_CYCLES));
+    note($sformatf("inputs held from the first drain beat to the trailer in %0d drains", drains_held));
+    if (trailers_timed > 0) begin
+      note($sformatf("longest time from an End interval or seed write to its trailer %0d cycles, over %0d ends (%0d left out, rpt_tready low, a slice in mbist or a status read unanswered)",
+                     longest_trailer, trailers_timed, trailers_left_out));
+    end
     note($sformatf("%0d descriptors accepted, %0d report beats checked, %0d cycles",
                    accepted_total, beats_received, cycle));
     $display("FIGURE cycles %0d", cycle);
