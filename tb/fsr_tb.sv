@@ -453,8 +453,8 @@ module fsr_tb;
     ends_taken[model.ends - 1] = taken;
   endfunction
 
-  // Hold the inputs from an end's first drain beat to its trailer, and time
-  // the trailer from the end where the provisos hold.
+  // Check that both inputs stay held from an end's first drain beat to its
+  // trailer, and time the trailer from the end where the provisos hold.
   function automatic void watch_drain(beat_t expected);
     end_taken_t taken;
     longint     open;
@@ -1053,8 +1053,8 @@ module fsr_tb;
         extend_span(SPAN_BIST, cycle);
       end
 
-      // The sample n cycles after the accepting edge shows ready as the
-      // (n - 1)th edge after it left it.
+      // The sample at the nth edge after the accepting one shows the ready
+      // that the (n - 1)th edge set.
       while (drop_watch.size() > 0 && drop_watch[0].cycle < cycle) begin
         taken = drop_watch[0];
         if (!open) begin
