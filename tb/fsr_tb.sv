@@ -155,6 +155,7 @@ module fsr_tb;
   typedef struct {
     logic [319:0] data;
     longint       cycle;
+    bit           status_answered;
   } taken_t;
 
   bit       window_armed = 1'b0;
@@ -165,6 +166,7 @@ module fsr_tb;
   bit       holding = 1'b0;
   logic [255:0] held_data [$];
   bit       held_last [$];
+  longint   held_cycle [$];
   longint   last_held_cycle = 0;
   realtime  accept_time [2] = '{0.0, 0.0};
 
@@ -359,16 +361,176 @@ module fsr_tb;
     queue1.push_back(item);
   endfunction
 
+  // Interval end rules
+
+  localparam int READY_DROP_EDGES = 19;
+  localparam int TRAILER_LIMIT_CYCLES = 7600;
+
+  // A slice that leaves mbist clears, then takes the descriptors that
+  // waited for it, so the bench counts it as busy for a while longer.
+  localparam int BIST_SETTLE_CYCLES = 400;
+
+  typedef enum int {SPAN_OPEN, SPAN_REPORT_HELD, SPAN_BIST} span_e;
+
+  typedef struct {
+    longint first;
+    longint last;
+  } span_t;
+
+  typedef struct {
+    longint cycle;
+    bit     status_answered;
+    string  name;
+  } end_taken_t;
+
+  span_t      spans [3][$];
+  end_taken_t drop_watch [$];
+  end_taken_t ends_taken [int];
+  longint     drain_first_cycle = -1;
+  longint     beat_cycle = 0;
+  longint     status_reads = 0;
+  longint     status_answers = 0;
+  longint     bist_seen_cycle = -1;
+  int         drops_checked = 0;
+  int         drops_left_out = 0;
+  int         longest_drop = 0;
+  int         drains_held = 0;
+  int         trailers_timed = 0;
+  int         trailers_left_out = 0;
+  longint     longest_trailer = -1;
+
+  // cycles in which a condition held, as spans
+  function automatic void extend_span(span_e kind, longint at);
+    int last;
+    last = spans[kind].size() - 1;
+    if (last >= 0 && spans[kind][last].last >= at - 1) begin
+      spans[kind][last].last = at;
+      return;
+    end
+    spans[kind].push_back('{at, at});
+  endfunction
+
+  // the first cycle from first to last in a span of kind, or -1
+  function automatic longint span_within(span_e kind, longint first, longint last);
+    foreach (spans[kind][index]) begin
+      if (spans[kind][index].last >= first && spans[kind][index].first <= last) begin
+        return spans[kind][index].first > first ? spans[kind][index].first : first;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit ends_interval(logic [319:0] data);
+    return data[311:296] == 16'd0 && (data[319:312] == OP_END || data[319:312] == OP_SEED);
+  endfunction
+
+  function automatic bit reads_status(logic [319:0] data);
+    return data[311:296] == 16'd0 && data[319:312] == OP_READ && data[7:0] >= 8'h10 && data[7:0] < 8'h20;
+  endfunction
+
+  // count status reads and watch ready behind every end, as the port takes them
+  function automatic void watch_accept(int port, logic [319:0] data);
+    end_taken_t taken;
+    if (reads_status(data)) begin
+      status_reads++;
+    end
+    if (ends_interval(data)) begin
+      taken.cycle = cycle;
+      taken.name = $sformatf("%s on desc%0d", data[319:312] == OP_END ? "End interval" : "Write seed", port);
+      drop_watch.push_back(taken);
+    end
+  endfunction
+
+  // keep the cycle of an end that the model has just taken
+  function automatic void remember_end(logic [319:0] data, longint at, bit status_answered);
+    end_taken_t taken;
+    if (!ends_interval(data)) begin
+      return;
+    end
+    taken.cycle = at;
+    taken.status_answered = status_answered;
+    taken.name = data[319:312] == OP_END ? "End interval" : "Write seed";
+    ends_taken[model.ends - 1] = taken;
+  endfunction
+
+  // Check that both inputs stay held from an end's first drain beat to its
+  // trailer, and time the trailer from the end where the provisos hold.
+  function automatic void watch_drain(beat_t expected);
+    end_taken_t taken;
+    longint     open;
+    longint     elapsed;
+    if (!expected.last) begin
+      return;
+    end
+
+    // inputs held through the drain
+    drains_held++;
+    open = span_within(SPAN_OPEN, drain_first_cycle, beat_cycle);
+    if (open >= 0) begin
+      fail($sformatf("desc*_ready high at cycle %0d, %0d cycles after the first drain beat and %0d before the trailer of interval %0d; both inputs stay held from the first drain beat to the trailer",
+                     open, open - drain_first_cycle, beat_cycle - open, expected.end_index));
+    end
+    drain_first_cycle = -1;
+
+    // time from the end, for ends taken from a descriptor
+    if (!ends_taken.exists(expected.end_index)) begin
+      return;
+    end
+    taken = ends_taken[expected.end_index];
+    ends_taken.delete(expected.end_index);
+    elapsed = beat_cycle - taken.cycle;
+    if (!taken.status_answered || span_within(SPAN_REPORT_HELD, taken.cycle, beat_cycle) >= 0
+        || span_within(SPAN_BIST, taken.cycle, beat_cycle) >= 0) begin
+      trailers_left_out++;
+      return;
+    end
+    trailers_timed++;
+    if (elapsed > longest_trailer) begin
+      longest_trailer = elapsed;
+    end
+    if (elapsed > TRAILER_LIMIT_CYCLES) begin
+      fail($sformatf("trailer of interval %0d %0d cycles after its %s, over the %0d allowed with rpt_tready high, no slice in mbist and every earlier status read answered",
+                     expected.end_index, elapsed, taken.name, TRAILER_LIMIT_CYCLES));
+    end
+  endfunction
+
+  // forget what an end left open when the core resets
+  function automatic void reset_end_rules();
+    drop_watch.delete();
+    ends_taken.delete();
+    drain_first_cycle = -1;
+    status_reads = 0;
+    status_answers = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      spans[kind].delete();
+    end
+  endfunction
+
   // report checker
 
   function automatic bit reply_allowed(beat_t reply);
-    if (reply.end_index > trailers_received) begin
-      return 1'b1;
-    end
-    if (reply.end_index < trailers_received) begin
+    if (reply.end_index != trailers_received) begin
       return 1'b0;
     end
     return reply.slice < 0 || !slice_started[reply.slice];
+  endfunction
+
+  // Take a reply, which must not pass an earlier one of its source: the
+  // register replies, or the status replies of one slice.
+  function automatic void take_reply(int index);
+    beat_t reply;
+    reply = model.replies[index];
+    for (int earlier = 0; earlier < index; earlier++) begin
+      if (model.replies[earlier].slice == reply.slice && reply_allowed(model.replies[earlier])) begin
+        fail($sformatf("%s left ahead of %s, whose read came earlier in the sequence; replies of one source keep sequence order",
+                       describe(reply.data, 1'b0), describe(model.replies[earlier].data, 1'b0)));
+        break;
+      end
+    end
+    if (reply.slice >= 0 && !trial) begin
+      status_answers++;
+    end
+    model.replies.delete(index);
   endfunction
 
   function automatic void check_replies_before(int end_index, int slice);
@@ -441,7 +603,7 @@ module fsr_tb;
     if (!last) begin
       foreach (model.replies[index]) begin
         if (model.replies[index].data === data && reply_allowed(model.replies[index])) begin
-          model.replies.delete(index);
+          take_reply(index);
           return;
         end
       end
@@ -454,11 +616,38 @@ module fsr_tb;
       timer_armed = 1'b0;
     end
 
+    // a read after an end answered before that end's trailer
+    if (!last && (model.drain_beats.size() == 0 || data !== model.drain_beats[0].data)) begin
+      foreach (model.replies[index]) begin
+        if (model.replies[index].data === data && model.replies[index].end_index > trailers_received) begin
+          fail($sformatf("%s before the trailer of interval %0d, whose end came ahead of its read; a read after an end is answered after that end's trailer",
+                         describe(data, 1'b0), trailers_received));
+          take_reply(index);
+          return;
+        end
+      end
+    end
+
+    // INTERVALS counts every end ahead of the read
+    if (!last && data[255:252] == BEAT_REPLY && data[71:64] == 8'h04) begin
+      foreach (model.replies[index]) begin
+        if (model.replies[index].slice < 0 && model.replies[index].data[71:64] == 8'h04) begin
+          fail($sformatf("INTERVALS reads %0d, expected %0d; a read after an end is answered after that end's trailer and counts that end",
+                         data[63:0], model.replies[index].data[63:0]));
+          take_reply(index);
+          return;
+        end
+      end
+    end
+
     if (model.drain_beats.size() == 0) begin
       fail($sformatf("beat %0d not expected: %s", beats_received, describe(data, last)));
       return;
     end
     expected = model.drain_beats[0];
+    if (!trial && drain_first_cycle < 0) begin
+      drain_first_cycle = beat_cycle;
+    end
     if (data !== expected.data || last !== expected.last) begin
       ahead = -1;
       foreach (model.drain_beats[index]) begin
@@ -515,6 +704,9 @@ module fsr_tb;
     end
     if (expected.last) begin
       check_replies_before(expected.end_index, -1);
+      if (!trial) begin
+        watch_drain(expected);
+      end
       trailers_received++;
       for (int slice = 0; slice < SLICES; slice++) begin
         slice_started[slice] = 1'b0;
@@ -609,8 +801,10 @@ module fsr_tb;
       if (holding) begin
         held_data.push_back(rpt_tdata);
         held_last.push_back(rpt_tlast);
+        held_cycle.push_back(cycle);
         last_held_cycle = cycle;
       end else begin
+        beat_cycle = cycle;
         check_beat(rpt_tdata, rpt_tlast);
       end
     end
@@ -656,10 +850,12 @@ module fsr_tb;
     if (deferring) begin
       entry.data = data;
       entry.cycle = cycle;
+      entry.status_answered = status_reads == status_answers;
       deferred.push_back(entry);
       return;
     end
     model.accept(data);
+    remember_end(data, cycle, status_reads == status_answers);
     if (window_armed && data[311:296] == 16'd0 && data[319:312] == OP_INTERVAL) begin
       window_armed = 1'b0;
       deferring = 1'b1;
@@ -676,6 +872,7 @@ module fsr_tb;
     end
     if (rst_n && reset_done) begin
       if (desc0_valid && desc0_ready === 1'b1) begin
+        watch_accept(0, desc0_data);
         take_descriptor(desc0_data);
         taken[0] = 1'b1;
         accepted_total++;
@@ -683,6 +880,7 @@ module fsr_tb;
         accept_time[0] = $realtime;
       end
       if (desc1_valid && desc1_ready === 1'b1) begin
+        watch_accept(1, desc1_data);
         take_descriptor(desc1_data);
         taken[1] = 1'b1;
         accepted_total++;
@@ -739,6 +937,147 @@ module fsr_tb;
   assert property (@(posedge clk) cycle > 2 && !rst_n && $past(!rst_n)
                    |-> desc0_ready !== 1'b1 && desc1_ready !== 1'b1 && rpt_tvalid !== 1'b1)
     else $error("ready or rpt_tvalid high during rst_n");
+
+  // TAP state as the pins drive it, for the wrappers that hold WS_MBIST
+
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_e;
+
+  tap_state_e  tap_state = TAP_RESET;
+  logic [3:0]  followed_ir = IR_IDCODE;
+  logic [3:0]  ir_shift = '0;
+  logic [23:0] wir_shift = '0;
+  logic [2:0]  followed_wir [SLICES] = '{default: WS_BYPASS};
+
+  function automatic tap_state_e next_tap_state(tap_state_e state, logic tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  function automatic void follow_tap_reset();
+    tap_state = TAP_RESET;
+    followed_ir = IR_IDCODE;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      followed_wir[slice] = WS_BYPASS;
+    end
+  endfunction
+
+  // The update takes effect at the falling edge, half a tck period after
+  // the bench sees it here, which only widens the time counted as mbist.
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      follow_tap_reset();
+    end else begin
+
+      // capture and shift in the state being left
+      case (tap_state)
+        TAP_CAPTURE_IR: ir_shift = 4'b0001;
+        TAP_SHIFT_IR: ir_shift = {tdi, ir_shift[3:1]};
+        TAP_CAPTURE_DR: begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            wir_shift[3 * slice +: 3] = followed_wir[slice];
+          end
+        end
+        TAP_SHIFT_DR: wir_shift = {tdi, wir_shift[23:1]};
+        default: ;
+      endcase
+
+      // update in the state entered
+      tap_state = next_tap_state(tap_state, tms);
+      case (tap_state)
+        TAP_RESET: follow_tap_reset();
+        TAP_UPDATE_IR: followed_ir = ir_shift;
+        TAP_UPDATE_DR: begin
+          if (followed_ir == IR_WIR) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+              followed_wir[slice] = wir_shift[3 * slice +: 3];
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  function automatic bit some_slice_in_mbist();
+    if (test_mode) begin
+      return 1'b0;
+    end
+    foreach (followed_wir[slice]) begin
+      if (followed_wir[slice] == WS_MBIST) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ready behind each End interval and seed write
+  always @(posedge clk) begin
+    end_taken_t taken;
+    bit open;
+    if (some_slice_in_mbist()) begin
+      bist_seen_cycle = cycle;
+    end
+    if (!rst_n || !reset_done) begin
+      drop_watch.delete();
+    end else begin
+
+      // record the conditions of this cycle
+      open = desc0_ready === 1'b1 || desc1_ready === 1'b1;
+      if (open) begin
+        extend_span(SPAN_OPEN, cycle);
+      end
+      if (rpt_tready !== 1'b1) begin
+        extend_span(SPAN_REPORT_HELD, cycle);
+      end
+      if (bist_seen_cycle >= 0 && cycle - bist_seen_cycle <= BIST_SETTLE_CYCLES) begin
+        extend_span(SPAN_BIST, cycle);
+      end
+
+      // The sample at the nth edge after the accepting one shows the ready
+      // that the (n - 1)th edge set.
+      while (drop_watch.size() > 0 && drop_watch[0].cycle < cycle) begin
+        taken = drop_watch[0];
+        if (!open) begin
+          drops_checked++;
+          if (cycle - taken.cycle - 1 > longest_drop) begin
+            longest_drop = int'(cycle - taken.cycle - 1);
+          end
+          void'(drop_watch.pop_front());
+          continue;
+        end
+        if (cycle - taken.cycle <= READY_DROP_EDGES) begin
+          break;
+        end
+        if (span_within(SPAN_REPORT_HELD, taken.cycle, cycle) >= 0 || span_within(SPAN_BIST, taken.cycle, cycle) >= 0) begin
+          drops_left_out++;
+        end else begin
+          fail($sformatf("desc*_ready not both low after the %0dth rising edge that follows the %s taken at cycle %0d, with rpt_tready high and no slice in mbist since",
+                         READY_DROP_EDGES, taken.name, taken.cycle));
+        end
+        void'(drop_watch.pop_front());
+      end
+    end
+  end
 
   // waits
 
@@ -867,6 +1206,7 @@ module fsr_tb;
     source.restart();
     trailers_received = 0;
     timer_armed = 1'b0;
+    reset_end_rules();
     for (int slice = 0; slice < SLICES; slice++) begin
       slice_started[slice] = 1'b0;
     end
@@ -1409,6 +1749,9 @@ module fsr_tb;
       push_pair(packet_desc(flow), packet_desc(churn_flow(8'(1 << step))));
     end
     push_pair(config_desc(OP_END, 64'd0), packet_desc(random_flow(3, 16'd500, 8'h00)));
+
+    // read INTERVALS and a status of slice 3 right behind the End
+    push_pair(config_desc(OP_READ, 64'h04), config_desc(OP_READ, 64'h13));
     ready_mode = READY_RANDOM;
     ready_percent = 60;
     wait_inputs_idle();
@@ -2560,10 +2903,12 @@ module fsr_tb;
   function automatic void release_held();
     holding = 1'b0;
     foreach (held_data[index]) begin
+      beat_cycle = held_cycle[index];
       check_beat(held_data[index], held_last[index]);
     end
     held_data.delete();
     held_last.delete();
+    held_cycle.delete();
   endfunction
 
   // flow records of each drain among the held beats
@@ -2633,6 +2978,7 @@ module fsr_tb;
     deferred.delete();
     held_data.delete();
     held_last.delete();
+    held_cycle.delete();
     unordered_slice = -1;
     unordered_pool.delete();
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2658,6 +3004,9 @@ module fsr_tb;
         target.end_interval();
       end
       target.accept(deferred[index].data);
+      if (target == model) begin
+        remember_end(deferred[index].data, deferred[index].cycle, deferred[index].status_answered);
+      end
     end
     if (cut == deferred.size()) begin
       target.end_interval();
@@ -3144,6 +3493,13 @@ module fsr_tb;
     // every expected beat must have arrived
     if (model.drain_beats.size() != 0 || model.replies.size() != 0) begin
       fail($sformatf("%0d beats and %0d replies never arrived", model.drain_beats.size(), model.replies.size()));
+    end
+    note($sformatf("desc*_ready low within %0d edges after %0d End interval and seed writes (%0d left out, rpt_tready low or a slice in mbist or out of it under %0d cycles)",
+                   longest_drop, drops_checked, drops_left_out, BIST_SETTLE_CYCLES));
+    note($sformatf("inputs held from the first drain beat to the trailer in %0d drains", drains_held));
+    if (trailers_timed > 0) begin
+      note($sformatf("longest time from an End interval or seed write to its trailer %0d cycles, over %0d ends (%0d left out, rpt_tready low, a slice in mbist or a status read unanswered)",
+                     longest_trailer, trailers_timed, trailers_left_out));
     end
     note($sformatf("%0d descriptors accepted, %0d report beats checked, %0d cycles",
                    accepted_total, beats_received, cycle));
