@@ -381,10 +381,11 @@ reasoning only.
 Review of the release 1.2 change
 --------------------------------
 
-Release 1.2 is carried as an ECO on the routed layouts of release 1.1. The
-change and the way it is carried were reviewed for faults shown by a
-concrete case, beside row S2 above. Every check in the last column runs in
-``make signoff`` unless the row says otherwise.
+Release 1.2 was carried as an ECO on the routed layouts of release 1.1. The
+change and the way it was carried were reviewed for faults shown by a
+concrete case, beside row S2 above. The checks of rows E1 to E3 ran in
+release 1.2's ``make signoff`` at commit ``0fcb310``. Release 1.3 lays both
+levels out again, so they no longer run (``eco/release_1_2/``).
 
 .. list-table::
    :header-rows: 1
@@ -435,10 +436,8 @@ concrete case, beside row S2 above. Every check in the last column runs in
        cycle after the MBIST hold rises. The drain then reads the macros
        through the BIST port and sends wrong records.
      - medium
-     - Open. The RTL outside the table is frozen for release 1.2. Holding
-       ``drain_request`` off while ``mbist_hold`` is high would close it.
-     - formal cover ``tests/formal/bist_entry.sby`` (``make
-       formal-mutants``), not in ``make signoff``
+     - Closed in release 1.3, row F1.
+     - row F1
    * - E6
      - The slice has no spare gates, so a later change that needs a gate
        cannot be metal-only.
@@ -447,3 +446,81 @@ concrete case, beside row S2 above. Every check in the last column runs in
        what a metal-only change can use; a change of the base layers must
        add spares by the top's plan.
      - ``doc/floorplan_slice.rst``, Metal-only changes
+
+Review of the release 1.3 change
+--------------------------------
+
+Release 1.3 mends three faults of function, in the slice's BIST hand-over
+and in the place of the interval timer's end, and lays both levels out again
+from the tree. Every check in the last column runs in ``make signoff`` and in
+``make ci`` unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - An End interval accepted 16 cycles before the Update-DR that loads
+       WS_MBIST: the slice raises ``core_idle`` in the cycle in which its
+       second marker starts the drain, hands its macros to the BIST
+       controller, and drains wrong flow records.
+     - high
+     - ``core_idle`` stays low in a cycle in which ``drain_request`` is
+       high. The slice asserts that ``bist_mode`` and ``drain_busy`` are
+       never high together.
+     - bench ``+test=ordering`` (leads 13 to 19 cycles), formal proof
+       ``tests/formal/bist_entry.sby`` task ``mended`` and cover task
+       ``without_drain_term`` (``make formal-mutants``, not in ``make
+       signoff``)
+   * - F2
+     - A mode register that comes back two cycles after a BIST run: the
+       ``core_idle`` of the run's last cycle hands the macros over again
+       while the clear starts.
+     - low
+     - ``core_idle`` also stays low in the cycle of ``clear_request``. Found
+       by the proof of F1, which fails without it. The WIR changes only at an
+       update, so the case needs a two-cycle level of ``mbist_select``.
+     - formal proof of F1, with each level of ``mbist_select`` held two
+       cycles or more
+   * - F3
+     - The timer expires in a cycle in which ``desc0`` of a pair issues
+       alone: the end falls between ``desc0`` and ``desc1``. A status read
+       and a packet of one cycle land in different intervals, and an End in
+       ``desc1`` ends an empty interval of its own.
+     - high
+     - The timer's end falls behind every pair in the pair buffer at the
+       expiry, the partly issued head included, and takes effect only at a
+       pair boundary.
+     - bench ``+test=ordering``, pairs at the timer's end (status read and
+       packet on both inputs, End beside a packet at the expiry)
+   * - F4
+     - Pairs wait in the pair buffer for a reply slot or a slice's credit,
+       for over a thousand cycles, and the timer's end goes ahead of all of
+       them: descriptors accepted long before the expiry count in the next
+       interval.
+     - high
+     - As F3. An End, seed write or interval write issued while the
+       timer's end waits cancels it, since it ends the interval or restarts
+       the timer at its own place.
+     - bench ``+test=ordering``, held report output and a slice in ``mbist``
+       through the expiry
+   * - F5
+     - Sign-off's extraction writes a net that joins only slice pins with an
+       empty connection list, and its timer stops on it. The new layout has
+       103 such nets.
+     - medium
+     - The top's scan step drives every such net from a buffer of the top.
+     - top sign-off ``slack`` and ``parasitics``
+   * - F6
+     - A document bound that no test holds: ready after an end, inputs held
+       through a drain, the time to the trailer, reply order within a
+       source, a read after an end.
+     - medium
+     - The bench monitors each rule in every run.
+     - every bench run
+

@@ -360,34 +360,15 @@ pin rule fails.
 Metal-only changes
 ------------------
 
-Release 1.2 changes the slice on metal alone. The fixed layers of release 1.1
-are kept: every cell, fill and tap cell stays where it was, and only wires
-move. ``flow/slice/eco_patch.py`` finds the input pins to move by simulating
-the routed netlist against the synthesis of the patched RTL, and
-``flow/slice/function_eco.tcl`` moves them on ``5_final.odb`` and routes the
-touched nets again under the rules of the first route. The patch and its
-figures are in ``runs/slice_eco_1.rst``.
+The slice has no spare gates, so a metal-only change can use only what the
+layout already holds: any input pin can move to another existing net of the
+same polarity, and a pin taken off its net can go to one of the tie cells
+that synthesis left. Decap and filler sites take no gate without a change of
+the base layers. A change that needs a new gate or register is therefore a
+new layout, which should place spare cells in the decap sites by a written
+plan.
 
-The slice has no spare gates, so a later metal-only change can use only what
-the layout already holds:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Resource
-     - Count
-     - Use
-   * - Register and gate inputs
-     - every input pin
-     - moved to another existing net of the same polarity, as in release 1.2
-   * - Tie cells
-     - 129 ``TIEHIx1``, 1 ``TIELOx1``
-     - a constant for a pin that is taken off its net
-   * - Decap and filler sites
-     - 52,368 decap cells, 27,927 fillers
-     - none on metal alone; a change of the base layers can replace them with
-       gates
-
-A change that needs a new gate or a new register is therefore a change of the
-base layers. It should then also place spare cells in the freed decap sites
-by a written plan, as the top does (``doc/floorplan_top.rst``, Spare cells).
+Release 1.2 changed the slice of release 1.1 on metal alone, moving 35 input
+pins (``runs/slice_eco_1.rst``, with its scripts in ``eco/release_1_2/``).
+Release 1.3 changes the BIST hand-over, which needs new gates, so the slice
+is laid out again from the tree.

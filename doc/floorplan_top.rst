@@ -379,7 +379,11 @@ share a chain visits the flops clock branch by clock branch (the net on their
 clock pin: the clock itself or a clock gate's output), and within a branch in
 10 um strips. A scan hop between two gated branches carries their skew into
 its hold check; ordered by place alone, 261 hops failed hold by up to 82 ps on
-the routed tree. ``scan_en`` gets a buffer tree.
+the routed tree. ``scan_en`` gets a buffer tree. Every net that joins only
+slice pins (the links between a slice's chains, and the wrapper port from one
+slice to the next) gets a buffer of the top (``scan_link_buffer_*``), since
+sign-off's extraction writes such a net with an empty connection list, which
+its timer cannot read. There are 103 of them.
 
 Once the tree stands, the clock tree stage orders each chain's top flops
 again, leaf by leaf, from the leaf with the latest clock arrival to the
@@ -423,131 +427,14 @@ at the shift mode's budget, which its functional constraints leave out
 (``flow/top/tree_constraints.tcl``). ``runs/top_route_3.rst`` gives the builds
 that led to this flow.
 
-Functional ECO
---------------
+Revision ties
+-------------
 
-Release 1.2 changes the top's function only in its revision field, so its
-top is an ECO on the routed top of release 1.1 and not a new layout.
-``make eco-top`` reads the top flow's ``6_final.odb``, the synthesis of the
-patched copy (``make eco-synth``) and the views of the slice's own ECO
-(``build/slice_eco``, or the folders that ``TOP_ECO_SLICE_VIEWS``,
-``TOP_ECO_SLICE_LEF`` and ``TOP_ECO_SLICE_GDS`` name), and writes
-``7_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` beside it. Every
-start cell keeps its place.
+The ID register's revision field and the IDCODE's version come from four tie
+cells of their own (``u_revision``), which synthesis keeps. Release 1.3 reads
+4'h3.
 
-The patch is derived by ``scripts/eco_patch.py``. It reads the routed
-netlist (``6_final.v``) and the new synthesis, gives every register output,
-input port and slice output the same random value in both, and compares the
-next state of every register, every slice input and every output port on
-65,536 patterns. The slices' scan inputs are left out, because scan is
-stitched in the layout. The new logic of each register that differs is
-copied from the new synthesis, and so is the logic of each register that
-reads a revision tie, so that every revision bit reaches a general
-multiplexer in the layout too. New cells and nets are named ``eco1_*``, the
-revision ties keep their names from the RTL, and the copied logic reads the
-existing nets of the registers and ports by name. The flops are scan flops
-with a QN output alone in both netlists, so a register's QN net in the
-layout is its QN net in the synthesis. Sign-off's equivalence check then
-proves the result against the new synthesis.
-
-.. list-table:: Patch of release 1.2
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - ``u_config.message_data[16]``, ``[17]``
-     - Read data of the ID register changes
-   * - ``u_tap.idcode_shift[28]``, ``[29]``
-     - Capture value of IDCODE changes
-   * - ``u_config.message_data[18]``, ``[19]``, ``u_tap.idcode_shift[30]``,
-       ``[31]``
-     - Same value, but the logic reads a revision tie
-
-The patch adds 58 cells (54 gates and the four revision ties) and moves the
-data pins of these eight registers. A port that the new logic reads is read
-behind its port buffer, as the rest of the layout reads it. Repair then runs
-on the patch's own nets, with every start cell and net held. The nets behind
-a revision tie are constant, which repair passes over, so a patch cell that
-drives more than 40 um of net takes the next stronger size instead (one
-inverter in release 1.2, whose bit runs from the configuration registers to
-the TAP). Eight old cells (four gates and four hold
-cells) are left without a load. They stay where they are, on their input
-nets, with their outputs open. Tying their inputs instead would also reroute
-the live nets that they hang on, for cells that the spares below already
-provide.
-
-The fillers are taken out, every start cell is locked, and the new cells are
-legalized within 200 sites and 20 rows of where their connections are. The
-fillers that no new cell overlaps go back under their own names and places,
-the gaps are filled again before routing, and only the nets whose pins
-changed are routed again. The router also moves the wires of neighbouring
-nets where it needs room, so about 690 nets come out rerouted, 30 clock nets
-among them. The clock cells and their places do not change, but the clock
-figures must be read again on the ECO layout (``make ECO=1 check-clock``).
-Sign-off's frozen check then compares the result with ``6_final.def``, and
-``signoff/fsr_top_eco_common.toml`` holds its ``[frozen]`` table. It keeps
-every start cell in place, the pins, ports and outline, the clock trees, and
-the wires and vias of the grid above the signal layers (V7 to M9).
-
-Spare cells
------------
-
-The functional ECO changes the base layers, so it also adds the spare cells
-that let the next change be metal-only. They stand in 16 groups. The top's
-own cells are split into eight columns of equal cell count across the die,
-and each column into a lower and an upper half, with a group at the middle
-of each half. This puts most groups in the spine, where the top's logic is,
-and the first and last ones in the end blocks. The numbers are in
-``flow/top/settings_eco.tcl``.
-
-.. list-table:: Cells of one spare group
-   :header-rows: 1
-
-   * - Cell
-     - Count
-     - Use
-   * - ``NAND2x1``, ``NOR2x1``
-     - 2 each
-     - Gates of any small function
-   * - ``AOI22x1``, ``OAI22x1``
-     - 1 each
-     - Multiplexers and complex gates
-   * - ``XOR2x2``
-     - 1
-     - Parity and compares
-   * - ``INVx2``
-     - 2
-     - Polarity
-   * - ``BUFx4``
-     - 1
-     - Repair of a slow or long net
-   * - ``SDFHx1``
-     - 2
-     - State, outside every scan chain
-   * - ``TIELOx1``
-     - 1
-     - Holds every input of the group
-   * - ``TIEHIx1``
-     - 1
-     - Free, for a constant 1
-
-This gives 224 cells, 32 of them flops. Every input of a group, the flops'
-clock, scan enable and scan input included, is held by the group's
-``TIELOx1``. Outputs are left open, and the supplies are joined like those
-of every other cell. The combinational spares and the ties are marked
-``dont_touch`` so that repair leaves them. The flops are not, because the
-clock tree builder stops on a ``dont_touch`` flop. A spare flop that is put to
-use must be joined to the clock and to a chain of its own or given a reason
-to stay off scan, since the scan test covers only the chains as stitched.
-
-Next metal-only change
-----------------------
-
-A later change can use the spare groups (``eco1_spare*``, whose places
-``eco_spares.txt`` among the top's reports lists), the free ``TIEHIx1`` of
-each group, and the revision ties.
-
-.. list-table:: Revision ties of release 1.2
+.. list-table:: Revision ties of release 1.3
    :header-rows: 1
 
    * - Instance
@@ -555,9 +442,9 @@ each group, and the revision ties.
      - Revision bit
      - Value
    * - ``u_revision.u_bit0``
-     - ``TIELOx1``
+     - ``TIEHIx1``
      - 0
-     - 0
+     - 1
    * - ``u_revision.u_bit1``
      - ``TIEHIx1``
      - 1
@@ -572,7 +459,12 @@ each group, and the revision ties.
      - 0
 
 Each bit reaches both the ID register's read data and the IDCODE capture
-value from its own tie. To change a bit, move its loads from the tie's
-output to the output of a tie of the other value, either a free
-``TIEHIx1`` of a nearby spare group or, for a 0, a spare group's
-``TIELOx1``. No gate and no register changes.
+value from its own tie. To change a bit in metal, move its loads from the
+tie's output to the output of a tie of the other value. The layout of release
+1.3 has no spare cells, so that is the only change it can take in metal
+alone.
+
+Release 1.2 was an ECO on the routed top of release 1.1, with 16 groups of
+spare cells. Its scripts, the patch's derivation and the spare groups are
+kept in ``eco/release_1_2/`` and recorded in ``runs/top_eco_1.rst``. Release
+1.3 lays the top out again from the tree.

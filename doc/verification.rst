@@ -10,7 +10,13 @@ Replies are matched wherever ``interface.rst`` leaves their place free, and
 drain beats in the stated order. Assertions in the bench hold the port rules:
 a stalled beat stays unchanged, ``rpt_tlast`` comes only with a trailer, no
 ready or valid is unknown after reset, and no port transfers while ``rst_n``
-is low.
+is low. Monitors in every run hold the rules of an end: both readies low by
+the 19th edge after an End interval or seed write (with ``rpt_tready`` high
+and no slice in ``mbist``), both inputs held from the first drain beat to the
+trailer, the trailer at most 7,600 cycles after its End (with the same
+provisos and every earlier status read answered), replies in sequence order
+within each source, and a read after an end answered after that end's
+trailer.
 A run ends with ``BENCH PASS`` only when every expected beat has arrived.
 
 The slice is signed off through the same bench, with ``u_slice0`` as its
@@ -118,6 +124,17 @@ Runs
        ``+mbist_coverage``, and every word of every macro must take a whole
        March C- run.
      - R7
+   * - ``ordering``
+     - Where an end falls. An End interval 13 to 19 cycles before the
+       Update-DR that loads WS_MBIST, after 60 new flows: every drain must be
+       the slice's full drain or that of a cleared slice. A status read and a
+       packet paired in every cycle from 48 before to 8 after a timer's
+       expiry, on both inputs, and an End beside a packet at the expiry: the
+       report must fit a timer end between two cycles of the sequence. Then
+       40 and 60 descriptors waiting in the top through the expiry, behind a
+       held report output or a slice in ``mbist``: every descriptor accepted
+       more than 64 cycles before the expiry must be in the ending interval.
+     - F1, F3, F4
 
 Full queues
 ~~~~~~~~~~~
