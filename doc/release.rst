@@ -66,7 +66,7 @@ equal to the patched RTL's synthesis.
 
 The top's ECO adds the logic that the patched synthesis gives for the eight
 registers that read the revision ties, and 16 spare groups of 14 cells by the
-plan of ``doc/floorplan_top.rst`` (Spare cells), on the routed top of release
+plan of ``runs/top_eco_1.rst`` (scripts in ``eco/release_1_2/``), on the routed top of release
 1.1, and routes the changed nets (``runs/top_eco_1.rst``). Its ``frozen``
 check keeps placement, pins, pin order, outline, ports, clock trees and the
 layers V7 to M9; its exceptions are the 32 spare flops, whose clock pins are
@@ -178,8 +178,7 @@ Limits
   clock bounds still hold, but those wires are not held by the ECO.
 - The slice has no spare cells, so its next change is metal-only only if it
   needs no new gate (``doc/floorplan_slice.rst``, Metal-only changes). The
-  top's next change can use its 16 spare groups
-  (``doc/floorplan_top.rst``, Spare cells).
+  top's next change could use its 16 spare groups (``runs/top_eco_1.rst``).
 - Two mutants still survive sign-off's draw, within the pass marks: the
   slice's level-7 holding register bit and the top's MBIST table enable of
   one slice copy. Formal runs (``make formal-mutants``, ``runs/mutants_2.rst``)

@@ -5,7 +5,7 @@ Release 1.2 adds the revision field to the top's ID register and IDCODE.
 The top is not laid out again: ``make eco-top`` patches the routed top of
 release 1.1 (``6_final``) with the logic that the synthesis of the patched
 copy gives for the eight registers that read the revision ties, adds the 16
-spare groups, and routes the changed nets (``doc/floorplan_top.rst``,
+spare groups, and routes the changed nets (``doc/floorplan_top.rst`` at commit ``ac237c7``,
 Functional ECO). The run here is the first one on a release 1.1 top rebuilt
 from the committed files at ``8505667``.
 
