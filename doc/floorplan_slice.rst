@@ -237,8 +237,8 @@ After a first global placement, 16 chains are stitched by location.
   ``scan_out[i]``. The buffers that held ``scan_out[i]`` low in the netlist
   are removed.
 
-The chains have 804 or 805 flops. The plan expected about 600, for 9,600
-flops.
+The chains have 760 flops each in release 1.3 (``doc/integration.rst``,
+Test access). The plan expected about 600, for 9,600 flops.
 
 The clock tree stage stitches the chains again once the tree stands,
 because neighbours by location mostly sit under different leaf buffers, and

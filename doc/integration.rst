@@ -323,38 +323,36 @@ the top with the slices in place (18 of 18 gate-level runs pass in
 ``runs/signoff_all_2.rst``).
 
 In ``shift`` the top has 32 scan chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chain i runs through 378 or 379 of the top's flops and a
+``scan_out[i]``. Chain i runs through 375 or 376 of the top's flops and a
 lock-up latch (``scan_top_lockup_i``), and then through four chains of one
-slice, each of 804 or 805 flops and each ending in a lock-up latch. The last
-latch is open while ``clk`` is low, so ``scan_out[i]`` changes after the
-falling edge. 78 of the top's 12,199 flops are on no chain: those of the
-TAP, the reset synchronizers' own stages and the three port registers that
-the synchronizers clear.
+slice, each of 760 flops and each ending in a lock-up latch. The links
+between the slice chains pass through a buffer of the top. The last latch is
+open while ``clk`` is low, so ``scan_out[i]`` changes after the falling edge.
+12,002 of the top's 12,087 flops are on the chains. The other 85 are the
+TAP's 51, the reset synchronizers' 31 and the three port registers that the
+synchronizers clear. In each slice 12,160 of its 12,526 flops are on its 16
+chains, and the other 366 are the wrapper's, clocked by ``wrck``.
 
-.. list-table:: Scan chains (``build/test_netlist/final/make_scan-shift-top.log``)
+.. list-table:: Scan chains of release 1.3 (``make test-netlist-final``)
    :header-rows: 1
 
    * - Chains
-     - Slice
+     - Slice chains
      - Top flops
      - Flops in the chain
      - Inverted at ``scan_out``
-   * - 4s to 4s + 3, for s = 0 to 6
-     - slice s (``u_slice0`` to ``u_slice6``), its chains 0 to 3, 4 to 7,
+   * - 4s to 4s + 3, for s = 0 to 7
+     - slice s (``u_slice0`` to ``u_slice7``), its chains 0 to 3, 4 to 7,
        8 to 11 and 12 to 15 in turn
-     - 378, 379, 379, 379
-     - 3,595, 3,596, 3,595, 3,596
-     - 4s and 4s + 2
-   * - 28 to 31
-     - ``u_slice7``, in the same way
-     - 379, 379, 379, 379
-     - 3,596, 3,596, 3,595, 3,596
-     - 30
+     - 375, 375, 375, 375, but 376 in chains 15 and 31
+     - 3,415, but 3,416 in chains 15 and 31
+     - every chain but 15 and 31
 
 An inverted chain gives out the complement of the bits shifted in. The
-longest chain takes 3,596 shift cycles, 35.96 us at 100 MHz. The chains were
-traced and shifted through the final netlists (``make test-netlist-final``),
-and their order is in ``build/top_flow/results/scan_chains.txt``.
+longest chain takes 3,416 shift cycles, 34.16 us at 100 MHz. The chains are
+traced and shifted through the final netlists of both levels by ``make
+test-netlist-final``, which prints the figures above, and their order is in
+``build/top_flow/results/scan_chains.txt``.
 
 Power
 ~~~~~
@@ -541,9 +539,9 @@ register, so the top keeps 40% of the ``wrck`` period outside on these pins.
 Scan
 ~~~~
 
-The slice has 16 scan chains of 804 or 805 flops, each ending in a lock-up
-latch before ``scan_out``. The top joins four slice chains into each of its 32
-chains, after its own flops.
+The slice has 16 scan chains, each ending in a lock-up latch before
+``scan_out``. The top joins four slice chains into each of its 32 chains,
+after its own flops. Test access above gives their lengths.
 
 Hand-off views
 --------------

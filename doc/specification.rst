@@ -219,11 +219,12 @@ stacks, at most 10 um apart along each strap.
 Test
 ----
 
-Every ``clk`` flop is on a scan chain. The slice has 16 chains of 804 or 805
-flops each, with a lock-up latch at each scan output; the top has 32 chains,
-each through its own flops and four slice chains. TAP, wrapper and
-reset-synchronizer flops are outside the chains, and so are the three port
-flops that the end synchronizers clear asynchronously. Clock gates are ICG cells
+Every ``clk`` flop is on a scan chain. The slice has 16 chains with a
+lock-up latch at each scan output, and the top has 32 chains, each through
+its own flops and four slice chains. TAP, wrapper and reset-synchronizer
+flops are outside the chains, and so are the three port flops that the end
+synchronizers clear asynchronously. The integration notes give the chains'
+lengths (Test access). Clock gates are ICG cells
 behind ``fsr_clock_gate`` with the test enable on ``scan_en``. Each slice runs
 March C- over its ten macros at ``clk`` speed, started and read through its
 IEEE 1500 wrapper from the top's TAP.
