@@ -390,7 +390,9 @@ in. ``fsr_slice_test`` drives the same buses for the table and the heap:
 
 ``mbist_hold`` follows the ``clk`` mode register and stays high through the
 ``clear_request`` cycle: the scheduler issues nothing while it is high. ``core_idle`` tells that the scheduler has stopped and the
-rank unit, table pipeline, heap and drain are idle. ``bist_mode`` rises only
+rank unit, table pipeline, heap and drain are idle. It stays low in a cycle in
+which a drain or a clear is requested, because the drain's busy flag rises a
+cycle later, so the macros are never handed over while the drain runs. ``bist_mode`` rises only
 while both hold, and falls with the mode register; ``clear_request`` is a
 one-cycle pulse one cycle after that fall, and the slice then runs its clear.
 ``test_mode`` forces ``bist_mode`` low at once. A start that arrives before
@@ -440,5 +442,9 @@ Sizes at the top
      - Register replies waiting for the report chain
 
 The reset lasts at least eight cycles, so the spine repeaters need no reset.
-The interval timer starts when the hold is released, a timer end never splits
-a pair, and INTERVALS increments when the trailer is accepted.
+The interval timer starts when the hold is released, and INTERVALS increments
+when the trailer is accepted. When the timer expires, the configuration unit
+counts the pairs in the pair buffer, the head among them, and ends the
+interval when the last of them has issued, so a timer end never splits a pair
+and falls behind every pair accepted before it reached the buffer. An End, a
+seed write or an interval write issued in the meantime takes its place.

@@ -542,27 +542,21 @@ entry for 7 + 2c cycles, from the grant to the beat's departure, so at the
 far column (13 cycles) 8 entries allow 0.62 beats a cycle. The slice's own
 record buffer holds a record for 6 cycles, from its heap read to its
 departure, so its 4 entries allow 0.67 beats a cycle. A grant that reaches
-the slice before its next record is ready comes back empty, and the two
-loops together give less than either alone. In simulation a full drain runs
-at 0.67 beats a cycle from columns 0 and 1, 0.55 from column 2 and 0.46 from
-column 3, and its 4,105 beats take 7,295 cycles from the first drain beat to
-the trailer (0.56 beats a cycle). The requirements set no drain time, but
-the inputs stay held through a drain, so a smaller buffer would lengthen the
-hold at every interval end and change what the ports see. An entry keeps the
-slice index beside the 160-bit record, because the grant can move to the
+the slice before its next record is ready comes back empty, so the two loops
+together give less than either alone. The requirements set no drain time,
+but the inputs stay held through a drain, so a smaller buffer would lengthen
+the hold at every interval end and change what the ports see. An entry keeps
+the slice index beside the 160-bit record, because the grant can move to the
 next slice while records of the last one are still buffered.
 
-Drain time. A slice that waits for the grant stops its walk once it holds 4
-records, so most of its walk waits for its turn, and a drain of few records
-still takes thousands of cycles (4,408 from the end to the trailer with 498
-records, 667 with every heap empty). Every drain simulated with fewer
-records took less time than a full one. The interface's bound of 7,600
-cycles from the end to the trailer is measured, not derived. The slowest
-drain simulated under its conditions took 7,419 cycles, a full drain behind
-a backlog of packets for slice 0 (7,324 without the backlog), and the bound
-adds a margin of 2%. A slice answers a SLICE_STATUS read only once its
-pipelines are idle, so such reads mixed into that backlog lengthened the
-drain to 7,947 cycles, and the bound leaves them out.
+Drain time. The interface's bound of 7,600 cycles from an end to its trailer
+is measured, not derived. The bench prints the longest such time of each run,
+and the workload run's full drain of 4,105 beats takes 7,355 cycles (0.56
+beats a cycle). A full drain behind a backlog of packets for one slice took
+7,419 cycles in a simulation outside the bench, and the bound adds 2% to it.
+A slice answers a SLICE_STATUS read only once its pipelines are idle, so
+such reads mixed into that backlog lengthened a drain to 7,947 cycles, and
+the bound leaves them out.
 
 Spine pipes and columns. Each spine pipe has one stage per hop of its
 route, and each column registers the lanes, credits, grant and report chain
