@@ -373,8 +373,9 @@ module fsr_tb;
   typedef enum int {SPAN_OPEN, SPAN_REPORT_HELD, SPAN_BIST} span_e;
 
   typedef struct {
-    longint first;
-    longint last;
+    span_e  kind;
+    longint opened;
+    longint closed;
   } span_t;
 
   typedef struct {
@@ -383,10 +384,11 @@ module fsr_tb;
     string  name;
   } end_taken_t;
 
-  span_t      spans [3][$];
+  span_t      spans [$];
   end_taken_t drop_watch [$];
   end_taken_t ends_taken [int];
   longint     drain_first_cycle = -1;
+  bit         inputs_open = 1'b0;
   longint     beat_cycle = 0;
   longint     status_reads = 0;
   longint     status_answers = 0;
@@ -400,21 +402,30 @@ module fsr_tb;
   longint     longest_trailer = -1;
 
   // cycles in which a condition held, as spans
+  // The spans of all kinds share one queue, since an array of queues lost
+  // its entries in one simulator.
   function automatic void extend_span(span_e kind, longint at);
-    int last;
-    last = spans[kind].size() - 1;
-    if (last >= 0 && spans[kind][last].last >= at - 1) begin
-      spans[kind][last].last = at;
-      return;
+    span_t span;
+    for (int index = spans.size() - 1; index >= 0; index--) begin
+      if (spans[index].kind == kind) begin
+        if (spans[index].closed >= at - 1) begin
+          spans[index].closed = at;
+          return;
+        end
+        break;
+      end
     end
-    spans[kind].push_back('{at, at});
+    span.kind = kind;
+    span.opened = at;
+    span.closed = at;
+    spans.push_back(span);
   endfunction
 
   // the first cycle from first to last in a span of kind, or -1
   function automatic longint span_within(span_e kind, longint first, longint last);
-    foreach (spans[kind][index]) begin
-      if (spans[kind][index].last >= first && spans[kind][index].first <= last) begin
-        return spans[kind][index].first > first ? spans[kind][index].first : first;
+    foreach (spans[index]) begin
+      if (spans[index].kind == kind && spans[index].closed >= first && spans[index].opened <= last) begin
+        return spans[index].opened > first ? spans[index].opened : first;
       end
     end
     return -1;
@@ -501,9 +512,7 @@ module fsr_tb;
     drain_first_cycle = -1;
     status_reads = 0;
     status_answers = 0;
-    for (int kind = 0; kind < 3; kind++) begin
-      spans[kind].delete();
-    end
+    spans.delete();
   endfunction
 
   // report checker
@@ -780,6 +789,9 @@ module fsr_tb;
   always @(negedge clk) begin
     logic ready_value;
 
+    // sample the readies that the next edge sees, away from the edge
+    inputs_open = desc0_ready === 1'b1 || desc1_ready === 1'b1;
+
     // watchdog
     if (cycle > cycle_limit) begin
       $display("BENCH FAIL: watchdog, %s still running after %0d cycles%s", test_name, cycle,
@@ -1042,7 +1054,7 @@ module fsr_tb;
     end else begin
 
       // record the conditions of this cycle
-      open = desc0_ready === 1'b1 || desc1_ready === 1'b1;
+      open = inputs_open;
       if (open) begin
         extend_span(SPAN_OPEN, cycle);
       end
