@@ -120,9 +120,8 @@ Runs
      - The edge at which done appears, a start during a run, descriptors
        waiting while every slice is in ``mbist``, an interval ended while
        slice 3 in ``mbist`` holds every credit, a core reset in mid-run, and
-       traffic after ``mbist``. In release 1.2 the run also passes
-       ``+mbist_coverage``, and every word of every macro must take a whole
-       March C- run.
+       traffic after ``mbist``. The run also passes ``+mbist_coverage``, and
+       every word of every macro must take a whole March C- run.
      - R7
    * - ``ordering``
      - Where an end falls. An End interval 13 to 19 cycles before the
@@ -249,8 +248,8 @@ MBIST coverage of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench cannot look at the macros, because sign-off's bench rules keep it
-outside ``dut``. In release 1.2 (``eco/3_mbist_coverage.patch``) the SRAM
-simulation models in ``rtl/macros/`` check it instead, when the run gives
+outside ``dut``. The SRAM simulation models in ``rtl/macros/`` check it
+instead, when the run gives
 ``+mbist_coverage``. Each model follows every word, and a word counts once
 it has taken the ten accesses of March C- back to back:
 
