@@ -52,7 +52,8 @@
       "+test=tap",
       "+test=cases",
       "+test=rank",
-      "+test=mbist +mbist_coverage"
+      "+test=mbist +mbist_coverage",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",
