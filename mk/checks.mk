@@ -245,8 +245,8 @@ check-clock-negative: $(CHECK_TOP_SPEF)
 # 1.25 times: 2.5% for the top and 0.5% for the slice.
 IR_MAP_DIR := doc/images
 IR_TABLE := doc/ir_instances.rst
-IR_TOP_RUN ?= signoff_all_2
-IR_SLICE_RUN ?= signoff_all_2
+IR_TOP_RUN ?= signoff_all_6
+IR_SLICE_RUN ?= signoff_all_6
 IR_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_32x46 fakeregfile_64x64 fakeram7_128x64,$(CHECK_KIT)/lef/$(macro).lef)
 IR_TOP_MAP_ARGS = --level top --run $(IR_TOP_RUN) --full-scale-pct 2.5 --tick-pct 0.5 --axis-tick-um 100 --bin-um 0.8 \
   --lef $(ROUTED_SLICE_LEF) --bumps $(BUMPS_CSV) --slice-report $(CHECK_SLICE_SIGNOFF)/report.json
