@@ -185,8 +185,8 @@ The specification allows 3.0% per rail at 1.25 times the peak workload's
 power, as the top's drop at a slice plus the slice's own. It is shared out as
 2.0% for the top and 0.4% for the slice, each at 1.0 times in its own sign-off
 run. The top's run feeds its grid at the 570 points of each net and draws each
-slice's current (56.95 mW, from the slice's run) on the slice's M6 straps at
-its centre. The slice's run feeds its grid at its 6,235 landings. Both runs use
+slice's current (49.97 mW in release 1.3, from the slice's run) on the
+slice's M6 straps at its centre. The slice's run feeds its grid at its 6,235 landings. Both runs use
 the same workload (the testbench's full-churn run) and the specification's SRAM
 powers, so their figures rest on the SRAMs' typical views and are estimates.
 
@@ -196,6 +196,8 @@ sum is an upper bound.
 
 .. include:: ir_instances.rst
 
+The worst points of release 1.3's run (``signoff_all_6``):
+
 .. list-table::
    :header-rows: 1
 
@@ -203,11 +205,11 @@ sum is an upper bound.
      - Top's worst point at 1.25 times
      - Slice's worst point at 1.25 times
    * - VDD
-     - 1.920% (13.44 mV) at the centre of ``u_slice7``
-     - 0.468% (3.28 mV) at the supply pin of ``u_heap.g_level7_bank[0]``'s
+     - 1.685% (11.79 mV) at the centre of ``u_slice7``
+     - 0.469% (3.28 mV) at the supply pin of ``u_heap.g_level7_bank[0]``'s
        SRAM (93.6 um, 42.0 um)
    * - VSS
-     - 1.947% (13.63 mV) at the centre of ``u_slice0``
+     - 1.714% (12.00 mV) at the centre of ``u_slice0``
      - 0.436% (3.05 mV) at the same SRAM pin
 
 The top's drop differs from slice to slice because the bumps of the two nets
@@ -216,7 +218,7 @@ of the other.
 
 .. figure:: images/ir_top_VDD.png
 
-   Static drop of the top's VDD at 1.25 times peak power (``signoff_all_2``),
+   Static drop of the top's VDD at 1.25 times peak power (``signoff_all_6``),
    the run's map at 1.0 times scaled by 1.25. Each slice's current enters at
    its centre, as sign-off places it. Dots are the feed points under the VDD
    pads.
@@ -228,7 +230,7 @@ of the other.
 .. figure:: images/ir_slice_VDD.png
 
    Static drop of the slice's VDD at 1.25 times peak power
-   (``signoff_all_2``), fed at its landings (dots). Each SRAM draws its
+   (``signoff_all_6``), fed at its landings (dots). Each SRAM draws its
    current at one pin (circles).
 
 .. figure:: images/ir_slice_VSS.png
