@@ -321,6 +321,25 @@ without the slices.
      - 0
      - 43,089
      - ``top_eco_1.rst``
+   * - Release 1.3 top laid out from the tree
+     - ``--only size,slack``, ERROR: the extraction's SPEF has 96 nets that
+       join only slice pins with no connection, and the timer stops on it
+     - +17.8 ps (flow)
+     - 0
+     - +11.0 ps (FF, flow)
+     - not counted
+     - 0
+     - 41,101
+     - ``signoff_all_6.rst``
+   * - The same with a buffer on each net that joins only slice pins
+     - ``--only size,slack``, then ``placement,routing,record``
+     - +27.1 ps (+45.0 ps by sign-off)
+     - 0
+     - +12.1 ps (FF; +10.9 ps by sign-off)
+     - not counted
+     - 0
+     - 41,823
+     - ``signoff_all_6.rst``
 
 The trunk's first whole sign-off (``top_signoff_5.rst``) was stopped on a
 1.7 ps input hold miss before the fix named in its row.
@@ -378,6 +397,28 @@ folder, at eight threads for every step.
      - all pass, ``check-base`` 10 of 10 figures equal
      - PASS
      - ``signoff_all_5.rst``
+   * - Release 1.3, first try: new layouts of both levels
+     - ``ef4c716``
+     - SIGNOFF PASS
+     - stopped in its run: the bench's drain hold monitor failed in
+       sign-off's simulator build
+     - not run
+     - stopped
+     - ``signoff_all_6.rst``
+   * - Release 1.3, second try, the monitor mended
+     - ``22b45b3``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass
+     - PASS, but the slice's runs left out the ``ordering`` run
+     - ``signoff_all_6.rst``
+   * - Release 1.3, ``RELEASE=1``, the slice's runs with ``ordering``
+     - ``964579c``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - all pass
+     - PASS
+     - ``signoff_all_6.rst``
 
 Function checks
 ---------------

@@ -225,6 +225,12 @@ table is frozen for release 1.2, so the fault stays open. Holding
 ``!drain_request`` to ``core_idle``, would close it. The case was not
 reproduced at the top.
 
+Release 1.3 mends it by adding ``!drain_request`` and ``!clear_request`` to
+``core_idle``. The job now holds two tasks: the cover on a copy of the
+scheduler without the drain term, which still reaches the case, and a proof
+on the RTL that ``bist_mode`` and ``drain_busy`` are never high together
+(``runs/release_1_3_faults.rst``).
+
 Scores
 ------
 

@@ -4,9 +4,12 @@ Release 1.3 faults, before and after the mends
 The bench run ``ordering`` (``make bench TEST=ordering``) builds one case for
 each of the three faults that release 1.3 mends. It was run on the RTL of
 commit ``d75b25e`` (release 1.2's RTL with its patches folded in, before the
-mends) and on the mended RTL of ``ef4c716``, in the two-state build. The run
+mends) and on the mended RTL, which is the same at ``ef4c716`` and at the
+release commit ``964579c``, in the project's own build. The run
 takes 60,018 cycles, about 6 s. Every drained record is checked against the
-model, and the bench decides every outcome from the ports alone.
+model, and the bench decides every outcome from the ports alone. Both
+whole sign-off runs of the release run ran it on the mended RTL in their
+own simulator build, and it passed there too (``runs/signoff_all_6.rst``).
 
 .. list-table::
    :header-rows: 1
