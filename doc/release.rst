@@ -1,3 +1,147 @@
+Release 1.3
+===========
+
+Release 1.3 of Tomtit-FSR is the content of commit ``964579c``; the records
+of its release run came in later commits. It mends three faults of function,
+at both levels, and lays both levels out again from the tree. Its figures come
+from one run, ``make signoff RELEASE=1 THREADS=8 TOP_FLOW_THREADS=8
+SIGNOFF_THREADS=12`` on a fresh clone of that commit with an empty build
+folder (``runs/signoff_all_6.rst``). Both whole sign-off runs ended in
+SIGNOFF PASS under ``--release``, all 28 steps of the run passed, and ``signoff/pending`` is
+empty. Release 1.2 stays signed off at commit ``0fcb310``.
+
+The faults
+----------
+
+Each is legal input under ``doc/interface.rst``, and each case is in the
+bench's ``ordering`` run (``runs/release_1_3_faults.rst``).
+
+- A slice could hand its macros to memory BIST while its drain walked the
+  heap, and then send wrong flow records. The scheduler raised ``core_idle``
+  in the cycle in which the second end marker's ``drain_request`` started
+  the drain, so the BIST controller took the macros a cycle later. It needed
+  an End interval accepted 16 cycles before the Update-DR that loads
+  WS_MBIST.
+- The interval timer's end could fall between ``desc0`` and ``desc1`` of one
+  cycle. The configuration unit took the expiry whenever the head pair had
+  not issued half of itself in an earlier cycle, so a pair that issued
+  ``desc0`` alone in the cycle of the expiry was split.
+- The timer's end went ahead of every pair waiting in the pair buffer,
+  however long it had waited. With the report output held or a slice in
+  ``mbist``, descriptors accepted over a thousand cycles before the expiry
+  were counted in the next interval.
+
+The change
+----------
+
+- ``core_idle`` stays low in a cycle in which ``drain_request`` or the test
+  block's ``clear_request`` is high (``rtl/slice/fsr_slice_scheduler.sv``),
+  and the slice asserts that ``bist_mode`` and ``drain_busy`` are never high
+  together. A formal proof on the scheduler, test control and drain holds
+  it (``make formal-mutants``).
+- At the expiry, the configuration unit counts the pairs in the pair buffer,
+  the head among them, and ends the interval once the last of them has
+  issued (``rtl/top/fsr_config.sv``, ``rtl/top/fsr_steer.sv``). An End, seed
+  write or interval write issued in the meantime takes the timer end's
+  place.
+- The ID register and IDCODE read revision 3.
+- The bench has the ``ordering`` run and monitors of the end rules in every
+  run. The documents state the end rules, the reset of the test logic at
+  power-up and the scan chains of this release.
+- The tree holds release 1.2's RTL, model and benches, its ECO patches
+  folded in. The release 1.2 ECO scripts and patches are kept in
+  ``eco/release_1_2/`` and run at commit ``ac237c7``.
+- The top's scan step drives each net that joins only slice pins from a
+  buffer of the top (103 nets), since sign-off's extraction writes such a
+  net with an empty connection list, which its timer cannot read.
+
+Layout
+------
+
+Both levels are laid out by the flows of release 1.1 from the tree, at the
+same outlines, pins, grids and bumps. The only change of flow is the scan
+link buffers of the top. Nothing was carried over from release 1.2's
+layouts, so sign-off's ``frozen`` check does not apply.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Sign-off verdict (``--release``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup, worst (SS)
+     - +42.8 ps (release 1.2: +43.6 ps)
+     - +45.0 ps (+55.8 ps)
+   * - Hold, worst (FF)
+     - +10.5 ps (+10.8 ps)
+     - +10.9 ps (+9.7 ps)
+   * - Port skew of ``clk`` (limit 50 ps; top aim 40 ps)
+     - 18.5 ps
+     - 22.9 ps SS, 29.7 ps TT, 33.1 ps FF (13.0, 24.1, 28.7 ps)
+   * - Static drop at 1.0 times peak
+     - 0.375% (limit 0.4%)
+     - 1.371% (limit 2.0%)
+   * - Power on the full-churn run (TT)
+     - 49.97 mW (49.81 mW)
+     - 419.3 mW with the eight slices (418.2 mW)
+   * - Synthesized cells
+     - 41,084 (41,457)
+     - 27,460 (27,417)
+   * - Cells placed and routed
+     - 47,676 (48,556)
+     - 41,823 of its own (43,089)
+   * - Signal wire
+     - 430,533 um (435,598 um)
+     - 1,029,401 um (1,039,116 um)
+   * - Flops behind a clock gate
+     - 87.7%
+     - 68.3%, 8,256 of 12,087
+   * - Hold cells
+     - 1,593 (2,078)
+     - 4,157 (4,714)
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - Mutants caught (all, control)
+     - 29 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage (lines, branches)
+     - 100%, 99.3%
+     - 100%, 99.6%
+   * - Throughput on the bench (descriptors, same flow, spread, admit a
+       kilocycle)
+     - 2000, 1000, 511.7, 500
+     - 2000, 1000, 511.7, 500
+
+Across the hierarchy: flat timing passes in every mode and corner (+44.9 ps
+setup at SS, +10.4 ps hold at FF); the IR sum at 1.25 times peak is at most
+2.153% (``u_slice7`` VDD) against 2.389%; the top's unshared clock path to a
+slice register is 861.6 ps against 970 ps, its register skew 61.2 ps routed
+and flat against 100 ps, and tck 449.7 ps of insertion and 36.5 ps of skew
+against 500 and 100 ps; every scan chain of both routed netlists shifts, and
+no control output is unknown after reset.
+
+Limits
+------
+
+- Setup at the top is 10.8 ps below release 1.2's and its port skew is 5 to
+  10 ps higher, on a layout of its own. Both keep their aims.
+- Neither level has spare cells. Release 1.2's 16 spare groups were part of
+  its ECO and are not in this layout.
+- The slice's flops, the top's own routed cells and the top's hold cells
+  still miss release 1.1's recovery aims.
+- The same two mutants as in release 1.2 survive sign-off's draw, within
+  the pass marks (``runs/mutants_2.rst``).
+- The bound of 7,600 cycles from an end to its trailer is measured, not
+  derived.
+- The known limits of releases 1.1 and 1.0 below still hold.
+
 Release 1.2
 ===========
 
@@ -36,27 +180,28 @@ The change
   outside the rank's dividend and outside the set index. In the table's RTL
   that is ``st1_tag[19:9]`` in place of ``st1_tag[51:41]`` at the stage-1
   compare and way select, and ``st2_tag[19:9]`` in the word written in stage
-  3 (``eco/1_table_signature.patch``). The reference model, the slice's unit
+  3 (``eco/release_1_2/1_table_signature.patch``). The reference model, the slice's unit
   model and the specification change with it, and the bench has a directed
   case (``run_space_signatures``): distinct newcomers refused for space in
   one full set, with equal ``f[60:50]`` and different ``f[28:18]``, count as
   distinct flows, and a repeated one counts as packets.
 - The ID register's revision field [19:16] and the IDCODE's version [31:28]
   read 4'h2, from tie cells of their own (``u_revision``,
-  ``eco/2_revision.patch``) that a later metal-only change can reconnect.
+  ``eco/release_1_2/2_revision.patch``) that a later metal-only change can reconnect.
 - The bench's memory BIST run checks that March C- wrote and read every
   word of every macro of every slice, and names a macro that it missed
-  (``eco/3_mbist_coverage.patch``).
-- The RTL, testbench and flows of the tree stay those of release 1.1; the
-  release 1.2 changes are the patches of ``eco/``, applied to a copy of the
-  tree by ``make eco-tree``. ``make check-base`` rebuilds release 1.1 from
-  the tree and holds its figures to those of ``runs/signoff_all_4.rst``.
+  (``eco/release_1_2/3_mbist_coverage.patch``).
+- At commit ``0fcb310`` the RTL, testbench and flows of the tree stayed
+  those of release 1.1; the release 1.2 changes were the patches of
+  ``eco/``, applied to a copy of the tree by ``make eco-tree``. Release 1.3
+  folds them into the tree and keeps the ECO files in ``eco/release_1_2/``. At ``0fcb310``, ``make check-base`` rebuilt release 1.1 from
+  the tree and held its figures to those of ``runs/signoff_all_4.rst``.
 
 The ECOs
 --------
 
 The slice's ECO is metal-only: 35 input pins move between existing nets
-(``runs/slice_eco_1.rst``), derived by ``flow/slice/eco_patch.py`` from a
+(``runs/slice_eco_1.rst``), derived by ``eco/release_1_2/flow/slice/eco_patch.py`` from a
 simulation of the routed netlist against the synthesis of the patched RTL,
 and the 45 touched nets are routed again on the routed base. No cell is
 added, removed, resized or moved, and the slice has no spare cells.

@@ -727,7 +727,8 @@ The placed counts are those of the routed layouts judged by the whole
 sign-off runs of a release run of ``make signoff``: ``runs/signoff_all_2.rst``
 for release 1.0, ``runs/signoff_all_4.rst`` for release 1.1 and
 ``runs/signoff_all_5.rst`` for release 1.2, whose synthesized counts are
-those of the patched copy (``build/eco/synth/``) that its ECOs follow. They count
+those of the patched copy that its ECOs followed, and ``runs/signoff_all_6.rst``
+for release 1.3. They count
 standard cells without taps and fillers, as sign-off does. The SRAMs as
 placed are the ten macros in the final DEF of the slice, in each of the
 eight slice instances of the top's final DEF. The synthesized counts are
@@ -746,6 +747,8 @@ the constraint change of commit ``c080081`` came after it.
      - Release 1.1, routed
      - Release 1.2, synthesized
      - Release 1.2, routed
+     - Release 1.3, synthesized
+     - Release 1.3, routed
    * - Top's own cells
      - 16,000
      - 28,130
@@ -754,6 +757,8 @@ the constraint change of commit ``c080081`` came after it.
      - 42,807
      - 27,417
      - 43,089
+     - 27,460
+     - 41,823
    * - Cells of one slice
      - 26,000
      - 46,759
@@ -762,6 +767,8 @@ the constraint change of commit ``c080081`` came after it.
      - 48,556
      - 41,457
      - 48,556
+     - 41,084
+     - 47,676
    * - Whole design, top and eight slices
      - 224,000
      - 402,202 (1.80 times)
@@ -770,7 +777,11 @@ the constraint change of commit ``c080081`` came after it.
      - 431,255 (1.93 times)
      - 359,073 (1.60 times)
      - 431,537 (1.93 times)
+     - 356,132 (1.59 times)
+     - 423,231 (1.89 times)
    * - SRAM macros
+     - 80
+     - 80
      - 80
      - 80
      - 80

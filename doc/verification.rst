@@ -277,12 +277,12 @@ Results
 Bench time
 ~~~~~~~~~~
 
-Sign-off measures the nine runs at about 12 s in all for ``fsr_top`` and
-15 s for ``fsr_slice``, four runs at a time on a shared machine, and the
-totals move by a few seconds from one run to the next. The release 1.2
-function runs, with the March check in ``mbist``, took 29.5 s for the slice
-and 31.4 s for the top on a more loaded machine, ``mbist`` 5.8 s and 10.0 s
-of them. The longest runs are
+Sign-off measured the ten runs of release 1.3 at 28.4 s for ``fsr_slice``
+and 32.6 s for ``fsr_top`` in its release run (``runs/signoff_all_6.rst``),
+on a machine shared with CI. The totals move by a few seconds from one run to
+the next. The table below comes from the nine runs of an earlier release.
+``ordering`` takes 60,018 cycles, about 6 s in the project's own build
+(``make bench TEST=ordering``). The longest runs are
 ``tap`` (76 us of simulated time) and ``mbist`` (55 us), about 3 s each. The
 full queues take ``slice_rate`` from 15,049 to 33,307 cycles, and from 0.8 s
 to 1.4 s at the top on the same machine.
@@ -373,10 +373,20 @@ before it.
      - release 1.2, March check in ``mbist`` (``fn_top_eco``)
      - 30 of 30 (100%)
      - 19 of 20 (95%)
+   * - ``fsr_slice``
+     - release 1.3, ten runs with ``ordering`` (release run)
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+   * - ``fsr_top``
+     - release 1.3, ten runs with ``ordering`` (release run)
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
 
-The two release 1.2 rows are ``signoff run signoff/fsr_slice_eco.toml`` and
-``signoff/fsr_top_eco.toml`` with ``--only lock,design,bench,mutants,coverage``
-on the patched copy (``runs/mutants_2.rst``). The rows before them that name
+The two release 1.2 rows were ``--only lock,design,bench,mutants,coverage``
+runs of that release's ECO configurations on the patched copy
+(``runs/mutants_2.rst``). The two release 1.3 rows come from the whole
+sign-off runs of ``runs/signoff_all_6.rst``, whose survivors are the same two
+mutants. The rows before them that name
 full queues come from the current bench on the frozen RTL of release 1.0. The top's
 draw is the same as in the row before, so its gain is the two mutants that
 the full queues catch. The slice's draw has no mutant of the queue or the
@@ -481,14 +491,14 @@ Coverage
      - Lines
      - Branches
    * - ``fsr_slice``
-     - 100% (639 of 639)
+     - 100% (640 of 640)
      - 99.3% (299 of 301)
    * - ``fsr_top``
-     - 100% (1,198 of 1,198)
-     - 99.6% (558 of 560)
+     - 100% (1,206 of 1,206)
+     - 99.6% (562 of 564)
 
-These totals come from the release 1.2 function runs ``fn_slice_eco`` and
-``fn_top_eco`` (``runs/mutants_2.rst``), on the patched copy.
+These totals come from the whole sign-off runs of release 1.3
+(``runs/signoff_all_6.rst``).
 
 The two branches left are the saturation of the 24-bit and 40-bit counters in
 ``fsr_table``, which needs 2**24 packets of one slice in one interval, about
