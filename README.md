@@ -270,12 +270,12 @@ inputs is the next step. These weaknesses stand:
   empty connection list, which its timer cannot read. The top's scan step
   drives each such net from a buffer (103 nets, review row F5), so the
   layout has no such net left.
-- `make ci` passed 7 of 7 steps at commit `964579c` in a clean clone
-  with an empty HOME, in 3,381 s at three threads beside the
-  release run, over the aim of 20 minutes. At eight threads alone it passed
-  in 1,218 s at commit `f456645`. `make check-clock-negative`, `make
-  flat-timing-negative` and `make ir-maps-negative` need the routed
-  layouts, so they are not part of it.
+- `make ci` passed 7 of 7 steps in clean clones with an empty HOME: in
+  974 s at 14 threads alone at commit `4916cba`, within the aim of 20
+  minutes, and in 3,381 s at three threads beside the release run at commit
+  `964579c`. `make check-clock-negative`, `make flat-timing-negative` and
+  `make ir-maps-negative` need the routed layouts, so they are not part of
+  it; they passed on the release run's build.
 
 Known limits of the figures: the SRAMs have only typical views (derated by
 10%) and no layout; sign-off's DRC checks a fifth of the die's 10 um windows
