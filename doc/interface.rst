@@ -420,9 +420,10 @@ At the end of an interval:
    then status record 0 and status record 1.
 3. The report output carries slice 0's drain, then slice 1's, and so on to
    slice 7, then the trailer beat with ``rpt_tlast`` high. With
-   ``rpt_tready`` high, the trailer follows its end by at most 7,600 cycles,
-   provided that no slice is in ``mbist`` and every SLICE_STATUS read before
-   the end has been answered.
+   ``rpt_tready`` high, the trailer follows its end, or the trailer of the
+   end before it where that comes later, by at most 7,600 cycles, provided
+   that no slice is in ``mbist`` and every SLICE_STATUS read before the end
+   has been answered.
 4. Each slice clears its table, heap, threshold and counters. Ready rises
    again at most 256 cycles after the trailer beat is accepted, and the next
    interval starts.

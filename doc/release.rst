@@ -138,8 +138,8 @@ Limits
   still miss release 1.1's recovery aims.
 - The same two mutants as in release 1.2 survive sign-off's draw, within
   the pass marks (``runs/mutants_2.rst``).
-- The bound of 7,600 cycles from an end to its trailer is measured, not
-  derived.
+- The drain bound of 7,600 cycles (``doc/interface.rst``, End of interval,
+  step 3) is measured, not derived.
 - The known limits of releases 1.1 and 1.0 below still hold.
 
 Release 1.2

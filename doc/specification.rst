@@ -549,9 +549,15 @@ the hold at every interval end and change what the ports see. An entry keeps
 the slice index beside the 160-bit record, because the grant can move to the
 next slice while records of the last one are still buffered.
 
-Drain time. The interface's bound of 7,600 cycles from an end to its trailer
-is measured, not derived. The bench prints the longest such time of each run,
-and the workload run's full drain of 4,105 beats takes 7,355 cycles (0.56
+Drain time. The interface states the drain bound (End of interval, step 3):
+7,600 cycles, counted from the end or from the trailer of the end before it,
+whichever comes later. The configuration unit takes an end only once the
+trailer of the end before it has gone, so drains go one after another, and
+every end that is taken before ready falls, the timer's among them, adds a
+drain of its own. A bound counted from an end's own descriptor therefore
+does not exist. The bound is measured, not derived, on ends whose earlier
+drains were done. The bench prints the longest time from an end to its
+trailer in each run, and the workload run's full drain of 4,105 beats takes 7,355 cycles (0.56
 beats a cycle). A full drain behind a backlog of packets for one slice took
 7,419 cycles in a simulation outside the bench, and the bound adds 2% to it.
 A slice answers a SLICE_STATUS read only once its pipelines are idle, so

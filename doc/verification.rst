@@ -16,7 +16,11 @@ and no slice in ``mbist``), both inputs held from the first drain beat to the
 trailer, the trailer at most 7,600 cycles after its End (with the same
 provisos and every earlier status read answered), replies in sequence order
 within each source, and a read after an end answered after that end's
-trailer.
+trailer. The trailer monitor counts from the end's own descriptor. The
+interface counts its bound from the trailer of the end before where that
+comes later, so for an end taken before the drain of the end before it the
+monitor is the stricter check, and behind a drain of full tables such a
+legal run could fail it.
 A run ends with ``BENCH PASS`` only when every expected beat has arrived.
 
 The slice is signed off through the same bench, with ``u_slice0`` as its

@@ -261,8 +261,12 @@ inputs is the next step. These weaknesses stand:
 - Neither level has spare cells, so a change that needs a gate is a new
   layout (`doc/floorplan_slice.rst`, Metal-only changes;
   `doc/floorplan_top.rst`, Revision ties).
-- The bound of 7,600 cycles from an end to its trailer is measured, with a
-  margin of 2%, not derived (`doc/specification.rst`, Drain time), and the
+- The drain bound of 7,600 cycles (`doc/interface.rst`, End of interval,
+  step 3) is measured, with a margin of 2%, not derived
+  (`doc/specification.rst`, Drain time). The bench's trailer monitor counts
+  from the end's own descriptor, which is stricter than that bound where an
+  end is taken before the drain of the end before it, so a legal run of that
+  kind behind a drain of full tables could be reported as a miss. The
   bench's ready-drop check leaves out only ends with `rpt_tready` low or a
   slice in `mbist`, though the interface also excuses descriptors that wait
   for a busy slice.
